@@ -1,0 +1,508 @@
+.. ============================================================================
+.. spec.rst    Media surface defect scanner specification
+.. ============================================================================
+
+==========================================
+msd: Media Surface Defect Scanner
+==========================================
+
+1 Overview
+==========
+
+The media surface defect scanner (``msd``) is a block of the hard-disk-drive
+controller SoC that is used during the factory surface scan. The drive writes a
+known pseudo-random pattern on every track. While the track is read back, the read
+channel sends its equalized 6-bit samples to this block, which detects the bits
+again, compares them with the regenerated pattern, counts bit errors, error events,
+bursts and near-failures into per-wedge histograms, joins defective spans on
+adjacent tracks into regions, and emits the list of regions sorted by severity.
+
+The block is one flat hard macro in the ASAP7 kit. Its core clock ``clk`` runs at
+1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C). A register port on its
+own clock ``rp_clk`` (200 MHz) configures the block and reads its results.
+
+Detection runs in ``LANES`` parallel detector lanes (3 to 6, built with 4). Each lane
+processes one sample per core cycle, so the detector throughput is ``LANES`` x
+1.125 GS/s (4.5 GS/s at four lanes).
+
+2 Data flow
+===========
+
+The units are listed below in data-flow order. Samples enter on the west edge and
+results leave on the east edge.
+
+.. table:: Units
+
+   ==================  =======================  ==================================================
+   Unit                Module                   Function
+   ==================  =======================  ==================================================
+   Sample input        ``msd_sample_in``        registers the sample bus, steps the pattern
+                                                generator, packs 32 samples and a tag per word
+   Sample store        ``msd_sample_store``     two 64x256 macros as one circular store of 128
+                                                words, write priority, lane reads round-robin
+   Block dispatcher    ``msd_dispatch``         cuts each track into blocks and hands each block
+                                                to a free lane
+   Detector lane       ``msd_lane``             feed, branch metrics, add-compare-select,
+                                                survivor, best state, margin, error-event decoder
+   Block stitch        ``msd_stitch``           joins clusters and spans across block boundaries
+   Histogram merge     ``msd_hist``             read-modify-write of the per-wedge counters
+   Region builder      ``msd_region``           joins spans of adjacent tracks into regions
+   Bucket sort         ``msd_bucket``           keeps closed regions sorted by severity and emits
+                                                the defect list
+   Register file       ``msd_regs``             register port, clock-domain crossing, control
+                                                state, configuration, status and counters
+   Pass-through        ``msd_passthru``         136-bit bus through two flop stages
+   ==================  =======================  ==================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated through
+the wrappers ``msd_sram_*``, ``msd_clock_gate``, ``msd_sync`` and
+``msd_reset_sync``.
+
+3 Arithmetic and detection
+==========================
+
+3.1 Channel target
+------------------
+
+The written bit of track position ``n`` is ``a[n]``, and its symbol is
+``x[n] = 2*a[n] - 1``. The channel is equalized to the EPR4 target 1+D-D^2-D^3, and
+the ideal sample is ``6 * (x[n] + x[n-1] - x[n-2] - x[n-3])``, one of the five levels
+-24, -12, 0, 12 and 24. Samples are 6-bit two's complement (-32 to 31).
+
+3.2 Trellis
+-----------
+
+The detector has eight states. State ``s`` after sample ``n`` holds the three most
+recent bits, ``s = 4*a[n] + 2*a[n-1] + a[n-2]``. State ``t`` has the two
+predecessors ``p0 = 2*(t mod 4)`` and ``p1 = p0 + 1``, which differ in ``a[n-3]``.
+The branch from predecessor ``pb`` (``b`` = 0 or 1) into ``t`` has the level
+
+``level(t, b) = 6 * (x(t[2]) + x(t[1]) - x(t[0]) - x(b))``, with ``x(a) = 2*a - 1``.
+
+3.3 Branch metrics
+------------------
+
+For sample ``y`` the branch metric of a level is the squared error divided by four,
+saturated to 7 bits unsigned:
+
+``bm = min(127, floor((y - level)^2 / 4))``
+
+3.4 Add-compare-select
+----------------------
+
+Path metrics are 10-bit values that wrap modulo 1024. At the first sample that a
+lane processes in a block all eight metrics are zero. For each sample and state
+``t`` the two candidates are
+
+``c0 = (PM[p0] + bm(t, 0)) mod 1024`` and ``c1 = (PM[p1] + bm(t, 1)) mod 1024``.
+
+The decision ``d[t]`` is 1 when ``c1`` is smaller than ``c0`` in modulo comparison,
+that is when ``(c1 - c0) mod 1024`` is 512 or more. A tie selects ``p0``. The new
+metric is the selected candidate.
+
+Each state keeps both candidates in registers and, in the cycle that compares them,
+adds the next branch metrics to both, so that the metric loop is one 10-bit compare
+in parallel with one 10-bit add, followed by a 2:1 select. This reordering follows
+*Implementation of high speed Viterbi detectors* (T. Conway), section "Parallel
+architecture", and gives results identical to the plain form above.
+
+With 7-bit branch metrics and a trellis memory of three, the spread of the eight
+metrics stays below 3 x 127 = 381, so two compared candidates differ by at most
+381 + 127 = 508. The 10-bit modulo comparison resolves any difference below 512.
+
+3.5 Survivor
+------------
+
+Survivors are kept by register exchange in eight rows of 32 bits. After sample
+``k`` of a block, bit ``j`` of row ``t`` is the bit ``a[k-j]`` on the survivor path
+into ``t``. The update copies row ``p`` of the selected predecessor shifted by one
+and puts ``t[2]`` in bit 0. Rows are zero at the start of a block. Each decision
+selects a whole row, so the decision net of a state has a fanout of 32 and is
+buffered as a tree.
+
+3.6 Best state and decided bit
+------------------------------
+
+The best state ``b[k]`` after sample ``k`` is the state with the smallest metric by
+modulo comparison. It is found by the fixed tree ((0,1),(2,3)),((4,5),(6,7)), in
+which the right operand wins only when it is strictly smaller, so ties go to the
+lower state number. The tree is pipelined. The column of bit 31 of all eight rows
+after sample ``k`` is delayed by the tree's latency and then selected by ``b[k]``.
+The decided bit at step ``k`` is therefore ``R[b[k]][31]``, the estimate of the bit
+processed 31 samples earlier. Reading a row at a later depth instead would read
+the survivor of ``b[k]`` at a later time, which differs from the best path until
+the survivors merge.
+
+3.7 Margin and near-failure
+---------------------------
+
+The margin at step ``k`` is the magnitude of the 10-bit modulo difference
+``c1 - c0`` at the best state ``b[k]``, saturated to 127. The comparison at step
+``k`` chooses between paths that differ in the bit processed three samples earlier,
+so the margin belongs to that bit. A bit is a near-failure when its margin is below
+``NF_THRESHOLD`` (a threshold of 0 disables near-failures). The flag is delayed by
+28 further decided bits, so that it is reported with the decision of the bit that it
+belongs to.
+
+3.8 Pattern
+-----------
+
+The pattern is PRBS15 with the polynomial x^15 + x^14 + 1. The generator state
+``s[14:0]`` is loaded from ``SEED`` at the first sample of every track (a zero seed
+is replaced by 0x7FFF). The pattern bit of a sample is ``s[14]``, after which the
+state advances to ``{s[13:0], s[14] ^ s[13]}``.
+
+4 Tracks, words and blocks
+==========================
+
+4.1 Tracks and positions
+------------------------
+
+A beat of the sample bus carries ``LANES`` samples, sample 0 first in time, and one
+wedge number for all of them. Beats are taken only while the block is scanning
+(section 7). A beat with ``smp_sync`` set starts a new track at its sample 0 and
+ends the previous track. Beats before the first sync of a scan belong to no track
+and are ignored. Tracks are numbered from 0 at the first sync of a scan, modulo
+2^20. The position of a sample is its index from the start of its track, modulo
+2^26.
+
+4.2 Wedges
+----------
+
+The wedge of a sample is ``smp_wedge`` of its beat. A wedge change is a beat whose
+wedge differs from the previous beat of the same track. Wedges must last at least
+64 samples. A change that comes fewer than 64 samples after the previous change of
+the same track sets the sticky bit ``WEDGE_SHORT``. A word records at most one
+change. A second change inside the same word is ignored until the next word, whose
+first sample carries the wedge of its own beat.
+
+4.3 Words
+---------
+
+The sample input packs the samples of a track into 256-bit words of 32 samples and
+a 64-bit tag. The last word of a track can hold fewer samples.
+
+.. table:: Word format
+
+   ===========  =======  ==================================================
+   Bits         Name     Content
+   ===========  =======  ==================================================
+   191:0        samples  sample ``i`` of the word in bits 6i+5:6i
+   206:192      prbs     pattern generator state at the word's first sample
+   214:207      wedge    wedge of the word's first sample
+   215          wchg     a wedge change lies inside the word
+   220:216      woff     offset of the first sample of the new wedge (1 to 31)
+   228:221      wnew     the new wedge
+   234:229      count    samples in the word, 1 to 32
+   255:235      index    word index within the track (position / 32)
+   ===========  =======  ==================================================
+
+4.4 Blocks
+----------
+
+Each track is cut into blocks of ``L`` new samples, ``W = L/32`` words. ``L`` is the
+largest multiple of 32 for which ``LANES * W + 19 <= 128``, so that the store holds
+``LANES`` blocks in flight, their shared overlap words, the word being filled and 16
+words of slack.
+
+.. table:: Block length by lane count
+
+   =====  =====  ====  =======================  ==========================
+   LANES  L      W     Stream rate (samples     At 1.125 GHz
+                       per cycle)
+   =====  =====  ====  =======================  ==========================
+   3      1152   36    2.84                     3.20 GS/s
+   4      864    27    3.72                     4.19 GS/s
+   5      672    21    4.57                     5.14 GS/s
+   6      576    18    5.40                     6.08 GS/s
+   =====  =====  ====  =======================  ==========================
+
+Block ``b`` of a track holds the new samples at positions ``b*L`` to ``(b+1)*L - 1``,
+or up to the end of the track. A lane processes the block's warm-up word (the last
+word of block ``b-1``), its new words, and its tail word (the first word of block
+``b+1``). The first block of a track has no warm-up and the last has no tail. The
+stream rate that the lanes sustain is ``LANES * L / (L + 64)`` samples per cycle,
+which is below the bus's full rate of ``LANES`` per cycle because of the overlap.
+
+A block is dispatched when its warm-up word and all of its new words are in the
+store, and its tail word is either in the store or known to be absent. Each lane
+can hold one further block while it processes one, and fetches the next block's
+first word during its current tail, so a lane that always has a block processes one
+sample per cycle without a gap.
+
+4.5 Decided bits
+----------------
+
+A bit of a block's new samples is decided when the lane processes at least 31
+samples after it in that block. The last 31 bits of a track are therefore never
+decided, and neither are bits whose following samples were lost. An undecided bit
+has neither an error nor a near-failure.
+
+4.6 Store overflow
+------------------
+
+A completed word is written only if the store has a free slot. Otherwise it is lost,
+``STORE_OVERFLOW`` is set and ``LOST_WORDS`` is incremented. The sample input still
+steps the pattern, positions, wedges and track boundaries on every beat, so a sync
+is never lost. A block with a lost new word is discarded without being processed,
+and ``DISCARDED_BLOCKS`` is incremented. A block whose warm-up word is lost starts
+without warm-up, and a block whose tail word is lost ends without a tail. The
+positions of a discarded block are undecided.
+
+5 Error events, bursts and spans
+================================
+
+5.1 Clusters
+------------
+
+For every decided bit at position ``p``, ``err[p]`` is the decision XOR the pattern
+bit, and ``nf[p]`` is its near-failure flag. A cluster of a flag sequence is a
+maximal set of flagged positions in which consecutive flagged positions are at most
+``GAP`` apart (``GAP`` = 1 to 15; 0 is taken as 1). Its length is
+``last - first + 1``. Clusters are formed over the whole track, across block
+boundaries, so that an event that crosses a boundary is counted once.
+
+* An error event is a cluster of ``err``. Events are classified by length into
+  1, 2, 3, 4 to 7, and 8 or more bits.
+* A defect cluster is a cluster of ``w = err | nf``. A defect cluster of length 8 or
+  more is a burst, which covers both a long error event and a run of near-failures.
+* Every burst is a span ``[first, last]`` whose error count is the number of
+  ``err`` bits in it, saturated at 255.
+
+5.2 Counts
+----------
+
+Counts are made per track and per wedge.
+
+.. table:: Histogram counters
+
+   ================  ===================================================
+   Counter           Increment
+   ================  ===================================================
+   bit errors        each ``err`` bit, in the wedge of its position
+   error events      each error event, in the wedge of its last bit
+   bursts            each burst, in the wedge of its last bit
+   near-failures     each ``nf`` bit, in the wedge of its position
+   ================  ===================================================
+
+The five event classes are also counted over the whole scan in the registers
+``CLASS_1`` to ``CLASS_8``.
+
+5.3 Spans along the track
+-------------------------
+
+Spans of a track are taken in position order. A span whose first position is at
+most ``PAD_ALONG`` after the last position of the span before it is merged into it
+(union of extent, error counts summed with saturation at 255).
+
+Lanes merge their own spans and the block stitch merges across block boundaries.
+Each lane has a span queue of 32 entries in the stitch, which takes blocks in
+track order. A span that finds fewer than 10 free entries is dropped, and
+``SPAN_QUEUE_FULL`` and ``DROPPED_SPANS`` record it. Cluster fragments at block
+edges are never dropped.
+
+6 Histograms, regions and the defect list
+=========================================
+
+6.1 Histogram banks
+-------------------
+
+The four 16-bit counters of a wedge saturate at 65535, which sets
+``HIST_SATURATED``. Each bank holds one track: track ``T`` uses bank ``T mod 2``. Bank
+``b`` is stored in two macros, wedge ``w`` in macro ``w[0]`` at address ``w[7:1]``.
+Each entry is one 64-bit word, bit errors in bits 15:0, error events in 31:16,
+bursts in 47:32 and near-failures in 63:48.
+
+A bank is cleared lazily. Each bank has 256 valid bits that are cleared when the
+bank is taken for a track, and an entry whose valid bit is clear reads as zero. The
+read-modify-write reads the macro in the first cycle of an update and writes in the
+third. A second update to the same bank and wedge within that window uses the
+forwarded sum, and the comparison includes the bank.
+
+.. table:: Bank states
+
+   ========  ===========================================================
+   State     Meaning
+   ========  ===========================================================
+   FREE      released by the host, or never used since the scan started
+   ACTIVE    taken by a track, counting
+   READY     its track has ended and every block of it has merged
+   ========  ===========================================================
+
+A bank is taken when the first block of its track is dispatched. The dispatcher
+holds the first block of track ``T`` while bank ``T mod 2`` is still ACTIVE for
+track ``T - 2``. A READY bank that the host has not released by then is taken anyway
+and ``BANK_OVERRUN`` is set. A bank becomes READY when its track has ended, every
+dispatched block of it has been stitched and no count record is left in the merge.
+The host reads a READY bank through the histogram window and releases it with
+``RELEASE_BANK``.
+
+6.2 Region records
+------------------
+
+Regions, region table entries, bucket store records and defect list words share one
+64-bit format. Positions are held in units of 128 samples, rounded outward.
+
+.. table:: Region record
+
+   ======  ===========  =====================================================
+   Bits    Field        Content
+   ======  ===========  =====================================================
+   63:45   start        first position / 128
+   44:35   length       last position / 128 - first position / 128,
+                        saturated at 1023
+   34:15   first_track  track number of the region's first track
+   14:9    tracks       number of tracks, saturated at 63
+   8:1     errors       bit errors, saturated at 255
+   0       truncated    the region could not be kept in the region table
+   ======  ===========  =====================================================
+
+A record read back from a region table covers positions ``start*128`` to
+``(start + length)*128 + 127``.
+
+6.3 Region builder
+------------------
+
+Two region tables of 128 records hold the live regions of the previous track and
+those being written for the current track. When track ``T`` ends, its merged spans
+(each with first track ``T``, one track and its error count) and the previous
+track's live regions are swept together in order of first position. A region read
+from the table comes before a span with the same first position. The sweep keeps
+one open record. An item joins it when its first position is at most
+``PAD_CROSS`` after the record's last position. Otherwise the record closes and
+the item opens a new one. The record takes the union of extents, the smallest first
+track, the largest track count of its regions and the sum of the error counts,
+saturated at 255.
+
+When a record closes:
+
+* If it holds a span of track ``T``, it is a live region of ``T``. Its track count is
+  ``T - first_track + 1``, saturated at 63, and it is written to the current table.
+  If the table already holds 128 records, a record that continues a previous region
+  is closed into the bucket sort with the truncated flag and ``REGION_TABLE_FULL``
+  set, and a record of spans alone is dropped and counted in ``DROPPED_REGIONS``.
+* Otherwise the region has ended and is closed into the bucket sort.
+
+Then the tables swap. So a region that forks (one region, two spans under it) or
+joins (two regions under one span) gives one record with the summed error count.
+
+The sweep runs while the spans arrive, and its result is the same as above.
+
+6.4 Severity and bucket sort
+----------------------------
+
+The severity of a closed region is a 4-bit class:
+
+``severity = 4 * e + s``, where ``e`` is the number of the thresholds ``SEV_ERR1``,
+``SEV_ERR2`` and ``SEV_ERR3`` that the error count reaches (``>=``), and ``s`` the
+number of ``SEV_SIZE1``, ``SEV_SIZE2`` and ``SEV_SIZE3`` that
+``min(255, length + tracks)`` reaches.
+
+The bucket store holds 128 records as two 32-bit words each (low word first) in 16
+linked lists, one per severity, with head, tail and next pointers in flops. A new
+record is appended at the tail of its list. When the store is full, a new record
+whose severity is above the lowest non-empty list replaces the head (the oldest) of
+that list. Otherwise the new record is dropped. Either way ``BUCKET_FULL`` is set
+and ``BUCKET_DROPS`` is incremented.
+
+6.5 Defect list
+---------------
+
+A flush emits every stored record, from severity 15 down to 0 and oldest first within
+a severity, one word each, then the end-of-list word 0, which no record can equal
+because ``tracks`` is at least 1. The store is then empty. A word transfers on a rising
+edge of ``clk`` with ``dl_valid`` and ``dl_ready`` both high, and every word transfers
+exactly once, however long ``dl_ready`` is held low.
+
+7 Control
+=========
+
+7.1 Scan states
+---------------
+
+.. table:: Scan states
+
+   =========  =====  ===========================================================
+   State      Code   Behaviour
+   =========  =====  ===========================================================
+   IDLE       0      after reset and after a flush; beats are ignored
+   SCANNING   1      beats are taken
+   ENDING     2      beats are ignored; the last track is closed and drained
+   DONE       3      every open region is in the bucket sort
+   FLUSHING   4      the defect list is being emitted
+   =========  =====  ===========================================================
+
+``START`` is accepted in IDLE and DONE. It clears the track counter, the region
+tables, the bucket store, the bank states and the scan counters, and enters
+SCANNING. In any other state it is refused and ``START_REFUSED`` is set.
+
+``END_SCAN`` is accepted in SCANNING and ignored elsewhere. It ends the current
+track as a sync would, dispatches its last block without a tail, drains the lanes,
+the stitch and the histogram merge, sweeps the last track, and then sweeps once
+more against an empty track so that every live region is closed into the bucket
+sort. The state then becomes DONE.
+
+``FLUSH`` is accepted only in DONE, so no region can close during the walk. In any
+other state it is refused and ``FLUSH_REFUSED`` is set. The state returns to IDLE
+when the end-of-list word has transferred. Samples are ignored from the end of scan
+until the next accepted ``START``.
+
+7.2 Resets
+----------
+
+``rst_n`` resets the core clock domain and ``rp_rst_n`` the register port domain.
+Each acts on its own domain only. The pass-through flops and the register port's
+read-data hold register have no reset. Interface details, including the outcome of
+an access in flight at either reset, are in the Interface specification.
+
+8 Clocks, modes and test
+========================
+
+.. table:: Clocks and modes
+
+   ====================  ==========  ==================  ==========
+   Item                  Port        func                shift
+   ====================  ==========  ==================  ==========
+   Core clock            clk         889 ps              10 ns
+   Register port clock   rp_clk      5 ns, asynchronous  10 ns
+   Scan enable           scan_en     0                   1
+   Test mode             test_mode   0                   1
+   ====================  ==========  ==================  ==========
+
+Every clock has 27 ps of setup and 8 ps of hold uncertainty in both modes, and
+on-chip variation is 5% early and late. The SRAM macros have typical-only timing
+views and carry a 10% derate, so figures that rest on them are estimates. Logic
+other than the reset synchronizers uses synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset.
+
+Scan is full. Every flop outside the reset synchronizers is a scan flop, in 16
+chains: chains 0 to 14 on ``clk`` and chain 15 on ``rp_clk``, so no chain mixes
+clocks. No chain ends on a synchronizer's first stage. In test mode the reset
+synchronizers are bypassed by the reset ports. Clock gates (``ICGx1``) cover the
+lanes, the histogram merge, the region builder and the bucket sort while they are
+idle, with their test enable on ``scan_en``.
+
+9 Timing budget
+===============
+
+At SS the core period leaves about 700 ps of logic after 27 ps of uncertainty, the
+5% derate, a scan flop's clock-to-output (67 ps), setup (29 ps) and about 25 ps of
+skew.
+
+.. table:: Paths that cannot be pipelined
+
+   ==========================  ===========================================  ==========
+   Path                        Plan                                         Estimate
+   ==========================  ===========================================  ==========
+   Lane metric loop            compare in parallel with add, 2:1 select     < 400 ps
+   Decision to survivor rows   buffered fanout of 32                        < 300 ps
+   Histogram loop              SRAM clock-to-output (240 ps with derate),   < 600 ps
+                               forward select, 16-bit saturating add
+   Pass-through stage          flops at the north and south edges, wire     < 250 ps
+                               across the core on M5 and M7
+   ``dl_ready`` to output      485 ps input delay, select of the output     < 300 ps
+                               flops
+   ==========================  ===========================================  ==========
+
+The valid bit of a histogram entry is looked up one cycle ahead of the SRAM data, so
+it is not in the histogram loop.
