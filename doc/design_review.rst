@@ -1,0 +1,136 @@
+.. ============================================================================
+.. design_review.rst    Findings of the plan reviews and their cover
+.. ============================================================================
+
+==========================================
+msd Design Review Record
+==========================================
+
+1 Scope
+=======
+
+The plan was reviewed twice against the requirements by reviewers who had no part in
+it. Each finding below was shown with a failing case. The tables give the case, its
+severity, the fix now in the Specification (or the reason for none) and the bench run
+or flow run that covers it. Bench runs are named by their plusargs in the
+testbench, and their status is in the Verification report.
+
+2 First review
+==============
+
+.. list-table:: First review findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a beat every cycle, overlapped blocks take 3.5 samples per cycle at four lanes against 4 arriving, so the store overflows a few microseconds into a track, while a lane counter would still read 1.0.
+     - high
+     - Blocks as long as the store allows (864 new samples at four lanes, 3.72 per cycle), prefetch across block boundaries, overflow defined (lost words, discarded blocks, sticky bit). Both rates are reported. The stream rate against 4.5 GS/s stays open.
+     - ``test=workload`` prints ``lane_rate`` and ``input_rate``; ``test=overflow`` checks the overflow bit and the discarded blocks
+   * - R2
+     - A 10-bit burst across a block end is counted by two lanes as two 4-to-7 events and no burst.
+     - high
+     - Lanes send leading and trailing clusters as fragments, which the stitch joins in block order before classifying.
+     - ``test=detect``
+   * - R3
+     - A best-state index delayed by the tree's latency reads the survivor of that state at a later time; after a dropout every decision comes out inverted.
+     - high
+     - The bit-31 column of all rows is delayed with the tree and selected by the delayed index; the margins likewise.
+     - ``test=detect`` (dropout after alternating bits); model unit test against a traceback detector
+   * - R4
+     - A forking or joining region gives two records, each with the first track's errors.
+     - medium
+     - Every region and span that chain through overlaps form one record, held in flops until nothing more can join it.
+     - ``test=regions``
+   * - R5
+     - A defect on the last two tracks is never closed, so the flush misses it.
+     - high
+     - END_SCAN closes the track, drains every unit and sweeps against an empty track; FLUSH is refused until that is done.
+     - ``test=detect`` (last two tracks, flush with random ``dl_ready``); ``test=regport`` (refused flush)
+   * - R6
+     - A dense defect queues more spans than a lane's queue holds before the earlier block finishes.
+     - medium
+     - Spans merged in the lane, one block's queue per lane, spans dropped at a full queue with a sticky bit, fragments never dropped.
+     - ``test=span_queue``
+   * - R7
+     - A short spurious track lets the next-but- one sync clear a bank while late records of the full track still arrive.
+     - medium
+     - Per-bank outstanding block counts; a bank is readable at zero, released by the host, and held for its next track until drained; an unreleased bank is taken with a sticky bit.
+     - ``test=banks``
+   * - R8
+     - 128 regions on one track and 129 live regions on the next: the last extended region vanishes.
+     - medium
+     - A record that continues a region but cannot be written is closed with the truncated flag; only new regions are dropped, and counted.
+     - ``test=table_full``
+   * - R9
+     - A core reset between the core's acknowledge and the port's capture returns zero, and a reset pulse zeroes sector words in the pass-through.
+     - medium
+     - The read-data hold register and the pass-through flops have no reset; the outcome of an access in flight at either reset is specified.
+     - ``test=resets``
+   * - R10
+     - Growth from synthesis to placement was underestimated (hold buffers at SRAM inputs and scan flops).
+     - medium
+     - Growth budgeted at about 7,500 cells; write masks tied high; SRAM clock pins on the register tree; LANES set against the placed count.
+     - flow run records in ``runs/``
+   * - R11
+     - The SS logic budget is about 700 ps, not 780; a valid-bit lookup inside the histogram loop would reach 825 ps.
+     - low
+     - Budget restated; the histogram valid bit is looked up one cycle ahead.
+     - loop report at SS (``make loops``)
+   * - R12
+     - Updates to one wedge of both banks in consecutive cycles forward one bank's sum into the other.
+     - low
+     - Forwarding compares bank and wedge.
+     - ``test=detect`` (records of both banks back to back at a track change); histogram unit test
+   * - R13
+     - A wedge shorter than 32 samples puts two changes into one word.
+     - low
+     - A wedge lasts at least 64 samples; a shorter one sets WEDGE_SHORT and its outcome is specified.
+     - ``test=detect`` (a 20-sample wedge)
+
+3 Second review
+===============
+
+
+The second review read the plan and the requirements only. Each case that held for
+the plan is listed with the change that it caused.
+
+.. list-table:: Second review findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A registered ``dl_ready`` cannot tell the output flops whether the word at the port was taken, so a word is sent twice or lost.
+     - high
+     - ``dl_ready`` drives the hold-or-advance select of the output flops directly, within about 300 ps after its input delay.
+     - ``test=dlist`` (random and long back-pressure, exactly-once check); bucket unit test
+   * - S2
+     - Start and end positions of a real track (about 35 million samples) and track numbers do not fit the 64-bit record.
+     - high
+     - Record fields fixed: start and length in 128-sample units, 20-bit first track, 6-bit track count, 8-bit error count, flag.
+     - ``test=regions``, ``test=table_full``; model unit test of the encoding
+   * - S3
+     - A margin delayed only with the survivor column is attached to the bit 28 samples earlier, and can land in the previous wedge.
+     - medium
+     - The near-failure flag is delayed by 28 more decided bits, so it belongs to the bit that its comparison decides.
+     - ``test=detect`` (an isolated weak bit just after a wedge change)
+   * - S4
+     - A beat dropped at store overflow can carry the track sync, so the next track runs on with the wrong pattern and bank.
+     - high
+     - Sync, wedge, position and pattern are stepped on every beat; words are lost, track boundaries are not.
+     - ``test=overflow`` (sync while the store is full, next track exact)
+   * - S5
+     - New tracks after end of scan close regions into the bucket store during a flush.
+     - medium
+     - Samples are ignored from END_SCAN until the next START, and START is refused from FLUSH until the end-of-list word has transferred.
+     - ``test=regport``
