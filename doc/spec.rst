@@ -506,3 +506,48 @@ skew.
 
 The valid bit of a histogram entry is looked up one cycle ahead of the SRAM data, so
 it is not in the histogram loop.
+
+10 Floorplan and power
+======================
+
+The core is a rectangle 1.6 times as wide as it is tall. Utilization is the area of
+all standard cells and macros over the core area, as OpenROAD's
+``initialize_floorplan`` counts it, and is 54% for the first synthesized netlist.
+The outline is then fixed, and later netlists are placed in the same outline.
+
+The nine macros take about 5,300 um2.
+
+.. table:: Macro areas
+
+   ======================  =====  ================  ==========
+   Macro                   Count  Size (um)         Area (um2)
+   ======================  =====  ================  ==========
+   fakeram7_64x256         2      33.25 x 46.80     3,112
+   fakeregfile_128x64      4      8.36 x 33.60      1,124
+   fakeram7_128x64         2      16.72 x 21.60     722
+   fakeram7_256x32         1      8.36 x 42.00      351
+   ======================  =====  ================  ==========
+
+The floorplan follows the data flow from west to east.
+
+* West. The two sample RAMs are stacked flush with the west edge, one in each corner,
+  mirrored so that their pins face east. The sample pins and input flops sit in the
+  channel between them.
+* Centre. The lanes are placed as horizontal stripes stacked north to south, each
+  flowing west to east.
+* Pass-through. The first flop stage sits in a band at the centre of the north edge,
+  the second at the centre of the south edge, and the 136 wires between them run on
+  M5 and M7 over the lanes.
+* East. The four histogram macros stand along the north part of the east third, and
+  the two region tables and the bucket store along the south part, all with their
+  pins facing the logic between them. The east edge itself stays free for the
+  defect list and register port pins and their flops.
+
+Macros stay in orientations N, FN, S or FS with room for about five hold buffers per
+pin, because the macros need about 50 ps of hold at every corner. Their clock pins
+are taken off the macro tree and joined to the register tree after it is built, so
+that the macros are clocked with their registers.
+
+Signals use M2 to M7. The power grid has M1 and M2 rails and straps on M5 to M9, with
+the power pins on M9, and M8 and M9 carry power only. Static IR drop is at most 2% of
+the supply on each rail at 2 mW per SRAM macro.
