@@ -1,0 +1,414 @@
+// ==============================================================================
+// msd_dispatch.sv    Block cutter and lane dispatcher
+// ==============================================================================
+
+module msd_dispatch
+  import msd_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             start,
+
+  // Word events from the store
+  input  logic             st_valid,
+  input  logic             st_word,
+  input  logic             st_lost,
+  input  logic [6:0]       st_slot,
+  input  logic [5:0]       st_count,
+  input  logic             st_end,
+  input  logic             st_final,
+
+  // Block descriptors
+  output logic [LANES-1:0] blk_valid,
+  input  logic [LANES-1:0] blk_ready,
+  input  logic [LANES-1:0] lane_room,
+  output logic [6:0]       blk_first_slot,
+  output logic             blk_has_warmup,
+  output logic [5:0]       blk_new_words,
+  output logic [5:0]       blk_last_count,
+  output logic             blk_has_tail,
+  output logic [5:0]       blk_tail_count,
+  output logic [25:0]      blk_start_pos,
+  output logic             blk_bank,
+
+  // Order queue
+  output logic             ord_valid,
+  input  logic             ord_ready,
+  output logic [1:0]       ord_type,
+  output logic [2:0]       ord_lane,
+  output logic [19:0]      ord_track,
+  output logic             ord_bank,
+
+  // Bank bookkeeping
+  output logic             bank_take,
+  output logic             take_bank,
+  output logic [19:0]      take_track,
+  output logic             block_dispatched,
+  output logic             dispatched_bank,
+  output logic             track_ended,
+  output logic             ended_bank,
+  input  logic [1:0]       bank_active,
+
+  // Store hold
+  output logic             hold_valid,
+  output logic [6:0]       hold_slot,
+
+  // Status
+  output logic             discarded_block,
+  output logic             dispatch_idle
+);
+
+  localparam int WORDS = block_words(LANES);
+  localparam int DEPTH = 8;
+
+  typedef struct packed {
+    logic        final_entry;
+    logic        discard;
+    logic        first_block;
+    logic        ends_track;
+    logic [19:0] track;
+    logic [6:0]  first_slot;
+    logic        has_warmup;
+    logic [5:0]  new_words;
+    logic [5:0]  last_count;
+    logic        has_tail;
+    logic [5:0]  tail_count;
+    logic [20:0] start_word;
+    logic [6:0]  hold_slot;
+  } block_entry_t;
+
+  // ----------------------------------------------------------------------------
+  // Cutter state
+  // ----------------------------------------------------------------------------
+  logic         track_open_q;
+  logic [19:0]  cut_track_q;
+  logic [20:0]  word_count_q;
+  logic         last_written_q;
+  logic [6:0]   last_slot_q;
+  logic         wait_valid_q;
+  block_entry_t open_q;
+  block_entry_t wait_q;
+
+  logic         event_word;
+  logic         event_end;
+  logic         event_final;
+  logic         new_block;
+  logic         open_full;
+  block_entry_t open_next;
+  block_entry_t wait_tailed;
+  block_entry_t last_entry;
+  block_entry_t final_entry;
+  logic         push_first;
+  logic         push_second;
+  block_entry_t first_entry;
+  block_entry_t second_entry;
+
+  assign event_word  = st_valid && st_word;
+  assign event_end   = st_valid && st_end;
+  assign event_final = st_valid && st_final;
+  assign new_block   = !track_open_q || wait_valid_q;
+
+  // Open block after this word
+  always_comb begin
+    open_next = open_q;
+    if (event_word) begin
+      if (new_block) begin
+        open_next.final_entry = 1'b0;
+        open_next.discard     = st_lost;
+        open_next.first_block = !track_open_q;
+        open_next.ends_track  = 1'b0;
+        open_next.track       = cut_track_q;
+        open_next.has_warmup  = track_open_q && last_written_q;
+        open_next.first_slot  = (track_open_q && last_written_q) ? last_slot_q : st_slot;
+        open_next.hold_slot   = (track_open_q && last_written_q) ? last_slot_q : st_slot;
+        open_next.new_words   = 6'd1;
+        open_next.last_count  = st_count;
+        open_next.has_tail    = 1'b0;
+        open_next.tail_count  = 6'd0;
+        open_next.start_word  = track_open_q ? word_count_q : 21'd0;
+      end else begin
+        open_next.discard    = open_q.discard || st_lost;
+        open_next.new_words  = open_q.new_words + 6'd1;
+        open_next.last_count = st_count;
+      end
+    end
+  end
+
+  assign open_full = event_word && (open_next.new_words == 6'(WORDS));
+
+  // Waiting block closed by its tail word
+  always_comb begin
+    wait_tailed            = wait_q;
+    wait_tailed.has_tail   = !st_lost;
+    wait_tailed.tail_count = st_count;
+  end
+
+  // Last block of a track, closed without a tail
+  always_comb begin
+    if (event_word) begin
+      last_entry = open_next;
+    end else if (wait_valid_q) begin
+      last_entry = wait_q;
+    end else begin
+      last_entry = open_q;
+    end
+    last_entry.ends_track = 1'b1;
+    last_entry.has_tail   = 1'b0;
+    last_entry.tail_count = 6'd0;
+  end
+
+  always_comb begin
+    final_entry             = '0;
+    final_entry.final_entry = 1'b1;
+    final_entry.track       = cut_track_q;
+  end
+
+  // Up to two entries per event: a tailed block, then a track's last block
+  always_comb begin
+    push_first   = 1'b0;
+    push_second  = 1'b0;
+    first_entry  = wait_tailed;
+    second_entry = last_entry;
+    if (event_word && track_open_q && wait_valid_q) begin
+      push_first  = 1'b1;
+      push_second = event_end;
+    end else if (event_end) begin
+      push_first  = 1'b1;
+      first_entry = last_entry;
+    end else if (event_final) begin
+      push_first  = 1'b1;
+      first_entry = final_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      track_open_q   <= 1'b0;
+      cut_track_q    <= 20'd0;
+      word_count_q   <= 21'd0;
+      wait_valid_q   <= 1'b0;
+      last_written_q <= 1'b0;
+    end else begin
+      if (event_word) begin
+        track_open_q   <= 1'b1;
+        word_count_q   <= (track_open_q ? word_count_q : 21'd0) + 21'd1;
+        last_written_q <= !st_lost;
+        wait_valid_q   <= open_full;
+      end
+      if (event_end) begin
+        track_open_q <= 1'b0;
+        wait_valid_q <= 1'b0;
+        cut_track_q  <= cut_track_q + 20'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_word) begin
+      last_slot_q <= st_slot;
+      if (open_full) begin
+        wait_q <= open_next;
+      end else begin
+        open_q <= open_next;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Entry queue
+  // ----------------------------------------------------------------------------
+  // Eight entries cover the blocks that the store can hold. Tracks of only a
+  // few words arriving faster than the lanes finish them are not covered.
+  block_entry_t [DEPTH-1:0] queue_q;
+  logic [2:0]               write_pointer_q;
+  logic [2:0]               read_pointer_q;
+  logic [3:0]               queue_count_q;
+  logic                     pop;
+  block_entry_t             head;
+  logic                     head_valid;
+
+  assign head       = queue_q[read_pointer_q];
+  assign head_valid = (queue_count_q != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (push_first) begin
+      queue_q[write_pointer_q] <= first_entry;
+    end
+    if (push_second) begin
+      queue_q[write_pointer_q + 3'd1] <= second_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      write_pointer_q <= 3'd0;
+      read_pointer_q  <= 3'd0;
+      queue_count_q   <= 4'd0;
+    end else begin
+      write_pointer_q <= write_pointer_q + 3'(push_first) + 3'(push_second);
+      read_pointer_q  <= read_pointer_q + 3'(pop);
+      queue_count_q   <= queue_count_q + 4'(push_first) + 4'(push_second) - 4'(pop);
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Issue
+  // ----------------------------------------------------------------------------
+  logic             end_pending_q;
+  logic [19:0]      end_track_q;
+  logic [2:0]       lane_round_q;
+  logic [LANES-1:0] lane_open;
+  logic [LANES-1:0] lane_pick;
+  logic             lane_any;
+  logic [2:0]       lane_index;
+  logic             head_block;
+  logic             bank_wait;
+  logic             issue_block;
+  logic             issue_discard;
+  logic             issue_final;
+  logic             issue_end;
+
+  assign lane_open = blk_ready & lane_room;
+
+  always_comb begin
+    lane_pick  = '0;
+    lane_any   = 1'b0;
+    lane_index = 3'd0;
+    for (int n = 0; n < LANES; n++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (!lane_any && lane_open[i] && ((32'(lane_round_q) + n) % LANES == i)) begin
+          lane_pick[i] = 1'b1;
+          lane_index   = 3'(i);
+          lane_any     = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The first block of a track waits while its bank still counts an older track.
+  assign head_block    = head_valid && !head.final_entry && !end_pending_q;
+  assign bank_wait     = head.first_block && bank_active[head.track[0]];
+  assign issue_end     = end_pending_q && ord_ready;
+  assign issue_final   = head_valid && head.final_entry && !end_pending_q && ord_ready;
+  assign issue_discard = head_block && !bank_wait && head.discard && ord_ready;
+  assign issue_block   = head_block && !bank_wait && !head.discard && lane_any && ord_ready;
+  assign pop           = issue_final || issue_discard || issue_block;
+
+  always_comb begin
+    ord_valid = 1'b0;
+    ord_type  = ORDER_BLOCK;
+    ord_lane  = lane_index;
+    ord_track = head.track;
+    ord_bank  = head.track[0];
+    if (end_pending_q) begin
+      ord_valid = 1'b1;
+      ord_type  = ORDER_TRACK_END;
+      ord_track = end_track_q;
+      ord_bank  = end_track_q[0];
+    end else if (head_valid && head.final_entry) begin
+      ord_valid = 1'b1;
+      ord_type  = ORDER_FINAL;
+    end else if (head_block && !bank_wait) begin
+      ord_valid = head.discard || lane_any;
+      ord_type  = head.discard ? ORDER_DISCARD : ORDER_BLOCK;
+    end
+  end
+
+  assign blk_valid      = (head_block && !bank_wait && !head.discard && ord_ready) ? lane_pick : '0;
+  assign blk_first_slot = head.first_slot;
+  assign blk_has_warmup = head.has_warmup;
+  assign blk_new_words  = head.new_words;
+  assign blk_last_count = head.last_count;
+  assign blk_has_tail   = head.has_tail;
+  assign blk_tail_count = head.tail_count;
+  assign blk_start_pos  = {head.start_word, 5'd0};
+  assign blk_bank       = head.track[0];
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      end_pending_q <= 1'b0;
+      lane_round_q  <= 3'd0;
+    end else begin
+      if (issue_end) begin
+        end_pending_q <= 1'b0;
+      end else if ((issue_block || issue_discard) && head.ends_track) begin
+        end_pending_q <= 1'b1;
+      end
+      if (issue_block) begin
+        lane_round_q <= (lane_index == 3'(LANES - 1)) ? 3'd0 : lane_index + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((issue_block || issue_discard) && head.ends_track) begin
+      end_track_q <= head.track;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Bookkeeping pulses
+  // ----------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      bank_take        <= 1'b0;
+      block_dispatched <= 1'b0;
+      track_ended      <= 1'b0;
+      discarded_block  <= 1'b0;
+    end else begin
+      bank_take        <= (issue_block || issue_discard) && head.first_block;
+      block_dispatched <= issue_block;
+      track_ended      <= issue_end;
+      discarded_block  <= issue_discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_bank       <= head.track[0];
+    take_track      <= head.track;
+    dispatched_bank <= head.track[0];
+    ended_bank      <= end_track_q[0];
+  end
+
+  // ----------------------------------------------------------------------------
+  // Store hold
+  // ----------------------------------------------------------------------------
+  // Delayed by two cycles so that a lane that takes a block has raised its own
+  // hold before the dispatcher lets go of the slots.
+  logic             hold_now_valid;
+  logic [6:0]       hold_now_slot;
+  logic [1:0]       hold_valid_q;
+  logic [1:0][6:0]  hold_slot_q;
+
+  always_comb begin
+    hold_now_valid = 1'b1;
+    if (head_valid && !head.final_entry) begin
+      hold_now_slot = head.hold_slot;
+    end else if (wait_valid_q) begin
+      hold_now_slot = wait_q.hold_slot;
+    end else begin
+      hold_now_slot  = open_q.hold_slot;
+      hold_now_valid = track_open_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid_q <= '0;
+    end else begin
+      hold_valid_q <= {hold_valid_q[0], hold_now_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_slot_q <= {hold_slot_q[0], hold_now_slot};
+  end
+
+  assign hold_valid = hold_valid_q[1];
+  assign hold_slot  = hold_slot_q[1];
+
+  assign dispatch_idle = !st_valid && !track_open_q && !head_valid && !end_pending_q;
+
+endmodule
