@@ -64,25 +64,646 @@ module msd_stitch #(
   output logic                                stitch_idle
 );
 
-  assign lane_room     = '0;
-  assign ord_ready     = 1'b0;
-  assign cnt_valid     = 1'b0;
-  assign cnt_bank      = 1'b0;
-  assign cnt_wedge     = '0;
-  assign cnt_bits      = '0;
-  assign cnt_events    = '0;
-  assign cnt_bursts    = '0;
-  assign cnt_nf        = '0;
-  assign class_pulse   = '0;
-  assign sp_valid      = 1'b0;
-  assign sp_type       = '0;
-  assign sp_first      = '0;
-  assign sp_last       = '0;
-  assign sp_errors     = '0;
-  assign sp_track      = '0;
-  assign block_retired = 1'b0;
-  assign retired_bank  = 1'b0;
-  assign dropped_span  = '0;
-  assign stitch_idle   = 1'b1;
+  localparam int OW           = OFFSET_WIDTH;
+  localparam int RECORD_WIDTH = 3 + 2 * OW + 16;
+  localparam int BLOCK_LENGTH = 32 * WORDS;
+
+  localparam logic [2:0] KIND_END  = 3'd0;
+  localparam logic [2:0] KIND_SPAN = 3'd1;
+
+  logic       clear;
+  logic [3:0] gap_used;
+
+  assign clear    = rst || start;
+  assign gap_used = (gap == 4'd0) ? 4'd1 : gap;
+
+  // ==========================================================================
+  // Lane queues
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [2:0]    kind;
+    logic [OW-1:0] first;
+    logic [OW-1:0] last;
+    logic [7:0]    errors;
+    logic [7:0]    wedge;
+  } record_t;
+
+  record_t [LANES-1:0] queue_head;
+  logic    [LANES-1:0] queue_empty;
+  logic    [LANES-1:0] queue_pop;
+  logic    [LANES-1:0] queue_push;
+  logic    [LANES-1:0] span_drop;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
+    logic [5:0] free;
+    logic [1:0] outstanding;
+    logic       is_span;
+    logic       is_end;
+
+    assign is_span          = (rec_kind[lane] == KIND_SPAN);
+    assign is_end           = (rec_kind[lane] == KIND_END);
+    assign span_drop[lane]  = rec_valid[lane] && is_span && (free < 6'd10);
+    assign queue_push[lane] = rec_valid[lane] && !span_drop[lane];
+
+    msd_stitch_queue #(.WIDTH(RECORD_WIDTH), .DEPTH(32)) u_queue (
+      .clk       (clk),
+      .clear     (clear),
+      .push      (queue_push[lane]),
+      .push_data ({rec_kind[lane], rec_first[lane], rec_last[lane], rec_errors[lane], rec_wedge[lane]}),
+      .pop       (queue_pop[lane]),
+      .head      (queue_head[lane]),
+      .empty     (queue_empty[lane]),
+      .free      (free)
+    );
+
+    // A span is taken only with 10 free entries, and a lane holds at most two
+    // unfinished blocks, so their fragments and END records always fit.
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        outstanding <= '0;
+      end else if (lane_taken[lane] && !(rec_valid[lane] && is_end)) begin
+        outstanding <= outstanding + 2'd1;
+      end else if (!lane_taken[lane] && rec_valid[lane] && is_end) begin
+        outstanding <= outstanding - 2'd1;
+      end
+    end
+
+    assign lane_room[lane] = (outstanding < 2'd2) && (free >= 6'd10);
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      dropped_span <= '0;
+    end else begin
+      dropped_span <= span_drop;
+    end
+  end
+
+  // ==========================================================================
+  // Order queue
+  // ==========================================================================
+
+  logic        order_empty;
+  logic        order_full;
+  logic        order_pop;
+  logic [1:0]  order_type;
+  logic [2:0]  order_lane;
+  logic [19:0] order_track;
+  logic        order_bank;
+  logic [2:0]  order_count;
+
+  assign ord_ready = !order_full;
+
+  msd_lane_fifo #(.WIDTH(26), .DEPTH(4)) u_order_fifo (
+    .clk       (clk),
+    .clear     (clear),
+    .push      (ord_valid && ord_ready),
+    .push_data ({ord_type, ord_lane, ord_track, ord_bank}),
+    .pop       (order_pop),
+    .head      ({order_type, order_lane, order_track, order_bank}),
+    .empty     (order_empty),
+    .full      (order_full),
+    .count     (order_count)
+  );
+
+  // ==========================================================================
+  // Item pipeline: cluster closes, spans and track ends in order
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    ITEM_CLOSE_EVENT,
+    ITEM_CLOSE_DEFECT,
+    ITEM_SPAN,
+    ITEM_TRACK_END,
+    ITEM_FINAL
+  } item_type_t;
+
+  typedef struct packed {
+    item_type_t  kind;
+    logic [25:0] first;
+    logic [25:0] last;
+    logic [7:0]  errors;
+    logic [7:0]  wedge;
+    logic        bank;
+    logic [19:0] track;
+  } item_t;
+
+  logic        issue_valid;
+  item_t       issue;
+  logic        issue_push;
+  item_t       issue_next;
+  logic        classify_valid;
+  item_t       classify;
+  logic [25:0] classify_length;
+  logic        classify_take;
+  logic        classify_done;
+  logic        merge_valid;
+  item_t       merge;
+  logic        merge_done;
+  logic        count_busy;
+
+  assign classify_take = issue_valid && (!classify_valid || classify_done);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      issue_valid    <= 1'b0;
+      classify_valid <= 1'b0;
+    end else begin
+      if (issue_push) begin
+        issue_valid <= 1'b1;
+      end else if (classify_take) begin
+        issue_valid <= 1'b0;
+      end
+      if (classify_take) begin
+        classify_valid <= 1'b1;
+      end else if (classify_done) begin
+        classify_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_push) begin
+      issue <= issue_next;
+    end
+    if (classify_take) begin
+      classify        <= issue;
+      classify_length <= issue.last - issue.first;
+    end
+  end
+
+  // Classify and count
+  logic burst;
+  logic needs_count;
+  logic needs_merge;
+
+  assign burst       = (classify_length >= 26'd7);
+  assign needs_count = (classify.kind == ITEM_CLOSE_EVENT) || ((classify.kind == ITEM_CLOSE_DEFECT) && burst);
+  assign needs_merge = (classify.kind != ITEM_CLOSE_EVENT) && ((classify.kind != ITEM_CLOSE_DEFECT) || burst);
+
+  assign classify_done = classify_valid && !(needs_count && count_busy) && !(needs_merge && merge_valid);
+
+  assign count_busy = cnt_valid && !cnt_ready;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      cnt_valid   <= 1'b0;
+      class_pulse <= '0;
+    end else begin
+      class_pulse <= '0;
+      if (classify_done && needs_count) begin
+        cnt_valid <= 1'b1;
+      end else if (cnt_ready) begin
+        cnt_valid <= 1'b0;
+      end
+      if (classify_done && (classify.kind == ITEM_CLOSE_EVENT)) begin
+        if (classify_length == 26'd0) begin
+          class_pulse <= 5'b00001;
+        end else if (classify_length == 26'd1) begin
+          class_pulse <= 5'b00010;
+        end else if (classify_length == 26'd2) begin
+          class_pulse <= 5'b00100;
+        end else if (burst) begin
+          class_pulse <= 5'b10000;
+        end else begin
+          class_pulse <= 5'b01000;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (classify_done && needs_count) begin
+      cnt_bank   <= classify.bank;
+      cnt_wedge  <= classify.wedge;
+      cnt_events <= 11'(classify.kind == ITEM_CLOSE_EVENT);
+      cnt_bursts <= 11'(classify.kind == ITEM_CLOSE_DEFECT);
+    end
+  end
+
+  assign cnt_bits = '0;
+  assign cnt_nf   = '0;
+
+  // ==========================================================================
+  // Span merge
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    MERGE_CALC,
+    MERGE_APPLY,
+    MERGE_MARK
+  } merge_state_t;
+
+  merge_state_t merge_state;
+  logic         pending_valid;
+  logic [25:0]  pending_first;
+  logic [25:0]  pending_last;
+  logic [7:0]   pending_errors;
+  logic [25:0]  merge_distance;
+  logic [8:0]   merge_sum;
+  logic         output_free;
+  logic         merge_join;
+
+  assign output_free = !sp_valid || sp_ready;
+  assign merge_join  = pending_valid && (merge_distance <= pad_along);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      merge_valid   <= 1'b0;
+      merge_state   <= MERGE_CALC;
+      pending_valid <= 1'b0;
+      sp_valid      <= 1'b0;
+    end else begin
+      if (sp_valid && sp_ready) begin
+        sp_valid <= 1'b0;
+      end
+
+      if (classify_done && needs_merge) begin
+        merge_valid <= 1'b1;
+        merge_state <= MERGE_CALC;
+      end else if (merge_valid) begin
+        case (merge_state)
+          MERGE_CALC: begin
+            merge_state <= (merge.kind == ITEM_SPAN) ? MERGE_APPLY : MERGE_MARK;
+          end
+
+          // Span joins the pending one, or pushes it out
+          MERGE_APPLY: begin
+            if (merge_join) begin
+              merge_valid <= 1'b0;
+            end else if (!pending_valid || output_free) begin
+              pending_valid <= 1'b1;
+              merge_valid   <= 1'b0;
+              if (pending_valid) begin
+                sp_valid <= 1'b1;
+              end
+            end
+          end
+
+          // Track end or final: pending span first, then the mark
+          default: begin
+            if (output_free) begin
+              sp_valid <= 1'b1;
+              if (pending_valid) begin
+                pending_valid <= 1'b0;
+              end else begin
+                merge_valid <= 1'b0;
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (classify_done && needs_merge) begin
+      merge <= classify;
+    end
+    if (merge_valid && (merge_state == MERGE_CALC)) begin
+      merge_distance <= merge.first - pending_last;
+      merge_sum      <= {1'b0, pending_errors} + {1'b0, merge.errors};
+    end
+    if (merge_valid && (merge_state == MERGE_APPLY)) begin
+      if (merge_join) begin
+        pending_last   <= merge.last;
+        pending_errors <= merge_sum[8] ? 8'hFF : merge_sum[7:0];
+      end else if (!pending_valid || output_free) begin
+        pending_first  <= merge.first;
+        pending_last   <= merge.last;
+        pending_errors <= merge.errors;
+        sp_type        <= 2'd0;
+        sp_first       <= pending_first;
+        sp_last        <= pending_last;
+        sp_errors      <= pending_errors;
+        sp_track       <= merge.track;
+      end
+    end
+    if (merge_valid && (merge_state == MERGE_MARK) && output_free) begin
+      sp_track <= merge.track;
+      if (pending_valid) begin
+        sp_type   <= 2'd0;
+        sp_first  <= pending_first;
+        sp_last   <= pending_last;
+        sp_errors <= pending_errors;
+      end else begin
+        sp_type   <= (merge.kind == ITEM_FINAL) ? 2'd2 : 2'd1;
+        sp_first  <= '0;
+        sp_last   <= '0;
+        sp_errors <= '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Order processing
+  // ==========================================================================
+
+  typedef enum logic [3:0] {
+    STATE_IDLE,
+    STATE_FETCH,
+    STATE_ABSOLUTE,
+    STATE_DISTANCE,
+    STATE_DISPATCH,
+    STATE_CLOSE_EVENT,
+    STATE_CLOSE_DEFECT,
+    STATE_APPLY,
+    STATE_LEAD_CLOSE,
+    STATE_SPAN,
+    STATE_RETIRE,
+    STATE_MARK
+  } state_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [25:0] first;
+    logic [25:0] last;
+    logic [7:0]  errors;
+    logic [7:0]  wedge;
+  } cluster_t;
+
+  state_t      state;
+  state_t      after_close;
+  logic [1:0]  current_type;
+  logic [2:0]  current_lane;
+  logic [19:0] current_track;
+  logic        current_bank;
+  logic [25:0] block_start;
+  logic        lead_done_event;
+  logic        lead_done_defect;
+  cluster_t    open_event;
+  cluster_t    open_defect;
+  logic        retire_pending;
+  logic        retire_bank_pending;
+
+  record_t     record;
+  logic [25:0] record_first;
+  logic [25:0] record_last;
+  logic [25:0] record_distance;
+  logic        record_defect;
+  logic        record_lead;
+  logic        record_trail;
+  logic        record_join;
+  cluster_t    open_selected;
+  logic        pipeline_empty;
+  logic [7:0]  lane_waiting;
+  record_t     lane_record [8];
+
+  assign lane_waiting = 8'(~queue_empty);
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_head
+    if (lane < LANES) begin : g_used
+      assign lane_record[lane] = queue_head[lane];
+    end else begin : g_unused
+      assign lane_record[lane] = '0;
+    end
+  end
+
+  assign record_defect  = record.kind[0];
+  assign record_lead    = record.kind[1];
+  assign record_trail   = record.kind[2];
+  assign open_selected  = record_defect ? open_defect : open_event;
+  assign record_join    = open_selected.valid && (record_distance <= 26'(gap_used));
+  assign pipeline_empty = !issue_valid && !classify_valid && !cnt_valid;
+
+  assign order_pop = (state == STATE_IDLE) && !order_empty;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pop
+    assign queue_pop[lane] = (state == STATE_FETCH) && (current_lane == 3'(lane)) && !queue_empty[lane];
+  end
+
+  // Close items
+  always_comb begin
+    issue_push = 1'b0;
+    issue_next = '0;
+    issue_next.bank  = current_bank;
+    issue_next.track = current_track;
+    case (state)
+      STATE_CLOSE_EVENT: begin
+        issue_push        = open_event.valid && !issue_valid;
+        issue_next.kind   = ITEM_CLOSE_EVENT;
+        issue_next.first  = open_event.first;
+        issue_next.last   = open_event.last;
+        issue_next.errors = open_event.errors;
+        issue_next.wedge  = open_event.wedge;
+      end
+      STATE_CLOSE_DEFECT: begin
+        issue_push        = open_defect.valid && !issue_valid;
+        issue_next.kind   = ITEM_CLOSE_DEFECT;
+        issue_next.first  = open_defect.first;
+        issue_next.last   = open_defect.last;
+        issue_next.errors = open_defect.errors;
+        issue_next.wedge  = open_defect.wedge;
+      end
+      STATE_LEAD_CLOSE: begin
+        issue_push        = !issue_valid;
+        issue_next.kind   = record_defect ? ITEM_CLOSE_DEFECT : ITEM_CLOSE_EVENT;
+        issue_next.first  = open_selected.first;
+        issue_next.last   = open_selected.last;
+        issue_next.errors = open_selected.errors;
+        issue_next.wedge  = open_selected.wedge;
+      end
+      STATE_SPAN: begin
+        issue_push        = !issue_valid;
+        issue_next.kind   = ITEM_SPAN;
+        issue_next.first  = record_first;
+        issue_next.last   = record_last;
+        issue_next.errors = record.errors;
+      end
+      STATE_MARK: begin
+        issue_push      = !issue_valid;
+        issue_next.kind = (current_type == 2'd3) ? ITEM_FINAL : ITEM_TRACK_END;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  logic close_event_done;
+  logic close_defect_done;
+
+  assign close_event_done  = !open_event.valid || !issue_valid;
+  assign close_defect_done = !open_defect.valid || !issue_valid;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      state              <= STATE_IDLE;
+      block_start        <= '0;
+      open_event.valid   <= 1'b0;
+      open_defect.valid  <= 1'b0;
+      retire_pending     <= 1'b0;
+      block_retired      <= 1'b0;
+    end else begin
+      block_retired <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (!order_empty) begin
+            current_type     <= order_type;
+            current_lane     <= order_lane;
+            current_track    <= order_track;
+            current_bank     <= order_bank;
+            lead_done_event  <= 1'b0;
+            lead_done_defect <= 1'b0;
+            case (order_type)
+              2'd0: begin
+                state <= STATE_FETCH;
+              end
+              2'd3: begin
+                state <= STATE_MARK;
+              end
+              default: begin
+                state       <= STATE_CLOSE_EVENT;
+                after_close <= STATE_RETIRE;
+              end
+            endcase
+          end
+        end
+
+        STATE_FETCH: begin
+          if (lane_waiting[current_lane]) begin
+            record <= lane_record[current_lane];
+            state  <= STATE_ABSOLUTE;
+          end
+        end
+
+        STATE_ABSOLUTE: begin
+          record_first <= block_start + 26'(record.first);
+          record_last  <= block_start + 26'(record.last);
+          state        <= STATE_DISTANCE;
+        end
+
+        STATE_DISTANCE: begin
+          record_distance <= record_first - open_selected.last;
+          state           <= STATE_DISPATCH;
+        end
+
+        // Leading fragments decide the open cluster of their kind; any other
+        // record means the open cluster can no longer be joined.
+        STATE_DISPATCH: begin
+          if (record.kind == KIND_END) begin
+            state       <= lead_done_event ? (lead_done_defect ? STATE_RETIRE : STATE_CLOSE_DEFECT)
+                                           : STATE_CLOSE_EVENT;
+            after_close <= STATE_RETIRE;
+          end else if (record.kind == KIND_SPAN) begin
+            state       <= lead_done_defect ? STATE_SPAN : STATE_CLOSE_DEFECT;
+            after_close <= STATE_SPAN;
+          end else begin
+            after_close <= STATE_APPLY;
+            if (record_lead && record_join) begin
+              state <= STATE_APPLY;
+            end else if (record_lead || !(record_defect ? lead_done_defect : lead_done_event)) begin
+              state <= record_defect ? STATE_CLOSE_DEFECT : STATE_CLOSE_EVENT;
+            end else begin
+              state <= STATE_APPLY;
+            end
+          end
+        end
+
+        STATE_CLOSE_EVENT: begin
+          if (close_event_done) begin
+            open_event.valid <= 1'b0;
+            lead_done_event  <= 1'b1;
+            if ((after_close == STATE_RETIRE) && !lead_done_defect) begin
+              state <= STATE_CLOSE_DEFECT;
+            end else begin
+              state <= after_close;
+            end
+          end
+        end
+
+        STATE_CLOSE_DEFECT: begin
+          if (close_defect_done) begin
+            open_defect.valid <= 1'b0;
+            lead_done_defect  <= 1'b1;
+            state             <= after_close;
+          end
+        end
+
+        // Join, or open the fragment as a new cluster
+        STATE_APPLY: begin
+          if (record_defect) begin
+            lead_done_defect <= 1'b1;
+          end else begin
+            lead_done_event <= 1'b1;
+          end
+          state <= (record_lead && !record_trail) ? STATE_LEAD_CLOSE : STATE_FETCH;
+          if (record_defect) begin
+            open_defect.valid <= 1'b1;
+            open_defect.last  <= record_last;
+            open_defect.wedge <= record.wedge;
+            if (record_lead && record_join) begin
+              open_defect.errors <= (9'(open_defect.errors) + 9'(record.errors) > 9'd255) ? 8'hFF
+                                    : open_defect.errors + record.errors;
+            end else begin
+              open_defect.first  <= record_first;
+              open_defect.errors <= record.errors;
+            end
+          end else begin
+            open_event.valid <= 1'b1;
+            open_event.last  <= record_last;
+            open_event.wedge <= record.wedge;
+            if (record_lead && record_join) begin
+              open_event.errors <= (9'(open_event.errors) + 9'(record.errors) > 9'd255) ? 8'hFF
+                                   : open_event.errors + record.errors;
+            end else begin
+              open_event.first  <= record_first;
+              open_event.errors <= record.errors;
+            end
+          end
+        end
+
+        STATE_LEAD_CLOSE: begin
+          if (!issue_valid) begin
+            if (record_defect) begin
+              open_defect.valid <= 1'b0;
+            end else begin
+              open_event.valid <= 1'b0;
+            end
+            state <= STATE_FETCH;
+          end
+        end
+
+        STATE_SPAN: begin
+          if (!issue_valid) begin
+            state <= STATE_FETCH;
+          end
+        end
+
+        // Retire a block once the next entry has closed what it left open,
+        // so its bank never turns ready ahead of those counts
+        STATE_RETIRE: begin
+          if (pipeline_empty) begin
+            block_retired  <= retire_pending;
+            retired_bank   <= retire_bank_pending;
+            retire_pending <= (current_type == 2'd0);
+            if (current_type == 2'd0) begin
+              retire_bank_pending <= current_bank;
+            end
+            if (current_type == 2'd2) begin
+              block_start <= '0;
+              state       <= STATE_MARK;
+            end else begin
+              block_start <= block_start + 26'(BLOCK_LENGTH);
+              state       <= STATE_IDLE;
+            end
+          end
+        end
+
+        STATE_MARK: begin
+          if (!issue_valid) begin
+            state <= STATE_IDLE;
+          end
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign stitch_idle = (state == STATE_IDLE) && order_empty && pipeline_empty && !merge_valid &&
+                       !sp_valid && !pending_valid && (&queue_empty);
 
 endmodule
