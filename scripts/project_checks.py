@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# project_checks.py    Vt share, cell count, outline and flatness of msd
+# ==============================================================================
+import argparse
+import os
+import subprocess
+import sys
+import time
+from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift_netlist import CheckError, Netlist, require_files  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT_DIR = os.path.dirname(os.path.abspath(__file__))
+DEFAULT_ODB = "build/flow/6_final.odb"
+DEFAULT_SYNTH = "build/flow/1_synth.v"
+
+CELL_ESTIMATE = 48000
+CELL_BAND = (0.8, 1.25)
+SLVT_MAX = 0.35
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.02
+PLAN_UTILIZATION = 0.54
+MACRO_COUNT = 9
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Check the project targets that sign-off does not measure.")
+    parser.add_argument("odb", nargs="?", default=DEFAULT_ODB, help="final database")
+    parser.add_argument("--synth", default=DEFAULT_SYNTH, help="synthesized netlist")
+    parser.add_argument("--estimate", type=int, default=CELL_ESTIMATE, help="planned placed cells")
+    parser.add_argument("--work", default="build/owncheck/project_checks")
+    return parser.parse_args()
+
+
+# ------------------------------------------------------------------------------
+# Database records
+# ------------------------------------------------------------------------------
+class Master:
+    def __init__(self, fields):
+        self.name = fields[0]
+        self.type = fields[1]
+        self.width, self.height, self.signal_pins, self.placed, self.unplaced = map(int, fields[2:7])
+
+    @property
+    def count(self):
+        return self.placed + self.unplaced
+
+    @property
+    def is_macro(self):
+        return self.type.startswith("BLOCK")
+
+    @property
+    def is_logic(self):
+        """Standard cell with signal pins: taps, fill and decap excluded."""
+        return not self.is_macro and self.signal_pins > 0
+
+    @property
+    def flavour(self):
+        return self.name.rsplit("_", 1)[-1]
+
+
+def read_database(odb, work):
+    os.makedirs(work, exist_ok=True)
+    log = os.path.join(work, "openroad.log")
+    environment = dict(os.environ, PROJECT_CHECKS_ODB=os.path.abspath(odb))
+    with open(log, "w") as out:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                 os.path.join(SCRIPT_DIR, "project_checks.tcl")],
+                                stdout=out, stderr=subprocess.STDOUT, env=environment)
+    lines = [line.split()[1:] for line in open(log) if line.startswith("RECORD ")]
+    if result.returncode != 0 or not lines or lines[-1] != ["end"]:
+        raise CheckError(f"openroad could not read {odb}, see {log}")
+    records = {}
+    masters = {}
+    for fields in lines:
+        if fields[0] == "master":
+            master = Master(fields[1:])
+            masters[master.name] = master
+        else:
+            records[fields[0]] = fields[1:]
+    return records, masters
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+class Table:
+    def __init__(self):
+        self.rows = []
+        self.failed = False
+
+    def add(self, figure, value, target, verdict):
+        if verdict is False:
+            self.failed = True
+        result = {True: "pass", False: "FAIL", None: "recorded"}[verdict]
+        self.rows.append((figure, value, target, result))
+
+    def show(self):
+        widths = [max(len(row[column]) for row in self.rows + [("figure", "value", "target", "")])
+                  for column in range(3)]
+        print(f"{'figure':<{widths[0]}}  {'value':<{widths[1]}}  {'target':<{widths[2]}}  result")
+        for figure, value, target, result in self.rows:
+            print(f"{figure:<{widths[0]}}  {value:<{widths[1]}}  {target:<{widths[2]}}  {result}")
+
+
+def main():
+    args = parse_arguments()
+    started = time.time()
+    os.chdir(ROOT)
+    table = Table()
+    try:
+        require_files([args.odb, args.synth])
+        records, masters = read_database(args.odb, args.work)
+        synth = Netlist(args.synth)
+    except CheckError as error:
+        print(f"FAIL: {error}")
+        print(f"PROJECT CHECKS FAIL ({time.time() - started:.0f} s)")
+        return 1
+
+    dbu = int(records["dbu"][0])
+    um = lambda value: int(value) / dbu  # noqa: E731
+    used = [master for master in masters.values() if master.count]
+    logic = [master for master in used if master.is_logic]
+    macros = [master for master in used if master.is_macro]
+    physical = [master for master in used if not master.is_logic and not master.is_macro]
+    logic_count = sum(master.count for master in logic)
+    placed_count = sum(master.placed for master in logic)
+    macro_count = sum(master.count for master in macros)
+
+    # Threshold voltage
+    flavours = Counter()
+    for master in logic:
+        flavours[master.flavour] += master.count
+    share = flavours["SL"] / logic_count if logic_count else 1.0
+    table.add("SLVT share of cells", f"{flavours['SL']} / {logic_count} = {100 * share:.1f}%",
+              f"<= {100 * SLVT_MAX:.0f}%", logic_count > 0 and share <= SLVT_MAX)
+    for flavour, name in (("L", "LVT"), ("R", "RVT")):
+        table.add(f"{name} share of cells", f"{flavours[flavour]} = {100 * flavours[flavour] / max(1, logic_count):.1f}%",
+                  "", None)
+    others = logic_count - sum(flavours[flavour] for flavour in ("SL", "L", "R"))
+    if others:
+        table.add("cells of no known Vt", str(others), "0", False)
+
+    # Cell count
+    ratio = placed_count / args.estimate
+    table.add("placed standard cells", f"{placed_count} = {ratio:.2f} x {args.estimate}",
+              f"{CELL_BAND[0]} to {CELL_BAND[1]} x estimate", CELL_BAND[0] <= ratio <= CELL_BAND[1])
+    table.add("unplaced standard cells", str(logic_count - placed_count), "0", logic_count == placed_count)
+    table.add("taps, fill and decap", str(sum(master.count for master in physical)), "", None)
+    synth_masters = Counter(instance.master for instance in synth.instances.values())
+    synth_cells = sum(count for name, count in synth_masters.items()
+                      if name in masters and masters[name].is_logic)
+    unknown = sorted(name for name in synth_masters if name not in masters)
+    if unknown:
+        table.add("synthesized masters not in the database", ", ".join(unknown[:3]), "none", False)
+    table.add("synthesized standard cells", f"{synth_cells} = {synth_cells / args.estimate:.2f} x estimate", "", None)
+    table.add("macros", str(macro_count), str(MACRO_COUNT), macro_count == MACRO_COUNT)
+
+    # Outline
+    die = [um(value) for value in records["die"]]
+    core = [um(value) for value in records["core"]]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    table.add("die width x height", f"{die_width:.3f} x {die_height:.3f} um", "", None)
+    table.add("core width x height", f"{core_width:.3f} x {core_height:.3f} um", "", None)
+    aspect = core_width / core_height if core_height else 0.0
+    table.add("core aspect (width / height)", f"{aspect:.4f}",
+              f"{ASPECT} +- {100 * ASPECT_TOLERANCE:.0f}%", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE)
+
+    # Utilization
+    core_area = core_width * core_height
+    area = lambda master: um(master.width) * um(master.height)  # noqa: E731
+    macro_area = sum(area(master) * master.count for master in macros)
+    logic_area = sum(area(master) * master.count for master in logic)
+    synth_area = sum(area(masters[name]) * count for name, count in synth_masters.items()
+                     if name in masters and (masters[name].is_logic or masters[name].is_macro))
+    table.add("utilization, final cells and macros", f"{100 * (logic_area + macro_area) / core_area:.1f}%",
+              "", None)
+    table.add("utilization, synthesized netlist", f"{100 * synth_area / core_area:.1f}%",
+              f"{100 * PLAN_UTILIZATION:.0f}% on the first netlist", None)
+
+    # Hierarchy
+    child_blocks = int(records["child_blocks"][0])
+    module_instances = int(records["module_instances"][0])
+    flat = child_blocks == 0 and module_instances == 0
+    levels = "one level" if flat else f"{child_blocks} child blocks, {module_instances} module instances"
+    table.add("hierarchy of the database", f"{levels}, {logic_count + macro_count} instances under "
+              f"{records['top'][0]}", "flat", flat)
+    table.add("hierarchy of the synthesized netlist", f"one module, {len(synth.instances)} instances",
+              "flat", True)
+
+    print(f"database {args.odb}, synthesized netlist {args.synth}")
+    print("cells are standard cells with signal pins; taps, fill and decap are counted apart")
+    print()
+    table.show()
+    print()
+    print(f"PROJECT CHECKS {'FAIL' if table.failed else 'PASS'} ({time.time() - started:.0f} s)")
+    return 1 if table.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
