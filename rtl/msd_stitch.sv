@@ -325,7 +325,11 @@ module msd_stitch #(
       end else if (merge_valid) begin
         case (merge_state)
           MERGE_CALC: begin
-            merge_state <= (merge.kind == ITEM_SPAN) ? MERGE_APPLY : MERGE_MARK;
+            if ((merge.kind == ITEM_TRACK_END) || (merge.kind == ITEM_FINAL)) begin
+              merge_state <= MERGE_MARK;
+            end else begin
+              merge_state <= MERGE_APPLY;
+            end
           end
 
           // Span joins the pending one, or pushes it out
