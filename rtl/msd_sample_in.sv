@@ -240,8 +240,18 @@ module msd_sample_in
   logic        final_pending_q;
 
   assign out_wchg  = word_complete ? (tag_wchg_q || record_change) : tag_wchg_q;
-  assign out_woff  = (word_complete && record_change) ? fill_q : tag_woff_q;
-  assign out_wnew  = (word_complete && record_change) ? beat_wedge_q : tag_wnew_q;
+  // Offset and new wedge read zero in a word without a change
+  always_comb begin
+    out_woff = 5'd0;
+    out_wnew = 8'd0;
+    if (word_complete && record_change) begin
+      out_woff = fill_q;
+      out_wnew = beat_wedge_q;
+    end else if (tag_wchg_q) begin
+      out_woff = tag_woff_q;
+      out_wnew = tag_wnew_q;
+    end
+  end
   assign out_count = word_complete ? 6'd32 : {1'b0, fill_q};
 
   always_ff @(posedge clk) begin
