@@ -10,12 +10,12 @@ import time
 from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import CheckError, Netlist, require_files  # noqa: E402
+from scan_shift_netlist import CheckError, Netlist, flow_output, require_files  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT_DIR = os.path.dirname(os.path.abspath(__file__))
-DEFAULT_ODB = "build/flow/6_final.odb"
-DEFAULT_SYNTH = "build/flow/1_synth.v"
+DEFAULT_ODB = flow_output("odb")
+DEFAULT_SYNTH = flow_output("synth")
 
 CELL_ESTIMATE = 48000
 CELL_BAND = (0.8, 1.25)

@@ -10,10 +10,10 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import CheckError, Graph, Library, Netlist, require_files  # noqa: E402
+from scan_shift_netlist import CheckError, Graph, Library, Netlist, flow_output, require_files  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_NETLIST = "build/flow/6_final.odb"
+DEFAULT_NETLIST = flow_output("odb")
 DEFAULT_WORK = "build/owncheck/scan_shift"
 DEFAULT_MODELS = "rtl/macros/*.sv"
 DEFAULT_DOMAINS = "0-14:clk,15:rp_clk"
@@ -213,7 +213,7 @@ def chain_pattern(chain, margin):
     """0011 repeated, then a walking one between runs of zeros."""
     span = chain.length + margin
     flush = "0011" * (span // 4 + 1)
-    walk = "0" * (margin + chain.index) + "1" + "0" * span
+    walk = "0" * (margin + chain.index) + "1" + "0" * margin
     return [int(bit) for bit in flush + walk]
 
 

@@ -11,10 +11,10 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import CheckError, Graph, Library, Netlist, require_files  # noqa: E402
+from scan_shift_netlist import CheckError, Graph, Library, Netlist, flow_output, require_files  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_NETLIST = "build/flow/1_synth.v"
+DEFAULT_NETLIST = flow_output("synth")
 DEFAULT_DESIGN = "design.json"
 DEFAULT_WORK = "build/owncheck/xcheck"
 DEFAULT_MODELS = "rtl/macros/*.sv"

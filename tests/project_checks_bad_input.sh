@@ -5,8 +5,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-odb=${1:-build/flow/6_final.odb}
-synth=${2:-build/flow/1_synth.v}
+odb=${1:-$(python3 scripts/scan_shift_netlist.py odb)}
+synth=${2:-$(python3 scripts/scan_shift_netlist.py synth)}
 work=build/owncheck/project_checks_bad
 mkdir -p "$work"
 [ -f "$odb" ] || { echo "missing input: $odb"; exit 1; }

@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${1:-build/flow/6_final.odb}
+netlist=${1:-$(python3 scripts/scan_shift_netlist.py odb)}
 work=build/owncheck/scan_shift_bad
 mkdir -p "$work"
 

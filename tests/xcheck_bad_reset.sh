@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${1:-build/flow/1_synth.v}
+netlist=${1:-$(python3 scripts/scan_shift_netlist.py synth)}
 design=${2:-design.json}
 work=build/owncheck/xcheck_bad
 mkdir -p "$work"
