@@ -39,6 +39,7 @@ class TrackChannel:
         self.dropouts = []
         self.weak = {}
         self.pushes = {}
+        self.quiet_windows = []
 
     # defects
     def flip(self, positions):
@@ -52,8 +53,15 @@ class TrackChannel:
         self.dropouts.append((first, length))
 
     def weak_bit(self, position, depth):
-        """Move the samples of a bit by depth times the way to the flipped bit."""
+        """Move the samples of a bit part of the way to the flipped bit.
+
+        depth is one fraction for all four samples that the bit reaches, or a
+        list of four.
+        """
         self.weak[position] = depth
+
+    def quiet(self, first, last):
+        self.quiet_windows.append((first, last))
 
     def push(self, position, amount):
         self.pushes[position] = self.pushes.get(position, 0) + amount
@@ -78,11 +86,15 @@ class TrackChannel:
             offset = min(position, 3)
             flipped[offset] ^= 1
             moved = ideal_samples_window(self.written, position, flipped, offset)
+            depths = depth if isinstance(depth, (list, tuple)) else [depth] * 4
             for n, target in moved.items():
-                values[n] += depth * (target - ideal[n])
+                values[n] += depths[n - position] * (target - ideal[n])
         for position, amount in self.pushes.items():
             values[position] += amount
         noise = self.noise_values()
+        for first, last in self.quiet_windows:
+            for n in range(max(0, first), min(last + 1, self.length)):
+                noise[n] = 0.0
         samples = [saturate(int(round(value + extra)))
                    for value, extra in zip(values, noise)]
         for first, length in self.dropouts:

@@ -49,6 +49,7 @@ class Scanner:
         self.current = None
         self.bank_track = [0, 0]
         self.bank_state = [FREE, FREE]
+        self.bank_taken = [False, False]
         self.regions = RegionBuilder(self.config[reg.PAD_CROSS], self.rounded_sweep)
         self.bucket = Bucket()
         self.results = {}
@@ -101,11 +102,10 @@ class Scanner:
 
     def _read_histogram(self, offset):
         bank = offset >> 9
-        wedge = offset >> 1 & 0xFF
-        if self.bank_state[bank] == FREE and self.bank_track[bank] not in self.results:
-            return 0
         result = self.results.get(self.bank_track[bank])
-        entry = result.histogram.entry(wedge) if result else 0
+        if not self.bank_taken[bank] or result is None:
+            return 0
+        entry = result.histogram.entry(offset >> 1 & 0xFF)
         return entry >> (32 * (offset & 1)) & 0xFFFFFFFF
 
     def _command(self, data):
@@ -167,6 +167,7 @@ class Scanner:
             self.current = TrackInput()
             self.bank_state[self.track % 2] = ACTIVE
             self.bank_track[self.track % 2] = self.track
+            self.bank_taken[self.track % 2] = True
         if self.current is not None:
             self.current.add_beat(list(samples), wedge & 0xFF)
 

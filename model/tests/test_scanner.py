@@ -218,3 +218,20 @@ def test_histogram_saturates():
     histogram.add(3, BIT_ERRORS, 2)
     assert histogram.saturated
     assert histogram.entry(3) == 0xFFFF
+
+
+def test_histogram_window_reads_each_bank():
+    first = TrackChannel(L, 1)
+    first.flip([100])
+    second = TrackChannel(L, 1)
+    second.burst(300, 3)
+    scanner = run_scan([first, second], wedge_samples=L, flush=False)
+    window = reg.HIST_WINDOW
+    assert scanner.read(window + 0) == 1 | 1 << 16
+    assert scanner.read(window + 1) == 0
+    assert scanner.read(window + 512) == 3 | 1 << 16
+    assert scanner.read(window + 512 + 2) == 0
+    assert scanner.read(reg.STATUS) == reg.DONE | 0x30
+    scanner.release(0)
+    assert scanner.read(reg.STATUS) == reg.DONE | 0x20
+    assert scanner.read(window + 0) == 1 | 1 << 16
