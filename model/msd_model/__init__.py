@@ -2,5 +2,5 @@
 # __init__.py    Transaction-level reference model of msd
 # ==============================================================================
 
+from . import registers
 from .scanner import Scanner
-from .registers import *
