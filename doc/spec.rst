@@ -173,8 +173,9 @@ The wedge of a sample is ``smp_wedge`` of its beat. A wedge change is a beat who
 wedge differs from the previous beat of the same track. Wedges must last at least
 64 samples. A change that comes fewer than 64 samples after the previous change of
 the same track sets the sticky bit ``WEDGE_SHORT``. A word records at most one
-change. A second change inside the same word is ignored until the next word, whose
-first sample carries the wedge of its own beat.
+change after its first sample, whose wedge is in the tag's wedge field. A second
+change inside the same word is ignored until the next word, whose first sample
+carries the wedge of its own beat.
 
 4.3 Words
 ---------
@@ -269,6 +270,8 @@ boundaries, so that an event that crosses a boundary is counted once.
 * Every burst is a span ``[first, last]`` whose error count is the number of
   ``err`` bits in it, saturated at 255.
 
+A bit can be both an error and a near-failure, and then counts as both.
+
 5.2 Counts
 ----------
 
@@ -307,8 +310,8 @@ edges are never dropped.
 6.1 Histogram banks
 -------------------
 
-The four 16-bit counters of a wedge saturate at 65535, which sets
-``HIST_SATURATED``. Each bank holds one track: track ``T`` uses bank ``T mod 2``. Bank
+The four 16-bit counters of a wedge saturate at 65535. An update whose sum would
+exceed 65535 sets ``HIST_SATURATED``. Each bank holds one track: track ``T`` uses bank ``T mod 2``. Bank
 ``b`` is stored in two macros, wedge ``w`` in macro ``w[0]`` at address ``w[7:1]``.
 Each entry is one 64-bit word, bit errors in bits 15:0, error events in 31:16,
 bursts in 47:32 and near-failures in 63:48.
@@ -368,9 +371,10 @@ those being written for the current track. When track ``T`` ends, its merged spa
 (each with first track ``T``, one track and its error count) and the previous
 track's live regions are swept together in order of first position. A region read
 from the table comes before a span with the same first position. The sweep keeps
-one open record. An item joins it when its first position is at most
-``PAD_CROSS`` after the record's last position. Otherwise the record closes and
-the item opens a new one. The record takes the union of extents, the smallest first
+one open record, whose extent is held in 128-sample units rounded outward. An item
+joins it when the item's first position is at most ``PAD_CROSS`` after the last
+position of the record's last unit. Otherwise the record closes and the item opens
+a new one. The record takes the union of extents, the smallest first
 track, the largest track count of its regions and the sum of the error counts,
 saturated at 255.
 
@@ -402,7 +406,7 @@ The bucket store holds 128 records as two 32-bit words each (low word first) in 
 linked lists, one per severity, with head, tail and next pointers in flops. A new
 record is appended at the tail of its list. When the store is full, a new record
 whose severity is above the lowest non-empty list replaces the head (the oldest) of
-that list. Otherwise the new record is dropped. Either way ``BUCKET_FULL`` is set
+that list and is appended at the tail of its own list. Otherwise the new record is dropped. Either way ``BUCKET_FULL`` is set
 and ``BUCKET_DROPS`` is incremented.
 
 6.5 Defect list
