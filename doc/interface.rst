@@ -126,7 +126,7 @@ write while scanning takes effect at an unspecified sample.
                                                   23:16 SEV_ERR3
    0x0009    SEV_SIZE            RW    0x200802   7:0 SEV_SIZE1, 15:8 SEV_SIZE2,
                                                   23:16 SEV_SIZE3
-   0x0010    TRACK               RO    0          19:0 current track number
+   0x0010    TRACK               RO    0          19:0 number of the last track begun
    0x0011    BANK0_TRACK         RO    0          19:0 track held by bank 0
    0x0012    BANK1_TRACK         RO    0          19:0 track held by bank 1
    0x0020+i  LANE_SAMPLES[i]     RO    0          samples processed by lane i, wrapping
