@@ -22,6 +22,7 @@
     "rtl/msd_cluster.sv",
     "rtl/msd_lane_fifo.sv",
     "rtl/msd_lane.sv",
+    "rtl/msd_stitch_queue.sv",
     "rtl/msd_stitch.sv",
     "rtl/msd_hist.sv",
     "rtl/msd_region.sv",
