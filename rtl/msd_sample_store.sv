@@ -49,16 +49,18 @@ module msd_sample_store
   // ----------------------------------------------------------------------------
   // Occupancy
   // ----------------------------------------------------------------------------
-  // Holds are registered and the maximum age is registered again, so the
-  // used count can be one write behind. A write needs two free slots by that
-  // count, so the store never fills all 128 slots and a held slot equal to the
-  // write pointer always means nothing is held.
+  // Holds, their ages and the oldest age are registered in turn, so the used
+  // count trails the write pointer by two cycles. Both writes since then are
+  // added back, and a write needs two free slots by that count. The store thus
+  // never fills all 128 slots, and a hold equal to the write pointer always
+  // means that nothing is held.
   logic [6:0]              head_q;
   logic [HOLDERS-1:0]      holder_valid_q;
   logic [HOLDERS-1:0][6:0] holder_slot_q;
+  logic [7:0][6:0]         age_q;
+  logic [7:0][6:0]         oldest_tree;
   logic [6:0]              used_q;
-  logic                    wrote_q;
-  logic [6:0]              oldest_age;
+  logic [1:0]              wrote_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -72,11 +74,29 @@ module msd_sample_store
     holder_slot_q <= {dispatch_hold_slot, hold_slot};
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      age_q <= '0;
+    end else begin
+      for (int h = 0; h < 8; h++) begin
+        age_q[h] <= 7'd0;
+        if (h < HOLDERS) begin
+          if (holder_valid_q[h]) begin
+            age_q[h] <= head_q - holder_slot_q[h];
+          end
+        end
+      end
+    end
+  end
+
+  // Balanced maximum tree
   always_comb begin
-    oldest_age = 7'd0;
-    for (int h = 0; h < HOLDERS; h++) begin
-      if (holder_valid_q[h] && (7'(head_q - holder_slot_q[h]) > oldest_age)) begin
-        oldest_age = 7'(head_q - holder_slot_q[h]);
+    oldest_tree = age_q;
+    for (int step = 1; step < 8; step = 2 * step) begin
+      for (int h = 0; h + step < 8; h = h + 2 * step) begin
+        if (oldest_tree[h + step] > oldest_tree[h]) begin
+          oldest_tree[h] = oldest_tree[h + step];
+        end
       end
     end
   end
@@ -85,7 +105,7 @@ module msd_sample_store
     if (rst) begin
       used_q <= 7'd0;
     end else begin
-      used_q <= oldest_age;
+      used_q <= oldest_tree[0];
     end
   end
 
@@ -95,15 +115,15 @@ module msd_sample_store
   logic       write_now;
   logic [7:0] used_bound;
 
-  assign used_bound = {1'b0, used_q} + {7'd0, wrote_q};
+  assign used_bound = {1'b0, used_q} + {7'd0, wrote_q[0]} + {7'd0, wrote_q[1]};
   assign write_now  = ev_word && (used_bound <= 8'd126);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q  <= 7'd0;
-      wrote_q <= 1'b0;
+      wrote_q <= 2'd0;
     end else begin
-      wrote_q <= write_now;
+      wrote_q <= {wrote_q[0], write_now};
       if (write_now) begin
         head_q <= head_q + 7'd1;
       end
@@ -113,7 +133,9 @@ module msd_sample_store
   // ----------------------------------------------------------------------------
   // Read arbitration
   // ----------------------------------------------------------------------------
-  // A read waits while its macro takes a write.
+  // A read waits while its macro takes a write. The write request rather
+  // than the granted write blocks it, to keep the occupancy check out of the
+  // grant path.
   logic [LANES-1:0] eligible;
   logic [LANES-1:0] grant;
   logic [2:0]       round_q;
@@ -123,7 +145,7 @@ module msd_sample_store
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      eligible[i] = rd_req[i] && !(write_now && (rd_slot[i][0] == head_q[0]));
+      eligible[i] = rd_req[i] && !(ev_word && (rd_slot[i][0] == head_q[0]));
     end
   end
 
@@ -172,9 +194,9 @@ module msd_sample_store
       ram_ce[r]   = 1'b0;
       ram_we[r]   = 1'b0;
       ram_addr[r] = grant_slot[6:1];
-      if (write_now && (head_q[0] == 1'(r))) begin
-        ram_ce[r]   = 1'b1;
-        ram_we[r]   = 1'b1;
+      if (ev_word && (head_q[0] == 1'(r))) begin
+        ram_ce[r]   = write_now;
+        ram_we[r]   = write_now;
         ram_addr[r] = head_q[6:1];
       end else if (grant_any && (grant_slot[0] == 1'(r))) begin
         ram_ce[r] = 1'b1;
