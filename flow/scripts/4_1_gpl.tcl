@@ -1,0 +1,26 @@
+# ==============================================================================
+# 4_1_gpl.tcl    Timing-driven global placement and scan stitching
+# ==============================================================================
+source $::env(FLOW_DIR)/scripts/flow_util.tcl
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
+
+load_stage $build_dir/3_pdn.odb
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density \
+    -pad_left $place_pad_global -pad_right $place_pad_global
+report_stage 4_1_gpl
+
+# ------------------------------------------------------------------------------
+# Scan chains and port buffers
+# ------------------------------------------------------------------------------
+# Ports are buffered after stitching, so that scan_in and scan_out get theirs.
+stitch_scan_chains
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+global_connect_supplies
+
+save_stage 4_1_gpl
