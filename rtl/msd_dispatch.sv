@@ -61,30 +61,25 @@ module msd_dispatch
 );
 
   localparam int WORDS = block_words(LANES);
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
 
   typedef struct packed {
     logic        final_entry;
     logic        discard;
     logic        first_block;
     logic        ends_track;
-    logic [19:0] track;
     logic [6:0]  first_slot;
     logic        has_warmup;
     logic [5:0]  new_words;
     logic [5:0]  last_count;
     logic        has_tail;
     logic [5:0]  tail_count;
-    logic [20:0] start_word;
-    logic [6:0]  hold_slot;
   } block_entry_t;
 
   // ----------------------------------------------------------------------------
   // Cutter state
   // ----------------------------------------------------------------------------
   logic         track_open_q;
-  logic [19:0]  cut_track_q;
-  logic [20:0]  word_count_q;
   logic         last_written_q;
   logic [6:0]   last_slot_q;
   logic         wait_valid_q;
@@ -119,15 +114,12 @@ module msd_dispatch
         open_next.discard     = st_lost;
         open_next.first_block = !track_open_q;
         open_next.ends_track  = 1'b0;
-        open_next.track       = cut_track_q;
         open_next.has_warmup  = track_open_q && last_written_q;
         open_next.first_slot  = (track_open_q && last_written_q) ? last_slot_q : st_slot;
-        open_next.hold_slot   = (track_open_q && last_written_q) ? last_slot_q : st_slot;
         open_next.new_words   = 6'd1;
         open_next.last_count  = st_count;
         open_next.has_tail    = 1'b0;
         open_next.tail_count  = 6'd0;
-        open_next.start_word  = track_open_q ? word_count_q : 21'd0;
       end else begin
         open_next.discard    = open_q.discard || st_lost;
         open_next.new_words  = open_q.new_words + 6'd1;
@@ -162,7 +154,6 @@ module msd_dispatch
   always_comb begin
     final_entry             = '0;
     final_entry.final_entry = 1'b1;
-    final_entry.track       = cut_track_q;
   end
 
   // Up to two entries per event: a tailed block, then a track's last block
@@ -186,21 +177,17 @@ module msd_dispatch
   always_ff @(posedge clk) begin
     if (rst || start) begin
       track_open_q   <= 1'b0;
-      cut_track_q    <= 20'd0;
-      word_count_q   <= 21'd0;
       wait_valid_q   <= 1'b0;
       last_written_q <= 1'b0;
     end else begin
       if (event_word) begin
         track_open_q   <= 1'b1;
-        word_count_q   <= (track_open_q ? word_count_q : 21'd0) + 21'd1;
         last_written_q <= !st_lost;
         wait_valid_q   <= open_full;
       end
       if (event_end) begin
         track_open_q <= 1'b0;
         wait_valid_q <= 1'b0;
-        cut_track_q  <= cut_track_q + 20'd1;
       end
     end
   end
@@ -219,37 +206,39 @@ module msd_dispatch
   // ----------------------------------------------------------------------------
   // Entry queue
   // ----------------------------------------------------------------------------
-  // Eight entries cover the blocks that the store can hold. Tracks of only a
-  // few words arriving faster than the lanes finish them are not covered.
+  // Sixteen entries cover the blocks that the store holds plus the discarded
+  // blocks of a full-rate input while a first block waits for its bank. Tracks
+  // of only a few words arriving faster than the lanes finish them are not
+  // covered. Every entry holds from its first slot on.
   block_entry_t [DEPTH-1:0] queue_q;
-  logic [2:0]               write_pointer_q;
-  logic [2:0]               read_pointer_q;
-  logic [3:0]               queue_count_q;
+  logic [3:0]               write_pointer_q;
+  logic [3:0]               read_pointer_q;
+  logic [4:0]               queue_count_q;
   logic                     pop;
   block_entry_t             head;
   logic                     head_valid;
 
   assign head       = queue_q[read_pointer_q];
-  assign head_valid = (queue_count_q != 4'd0);
+  assign head_valid = (queue_count_q != 5'd0);
 
   always_ff @(posedge clk) begin
     if (push_first) begin
       queue_q[write_pointer_q] <= first_entry;
     end
     if (push_second) begin
-      queue_q[write_pointer_q + 3'd1] <= second_entry;
+      queue_q[write_pointer_q + 4'd1] <= second_entry;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      write_pointer_q <= 3'd0;
-      read_pointer_q  <= 3'd0;
-      queue_count_q   <= 4'd0;
+      write_pointer_q <= 4'd0;
+      read_pointer_q  <= 4'd0;
+      queue_count_q   <= 5'd0;
     end else begin
-      write_pointer_q <= write_pointer_q + 3'(push_first) + 3'(push_second);
-      read_pointer_q  <= read_pointer_q + 3'(pop);
-      queue_count_q   <= queue_count_q + 4'(push_first) + 4'(push_second) - 4'(pop);
+      write_pointer_q <= write_pointer_q + 4'(push_first) + 4'(push_second);
+      read_pointer_q  <= read_pointer_q + 4'(pop);
+      queue_count_q   <= queue_count_q + 5'(push_first) + 5'(push_second) - 5'(pop);
     end
   end
 
@@ -258,6 +247,8 @@ module msd_dispatch
   // ----------------------------------------------------------------------------
   logic             end_pending_q;
   logic [19:0]      end_track_q;
+  logic [19:0]      issue_track_q;
+  logic [20:0]      issue_word_q;
   logic [2:0]       lane_round_q;
   logic [LANES-1:0] lane_open;
   logic [LANES-1:0] lane_pick;
@@ -289,7 +280,7 @@ module msd_dispatch
 
   // The first block of a track waits while its bank still counts an older track.
   assign head_block    = head_valid && !head.final_entry && !end_pending_q;
-  assign bank_wait     = head.first_block && bank_active[head.track[0]];
+  assign bank_wait     = head.first_block && bank_active[issue_track_q[0]];
   assign issue_end     = end_pending_q && ord_ready;
   assign issue_final   = head_valid && head.final_entry && !end_pending_q && ord_ready;
   assign issue_discard = head_block && !bank_wait && head.discard && ord_ready;
@@ -300,8 +291,8 @@ module msd_dispatch
     ord_valid = 1'b0;
     ord_type  = ORDER_BLOCK;
     ord_lane  = lane_index;
-    ord_track = head.track;
-    ord_bank  = head.track[0];
+    ord_track = issue_track_q;
+    ord_bank  = issue_track_q[0];
     if (end_pending_q) begin
       ord_valid = 1'b1;
       ord_type  = ORDER_TRACK_END;
@@ -323,8 +314,8 @@ module msd_dispatch
   assign blk_last_count = head.last_count;
   assign blk_has_tail   = head.has_tail;
   assign blk_tail_count = head.tail_count;
-  assign blk_start_pos  = {head.start_word, 5'd0};
-  assign blk_bank       = head.track[0];
+  assign blk_start_pos  = {issue_word_q, 5'd0};
+  assign blk_bank       = issue_track_q[0];
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -342,9 +333,24 @@ module msd_dispatch
     end
   end
 
+  // Track number and start word follow the issued entries.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      issue_track_q <= 20'd0;
+      issue_word_q  <= 21'd0;
+    end else if (issue_block || issue_discard) begin
+      if (head.ends_track) begin
+        issue_track_q <= issue_track_q + 20'd1;
+        issue_word_q  <= 21'd0;
+      end else begin
+        issue_word_q <= issue_word_q + 21'(head.new_words);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if ((issue_block || issue_discard) && head.ends_track) begin
-      end_track_q <= head.track;
+      end_track_q <= issue_track_q;
     end
   end
 
@@ -366,9 +372,9 @@ module msd_dispatch
   end
 
   always_ff @(posedge clk) begin
-    take_bank       <= head.track[0];
-    take_track      <= head.track;
-    dispatched_bank <= head.track[0];
+    take_bank       <= issue_track_q[0];
+    take_track      <= issue_track_q;
+    dispatched_bank <= issue_track_q[0];
     ended_bank      <= end_track_q[0];
   end
 
@@ -385,11 +391,11 @@ module msd_dispatch
   always_comb begin
     hold_now_valid = 1'b1;
     if (head_valid && !head.final_entry) begin
-      hold_now_slot = head.hold_slot;
+      hold_now_slot = head.first_slot;
     end else if (wait_valid_q) begin
-      hold_now_slot = wait_q.hold_slot;
+      hold_now_slot = wait_q.first_slot;
     end else begin
-      hold_now_slot  = open_q.hold_slot;
+      hold_now_slot  = open_q.first_slot;
       hold_now_valid = track_open_q;
     end
   end
