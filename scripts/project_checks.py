@@ -140,6 +140,10 @@ def main():
     for flavour, name in (("L", "LVT"), ("R", "RVT")):
         table.add(f"{name} share of cells", f"{flavours[flavour]} = {100 * flavours[flavour] / max(1, logic_count):.1f}%",
                   "", None)
+    sequential = [master for master in logic if master.name.startswith(("DFF", "SDF", "ICG", "DHL", "DLL"))]
+    sequential_lvt = sum(master.count for master in sequential if master.flavour == "L")
+    table.add("flops, latches and clock gates in LVT",
+              f"{sequential_lvt} of {sum(master.count for master in sequential)}", "", None)
     others = logic_count - sum(flavours[flavour] for flavour in ("SL", "L", "R"))
     if others:
         table.add("cells of no known Vt", str(others), "0", False)

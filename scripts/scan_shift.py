@@ -10,7 +10,8 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import CheckError, Graph, Library, Netlist, flow_output, require_files  # noqa: E402
+from scan_shift_netlist import (CheckError, Graph, Library, Netlist, flow_output, netlist_from_database,
+                                require_files)  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_NETLIST = flow_output("odb")
@@ -51,19 +52,6 @@ def expected_domains(text, chains):
     if missing:
         raise CheckError(f"--domains names no clock for chains {missing}")
     return domains
-
-
-def netlist_from_database(database, work):
-    verilog = os.path.join(work, "netlist_from_odb.v")
-    script = os.path.join(work, "write_netlist.tcl")
-    with open(script, "w") as out:
-        out.write(f"read_db {{{os.path.abspath(database)}}}\n")
-        out.write(f"write_verilog {{{os.path.abspath(verilog)}}}\n")
-    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
-                            capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.isfile(verilog):
-        raise CheckError(f"openroad could not write the netlist of {database}:\n{result.stdout}{result.stderr}")
-    return verilog
 
 
 # ------------------------------------------------------------------------------

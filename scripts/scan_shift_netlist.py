@@ -4,6 +4,7 @@
 import glob
 import os
 import re
+import subprocess
 import sys
 import tomllib
 from collections import defaultdict
@@ -35,6 +36,21 @@ def flow_output(kind):
         if kind in files:
             return files[kind]
     return FLOW_OUTPUTS[kind]
+
+
+def netlist_from_database(database, work):
+    verilog = os.path.join(work, "netlist_from_odb.v")
+    script = os.path.join(work, "write_netlist.tcl")
+    if os.path.exists(verilog):
+        os.remove(verilog)
+    with open(script, "w") as out:
+        out.write(f"read_db {{{os.path.abspath(database)}}}\n")
+        out.write(f"write_verilog {{{os.path.abspath(verilog)}}}\n")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.isfile(verilog):
+        raise CheckError(f"openroad could not write the netlist of {database}:\n{result.stdout}{result.stderr}")
+    return verilog
 
 
 def require_files(paths):

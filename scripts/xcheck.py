@@ -11,7 +11,8 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import CheckError, Graph, Library, Netlist, flow_output, require_files  # noqa: E402
+from scan_shift_netlist import (CheckError, Graph, Library, Netlist, flow_output, netlist_from_database,
+                                require_files)  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_NETLIST = flow_output("synth")
@@ -41,7 +42,7 @@ PORT_CHAINS = (15,)
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
-    parser.add_argument("netlist", nargs="?", default=DEFAULT_NETLIST, help="gate netlist (.v)")
+    parser.add_argument("netlist", nargs="?", default=DEFAULT_NETLIST, help="gate netlist (.v) or database (.odb)")
     parser.add_argument("--design", default=DEFAULT_DESIGN, help="design.json that lists the RTL")
     parser.add_argument("--models", nargs="+", default=[DEFAULT_MODELS], help="macro models (globs)")
     parser.add_argument("--work", default=DEFAULT_WORK)
@@ -167,6 +168,7 @@ class Verdict:
         self.first_unknown = None
         self.defined_from = None
         self.unknown_positions = set()
+        self.bits = None
 
     def sample(self, cycle, value):
         known = all(bit in "01" for bit in value)
@@ -221,6 +223,8 @@ def judge(lines, scan_width):
     port_chains = [bit for bit in range(scan_width) if bit in PORT_CHAINS]
     scan_core = Verdict(f"scan_out[{core_chains[-1]}:{core_chains[0]}]", "clk", f"rst_n + {SETTLE}")
     scan_port = Verdict(f"scan_out[{','.join(map(str, port_chains))}]", "rp_clk", f"rp_rst_n + {SETTLE}")
+    scan_core.bits = [f"scan_out[{bit}]" for bit in core_chains]
+    scan_port.bits = [f"scan_out[{bit}]" for bit in port_chains]
     verdicts += [scan_core, scan_port]
     if core_release is not None:
         for verdict in (verdicts[0], verdicts[1], scan_core):
@@ -282,9 +286,9 @@ def driving_flop(graph, bit):
 
 def name_unknown_drivers(graph, verdicts):
     for verdict in verdicts:
-        if not verdict.unknown or verdict.output not in graph.netlist.ports:
+        if not verdict.unknown:
             continue
-        bits = graph.netlist.port_bits(verdict.output)
+        bits = verdict.bits or graph.netlist.port_bits(verdict.output)
         for position in sorted(verdict.unknown_positions)[:4]:
             found = driving_flop(graph, bits[position])
             if found:
@@ -325,8 +329,11 @@ def main():
                 raise CheckError(f"no macro models match {pattern}")
             models += matches
         os.makedirs(args.work, exist_ok=True)
+        netlist_path = args.netlist
+        if netlist_path.endswith(".odb"):
+            netlist_path = netlist_from_database(netlist_path, args.work)
         library = Library(args.work, models)
-        netlist = Netlist(args.netlist, args.top)
+        netlist = Netlist(netlist_path, args.top)
         graph = Graph(netlist, library)
         for port in ("clk", "rp_clk", "rst_n", "rp_rst_n", "dl_ready", "rp_req", "rp_ack", "rp_rdata",
                      "dl_valid", "dl_data", "scan_out", "pt_out"):
@@ -341,7 +348,7 @@ def main():
         print()
 
         # Gate netlist
-        lines, log = run_simulation("netlist", [*library.files, os.path.abspath(args.netlist)],
+        lines, log = run_simulation("netlist", [*library.files, os.path.abspath(netlist_path)],
                                     testbench, args.work)
         if lines is None:
             raise CheckError(f"iverilog cannot read the netlist, see {log}")

@@ -19,13 +19,13 @@ python3 - "$netlist" "$work" <<'EOF'
 import os, re, sys
 sys.path.insert(0, "scripts")
 import scan_shift
-from scan_shift_netlist import Graph, Library, Netlist
+from scan_shift_netlist import Graph, Library, Netlist, netlist_from_database
 
 source, work = sys.argv[1:3]
 if not os.path.isfile(source):
     sys.exit(f"missing input: {source}")
 if source.endswith(".odb"):
-    source = scan_shift.netlist_from_database(source, work)
+    source = netlist_from_database(source, work)
 library = Library(work, sorted(os.path.join("rtl/macros", name) for name in os.listdir("rtl/macros")))
 graph = Graph(Netlist(source, "msd"), library)
 tracer = scan_shift.Tracer(graph)
