@@ -67,6 +67,9 @@ module msd_stitch #(
   localparam int OW           = OFFSET_WIDTH;
   localparam int RECORD_WIDTH = 3 + 2 * OW + 16;
   localparam int BLOCK_LENGTH = 32 * WORDS;
+  localparam int QUEUE_DEPTH   = 32;
+  localparam int FREE_WIDTH    = $clog2(QUEUE_DEPTH) + 1;
+  localparam logic [FREE_WIDTH-1:0] QUEUE_RESERVE = FREE_WIDTH'(10);
 
   localparam logic [2:0] KIND_END  = 3'd0;
   localparam logic [2:0] KIND_SPAN = 3'd1;
@@ -96,17 +99,17 @@ module msd_stitch #(
   logic    [LANES-1:0] span_drop;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
-    logic [5:0] free;
+    logic [FREE_WIDTH-1:0] free;
     logic [1:0] outstanding;
     logic       is_span;
     logic       is_end;
 
     assign is_span          = (rec_kind[lane] == KIND_SPAN);
     assign is_end           = (rec_kind[lane] == KIND_END);
-    assign span_drop[lane]  = rec_valid[lane] && is_span && (free < 6'd10);
+    assign span_drop[lane]  = rec_valid[lane] && is_span && (free < QUEUE_RESERVE);
     assign queue_push[lane] = rec_valid[lane] && !span_drop[lane];
 
-    msd_stitch_queue #(.WIDTH(RECORD_WIDTH), .DEPTH(32)) u_queue (
+    msd_stitch_queue #(.WIDTH(RECORD_WIDTH), .DEPTH(QUEUE_DEPTH)) u_queue (
       .clk       (clk),
       .clear     (clear),
       .push      (queue_push[lane]),
@@ -129,7 +132,7 @@ module msd_stitch #(
       end
     end
 
-    assign lane_room[lane] = (outstanding < 2'd2) && (free >= 6'd10);
+    assign lane_room[lane] = (outstanding < 2'd2) && (free >= QUEUE_RESERVE);
   end
 
   always_ff @(posedge clk) begin
