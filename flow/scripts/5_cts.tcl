@@ -1,0 +1,58 @@
+# ==============================================================================
+# 5_cts.tcl    Clock trees, SRAM clock hook-up and timing repair
+# ==============================================================================
+source $::env(FLOW_DIR)/scripts/flow_util.tcl
+source $::env(FLOW_DIR)/scripts/5_clock_util.tcl
+
+load_stage $build_dir/4_place.odb
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of their registers: take them off and hang them on the register
+# tree afterwards.
+set macro_clocks [detach_macro_clocks]
+
+repair_clock_inverters
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets
+
+hang_macro_clocks $macro_clocks
+
+# ------------------------------------------------------------------------------
+# Port budgets on the built tree
+# ------------------------------------------------------------------------------
+# The port delays now refer to the registers' mean arrival at each corner.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage 5_cts_tree
+report_clocks 5_cts_tree
+
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect_supplies
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+report_stage 5_cts
+report_clocks 5_cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/5_cts_electrical.txt
+save_stage 5_cts
