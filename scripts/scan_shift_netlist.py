@@ -21,7 +21,7 @@ FLOP_OUTPUT_DELAY_NS = 0.05
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SIGNOFF_CONFIG = os.path.join(ROOT, "signoff/msd.toml")
-FLOW_OUTPUTS = {"synth": "build/flow/1_synth.v", "odb": "build/flow/7_droute.odb"}
+FLOW_OUTPUTS = {"synth": "build/flow/1_synth.v", "odb": "build/flow/8_finish.odb"}
 
 
 class CheckError(Exception):
@@ -128,6 +128,7 @@ class Library:
         # Kit models, renamed for every flavour
         text = "\n".join(open(path).read() for path in kit_files)
         text = self.delay_flop_outputs(text)
+        text = self.drop_timing_gates(text)
         flavoured = []
         for flavour in KIT_FLAVOURS:
             copy = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
@@ -164,6 +165,11 @@ class Library:
                 out.write(f"module {name};\nendmodule\n")
                 self.cells[name] = Cell(name)
         self.files.insert(1, path)
+
+    @staticmethod
+    def drop_timing_gates(text):
+        """Gates that only feed specify conditions; without -gspecify they cost time and do nothing."""
+        return re.sub(r"^\s*// Additional timing gates.*?(?=^\s*specify)", "", text, flags=re.M | re.S)
 
     @staticmethod
     def delay_flop_outputs(text):
