@@ -66,10 +66,13 @@ def read_database(odb, work):
     os.makedirs(work, exist_ok=True)
     log = os.path.join(work, "openroad.log")
     environment = dict(os.environ, PROJECT_CHECKS_ODB=os.path.abspath(odb))
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+               os.path.join(SCRIPT_DIR, "project_checks.tcl")]
     with open(log, "w") as out:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
-                                 os.path.join(SCRIPT_DIR, "project_checks.tcl")],
-                                stdout=out, stderr=subprocess.STDOUT, env=environment)
+        try:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=environment, timeout=900)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"openroad took longer than 900 s on {odb}")
     lines = [line.split()[1:] for line in open(log) if line.startswith("RECORD ")]
     if result.returncode != 0 or not lines or lines[-1] != ["end"]:
         raise CheckError(f"openroad could not read {odb}, see {log}")

@@ -11,7 +11,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_netlist import (CheckError, Graph, Library, Netlist, flow_output, netlist_from_database,
-                                require_files)  # noqa: E402
+                                require_files, run_with_limit)  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_NETLIST = flow_output("odb")
@@ -23,6 +23,7 @@ CLOCK_PORTS = ("clk", "rp_clk")
 HELD_HIGH = ("rst_n", "rp_rst_n", "scan_en", "test_mode")
 SHIFT_PERIOD_NS = 10
 MIN_CHAINS = 16
+RESET_SYNC_MARK = "u_rst_"
 
 
 # ------------------------------------------------------------------------------
@@ -34,7 +35,6 @@ def parse_arguments():
                         help="scan-stitched netlist (.v) or database (.odb)")
     parser.add_argument("--models", nargs="+", default=[DEFAULT_MODELS], help="macro models (globs)")
     parser.add_argument("--work", default=DEFAULT_WORK, help="folder for the testbench and logs")
-    parser.add_argument("--chains", type=int, default=MIN_CHAINS, help="number of chains expected")
     parser.add_argument("--domains", default=DEFAULT_DOMAINS, help="clock of each chain, as FIRST-LAST:PORT,...")
     parser.add_argument("--margin", type=int, default=16, help="cycles shifted beyond the chain length")
     parser.add_argument("--top", default="msd")
@@ -276,7 +276,7 @@ def simulate(netlist_path, netlist, library, chains, args):
         raise CheckError(f"iverilog failed, see {compile_log}")
     sim_log = os.path.join(args.work, "simulation.log")
     with open(sim_log, "w") as log:
-        result = subprocess.run(["vvp", "-n", binary], stdout=log, stderr=subprocess.STDOUT)
+        result = run_with_limit(["vvp", "-n", binary], log)
     output = open(sim_log).read().splitlines()
     if result.returncode != 0 or "SHIFT DONE" not in output:
         raise CheckError(f"simulation did not finish, see {sim_log}")
@@ -331,8 +331,9 @@ def report(chains, domains, graph, traced):
           f"{'latency':>7}  {'shift':<28} result")
     for chain in chains:
         clocks = ",".join(sorted(chain.clocks)) or "-"
-        if chain.complete and chain.clocks != {domains[chain.index]}:
-            chain.problems.append(f"clock {clocks}, planned {domains[chain.index]}")
+        planned = domains.get(chain.index, "no clock")
+        if chain.complete and chain.clocks != {planned}:
+            chain.problems.append(f"clock {clocks}, planned {planned}")
         if not chain.complete:
             shift = "not simulated"
         elif chain.mismatches:
@@ -354,22 +355,22 @@ def report(chains, domains, graph, traced):
         for problem in chain.problems:
             print(f"       {problem}")
 
-    scan_flops = {name for name, instance in graph.netlist.instances.items()
-                  if graph.cell_of(name).kind == "scan_flop"}
-    plain_flops = sorted(name for name in graph.netlist.instances
-                         if graph.cell_of(name).kind == "flop")
+    scan_flops = {name for name in graph.netlist.instances if graph.cell_of(name).kind == "scan_flop"}
+    plain_flops = sorted(name for name in graph.netlist.instances if graph.cell_of(name).kind == "flop")
+    stray = [name for name in plain_flops if RESET_SYNC_MARK not in name]
     unchained = scan_flops - traced
     print()
-    print(f"scan flops {len(scan_flops)}, on chains {len(traced & scan_flops)}, "
-          f"plain flops {len(plain_flops)} (reset synchronizers and other non-scan flops)")
-    for name in plain_flops[:8]:
-        print(f"       plain flop {name}")
+    print(f"scan flops {len(scan_flops)}, on chains {len(traced & scan_flops)}; plain flops {len(plain_flops)}, "
+          f"{len(plain_flops) - len(stray)} of them in reset synchronizers (*{RESET_SYNC_MARK}*)")
     if unchained:
         failed = True
         print(f"FAIL: {len(unchained)} scan flops on no chain, such as {sorted(unchained)[0]}")
-    if len(chains) < MIN_CHAINS:
+    if stray:
         failed = True
-        print(f"FAIL: {len(chains)} chains, at least {MIN_CHAINS} required")
+        print(f"FAIL: {len(stray)} plain flops outside the reset synchronizers, such as {stray[0]}")
+    if len([chain for chain in chains if chain.complete]) < MIN_CHAINS:
+        failed = True
+        print(f"FAIL: fewer than {MIN_CHAINS} complete chains")
     return failed
 
 
@@ -386,7 +387,7 @@ def main():
                 raise CheckError(f"no macro models match {pattern}")
             models += matches
         os.makedirs(args.work, exist_ok=True)
-        domains = expected_domains(args.domains, args.chains)
+        domains = expected_domains(args.domains, MIN_CHAINS)
         netlist_path = args.netlist
         if netlist_path.endswith(".odb"):
             netlist_path = netlist_from_database(netlist_path, args.work)
@@ -398,7 +399,7 @@ def main():
         graph = Graph(netlist, library)
         ports = min(netlist.port_width("scan_in"), netlist.port_width("scan_out"))
         tracer = Tracer(graph)
-        chains = [tracer.trace(index) for index in range(max(ports, args.chains))]
+        chains = [tracer.trace(index) for index in range(max(ports, MIN_CHAINS))]
         traced = {flop for chain in chains for flop in chain.flops}
         print(f"netlist {args.netlist}: {len(netlist.instances)} instances, {ports} scan ports")
         cycles = 0

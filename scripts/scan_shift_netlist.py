@@ -53,6 +53,17 @@ def netlist_from_database(database, work):
     return verilog
 
 
+SIMULATION_TIMEOUT_S = 3600
+
+
+def run_with_limit(command, log):
+    """Runs a simulator into a log; a time-out is a failure, never a pass."""
+    try:
+        return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=SIMULATION_TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{command[0]} ran longer than {SIMULATION_TIMEOUT_S} s")
+
+
 def require_files(paths):
     missing = [path for path in paths if not os.path.isfile(path)]
     if missing:

@@ -12,7 +12,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_netlist import (CheckError, Graph, Library, Netlist, flow_output, netlist_from_database,
-                                require_files)  # noqa: E402
+                                require_files, run_with_limit)  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_NETLIST = flow_output("synth")
@@ -147,7 +147,7 @@ def run_simulation(name, sources, testbench, work, options=()):
         return None, compile_log
     sim_log = os.path.join(work, f"{name}_simulation.log")
     with open(sim_log, "w") as log:
-        result = subprocess.run(["vvp", "-n", binary], stdout=log, stderr=subprocess.STDOUT)
+        result = run_with_limit(["vvp", "-n", binary], log)
     lines = open(sim_log).read().splitlines()
     if result.returncode != 0 or "XCHECK DONE" not in lines:
         raise CheckError(f"{name} simulation did not finish, see {sim_log}")
