@@ -35,8 +35,6 @@ CORE_CYCLES = 640
 SETTLE = 4               # cycles after each release before outputs are judged
 READ_TIMEOUT = 200
 
-CORE_OUTPUTS = ("dl_valid", "dl_data")
-PORT_OUTPUTS = ("rp_ack",)
 PORT_CHAINS = (15,)
 
 
@@ -158,17 +156,17 @@ def run_simulation(name, sources, testbench, work, options=()):
 # Judgement
 # ------------------------------------------------------------------------------
 class Verdict:
-    def __init__(self, output, clock, start_text):
+    def __init__(self, output, clock, start_text, start, bits=None):
         self.output = output
         self.clock = clock
         self.start_text = start_text
-        self.start = None
+        self.start = start
         self.samples = 0
         self.unknown = 0
         self.first_unknown = None
         self.defined_from = None
         self.unknown_positions = set()
-        self.bits = None
+        self.bits = bits
 
     def sample(self, cycle, value):
         known = all(bit in "01" for bit in value)
@@ -212,49 +210,45 @@ def judge(lines, scan_width):
 
     core_release = release(core)
     port_release = release(port)
-    verdicts = []
-    for name in CORE_OUTPUTS:
-        verdicts.append(Verdict(name, "clk", f"rst_n + {SETTLE}"))
-    for name in PORT_OUTPUTS:
-        verdicts.append(Verdict(name, "rp_clk", f"rp_rst_n + {SETTLE}"))
-    rdata = Verdict("rp_rdata", "rp_clk", "first rp_ack")
-    verdicts.append(rdata)
+    core_start = None if core_release is None else core_release + SETTLE
+    port_start = None if port_release is None else port_release + SETTLE
+    core_text = f"rst_n + {SETTLE}"
+    port_text = f"rp_rst_n + {SETTLE}"
     core_chains = [bit for bit in range(scan_width) if bit not in PORT_CHAINS]
     port_chains = [bit for bit in range(scan_width) if bit in PORT_CHAINS]
-    scan_core = Verdict(f"scan_out[{core_chains[-1]}:{core_chains[0]}]", "clk", f"rst_n + {SETTLE}")
-    scan_port = Verdict(f"scan_out[{','.join(map(str, port_chains))}]", "rp_clk", f"rp_rst_n + {SETTLE}")
-    scan_core.bits = [f"scan_out[{bit}]" for bit in core_chains]
-    scan_port.bits = [f"scan_out[{bit}]" for bit in port_chains]
-    verdicts += [scan_core, scan_port]
-    if core_release is not None:
-        for verdict in (verdicts[0], verdicts[1], scan_core):
-            verdict.start = core_release + SETTLE
-    if port_release is not None:
-        for verdict in verdicts[2:2 + len(PORT_OUTPUTS)] + [scan_port]:
-            verdict.start = port_release + SETTLE
-    acked = [record[0] for record in port if record[2] == "1"]
-    if acked:
-        rdata.start = acked[0]
 
-    for cycle, _, valid, data, scan in core:
-        verdicts[0].sample(cycle, valid)
-        verdicts[1].sample(cycle, data)
+    valid = Verdict("dl_valid", "clk", core_text, core_start)
+    data = Verdict("dl_data", "clk", core_text, core_start)
+    ack = Verdict("rp_ack", "rp_clk", port_text, port_start)
+    acked = [record[0] for record in port if record[2] == "1"]
+    rdata = Verdict("rp_rdata", "rp_clk", "first rp_ack", acked[0] if acked else None)
+    scan_core = Verdict(f"scan_out[{core_chains[-1]}:{core_chains[0]}]", "clk", core_text, core_start,
+                        [f"scan_out[{bit}]" for bit in core_chains])
+    scan_port = Verdict(f"scan_out[{','.join(map(str, port_chains))}]", "rp_clk", port_text, port_start,
+                        [f"scan_out[{bit}]" for bit in port_chains])
+
+    for cycle, _, valid_bit, data_bits, scan in core:
+        valid.sample(cycle, valid_bit)
+        data.sample(cycle, data_bits)
         scan_core.sample(cycle, "".join(scan[scan_width - 1 - bit] for bit in core_chains))
-    for cycle, _, ack, data, scan in port:
-        verdicts[2].sample(cycle, ack)
-        rdata.sample(cycle, data)
+    for cycle, _, ack_bit, data_bits, scan in port:
+        ack.sample(cycle, ack_bit)
+        rdata.sample(cycle, data_bits)
         scan_port.sample(cycle, "".join(scan[scan_width - 1 - bit] for bit in port_chains))
+    verdicts = [valid, data, ack, rdata, scan_core, scan_port]
     return verdicts, core_release, port_release, read
 
 
 def show(title, verdicts, core_release, port_release, read):
     print(title)
-    print(f"  rst_n released at clk cycle {core_release}, rp_rst_n at rp_clk cycle {port_release}; "
+    print(f"  rst_n released at clk cycle {core_release}, rp_rst_n at rp_clk cycle {port_release}, "
           f"second rst_n pulse at clk cycles {CORE_PULSE[0]} to {CORE_PULSE[1]}")
-    if read:
+    if read and read[1] == "1":
         value = read[2]
         shown = hex(int(value, 2)) if all(bit in "01" for bit in value) else value
-        print(f"  CAPABILITY read acknowledged by rp_clk cycle {read[0]}: rp_ack={read[1]} rp_rdata={shown}")
+        print(f"  CAPABILITY read acknowledged at rp_clk cycle {read[0]}, rp_rdata {shown}")
+    else:
+        print(f"  CAPABILITY read not acknowledged within {READ_TIMEOUT} rp_clk cycles")
     print(f"  {'output':<16} {'clock':<7} {'judged from':<20} {'samples':>7} {'unknown':>7} "
           f"{'first X':>7} {'X-free from':>11}  result")
     failed = False
@@ -342,9 +336,9 @@ def main():
         scan_width = netlist.port_width("scan_out")
         testbench = os.path.join(args.work, "xcheck_tb.v")
         write_testbench(netlist, testbench, args.top)
-        print(f"inputs idle at 0 (scan_en, test_mode, smp_*, pt_in, rp_*), dl_ready 0 then 1 from clk cycle "
-              f"{READY_FROM}; clk {2 * CLK_HALF_NS * 1000:.0f} ps, rp_clk {2 * RP_CLK_HALF_NS:.0f} ns; "
-              f"every flop and memory starts at X")
+        print(f"Inputs idle at 0 (scan_en, test_mode, smp_*, pt_in, rp_*), dl_ready 0 until clk cycle "
+              f"{READY_FROM} and 1 after. Clocks clk {2 * CLK_HALF_NS * 1000:.0f} ps and rp_clk {2 * RP_CLK_HALF_NS:.0f} ns. "
+              f"Every flop and memory starts at X.")
         print()
 
         # Gate netlist
