@@ -337,7 +337,8 @@ def main():
         testbench = os.path.join(args.work, "xcheck_tb.v")
         write_testbench(netlist, testbench, args.top)
         print(f"Inputs idle at 0 (scan_en, test_mode, smp_*, pt_in, rp_*), dl_ready 0 until clk cycle "
-              f"{READY_FROM} and 1 after. Clocks clk {2 * CLK_HALF_NS * 1000:.0f} ps and rp_clk {2 * RP_CLK_HALF_NS:.0f} ns. "
+              f"{READY_FROM} and 1 after.")
+        print(f"Clocks clk {2 * CLK_HALF_NS * 1000:.0f} ps and rp_clk {2 * RP_CLK_HALF_NS:.0f} ns. "
               f"Every flop and memory starts at X.")
         print()
 
