@@ -18,7 +18,7 @@ proc rule {name ok detail} {
 }
 proc near {a b} { expr {abs($a - $b) < 0.0015} }
 
-read_views
+read_views lef_only
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }

@@ -5,14 +5,17 @@
 # estimates loaded. A loop is every register-to-register path that starts and
 # ends on the same group of registers.
 
-set loop_lane_regexp  {^u_lane(\d+)\.}
-set loop_acs_pattern  {u_lane*.u_acs.*}
+# Lanes are g_lane[N].u_lane (brackets may come escaped); the metric loop
+# closes through the ACS candidate and metric registers, the histogram loop
+# through msd_hist.
+set loop_lane_regexp  {^g_lane\\?\[(\d+)\\?\]\.u_lane\.}
+set loop_acs_pattern  {g_lane*.u_lane.u_acs.*}
 set loop_hist_pattern {u_hist.*}
 
 proc loop_registers {pattern} {
     set registers {}
-    foreach inst [get_cells -quiet $pattern] {
-        if {[[$inst liberty_cell] is_sequential]} { lappend registers $inst }
+    foreach inst [all_registers -cells] {
+        if {[string match $pattern [get_full_name $inst]]} { lappend registers $inst }
     }
     return $registers
 }

@@ -3,7 +3,7 @@
 # ==============================================================================
 source $::env(FLOW_DIR)/scripts/flow_util.tcl
 
-read_views
+read_views lef_only
 read_db $build_dir/2_floorplan.odb
 global_connect_supplies
 

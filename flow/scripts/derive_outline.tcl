@@ -3,7 +3,7 @@
 # ==============================================================================
 source $::env(FLOW_DIR)/scripts/flow_util.tcl
 
-read_views
+read_views lef_only
 read_verilog $build_dir/1_synth.v
 link_design $design_top
 

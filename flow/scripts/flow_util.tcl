@@ -11,15 +11,17 @@ set_thread_count $::env(THREADS)
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
-proc read_views {} {
+proc read_views {{timing timing}} {
     global tech_lef cell_lefs macro_lefs
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-    read_corner_libs
+    if {$timing eq "timing"} { read_corner_libs }
 }
 
 # Slow corner first: repair and reports name it as the setup corner.
 proc read_corner_libs {} {
+    global platform_dir
+    source $platform_dir/liberty_suppressions.tcl
     define_corners slow fast
     foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
     foreach lib [corner_libs FF] { read_liberty -corner fast $lib }

@@ -1,0 +1,79 @@
+# ==============================================================================
+# msd.toml    Sign-off configuration of msd
+# ==============================================================================
+include = "signoff/msd.limits.toml"
+design  = "design.json"
+
+# The database and GDS come from the stage named here; -D final=4_place
+# points a trial run at an earlier one.
+[vars]
+final = "8_finish"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/$final.odb"
+gds   = "build/flow/$final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/msd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/msd_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops for scan flops after synthesis and stitches the chains after placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs_port.req_out_q*", "u_regs.ack_q*"]
+reason = "register-port four-phase handshake: request into clk, acknowledge back into rp_clk, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs_port.held_we_q*", "u_regs_port.held_addr_q*", "u_regs_port.held_wdata_q*", "u_regs.rdata_q*"]
+reason = "address, data and read value are held from request to acknowledge and taken only behind the synchronised handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rp_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through msd_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "rp_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronisers with the raw reset ports, which the tester holds inactive while shifting"
