@@ -26,6 +26,7 @@
     "rtl/msd_stitch.sv",
     "rtl/msd_hist.sv",
     "rtl/msd_region.sv",
+    "rtl/msd_bucket_dl.sv",
     "rtl/msd_bucket.sv",
     "rtl/msd_regs_port.sv",
     "rtl/msd_regs.sv",
