@@ -32,9 +32,12 @@ def flow_output(kind):
     """Default input: the file that the sign-off configuration names, else the flow's."""
     if os.path.isfile(SIGNOFF_CONFIG):
         with open(SIGNOFF_CONFIG, "rb") as file:
-            files = tomllib.load(file).get("files", {})
-        if kind in files:
-            return files[kind]
+            config = tomllib.load(file)
+        path = config.get("files", {}).get(kind)
+        if path:
+            for name, value in config.get("vars", {}).items():
+                path = path.replace(f"${name}", str(value))
+            return path
     return FLOW_OUTPUTS[kind]
 
 
