@@ -5,7 +5,7 @@
 module msd
   import msd_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,
