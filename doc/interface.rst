@@ -10,7 +10,7 @@ msd Interface Specification
 =======
 
 The ports below are grouped by interface. Widths follow the parameter ``LANES``
-(built with 4). Budgets are port delays in the functional mode, counted from the
+(built with 3). Budgets are port delays in the functional mode, counted from the
 mean clock arrival at the registers. Every input is driven by
 ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 
@@ -57,7 +57,7 @@ number of all of them in ``smp_wedge``, and in ``smp_sync`` the start of a new t
 at sample 0. The bus has no back-pressure. Beats are taken only in the SCANNING
 state, and ``smp_wedge`` and ``smp_sync`` are ignored when ``smp_valid`` is low. The
 bus may carry a beat every cycle. The lanes sustain ``LANES * L / (L + 64)`` samples
-per cycle (3.72 at four lanes), and the store absorbs bursts at the full rate
+per cycle (2.84 at three lanes), and the store absorbs bursts at the full rate
 within its 16 words of slack. Beyond that, words are lost as the Specification,
 section "Store overflow", describes.
 
@@ -146,7 +146,7 @@ write while scanning takes effect at an unspecified sample.
    ========  ==================  ====  =========  ==============================================
 
 CAPABILITY reads ``LANES`` in bits 7:0, the block length in words ``W`` in bits
-15:8 (27 at four lanes) and 0x4D53 in bits 31:16. Counters at 0x0029 to 0x0034 are
+15:8 (36 at three lanes) and 0x4D53 in bits 31:16. Counters at 0x0029 to 0x0034 are
 32 bits, saturate at 0xFFFFFFFF and are cleared by an accepted ``START``. The lane
 sample counters and ``ACCEPTED_SAMPLES`` are cleared only by ``rst_n``, so that a
 rate is measured from the difference of two reads.

@@ -21,9 +21,11 @@ The block is one flat hard macro in the ASAP7 kit. Its core clock ``clk`` runs a
 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C). A register port on its
 own clock ``rp_clk`` (200 MHz) configures the block and reads its results.
 
-Detection runs in ``LANES`` parallel detector lanes (3 to 6, built with 4). Each lane
-processes one sample per core cycle, so the detector throughput is ``LANES`` x
-1.125 GS/s (4.5 GS/s at four lanes).
+Detection runs in ``LANES`` parallel detector lanes (3 to 6). Each lane processes one
+sample per core cycle, so the detector throughput is ``LANES`` x 1.125 GS/s. The block
+is built with three lanes (3.375 GS/s), the smallest count that the requirements
+accept, because the first synthesis at four lanes gave 128,097 cells against an
+estimate of 48,000.
 
 2 Data flow
 ===========
