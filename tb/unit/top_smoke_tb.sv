@@ -6,7 +6,8 @@
 
 module top_smoke_tb;
 
-  localparam int LANES    = 4;
+  parameter int LANES = 3;
+
   localparam int BEATS    = 1000;
   localparam int STIM_MAX = 8192;
 
@@ -145,8 +146,12 @@ module top_smoke_tb;
   initial begin
     logic [31:0] value;
     int          lane_total;
+    string       stim_file;
 
-    $readmemh("tests/cases/workload/stim.hex", stim);
+    if (!$value$plusargs("stim=%s", stim_file)) begin
+      stim_file = "build/frontend/top_smoke/stim.hex";
+    end
+    $readmemh(stim_file, stim);
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge rp_clk);
@@ -154,7 +159,7 @@ module top_smoke_tb;
     repeat (4) @(posedge rp_clk);
 
     // Configure and start
-    expect_register(16'h0000, 32'h4D53_1B04);
+    expect_register(16'h0000, {16'h4D53, 8'((128 - 19) / LANES), 8'(LANES)});
     write_register(16'h0004, 32'h0000_5A5A);
     write_register(16'h0005, 32'h0000_0400);
     write_register(16'h0001, 32'h0000_0001);
@@ -179,7 +184,7 @@ module top_smoke_tb;
     // Results of the scan
     expect_register(16'h0010, 32'd0);
     expect_register(16'h0003, 32'd0);
-    expect_register(16'h0028, 32'd4 * BEATS);
+    expect_register(16'h0028, 32'(LANES * BEATS));
     expect_register(16'h0029, 32'd0);
     expect_register(16'h002A, 32'd0);
     for (int address = 16'h0030; address <= 16'h0034; address++) begin
@@ -190,8 +195,8 @@ module top_smoke_tb;
       read_register(16'h0020 + 16'(lane), value);
       lane_total += int'(value);
     end
-    if (lane_total < 4 * BEATS) begin
-      fail($sformatf("lanes processed %0d samples of %0d", lane_total, 4 * BEATS));
+    if (lane_total < LANES * BEATS) begin
+      fail($sformatf("lanes processed %0d samples of %0d", lane_total, LANES * BEATS));
     end
     read_register(16'h0002, value);
     if (value[4] !== 1'b1) begin
