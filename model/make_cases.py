@@ -569,10 +569,16 @@ def case_overflow(lanes):
     seed = 0x6A6A
     case.configure(seed, nf_threshold=0, gap=4)
     L = case.block_samples
-    length = case.align(12 * L + 300)
+
+    # At the full bus rate the store gains lanes - sustained samples a cycle;
+    # the track runs long enough to gain 40 words beyond that.
+    sustained = lanes * L / (L + 64)
+    gained = 40 * 32
+    blocks = -(-int(lanes * gained / (lanes - sustained)) // L)
+    length = case.align(blocks * L + 300)
     t0 = case.add_track(TrackPlan(TrackChannel(length, seed, ("uniform", 3), noise_seed=600),
                                   wedge_changes(length, 0, 180, lanes)))
-    t0.note("clean track of 12 blocks, a beat every cycle: the store overflows")
+    t0.note("clean track of %d blocks, a beat every cycle: the store overflows" % blocks)
 
     length = case.align(3 * L + 100)
     beats_per_word = -(-32 // lanes)

@@ -66,4 +66,4 @@ def test_file_format(generated):
             if file_name == "expect_hist.hex":
                 keys = [value >> 96 for value in values[:-1]]
                 assert keys == sorted(set(keys))
-            assert len(body) < 16384
+            assert len(body) < 32768
