@@ -1,0 +1,1800 @@
+// ============================================================================
+// msd_tb.sv    Self-checking top-level testbench of msd
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module msd_tb;
+
+  import msd_tb_pkg::*;
+
+  localparam int SMP_BITS    = 36;
+  localparam int STIM_MAX    = 65536;
+  localparam int HIST_MAX    = 8192;
+  localparam int LIST_MAX    = 4096;
+  localparam int TRACK_MAX   = 1024;
+  localparam int ERROR_LIMIT = 20;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic                clk       = 1'b0;
+  logic                rst_n     = 1'b0;
+  logic                smp_valid = 1'b0;
+  logic [SMP_BITS-1:0] smp_data  = '0;
+  logic [7:0]          smp_wedge = '0;
+  logic                smp_sync  = 1'b0;
+  logic                dl_valid;
+  logic [63:0]         dl_data;
+  logic                dl_ready  = 1'b0;
+  logic [135:0]        pt_in     = '0;
+  logic [135:0]        pt_out;
+  logic                rp_clk    = 1'b0;
+  logic                rp_rst_n  = 1'b0;
+  logic                rp_req    = 1'b0;
+  logic                rp_we     = 1'b0;
+  logic [15:0]         rp_addr   = '0;
+  logic [31:0]         rp_wdata  = '0;
+  logic [31:0]         rp_rdata;
+  logic                rp_ack;
+  logic                scan_en   = 1'b0;
+  logic                test_mode = 1'b0;
+  logic [15:0]         scan_in   = '0;
+  logic [15:0]         scan_out;
+
+  msd dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .smp_valid (smp_valid),
+    .smp_data  (smp_data),
+    .smp_wedge (smp_wedge),
+    .smp_sync  (smp_sync),
+    .dl_valid  (dl_valid),
+    .dl_data   (dl_data),
+    .dl_ready  (dl_ready),
+    .pt_in     (pt_in),
+    .pt_out    (pt_out),
+    .rp_clk    (rp_clk),
+    .rp_rst_n  (rp_rst_n),
+    .rp_req    (rp_req),
+    .rp_we     (rp_we),
+    .rp_addr   (rp_addr),
+    .rp_wdata  (rp_wdata),
+    .rp_rdata  (rp_rdata),
+    .rp_ack    (rp_ack),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control and reporting
+  // ==========================================================================
+
+  string       test_name   = "";
+  string       case_name   = "";
+  int unsigned seed        = 1;
+  longint      max_cycles  = 400000;
+  int          error_count = 0;
+  longint      core_cycles = 0;
+  bit          reset_done  = 1'b0;
+  bit          finished    = 1'b0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("BENCH FAIL: %s (%0.3f ns, core cycle %0d)", message, $realtime, core_cycles);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("INFO %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", core_cycles);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d checks failed in run %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    core_cycles++;
+    if (max_cycles > 0 && core_cycles > max_cycles) begin
+      fail($sformatf("watchdog: run %s exceeded %0d core cycles", test_name, max_cycles));
+      finish_run();
+    end
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopping after %0d failed checks", error_count);
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real clk_period_ns = 0.889;
+  real rp_period_ns  = 5.0;
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.889;
+    high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(clk_period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The register port clock stays within 0.4% of 5 ns so that the run still
+  // applies the stated period, while the ratio and phase change with the seed.
+  initial begin
+    int unsigned clock_seed;
+    int          skew_ps;
+    int          phase_ps;
+    real         high_ns;
+    if (!$value$plusargs("seed=%d", clock_seed))
+      clock_seed = 1;
+    clock_seed = clock_seed * 32'd2654435761 + 32'd12345;
+    skew_ps = int'(clock_seed % 37) - 18;
+    phase_ps = int'((clock_seed >> 8) % 5000);
+    rp_period_ns = real'(5000 + skew_ps) / 1000.0;
+    high_ns = $floor(rp_period_ns * 500.0) / 1000.0;
+    #(real'(phase_ps) / 1000.0);
+    forever begin
+      rp_clk = 1'b1;
+      #(high_ns);
+      rp_clk = 1'b0;
+      #(rp_period_ns - high_ns);
+    end
+  end
+
+  // ==========================================================================
+  // Pass-through scoreboard
+  // ==========================================================================
+
+  logic [135:0] pt_sent1 = '0;
+  logic [135:0] pt_sent2 = '0;
+  logic [135:0] pt_sent3 = '0;
+  longint       pt_edges = 0;
+  longint       pt_checked = 0;
+
+  // pt_out is sampled before the edge, so it shows the word driven three
+  // edges earlier, which is pt_in two cycles earlier.
+  always @(posedge clk) begin
+    logic [135:0] word;
+    if (pt_edges >= 3) begin
+      if (pt_out !== pt_sent3)
+        fail($sformatf("pass-through: pt_out 0x%034h, expected 0x%034h", pt_out, pt_sent3));
+      pt_checked++;
+    end
+    word = {$urandom(), $urandom(), $urandom(), $urandom(), 8'($urandom())};
+    pt_sent3 = pt_sent2;
+    pt_sent2 = pt_sent1;
+    pt_sent1 = word;
+    pt_in <= word;
+    pt_edges++;
+  end
+
+  // ==========================================================================
+  // Defect list receiver
+  // ==========================================================================
+
+  typedef enum int {DL_ALWAYS, DL_RANDOM, DL_STRETCH, DL_MIXED, DL_LOW} dl_mode_t;
+
+  dl_mode_t    dl_mode           = DL_ALWAYS;
+  int          dl_random_percent = 40;
+  bit          dl_armed          = 1'b0;
+  bit          dl_exact          = 1'b0;
+  bit          dl_done           = 1'b0;
+  bit          dl_stray_reported = 1'b0;
+  int          dl_count          = 0;
+  int          dl_expected_count = 0;
+  logic [63:0] dl_words [0:LIST_MAX-1];
+  logic [63:0] dl_expect [0:LIST_MAX-1];
+  bit          dl_pending        = 1'b0;
+  logic [63:0] dl_pending_word;
+  longint      dl_held_cycles    = 0;
+  int          dl_reset_edges    = 0;
+  int          dl_after_reset    = 0;
+  int          dl_phase_left     = 0;
+  bit          dl_phase_high     = 1'b1;
+  int          dl_mixed_left     = 0;
+  bit          dl_mixed_random   = 1'b1;
+
+  always @(posedge clk) begin
+    bit ready_next;
+
+    // core reset window
+    if (rst_n !== 1'b1) begin
+      dl_reset_edges++;
+      dl_after_reset = 0;
+    end else if (dl_reset_edges > 0) begin
+      dl_after_reset++;
+      if (dl_after_reset > 3)
+        dl_reset_edges = 0;
+    end
+
+    // transfer checks
+    if (dl_reset_edges > 0) begin
+      dl_pending = 1'b0;
+      if ((dl_reset_edges >= 2 || dl_after_reset > 0) && reset_done && dl_valid !== 1'b0)
+        fail($sformatf("dl_valid is %b while the core is in reset", dl_valid));
+    end else if (reset_done) begin
+      if (dl_pending) begin
+        if (dl_valid !== 1'b1)
+          fail("dl_valid fell without a transfer");
+        else if (dl_data !== dl_pending_word)
+          fail($sformatf("dl_data changed from 0x%016h to 0x%016h while dl_ready was low",
+                         dl_pending_word, dl_data));
+      end
+      dl_pending = 1'b0;
+      if (dl_valid === 1'b1) begin
+        if (!dl_armed) begin
+          if (!dl_stray_reported)
+            fail($sformatf("dl_valid high outside a flush with word 0x%016h", dl_data));
+          dl_stray_reported = 1'b1;
+        end else if (dl_ready) begin
+          if (dl_count < LIST_MAX)
+            dl_words[dl_count] = dl_data;
+          if (dl_exact) begin
+            if (dl_count >= dl_expected_count)
+              fail($sformatf("defect list word %0d (0x%016h) is beyond the %0d expected words",
+                             dl_count, dl_data, dl_expected_count));
+            else if (dl_data !== dl_expect[dl_count])
+              fail($sformatf("defect list word %0d: expected 0x%016h, got 0x%016h",
+                             dl_count, dl_expect[dl_count], dl_data));
+          end
+          dl_count++;
+          if (dl_data === 64'h0) begin
+            dl_done = 1'b1;
+            dl_armed = 1'b0;
+          end
+        end else begin
+          dl_pending = 1'b1;
+          dl_pending_word = dl_data;
+          dl_held_cycles++;
+        end
+      end else if (dl_valid !== 1'b0) begin
+        fail($sformatf("dl_valid is %b", dl_valid));
+      end
+    end
+
+    // ready pattern
+    if (dl_mode == DL_MIXED) begin
+      if (dl_mixed_left == 0) begin
+        dl_mixed_random = !dl_mixed_random;
+        dl_mixed_left = $urandom_range(100, 600);
+      end
+      dl_mixed_left--;
+    end
+    if (dl_mode == DL_STRETCH || (dl_mode == DL_MIXED && !dl_mixed_random)) begin
+      if (dl_phase_left == 0) begin
+        dl_phase_high = !dl_phase_high;
+        dl_phase_left = dl_phase_high ? $urandom_range(1, 8) : $urandom_range(20, 300);
+      end
+      dl_phase_left--;
+    end
+    case (dl_mode)
+      DL_ALWAYS:  ready_next = 1'b1;
+      DL_LOW:     ready_next = 1'b0;
+      DL_RANDOM:  ready_next = ($urandom_range(99) < dl_random_percent);
+      DL_STRETCH: ready_next = dl_phase_high;
+      default:    ready_next = dl_mixed_random ? ($urandom_range(99) < dl_random_percent) : dl_phase_high;
+    endcase
+    dl_ready <= ready_next;
+  end
+
+  function automatic void dl_arm(input bit exact);
+    dl_exact = exact;
+    dl_count = 0;
+    dl_done = 1'b0;
+    dl_stray_reported = 1'b0;
+    dl_armed = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  bit      port_busy          = 1'b0;
+  int      rp_reset_count     = 0;
+  bit      rp_inflight        = 1'b0;
+  bit      rp_inflight_write  = 1'b0;
+  longint  access_start_cycle = 0;
+  realtime access_ack_time    = 0;
+  int      rp_timeout_cycles  = 4000;
+
+  task automatic port_get();
+    while (port_busy)
+      @(posedge rp_clk);
+    port_busy = 1'b1;
+  endtask
+
+  // One server process carries out every handshake. An access that a
+  // register port reset interrupts before its acknowledge is issued again, so
+  // callers only ever see completed accesses.
+  bit          server_go    = 1'b0;
+  bit          server_done  = 1'b0;
+  bit          server_write;
+  logic [15:0] server_address;
+  logic [31:0] server_wdata;
+  logic [31:0] server_rdata;
+
+  initial begin
+    bit complete;
+    bit acked;
+    bit abandoned;
+    int waited;
+    int resets_at_start;
+    forever begin
+      wait (server_go && !server_done);
+      rp_inflight = 1'b1;
+      rp_inflight_write = server_write;
+      server_rdata = 'x;
+      complete = 1'b0;
+      while (!complete) begin
+
+        // request
+        while (rp_rst_n !== 1'b1)
+          @(posedge rp_clk);
+        @(posedge rp_clk);
+        resets_at_start = rp_reset_count;
+        rp_we <= server_write;
+        rp_addr <= server_address;
+        rp_wdata <= server_wdata;
+        rp_req <= 1'b1;
+        access_start_cycle = core_cycles;
+
+        // acknowledge
+        acked = 1'b0;
+        abandoned = 1'b0;
+        waited = 0;
+        while (!acked && !abandoned) begin
+          @(posedge rp_clk);
+          waited++;
+          if (rp_reset_count != resets_at_start) begin
+            abandoned = 1'b1;
+          end else if (rp_ack === 1'b1) begin
+            acked = 1'b1;
+            server_rdata = rp_rdata;
+            access_ack_time = $realtime;
+          end else if (waited > rp_timeout_cycles) begin
+            fail($sformatf("register port: no rp_ack within %0d rp_clk cycles for %s %s", rp_timeout_cycles,
+                           server_write ? "write of" : "read of", register_name(server_address)));
+            abandoned = 1'b1;
+            complete = 1'b1;
+          end
+        end
+        rp_req <= 1'b0;
+        if (abandoned) begin
+          if (!complete)
+            note($sformatf("access to %s abandoned by a register port reset, issued again",
+                           register_name(server_address)));
+          continue;
+        end
+
+        // release
+        waited = 0;
+        while (rp_ack !== 1'b0 && rp_reset_count == resets_at_start) begin
+          @(posedge rp_clk);
+          waited++;
+          if (waited > rp_timeout_cycles) begin
+            fail($sformatf("register port: rp_ack stays high after rp_req fell (%s)",
+                           register_name(server_address)));
+            break;
+          end
+        end
+        complete = 1'b1;
+      end
+      rp_inflight = 1'b0;
+      server_done = 1'b1;
+    end
+  end
+
+  task automatic rp_access(input bit write, input logic [15:0] address,
+                           input logic [31:0] wdata, output logic [31:0] rdata);
+    port_get();
+    server_write = write;
+    server_address = address;
+    server_wdata = wdata;
+    server_done = 1'b0;
+    server_go = 1'b1;
+    wait (server_done);
+    rdata = server_rdata;
+    server_go = 1'b0;
+    port_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    rp_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    rp_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string where);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: %s read 0x%08h, expected 0x%08h", where, register_name(address), data, expected));
+  endtask
+
+  task automatic wait_state(input int state, input longint limit, input string where);
+    logic [31:0] status;
+    longint      deadline;
+    deadline = core_cycles + limit;
+    reg_read(REG_STATUS, status);
+    while (int'(status[2:0]) != state && core_cycles < deadline) begin
+      repeat (4) @(posedge rp_clk);
+      reg_read(REG_STATUS, status);
+    end
+    if (int'(status[2:0]) != state)
+      fail($sformatf("%s: scan state %0d, expected %0d within %0d cycles", where, status[2:0], state, limit));
+  endtask
+
+  // handshake monitor
+  logic rp_ack_last = 1'b0;
+  logic rp_req_last = 1'b0;
+  int   rp_reset_edges = 0;
+  int   rp_after_reset = 0;
+
+  always @(posedge rp_clk) begin
+    if (rp_rst_n !== 1'b1) begin
+      rp_reset_edges++;
+      rp_after_reset = 0;
+    end else if (rp_reset_edges > 0) begin
+      rp_after_reset++;
+      if (rp_after_reset > 3)
+        rp_reset_edges = 0;
+    end
+    if (reset_done) begin
+      if (rp_reset_edges > 0) begin
+        if ((rp_reset_edges >= 2 || rp_after_reset > 0) && rp_ack !== 1'b0)
+          fail($sformatf("rp_ack is %b while the register port is in reset", rp_ack));
+      end else begin
+        if (rp_ack !== 1'b0 && rp_ack !== 1'b1)
+          fail($sformatf("rp_ack is %b", rp_ack));
+        if (rp_ack === 1'b1 && rp_ack_last === 1'b0 && rp_req_last !== 1'b1)
+          fail("rp_ack rose without a request");
+        if (rp_ack === 1'b0 && rp_ack_last === 1'b1 && rp_req_last === 1'b1)
+          fail("rp_ack fell while rp_req was still high");
+      end
+    end
+    rp_ack_last = rp_ack;
+    rp_req_last = rp_req;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  realtime core_release_time = 0;
+  realtime rp_release_time   = 0;
+
+  task automatic pulse_core_reset(input real width_ns);
+    rst_n = 1'b0;
+    #(width_ns);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  task automatic pulse_rp_reset(input real width_ns);
+    rp_rst_n = 1'b0;
+    rp_reset_count++;
+    #(width_ns);
+    rp_rst_n = 1'b1;
+    rp_release_time = $realtime;
+  endtask
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [63:0]  config_mem [0:LIST_MAX-1];
+  logic [63:0]  stim_mem   [0:STIM_MAX-1];
+  logic [127:0] hist_mem   [0:HIST_MAX-1];
+  logic [63:0]  regs_mem   [0:LIST_MAX-1];
+  int           n_config;
+  int           n_stim;
+  int           n_hist;
+  int           n_regs;
+  bit           dl_known;
+
+  int           n_tracks;
+  int           first_sync_beat;
+  longint       total_samples;
+  longint       total_words;
+  longint       total_blocks;
+  longint       lane_samples_expected;
+  int           track_samples [0:TRACK_MAX-1];
+  logic [255:0] track_wedges  [0:TRACK_MAX-1];
+  logic [255:0] track_listed  [0:TRACK_MAX-1];
+
+  // learned from CAPABILITY
+  int           lanes = 3;
+  logic [31:0]  capability;
+  int           block_len_words;
+  int           block_len;
+
+  function automatic bit file_readable(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string directory;
+    string files [5];
+    directory = {"tests/cases/", name, "/"};
+    files = '{"config.hex", "stim.hex", "expect_hist.hex", "expect_dl.hex", "expect_regs.hex"};
+    foreach (files[i]) begin
+      if (!file_readable({directory, files[i]})) begin
+        fail($sformatf("case %s: cannot read %s%s", name, directory, files[i]));
+        finish_run();
+      end
+    end
+    for (int i = 0; i < LIST_MAX; i++) begin
+      config_mem[i] = '0;
+      regs_mem[i] = '0;
+      dl_expect[i] = '0;
+    end
+    for (int i = 0; i < STIM_MAX; i++)
+      stim_mem[i] = '0;
+    for (int i = 0; i < HIST_MAX; i++)
+      hist_mem[i] = '0;
+    $readmemh({directory, "config.hex"}, config_mem);
+    $readmemh({directory, "stim.hex"}, stim_mem);
+    $readmemh({directory, "expect_hist.hex"}, hist_mem);
+    $readmemh({directory, "expect_dl.hex"}, dl_expect);
+    $readmemh({directory, "expect_regs.hex"}, regs_mem);
+
+    // list lengths
+    n_config = -1;
+    for (int i = 0; i < LIST_MAX && n_config < 0; i++)
+      if (config_mem[i] === '1)
+        n_config = i;
+    n_regs = -1;
+    for (int i = 0; i < LIST_MAX && n_regs < 0; i++)
+      if (regs_mem[i] === '1)
+        n_regs = i;
+    n_stim = -1;
+    for (int i = 0; i < STIM_MAX && n_stim < 0; i++)
+      if (stim_mem[i] === '1)
+        n_stim = i;
+    n_hist = -1;
+    for (int i = 0; i < HIST_MAX && n_hist < 0; i++)
+      if (hist_mem[i] === '1)
+        n_hist = i;
+    dl_expected_count = 0;
+    for (int i = 0; i < LIST_MAX && dl_expected_count == 0; i++)
+      if (dl_expect[i] === 64'h0)
+        dl_expected_count = i + 1;
+    if (n_config < 0 || n_regs < 0 || n_stim < 0 || n_hist < 0 || dl_expected_count == 0) begin
+      fail($sformatf("case %s: a file has no terminator line", name));
+      finish_run();
+    end
+    dl_known = 1'b1;
+    derive_stimulus();
+    derive_histogram();
+    note($sformatf("case %s: %0d writes, %0d beats, %0d tracks, %0d samples, %0d histogram entries, %0d list words, %0d registers",
+                   name, n_config, n_stim, n_tracks, total_samples, n_hist, dl_expected_count, n_regs));
+  endtask
+
+  function automatic void derive_stimulus();
+    logic [63:0] word;
+    longint      samples;
+    longint      blocks;
+    bit          format_reported;
+    n_tracks = 0;
+    first_sync_beat = -1;
+    format_reported = 1'b0;
+    for (int i = 0; i < n_stim; i++) begin
+      word = stim_mem[i];
+      if ((word[47:45] != 3'b000 || (word[35:0] >> (6 * lanes)) != '0) && !format_reported) begin
+        fail($sformatf("stim.hex line %0d (0x%016h) has bits set outside its fields", i, word));
+        format_reported = 1'b1;
+      end
+      if (word[44]) begin
+        if (n_tracks == TRACK_MAX) begin
+          fail("stimulus has more tracks than the bench holds");
+          break;
+        end
+        if (first_sync_beat < 0)
+          first_sync_beat = i;
+        track_samples[n_tracks] = 0;
+        track_wedges[n_tracks] = '0;
+        track_listed[n_tracks] = '0;
+        n_tracks++;
+      end
+      if (n_tracks > 0) begin
+        track_samples[n_tracks-1] += lanes;
+        track_wedges[n_tracks-1][word[43:36]] = 1'b1;
+      end
+    end
+
+    // Lanes process the warm-up word of every block but the first and the
+    // tail word of every block but the last.
+    total_samples = 0;
+    total_words = 0;
+    total_blocks = 0;
+    lane_samples_expected = 0;
+    for (int t = 0; t < n_tracks; t++) begin
+      samples = track_samples[t];
+      blocks = (samples + block_len - 1) / block_len;
+      total_samples += samples;
+      total_words += (samples + 31) / 32;
+      total_blocks += blocks;
+      lane_samples_expected += samples + 32 * (blocks - 1);
+      for (int b = 1; b < blocks; b++)
+        lane_samples_expected += (samples - b * block_len >= 32) ? 32 : samples - b * block_len;
+    end
+  endfunction
+
+  function automatic void derive_histogram();
+    int track;
+    for (int i = 0; i < n_hist; i++) begin
+      track = int'(hist_mem[i][127:108]);
+      if (track < n_tracks)
+        track_listed[track][hist_mem[i][103:96]] = 1'b1;
+      else
+        fail($sformatf("expect_hist.hex line %0d names track %0d of %0d", i, track, n_tracks));
+    end
+  endfunction
+
+  // Ideal EPR4 samples of the pattern, which the detector decides without
+  // error once near-failures are disabled.
+  task automatic generate_clean(input int tracks, input int samples, input logic [14:0] pattern_seed,
+                                input int lead_beats, input int gap_percent);
+    logic [14:0] state;
+    logic [35:0] data;
+    logic [7:0]  wedge;
+    int          n;
+    int          beats;
+    int          gap;
+    int          x0;
+    int          x1;
+    int          x2;
+    int          x3;
+    n = 0;
+    for (int i = 0; i < lead_beats; i++) begin
+      data = '0;
+      data = 36'({$urandom(), $urandom()}) & ~(36'hF_FFFF_FFFF << (6 * lanes));
+      stim_mem[n] = {16'd0, 3'b000, 1'b0, 8'($urandom()), data};
+      n++;
+    end
+    for (int t = 0; t < tracks; t++) begin
+      state = (pattern_seed == 15'h0) ? 15'h7FFF : pattern_seed;
+      x1 = -1;
+      x2 = -1;
+      x3 = -1;
+      wedge = 8'($urandom());
+      beats = samples / lanes + t * 37;
+      for (int b = 0; b < beats; b++) begin
+        if (b != 0 && b % 64 == 0)
+          wedge = wedge + 8'd1;
+        data = '0;
+        for (int s = 0; s < lanes; s++) begin
+          x0 = state[14] ? 1 : -1;
+          state = prbs_next(state);
+          data[6*s +: 6] = 6'(6 * (x0 + x1 - x2 - x3));
+          x3 = x2;
+          x2 = x1;
+          x1 = x0;
+        end
+        gap = ($urandom_range(99) < gap_percent) ? $urandom_range(1, 3) : 0;
+        stim_mem[n] = {16'(gap), 3'b000, (b == 0), wedge, data};
+        n++;
+      end
+    end
+    stim_mem[n] = '1;
+    n_stim = n;
+    n_hist = 0;
+    derive_stimulus();
+  endtask
+
+  // scan options
+  int  late_track        = -1;
+  bit  hist_check        = 1'b1;
+  bit  hist_listed_only  = 1'b0;
+  bit  measure_rate      = 1'b0;
+  bit  inject_rp_resets  = 1'b0;
+  bit  expect_overflow   = 1'b0;
+  bit  expect_span_drop  = 1'b0;
+
+  // progress
+  bit          released   [0:TRACK_MAX-1];
+  bit          track_done [0:TRACK_MAX-1];
+  bit          end_scan_written;
+  logic [31:0] sev_err;
+  logic [31:0] sev_size;
+  logic [31:0] accepted_before;
+  logic [31:0] lanes_before [0:7];
+  logic [31:0] frozen_accepted;
+  logic [31:0] frozen_track;
+
+  // ==========================================================================
+  // Sample bus
+  // ==========================================================================
+
+  bit     junk_on          = 1'b0;
+  bit     junk_running     = 1'b0;
+  int     beat_index       = -1;
+  int     drive_track      = -1;
+  bit     stretch_enabled  = 1'b1;
+  longint stretch_cycles   = 0;
+
+  task automatic bus_idle();
+    @(posedge clk);
+    smp_valid <= 1'b0;
+    smp_data <= 36'({$urandom(), $urandom()});
+    smp_wedge <= 8'($urandom());
+    smp_sync <= 1'($urandom());
+  endtask
+
+  // Random beats while the state ignores them (IDLE, DONE, FLUSHING).
+  task automatic junk_driver();
+    junk_running = 1'b1;
+    while (junk_on) begin
+      @(posedge clk);
+      smp_valid <= 1'($urandom());
+      smp_data <= 36'({$urandom(), $urandom()});
+      smp_wedge <= 8'($urandom());
+      smp_sync <= ($urandom_range(15) == 0);
+    end
+    @(posedge clk);
+    smp_valid <= 1'b0;
+    smp_sync <= 1'b0;
+    junk_running = 1'b0;
+  endtask
+
+  task automatic junk_start();
+    if (junk_running)
+      return;
+    junk_on = 1'b1;
+    fork
+      junk_driver();
+    join_none
+    #0;
+  endtask
+
+  task automatic junk_stop();
+    junk_on = 1'b0;
+    while (junk_running)
+      @(posedge clk);
+  endtask
+
+  // The bus has no back-pressure, so the sync of track T+2 waits until the
+  // host has released the bank of track T.
+  task automatic drive_stim();
+    logic [63:0] word;
+    longint      waited;
+    drive_track = -1;
+    beat_index = -1;
+    for (int i = 0; i < n_stim; i++) begin
+      word = stim_mem[i];
+      if (word[44]) begin
+        if (stretch_enabled && drive_track >= 1 && drive_track - 1 != late_track) begin
+          waited = 0;
+          while (!released[drive_track - 1] && waited < 400000) begin
+            bus_idle();
+            waited++;
+          end
+          if (!released[drive_track - 1])
+            fail($sformatf("bank of track %0d was never released, so track %0d cannot start",
+                           drive_track - 1, drive_track + 1));
+          stretch_cycles += waited;
+        end
+        drive_track++;
+      end
+      repeat (int'(word[63:48]))
+        bus_idle();
+      @(posedge clk);
+      smp_valid <= 1'b1;
+      smp_data <= word[35:0];
+      smp_wedge <= word[43:36];
+      smp_sync <= word[44];
+      beat_index = i;
+    end
+    bus_idle();
+  endtask
+
+  // ==========================================================================
+  // Scan flow
+  // ==========================================================================
+
+  task automatic run_scan(input string label);
+    scan_to_done(label);
+    finish_scan(label);
+  endtask
+
+  task automatic scan_to_done(input string label);
+    logic [31:0] status;
+    note($sformatf("scan %s: configure and START", label));
+
+    // configuration while random beats are ignored
+    junk_start();
+    reg_write(REG_STICKY, STICKY_ALL);
+    for (int i = 0; i < n_config; i++)
+      reg_write(config_mem[i][47:32], config_mem[i][31:0]);
+    reg_read(REG_SEV_ERR, sev_err);
+    reg_read(REG_SEV_SIZE, sev_size);
+    reg_read(REG_ACCEPTED_SAMPLES, accepted_before);
+    for (int i = 0; i < lanes; i++)
+      reg_read(REG_LANE_SAMPLES + 16'(i), lanes_before[i]);
+    junk_stop();
+
+    // start
+    for (int t = 0; t < TRACK_MAX; t++) begin
+      released[t] = 1'b0;
+      track_done[t] = 1'b0;
+    end
+    end_scan_written = 1'b0;
+    stretch_cycles = 0;
+    reg_write(REG_CONTROL, CMD_START);
+    reg_expect(REG_STATUS, 32'(ST_SCANNING), {label, " after START"});
+
+    fork
+      begin
+        drive_stim();
+        repeat (16)
+          bus_idle();
+        reg_write(REG_CONTROL, CMD_END_SCAN);
+        end_scan_written = 1'b1;
+      end
+      hist_reader(label);
+      if (measure_rate)
+        rate_probe();
+      if (inject_rp_resets)
+        rp_reset_injector();
+    join
+    if (stretch_cycles > 0)
+      note($sformatf("scan %s: sample bus held %0d cycles for bank releases", label, stretch_cycles));
+
+    // beats are ignored from here until the next START
+    junk_start();
+    reg_read(REG_ACCEPTED_SAMPLES, frozen_accepted);
+    reg_read(REG_TRACK, frozen_track);
+  endtask
+
+  task automatic finish_scan(input string label);
+    check_expected_registers(label);
+    check_scan_counters(label);
+    flush_and_check(label);
+    reg_expect(REG_ACCEPTED_SAMPLES, frozen_accepted, {label, " (beats after END_SCAN must be ignored)"});
+    reg_expect(REG_TRACK, frozen_track, {label, " (beats after END_SCAN must be ignored)"});
+    junk_stop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Histogram reader
+  // --------------------------------------------------------------------------
+
+  task automatic hist_reader(input string label);
+    logic [31:0] status;
+    logic [31:0] holder;
+    logic [31:0] after;
+    int          state;
+    int          track;
+    bit          ending;
+    bit          complete;
+    complete = 1'b0;
+    while (!complete) begin
+      reg_read(REG_STATUS, status);
+      ending = end_scan_written;
+      state = int'(status[2:0]);
+      if (!ending && state != ST_SCANNING)
+        fail($sformatf("%s: scan state %0d before END_SCAN, expected SCANNING", label, state));
+      if (ending && state != ST_ENDING && state != ST_DONE)
+        fail($sformatf("%s: scan state %0d after END_SCAN, expected ENDING or DONE", label, state));
+      if ((status[4] && status[6]) || (status[5] && status[7]))
+        fail($sformatf("%s: STATUS 0x%02h shows a bank both READY and ACTIVE", label, status[7:0]));
+
+      for (int bank = 0; bank < 2; bank++) begin
+        if (status[4 + bank] || (late_track >= 0 && !track_done[late_track] && bank == late_track % 2)) begin
+          // STATUS again, because a late bank can be taken between the reads
+          reg_read(REG_BANK0_TRACK + 16'(bank), holder);
+          reg_read(REG_STATUS, status);
+          track = int'(holder[19:0]);
+          if (!status[4 + bank] && !status[6 + bank])
+            continue;
+          if (track >= n_tracks || track % 2 != bank) begin
+            fail($sformatf("%s: bank %0d holds track %0d (%0d tracks, bank = track mod 2)",
+                           label, bank, track, n_tracks));
+            continue;
+          end
+
+          // late release: the bank of late_track must be taken by late_track + 2
+          if (late_track >= 0 && !track_done[late_track] && bank == late_track % 2 && track == late_track + 2) begin
+            track_done[late_track] = 1'b1;
+            note($sformatf("%s: bank %0d taken by track %0d before track %0d was released", label, bank, track, late_track));
+            if (status[6 + bank]) begin
+              reg_write(REG_CONTROL, bank == 0 ? CMD_RELEASE0 : CMD_RELEASE1);
+              reg_read(REG_STATUS, after);
+              if (!after[6 + bank] && !after[4 + bank])
+                fail($sformatf("%s: a late RELEASE freed bank %0d while it was ACTIVE", label, bank));
+            end
+          end
+
+          if (status[4 + bank] && !track_done[track] && track != late_track) begin
+            read_bank(label, bank, track);
+            reg_write(REG_CONTROL, bank == 0 ? CMD_RELEASE0 : CMD_RELEASE1);
+            released[track] = 1'b1;
+            track_done[track] = 1'b1;
+            reg_read(REG_STATUS, after);
+            if (after[4 + bank]) begin
+              reg_read(REG_BANK0_TRACK + 16'(bank), holder);
+              if (int'(holder[19:0]) == track)
+                fail($sformatf("%s: bank %0d still READY with track %0d after RELEASE", label, bank, track));
+            end
+          end
+        end
+      end
+
+      if (ending && state == ST_DONE) begin
+        for (int t = 0; t < n_tracks; t++)
+          if (!track_done[t])
+            fail($sformatf("%s: track %0d was %s before DONE", label, t,
+                           t == late_track ? "never taken over by the late track" : "never READY"));
+        complete = 1'b1;
+      end else begin
+        repeat (4)
+          @(posedge rp_clk);
+      end
+    end
+  endtask
+
+  task automatic read_bank(input string label, input int bank, input int track);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] entry;
+    int          wedge;
+    int          candidates [$];
+    int          picks [$];
+    if (!hist_check || (hist_listed_only && track_listed[track] == '0))
+      return;
+
+    // listed entries
+    for (int i = 0; i < n_hist; i++) begin
+      if (int'(hist_mem[i][127:108]) != track)
+        continue;
+      wedge = int'(hist_mem[i][103:96]);
+      entry = hist_mem[i][63:0];
+      reg_read(hist_address(bank, wedge, 0), low);
+      reg_read(hist_address(bank, wedge, 1), high);
+      if ({high, low} !== entry)
+        fail($sformatf("%s: histogram track %0d wedge %0d: expected errors %0d events %0d bursts %0d nf %0d, got %0d %0d %0d %0d",
+                       label, track, wedge, entry[15:0], entry[31:16], entry[47:32], entry[63:48],
+                       low[15:0], low[31:16], high[15:0], high[31:16]));
+    end
+
+    // Zero wedges: one that the previous track of the bank used, which lazy
+    // clearing must hide, two that this track crossed, one anywhere.
+    if (track >= 2) begin
+      candidates.delete();
+      for (int w = 0; w < 256; w++)
+        if (!track_listed[track][w] && (track_listed[track-2][w] || track_wedges[track-2][w]))
+          candidates.push_back(w);
+      if (candidates.size() > 0)
+        picks.push_back(candidates[$urandom_range(candidates.size() - 1)]);
+    end
+    candidates.delete();
+    for (int w = 0; w < 256; w++)
+      if (!track_listed[track][w] && track_wedges[track][w])
+        candidates.push_back(w);
+    for (int k = 0; k < 2 && candidates.size() > 0; k++) begin
+      int index;
+      index = $urandom_range(candidates.size() - 1);
+      picks.push_back(candidates[index]);
+      candidates.delete(index);
+    end
+    while (picks.size() < 3) begin
+      wedge = $urandom_range(255);
+      if (!track_listed[track][wedge])
+        picks.push_back(wedge);
+    end
+    foreach (picks[k]) begin
+      reg_read(hist_address(bank, picks[k], 0), low);
+      reg_read(hist_address(bank, picks[k], 1), high);
+      if ({high, low} !== 64'h0)
+        fail($sformatf("%s: histogram track %0d wedge %0d must read zero, got 0x%08h%08h",
+                       label, track, picks[k], high, low));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+
+  task automatic check_expected_registers(input string label);
+    logic [15:0] address;
+    logic [31:0] expected;
+    for (int i = 0; i < n_regs; i++) begin
+      address = regs_mem[i][47:32];
+      expected = regs_mem[i][31:0];
+      if (address == REG_STICKY && late_track >= 0)
+        expected[STICKY_BANK_OVERRUN] = 1'b1;
+      reg_expect(address, expected, {label, " at DONE"});
+    end
+  endtask
+
+  task automatic check_scan_counters(input string label);
+    logic [31:0] lost;
+    logic [31:0] discarded;
+    logic [31:0] accepted;
+    logic [31:0] sticky;
+    logic [31:0] dropped;
+    logic [31:0] count;
+    logic [31:0] allowed;
+    logic [31:0] difference;
+    longint      accepted_delta;
+    longint      lane_delta;
+    bit          sticky_listed;
+    sticky_listed = 1'b0;
+    for (int i = 0; i < n_regs; i++)
+      if (regs_mem[i][47:32] == REG_STICKY)
+        sticky_listed = 1'b1;
+    reg_read(REG_LOST_WORDS, lost);
+    reg_read(REG_DISCARDED_BLOCKS, discarded);
+    reg_read(REG_ACCEPTED_SAMPLES, accepted);
+    reg_read(REG_STICKY, sticky);
+    difference = accepted - accepted_before;
+    accepted_delta = longint'(difference);
+    lane_delta = 0;
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_SAMPLES + 16'(i), count);
+      difference = count - lanes_before[i];
+      lane_delta += longint'(difference);
+    end
+    note($sformatf("scan %s: %0d samples accepted of %0d, %0d lost words, %0d discarded blocks, lanes processed %0d",
+                   label, accepted_delta, total_samples, lost, discarded, lane_delta));
+
+    if (lost == 0) begin
+      if (accepted_delta != total_samples)
+        fail($sformatf("%s: ACCEPTED_SAMPLES rose by %0d, expected %0d with no lost words",
+                       label, accepted_delta, total_samples));
+      if (lane_delta != lane_samples_expected)
+        fail($sformatf("%s: LANE_SAMPLES rose by %0d in total, expected %0d (new, warm-up and tail samples)",
+                       label, lane_delta, lane_samples_expected));
+      if (discarded != 0)
+        fail($sformatf("%s: DISCARDED_BLOCKS %0d with no lost words", label, discarded));
+      if (sticky[STICKY_STORE_OVERFLOW])
+        fail($sformatf("%s: STORE_OVERFLOW set with no lost words", label));
+    end else begin
+      if (!sticky[STICKY_STORE_OVERFLOW])
+        fail($sformatf("%s: %0d lost words but STORE_OVERFLOW clear", label, lost));
+      if (discarded < 1 || discarded > lost)
+        fail($sformatf("%s: DISCARDED_BLOCKS %0d, expected 1 to LOST_WORDS (%0d)", label, discarded, lost));
+      if (discarded > total_blocks)
+        fail($sformatf("%s: DISCARDED_BLOCKS %0d exceeds the %0d blocks of the scan", label, discarded, total_blocks));
+      if (lost > total_words)
+        fail($sformatf("%s: LOST_WORDS %0d exceeds the %0d words of the scan", label, lost, total_words));
+      if (accepted_delta + longint'(lost) > total_samples || accepted_delta + 32 * longint'(lost) < total_samples)
+        fail($sformatf("%s: %0d accepted samples and %0d lost words do not add up to %0d samples",
+                       label, accepted_delta, lost, total_samples));
+    end
+    if (expect_overflow && lost == 0)
+      fail($sformatf("%s: the store never overflowed (LOST_WORDS 0)", label));
+    if (expect_span_drop) begin
+      reg_read(REG_DROPPED_SPANS, dropped);
+      if (!sticky[STICKY_SPAN_QUEUE_FULL] || dropped == 0)
+        fail($sformatf("%s: SPAN_QUEUE_FULL %0d and DROPPED_SPANS %0d, expected a dropped span",
+                       label, sticky[STICKY_SPAN_QUEUE_FULL], dropped));
+    end
+    if (!sticky_listed) begin
+      allowed = '0;
+      allowed[STICKY_STORE_OVERFLOW] = (lost != 0);
+      allowed[STICKY_SPAN_QUEUE_FULL] = expect_span_drop;
+      allowed[STICKY_BANK_OVERRUN] = (late_track >= 0);
+      if ((sticky & ~allowed) != 0)
+        fail($sformatf("%s: STICKY 0x%03h has bits set beyond the bounded ones (0x%03h)", label, sticky, allowed));
+    end
+    if (late_track >= 0 && !sticky[STICKY_BANK_OVERRUN])
+      fail($sformatf("%s: BANK_OVERRUN clear after the late release of track %0d", label, late_track));
+    if (late_track < 0 && stretch_enabled && sticky[STICKY_BANK_OVERRUN])
+      fail($sformatf("%s: BANK_OVERRUN set although every bank was released before it was needed", label));
+  endtask
+
+  task automatic flush_and_check(input string label);
+    longint deadline;
+    int     severity_last;
+    int     severity;
+    note($sformatf("scan %s: FLUSH", label));
+    dl_arm(dl_known);
+    dl_expected_count = dl_known ? dl_expected_count : 0;
+    reg_write(REG_CONTROL, CMD_FLUSH);
+    if (inject_rp_resets) begin
+      while (dl_count < 1 && !dl_done)
+        @(posedge clk);
+      port_get();
+      repeat ($urandom_range(0, 3))
+        @(posedge rp_clk);
+      note("register port reset during the flush");
+      pulse_rp_reset(3.0 + real'($urandom_range(0, 12000)) / 1000.0);
+      port_busy = 1'b0;
+    end
+    deadline = core_cycles + 400000;
+    while (!dl_done && core_cycles < deadline)
+      @(posedge clk);
+    if (!dl_done)
+      fail($sformatf("%s: end-of-list word not received after FLUSH (%0d words)", label, dl_count));
+    if (dl_known && dl_count != dl_expected_count)
+      fail($sformatf("%s: defect list had %0d words, expected %0d", label, dl_count, dl_expected_count));
+    wait_state(ST_IDLE, 2000, {label, " after the end-of-list word"});
+
+    // order and format of every list
+    severity_last = 15;
+    for (int i = 0; i + 1 < dl_count && i < LIST_MAX; i++) begin
+      if (dl_words[i][14:9] == 6'd0)
+        fail($sformatf("%s: defect list word %0d (0x%016h) has a track count of 0", label, i, dl_words[i]));
+      severity = record_severity(dl_words[i], sev_err, sev_size);
+      if (severity > severity_last)
+        fail($sformatf("%s: defect list word %0d has severity %0d after severity %0d", label, i, severity, severity_last));
+      severity_last = severity;
+    end
+    note($sformatf("scan %s: defect list of %0d words, %0d cycles held by dl_ready", label, dl_count, dl_held_cycles));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rate probe
+  // --------------------------------------------------------------------------
+
+  logic [31:0] segment_count [0:7];
+  longint      segment_cycle [0:7];
+  bit          segment_valid = 1'b0;
+
+  task automatic segment(const ref logic [31:0] first [0:7], const ref longint first_cycle [0:7]);
+    logic [31:0] count [0:7];
+    longint      cycle [0:7];
+    logic [31:0] lost;
+    logic [31:0] difference;
+    string       text;
+    for (int i = 0; i <= lanes; i++) begin
+      reg_read(i < lanes ? REG_LANE_SAMPLES + 16'(i) : REG_ACCEPTED_SAMPLES, count[i]);
+      cycle[i] = access_start_cycle;
+    end
+    reg_read(REG_LOST_WORDS, lost);
+    text = $sformatf("segment to beat %0d:", beat_index);
+    for (int i = 0; i <= lanes; i++) begin
+      difference = count[i] - (segment_valid ? segment_count[i] : (i < lanes ? first[i] : 32'h0));
+      if (segment_valid || i < lanes)
+        text = {text, $sformatf(" %s %0.3f", i < lanes ? $sformatf("lane%0d", i) : "accepted",
+                real'(difference) / real'(cycle[i] - (segment_valid ? segment_cycle[i] : first_cycle[i])))};
+      segment_count[i] = count[i];
+      segment_cycle[i] = cycle[i];
+    end
+    segment_valid = 1'b1;
+    note({text, $sformatf(", %0d lost words", lost)});
+  endtask
+
+  task automatic rate_probe();
+    logic [31:0] first  [0:7];
+    logic [31:0] second [0:7];
+    longint      first_cycle  [0:7];
+    longint      second_cycle [0:7];
+    logic [31:0] accepted_first;
+    logic [31:0] accepted_second;
+    logic [31:0] difference;
+    longint      accepted_first_cycle;
+    longint      accepted_second_cycle;
+    int          start_beat;
+    int          end_beat;
+    real         lane_rate;
+    real         rate;
+    real         input_rate;
+    start_beat = first_sync_beat + 1500;
+    end_beat = n_stim - 400;
+    if (end_beat - start_beat < 1500) begin
+      fail($sformatf("workload: %0d beats leave no steady window of 1500 beats", n_stim));
+      return;
+    end
+    while (beat_index < start_beat)
+      @(posedge clk);
+    $display("FIGURE steady_start_ns %0.1f", $realtime);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_SAMPLES + 16'(i), first[i]);
+      first_cycle[i] = access_start_cycle;
+    end
+    reg_read(REG_ACCEPTED_SAMPLES, accepted_first);
+    accepted_first_cycle = access_start_cycle;
+    // segments of the window, to show where lanes wait
+    for (int next = start_beat + 600; next + 300 < end_beat; next += 600) begin
+      while (beat_index < next)
+        @(posedge clk);
+      segment(first, first_cycle);
+    end
+    while (beat_index < end_beat)
+      @(posedge clk);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_SAMPLES + 16'(i), second[i]);
+      second_cycle[i] = access_start_cycle;
+    end
+    reg_read(REG_ACCEPTED_SAMPLES, accepted_second);
+    accepted_second_cycle = access_start_cycle;
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+
+    lane_rate = 0.0;
+    for (int i = 0; i < lanes; i++) begin
+      difference = second[i] - first[i];
+      rate = real'(difference) / real'(second_cycle[i] - first_cycle[i]);
+      note($sformatf("lane %0d: %0d samples in %0d cycles, %0.4f per cycle",
+                     i, difference, second_cycle[i] - first_cycle[i], rate));
+      lane_rate += rate;
+    end
+    lane_rate = lane_rate / real'(lanes);
+    difference = accepted_second - accepted_first;
+    input_rate = real'(difference) / real'(accepted_second_cycle - accepted_first_cycle);
+    $display("FIGURE lane_rate %0.4f", lane_rate);
+    $display("FIGURE input_rate %0.4f", input_rate);
+    if (lane_rate < 0.995)
+      fail($sformatf("workload: lane_rate %0.4f, expected at least 0.995", lane_rate));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port reset during a scan
+  // --------------------------------------------------------------------------
+
+  task automatic rp_reset_injector();
+    while (drive_track < 1)
+      @(posedge clk);
+    @(posedge rp_clk);
+    while (!(rp_inflight && !rp_inflight_write))
+      @(posedge rp_clk);
+    repeat ($urandom_range(1, 3))
+      @(posedge rp_clk);
+    #(real'($urandom_range(0, 4000)) / 1000.0);
+    note("register port reset during the scan");
+    pulse_rp_reset(4.0 + real'($urandom_range(0, 12000)) / 1000.0);
+  endtask
+
+  // ==========================================================================
+  // Register checks
+  // ==========================================================================
+
+  task automatic check_reset_values(input string where, input bit skip_seed);
+    reg_expect(REG_CAPABILITY, capability, where);
+    reg_expect(REG_CONTROL, 32'h0, where);
+    reg_expect(REG_STATUS, 32'h0, where);
+    reg_expect(REG_STICKY, 32'h0, where);
+    if (!skip_seed)
+      reg_expect(REG_SEED, SEED_RESET, where);
+    reg_expect(REG_DETECT, DETECT_RESET, where);
+    reg_expect(REG_PAD_ALONG, PAD_ALONG_RESET, where);
+    reg_expect(REG_PAD_CROSS, PAD_CROSS_RESET, where);
+    reg_expect(REG_SEV_ERR, SEV_ERR_RESET, where);
+    reg_expect(REG_SEV_SIZE, SEV_SIZE_RESET, where);
+    reg_expect(REG_TRACK, 32'h0, where);
+    reg_expect(REG_BANK0_TRACK, 32'h0, where);
+    reg_expect(REG_BANK1_TRACK, 32'h0, where);
+    for (int i = 0; i < lanes; i++)
+      reg_expect(REG_LANE_SAMPLES + 16'(i), 32'h0, where);
+    for (logic [15:0] a = REG_ACCEPTED_SAMPLES; a <= REG_BUCKET_DROPS; a++)
+      reg_expect(a, 32'h0, where);
+    for (logic [15:0] a = REG_CLASS_1; a <= REG_CLASS_8; a++)
+      reg_expect(a, 32'h0, where);
+  endtask
+
+  task automatic identify();
+    reg_read(REG_CAPABILITY, capability);
+    block_len_words = int'(capability[15:8]);
+    block_len = 32 * block_len_words;
+    note($sformatf("CAPABILITY 0x%08h: LANES %0d, W %0d", capability, capability[7:0], capability[15:8]));
+    lanes = int'(capability[7:0]);
+    if (capability[31:16] !== CAPABILITY_TAG || lanes < 3 || lanes > 6
+        || block_len_words != block_words(lanes)) begin
+      fail($sformatf("CAPABILITY 0x%08h: expected 0x%04h in 31:16, LANES 3 to 6 and W = 109 / LANES",
+                     capability, CAPABILITY_TAG));
+      finish_run();
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic test_case(input string name);
+    load_case(name);
+    run_scan(name);
+  endtask
+
+  task automatic test_banks();
+    load_case(case_name);
+    run_scan({case_name, ", prompt release"});
+    late_track = 0;
+    run_scan({case_name, ", late release of track 0"});
+    late_track = -1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+
+  task automatic rw_check(input logic [15:0] address, input logic [31:0] bits, input logic [31:0] reset_value);
+    logic [31:0] value;
+    reg_write(address, 32'hFFFF_FFFF);
+    reg_expect(address, bits, "RW all ones");
+    reg_write(address, 32'h0);
+    reg_expect(address, 32'h0, "RW zero");
+    value = $urandom();
+    reg_write(address, value);
+    reg_expect(address, value & bits, "RW random");
+    reg_write(address, reset_value);
+  endtask
+
+  task automatic clean_config(input logic [14:0] pattern_seed);
+    n_config = 2;
+    config_mem[0] = {16'h0, REG_SEED, 17'h0, pattern_seed};
+    config_mem[1] = {16'h0, REG_DETECT, 32'h0000_0400};
+  endtask
+
+  task automatic test_regport();
+    logic [15:0] rw_address [6];
+    logic [31:0] rw_bits    [6];
+    logic [31:0] rw_reset   [6];
+    logic [31:0] rw_value   [6];
+    logic [15:0] ro_address [$];
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] sum;
+    logic [15:0] address;
+    logic [31:0] entry;
+    int          wedge;
+    logic [15:0] alias_bits [5];
+
+    // reset values
+    check_reset_values("after reset", 1'b0);
+
+    // RW registers
+    rw_address = '{REG_SEED, REG_DETECT, REG_PAD_ALONG, REG_PAD_CROSS, REG_SEV_ERR, REG_SEV_SIZE};
+    rw_bits    = '{SEED_BITS, DETECT_BITS, PAD_BITS, PAD_BITS, SEV_BITS, SEV_BITS};
+    rw_reset   = '{SEED_RESET, DETECT_RESET, PAD_ALONG_RESET, PAD_CROSS_RESET, SEV_ERR_RESET, SEV_SIZE_RESET};
+    foreach (rw_address[i])
+      rw_check(rw_address[i], rw_bits[i], rw_reset[i]);
+    foreach (rw_address[i]) begin
+      rw_value[i] = $urandom() & rw_bits[i];
+      reg_write(rw_address[i], rw_value[i]);
+    end
+    foreach (rw_address[i])
+      reg_expect(rw_address[i], rw_value[i], "RW registers hold their own values");
+
+    // RO registers ignore writes
+    ro_address = '{REG_CAPABILITY, REG_STATUS, REG_TRACK, REG_BANK0_TRACK, REG_BANK1_TRACK};
+    for (int i = 0; i < lanes; i++)
+      ro_address.push_back(REG_LANE_SAMPLES + 16'(i));
+    for (logic [15:0] a = REG_ACCEPTED_SAMPLES; a <= REG_BUCKET_DROPS; a++)
+      ro_address.push_back(a);
+    for (logic [15:0] a = REG_CLASS_1; a <= REG_CLASS_8; a++)
+      ro_address.push_back(a);
+    foreach (ro_address[i]) begin
+      reg_read(ro_address[i], previous);
+      reg_write(ro_address[i], $urandom() | 32'h1);
+      reg_expect(ro_address[i], previous, "RO register written");
+    end
+
+    // WO CONTROL and unmapped addresses
+    reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL reads 0");
+    reg_expect(REG_STATUS, 32'h0, "CONTROL write of 0");
+    check_unmapped("unmapped addresses");
+    foreach (rw_address[i])
+      reg_expect(rw_address[i], rw_value[i], "RW registers after unmapped writes");
+    foreach (rw_address[i])
+      reg_write(rw_address[i], rw_reset[i]);
+
+    // commands and sticky bits in IDLE
+    reg_write(REG_CONTROL, CMD_END_SCAN);
+    reg_expect(REG_STATUS, 32'(ST_IDLE), "END_SCAN in IDLE is ignored");
+    reg_expect(REG_STICKY, 32'h0, "END_SCAN in IDLE sets nothing");
+    reg_write(REG_CONTROL, CMD_FLUSH);
+    reg_expect(REG_STATUS, 32'(ST_IDLE), "FLUSH in IDLE");
+    reg_expect(REG_STICKY, 32'h1 << STICKY_FLUSH_REFUSED, "FLUSH in IDLE");
+    reg_write(REG_STICKY, 32'h0);
+    reg_expect(REG_STICKY, 32'h1 << STICKY_FLUSH_REFUSED, "STICKY write of 0");
+    reg_write(REG_STICKY, ~(32'h1 << STICKY_FLUSH_REFUSED));
+    reg_expect(REG_STICKY, 32'h1 << STICKY_FLUSH_REFUSED, "STICKY write of other ones");
+    reg_write(REG_STICKY, 32'h1 << STICKY_FLUSH_REFUSED);
+    reg_expect(REG_STICKY, 32'h0, "STICKY write of one");
+    reg_write(REG_CONTROL, CMD_RELEASE0 | CMD_RELEASE1);
+    reg_expect(REG_STATUS, 32'h0, "RELEASE of FREE banks");
+
+    // commands while scanning
+    reg_write(REG_CONTROL, CMD_START);
+    reg_expect(REG_STATUS, 32'(ST_SCANNING), "START in IDLE");
+    reg_write(REG_CONTROL, CMD_START);
+    reg_expect(REG_STATUS, 32'(ST_SCANNING), "START in SCANNING");
+    reg_expect(REG_STICKY, 32'h1 << STICKY_START_REFUSED, "START in SCANNING");
+    reg_write(REG_CONTROL, CMD_FLUSH);
+    reg_expect(REG_STATUS, 32'(ST_SCANNING), "FLUSH in SCANNING");
+    reg_expect(REG_STICKY, (32'h1 << STICKY_START_REFUSED) | (32'h1 << STICKY_FLUSH_REFUSED), "FLUSH in SCANNING");
+    reg_write(REG_STICKY, 32'h1 << STICKY_START_REFUSED);
+    reg_expect(REG_STICKY, 32'h1 << STICKY_FLUSH_REFUSED, "STICKY clear of one bit");
+    reg_write(REG_STICKY, STICKY_ALL);
+    reg_expect(REG_STICKY, 32'h0, "STICKY clear of all bits");
+
+    // empty scan: END_SCAN, DONE, START and FLUSH refused during FLUSHING
+    reg_write(REG_CONTROL, CMD_END_SCAN);
+    wait_state(ST_DONE, 20000, "empty scan after END_SCAN");
+    reg_write(REG_CONTROL, CMD_END_SCAN);
+    reg_expect(REG_STATUS, 32'(ST_DONE), "END_SCAN in DONE is ignored");
+    dl_mode = DL_LOW;
+    dl_expected_count = 1;
+    dl_expect[0] = 64'h0;
+    dl_arm(1'b1);
+    reg_write(REG_CONTROL, CMD_FLUSH);
+    while (dl_valid !== 1'b1)
+      @(posedge clk);
+    reg_expect(REG_STATUS, 32'(ST_FLUSHING), "FLUSH in DONE");
+    reg_write(REG_CONTROL, CMD_START);
+    reg_write(REG_CONTROL, CMD_FLUSH);
+    reg_write(REG_CONTROL, CMD_END_SCAN);
+    reg_expect(REG_STATUS, 32'(ST_FLUSHING), "START, FLUSH and END_SCAN in FLUSHING");
+    reg_expect(REG_STICKY, (32'h1 << STICKY_START_REFUSED) | (32'h1 << STICKY_FLUSH_REFUSED),
+               "START and FLUSH in FLUSHING");
+    repeat (20)
+      @(posedge clk);
+    dl_mode = DL_ALWAYS;
+    while (!dl_done)
+      @(posedge clk);
+    wait_state(ST_IDLE, 2000, "after the empty list");
+    if (dl_count != 1)
+      fail($sformatf("empty scan: defect list of %0d words, expected the end word alone", dl_count));
+    reg_write(REG_STICKY, STICKY_ALL);
+
+    // clean scan: no errors, zero histograms, list [0]
+    generate_clean(3, 3000, 15'h2B5D, 5, 25);
+    clean_config(15'h2B5D);
+    n_regs = 0;
+    for (logic [15:0] a = REG_LOST_WORDS; a <= REG_BUCKET_DROPS; a++) begin
+      regs_mem[n_regs] = {16'h0, a, 32'h0};
+      n_regs++;
+    end
+    for (logic [15:0] a = REG_CLASS_1; a <= REG_CLASS_8; a++) begin
+      regs_mem[n_regs] = {16'h0, a, 32'h0};
+      n_regs++;
+    end
+    regs_mem[n_regs] = {16'h0, REG_STICKY, 32'h0};
+    n_regs++;
+    dl_known = 1'b1;
+    dl_expect[0] = 64'h0;
+    dl_expected_count = 1;
+    dl_mode = DL_RANDOM;
+    run_scan("clean pattern");
+
+    // beats in IDLE are ignored
+    reg_read(REG_ACCEPTED_SAMPLES, previous);
+    junk_start();
+    repeat (300)
+      @(posedge clk);
+    junk_stop();
+    reg_expect(REG_ACCEPTED_SAMPLES, previous, "beats in IDLE");
+    reg_expect(REG_STATUS, 32'(ST_IDLE), "beats in IDLE");
+
+    // wrong seed: errors everywhere, list checked for order only
+    generate_clean(2, 2000, 15'h1D2F, 0, 25);
+    clean_config(15'h0ACE);
+    n_regs = 0;
+    dl_known = 1'b0;
+    hist_check = 1'b0;
+    scan_to_done("wrong seed");
+    sum = 0;
+    for (logic [15:0] a = REG_CLASS_1; a <= REG_CLASS_8; a++) begin
+      reg_read(a, value);
+      sum += value;
+    end
+    if (sum == 0)
+      fail("wrong seed: no error events counted (CLASS_1 to CLASS_8 all 0)");
+
+    // Histogram window aliasing: the bank holds counts now, addresses
+    // above the two banks must still read 0.
+    wedge = int'(stim_mem[first_sync_beat][43:36]);
+    alias_bits = '{16'h0400, 16'h0800, 16'h2000, 16'h4000, 16'h8000};
+    reg_read(hist_address(0, wedge, 0), entry);
+    if (entry == 0)
+      fail($sformatf("wrong seed: bank 0 wedge %0d reads no bit errors", wedge));
+    foreach (alias_bits[k]) begin
+      address = hist_address(0, wedge, 0) | alias_bits[k];
+      reg_expect(address, 32'h0, "unmapped address above the histogram window");
+    end
+    for (int i = lanes; i < 8; i++)
+      reg_expect(REG_LANE_SAMPLES + 16'(i), 32'h0, "lane counter address beyond lanes");
+    finish_scan("wrong seed");
+
+    // START and FLUSH in one write from DONE: START is taken, FLUSH refused
+    generate_clean(1, 1200, 15'h0F0F, 0, 0);
+    clean_config(15'h0ACE);
+    n_regs = 0;
+    scan_to_done("wrong seed, restarted");
+    junk_stop();
+    reg_write(REG_STICKY, STICKY_ALL);
+    reg_write(REG_CONTROL, CMD_START | CMD_FLUSH);
+    reg_expect(REG_STATUS, 32'(ST_SCANNING), "START with FLUSH in DONE");
+    reg_expect(REG_STICKY, 32'h1 << STICKY_FLUSH_REFUSED, "START with FLUSH in DONE");
+    for (logic [15:0] a = REG_LOST_WORDS; a <= REG_BUCKET_DROPS; a++)
+      reg_expect(a, 32'h0, "counters cleared by START");
+    for (logic [15:0] a = REG_CLASS_1; a <= REG_CLASS_8; a++)
+      reg_expect(a, 32'h0, "counters cleared by START");
+    reg_expect(REG_TRACK, 32'h0, "track counter cleared by START");
+    reg_read(REG_ACCEPTED_SAMPLES, value);
+    if (value == 0)
+      fail("ACCEPTED_SAMPLES cleared by START");
+
+    // START and END_SCAN in one write, then an empty list: START emptied the store
+    reg_write(REG_CONTROL, CMD_END_SCAN);
+    wait_state(ST_DONE, 20000, "END_SCAN after the restart");
+    reg_write(REG_CONTROL, CMD_START | CMD_END_SCAN);
+    wait_state(ST_DONE, 20000, "START with END_SCAN in DONE");
+    dl_known = 1'b1;
+    dl_expect[0] = 64'h0;
+    dl_expected_count = 1;
+    n_tracks = 0;
+    flush_and_check("restarted scans");
+    reg_expect(REG_STICKY, 32'h1 << STICKY_FLUSH_REFUSED, "after START with END_SCAN");
+    hist_check = 1'b1;
+  endtask
+
+  task automatic check_unmapped(input string where);
+    logic [15:0] addresses [$];
+    addresses = '{16'h000A, 16'h000B, 16'h000C, 16'h000D, 16'h000E, 16'h000F, 16'h0013, 16'h0017,
+                  16'h001F, 16'h002F, 16'h0035, 16'h003F, 16'h0040, 16'h0100, 16'h0FFF, 16'h1400,
+                  16'h17FF, 16'h2000, 16'h8001, 16'hFFFF};
+    repeat (4)
+      addresses.push_back(16'($urandom_range(16'h0041, 16'h0FFF)));
+    repeat (4)
+      addresses.push_back(16'($urandom_range(16'h1400, 16'hFFFF)));
+    foreach (addresses[i]) begin
+      reg_write(addresses[i], 32'hFFFF_FFFF);
+      reg_expect(addresses[i], 32'h0, where);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  logic [31:0] background_read;
+
+  task automatic test_resets();
+    realtime ack_time;
+    logic [31:0] value;
+
+    // core reset during a flush with a word on offer
+    load_case(case_name);
+    if (dl_expected_count < 2)
+      fail($sformatf("case %s has no defect list word to withdraw", case_name));
+    scan_to_done({case_name, ", reset during the flush"});
+    dl_mode = DL_LOW;
+    dl_arm(1'b1);
+    reg_write(REG_CONTROL, CMD_FLUSH);
+    while (dl_valid !== 1'b1)
+      @(posedge clk);
+    repeat (20)
+      @(posedge clk);
+    #(real'($urandom_range(0, 800)) / 1000.0);
+    note("core reset with a defect list word on offer");
+    dl_armed = 1'b0;
+    fork
+      pulse_core_reset(50.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      begin
+        #(8.0);
+        reg_write(REG_SEED, 32'h0000_1234);
+        ack_time = access_ack_time;
+      end
+      begin
+        while (rst_n !== 1'b1)
+          @(posedge clk);
+        repeat (2)
+          @(posedge clk);
+        dl_mode = DL_ALWAYS;
+      end
+    join
+    if (ack_time <= core_release_time)
+      fail($sformatf("write during core reset acknowledged at %0.3f ns, before the reset ended at %0.3f ns",
+                     ack_time, core_release_time));
+    reg_expect(REG_SEED, 32'h0000_1234, "write held across the core reset");
+    check_reset_values("after core reset", 1'b1);
+    junk_stop();
+    if (dl_count != 0)
+      fail($sformatf("%0d defect list words transferred with dl_ready low", dl_count));
+
+    // core reset in mid-scan
+    generate_clean(3, 4000, 15'h5A5A, 0, 0);
+    clean_config(15'h5A5A);
+    for (int i = 0; i < n_config; i++)
+      reg_write(config_mem[i][47:32], config_mem[i][31:0]);
+    reg_write(REG_CONTROL, CMD_START);
+    stretch_enabled = 1'b0;
+    fork
+      drive_stim();
+      begin
+        while (beat_index < n_stim / 2)
+          @(posedge clk);
+        fork
+          reg_read(REG_STATUS, background_read);
+        join_none
+        while (rp_req !== 1'b1)
+          @(posedge rp_clk);
+        #(real'($urandom_range(0, 3000)) / 1000.0);
+        note("core reset in mid-scan");
+        pulse_core_reset(20.0 + real'($urandom_range(0, 5000)) / 1000.0);
+        repeat (3)
+          @(posedge clk);
+        reg_expect(REG_STATUS, 32'(ST_IDLE), "core reset in mid-scan");
+        reg_expect(REG_ACCEPTED_SAMPLES, 32'h0, "beats after a core reset");
+        for (int i = 0; i < lanes; i++)
+          reg_expect(REG_LANE_SAMPLES + 16'(i), 32'h0, "lanes after a core reset");
+      end
+    join
+    stretch_enabled = 1'b1;
+    check_reset_values("after core reset in mid-scan", 1'b0);
+
+    // the same case again from clean state
+    load_case(case_name);
+    dl_mode = DL_RANDOM;
+    run_scan({case_name, " after core resets"});
+
+    // register port resets in mid-scan and mid-flush
+    inject_rp_resets = 1'b1;
+    run_scan({case_name, " with register port resets"});
+    inject_rp_resets = 1'b0;
+    held_request_across_rp_reset();
+
+    // capability reads against core resets
+    capability_sweep();
+  endtask
+
+  task automatic held_request_across_rp_reset();
+    int waited;
+    port_get();
+    @(posedge rp_clk);
+    rp_we <= 1'b0;
+    rp_addr <= REG_CAPABILITY;
+    rp_req <= 1'b1;
+    repeat (2)
+      @(posedge rp_clk);
+    #(real'($urandom_range(0, 4000)) / 1000.0);
+    note("register port reset with a request held high");
+    pulse_rp_reset(7.0);
+    waited = 0;
+    @(posedge rp_clk);
+    while (rp_ack !== 1'b1 && waited < rp_timeout_cycles) begin
+      @(posedge rp_clk);
+      waited++;
+    end
+    if (rp_ack !== 1'b1)
+      fail("request held through a register port reset was never acknowledged");
+    else if (rp_rdata !== capability)
+      fail($sformatf("request held through a register port reset read 0x%08h, expected 0x%08h", rp_rdata, capability));
+    rp_req <= 1'b0;
+    while (rp_ack !== 1'b0)
+      @(posedge rp_clk);
+    port_busy = 1'b0;
+  endtask
+
+  // Back-to-back reads of CAPABILITY while a short core reset moves across
+  // the handshake in steps of about 0.55 ns.
+  task automatic capability_sweep();
+    logic [31:0] value;
+    int          steps;
+    real         offset_ns;
+    steps = 96;
+    note($sformatf("CAPABILITY reads against %0d core reset positions", steps));
+    for (int k = 0; k < steps; k++) begin
+      offset_ns = 0.55 * real'(k) + real'($urandom_range(0, 300)) / 1000.0;
+      fork
+        reg_read(REG_CAPABILITY, value);
+        begin
+          while (rp_req !== 1'b1)
+            #0.1;
+          #(offset_ns);
+          pulse_core_reset(1.2 + real'($urandom_range(0, 4000)) / 1000.0);
+        end
+      join
+      if (value !== capability)
+        fail($sformatf("CAPABILITY read with a core reset %0.2f ns into the handshake returned 0x%08h",
+                       offset_ns, value));
+      repeat ($urandom_range(0, 3))
+        @(posedge rp_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    string mode;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    case (test_name)
+      "banks":  case_name = "banks";
+      "resets": case_name = "detect";
+      "dlist":  case_name = "bucket_full";
+      default:  case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    if (test_name == "workload")
+      max_cycles = 1500000;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    if ($test$plusargs("hist_listed_only"))
+      hist_listed_only = 1'b1;
+
+    // defect list ready pattern
+    case (test_name)
+      "detect", "bucket_full", "span_queue", "resets", "regport": dl_mode = DL_RANDOM;
+      "regions": dl_mode = DL_STRETCH;
+      "dlist":   dl_mode = DL_MIXED;
+      default:   dl_mode = DL_ALWAYS;
+    endcase
+    if ($value$plusargs("dl_ready=%s", mode)) begin
+      case (mode)
+        "always":  dl_mode = DL_ALWAYS;
+        "random":  dl_mode = DL_RANDOM;
+        "stretch": dl_mode = DL_STRETCH;
+        "mixed":   dl_mode = DL_MIXED;
+        default:   fail($sformatf("unknown dl_ready pattern %s", mode));
+      endcase
+    end
+
+    note($sformatf("run %s, case %s, seed %0d, clk %0.3f ns, rp_clk %0.3f ns",
+                   test_name, case_name, seed, clk_period_ns, rp_period_ns));
+
+    // power-up reset of both domains
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
+    repeat (20)
+      @(posedge clk);
+    #(real'($urandom_range(0, 800)) / 1000.0);
+    rst_n = 1'b1;
+    @(posedge rp_clk);
+    #(real'($urandom_range(0, 4000)) / 1000.0);
+    rp_rst_n = 1'b1;
+    repeat (4)
+      @(posedge rp_clk);
+    reset_done = 1'b1;
+    identify();
+
+    case (test_name)
+      "workload": begin
+        measure_rate = 1'b1;
+        test_case(case_name);
+      end
+      "overflow": begin
+        expect_overflow = 1'b1;
+        test_case(case_name);
+      end
+      "span_queue": begin
+        expect_span_drop = 1'b1;
+        test_case(case_name);
+      end
+      "detect", "regions", "table_full", "bucket_full", "dlist":
+        test_case(case_name);
+      "banks":
+        test_banks();
+      "resets":
+        test_resets();
+      "regport":
+        test_regport();
+      default:
+        fail($sformatf("unknown run +test=%s", test_name));
+    endcase
+
+    note($sformatf("pass-through checked in %0d cycles", pt_checked));
+    finish_run();
+  end
+
+endmodule
