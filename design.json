@@ -46,8 +46,21 @@
     "files": ["tb/msd_tb_pkg.sv", "tb/msd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=detect +seed=2",
+      "+test=regions +seed=3",
+      "+test=table_full +seed=4",
+      "+test=bucket_full +seed=5",
+      "+test=overflow +seed=6",
+      "+test=span_queue +seed=7",
+      "+test=banks +seed=8",
+      "+test=resets +seed=9",
+      "+test=regport +seed=10",
+      "+test=dlist +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/msd_model/scanner.py",
