@@ -75,8 +75,9 @@ module msd_tb;
 
   string       test_name   = "";
   string       case_name   = "";
+  string       case_root   = "tests/cases";
   int unsigned seed        = 1;
-  longint      max_cycles  = 400000;
+  longint      max_cycles  = 120000;
   int          error_count = 0;
   longint      core_cycles = 0;
   bit          reset_done  = 1'b0;
@@ -538,7 +539,7 @@ module msd_tb;
   task automatic load_case(input string name);
     string directory;
     string files [5];
-    directory = {"tests/cases/", name, "/"};
+    directory = {case_root, "/", name, "/"};
     files = '{"config.hex", "stim.hex", "expect_hist.hex", "expect_dl.hex", "expect_regs.hex"};
     foreach (files[i]) begin
       if (!file_readable({directory, files[i]})) begin
@@ -715,6 +716,7 @@ module msd_tb;
   bit  expect_span_drop  = 1'b0;
 
   // progress
+  longint      sync_cycle [0:TRACK_MAX-1];
   bit          released   [0:TRACK_MAX-1];
   bit          track_done [0:TRACK_MAX-1];
   bit          end_scan_written;
@@ -797,7 +799,6 @@ module msd_tb;
                            drive_track - 1, drive_track + 1));
           stretch_cycles += waited;
         end
-        drive_track++;
       end
       repeat (int'(word[63:48]))
         bus_idle();
@@ -806,6 +807,10 @@ module msd_tb;
       smp_data <= word[35:0];
       smp_wedge <= word[43:36];
       smp_sync <= word[44];
+      if (word[44]) begin
+        drive_track++;
+        sync_cycle[drive_track] = core_cycles;
+      end
       beat_index = i;
     end
     bus_idle();
@@ -843,6 +848,8 @@ module msd_tb;
     end
     end_scan_written = 1'b0;
     stretch_cycles = 0;
+    drive_track = -1;
+    beat_index = -1;
     reg_write(REG_CONTROL, CMD_START);
     reg_expect(REG_STATUS, 32'(ST_SCANNING), {label, " after START"});
 
@@ -862,6 +869,7 @@ module msd_tb;
     join
     if (stretch_cycles > 0)
       note($sformatf("scan %s: sample bus held %0d cycles for bank releases", label, stretch_cycles));
+    reg_expect(REG_STATUS, 32'(ST_DONE), {label, " at DONE with every bank released"});
 
     // beats are ignored from here until the next START
     junk_start();
@@ -886,12 +894,26 @@ module msd_tb;
     logic [31:0] status;
     logic [31:0] holder;
     logic [31:0] after;
+    logic [31:0] current;
     int          state;
     int          track;
+    int          track_low;
+    int          track_high;
     bit          ending;
     bit          complete;
     complete = 1'b0;
     while (!complete) begin
+
+      // TRACK follows the syncs on the bus
+      track_low = 0;
+      for (int t = 0; t < drive_track; t++)
+        if (sync_cycle[t + 1] + 16 < core_cycles)
+          track_low = t + 1;
+      reg_read(REG_TRACK, current);
+      track_high = drive_track < 0 ? 0 : drive_track;
+      if (int'(current) < track_low || int'(current) > track_high)
+        fail($sformatf("%s: TRACK read %0d while tracks %0d to %0d had started", label, current, track_low, track_high));
+
       reg_read(REG_STATUS, status);
       ending = end_scan_written;
       state = int'(status[2:0]);
@@ -1727,8 +1749,7 @@ module msd_tb;
       default:  case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
-    if (test_name == "workload")
-      max_cycles = 1500000;
+    void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     if ($test$plusargs("hist_listed_only"))
       hist_listed_only = 1'b1;
