@@ -112,20 +112,38 @@ module msd_sample_store
   // ----------------------------------------------------------------------------
   // Writes
   // ----------------------------------------------------------------------------
+  // Once a new word of a block is lost, the rest of that block is dropped as
+  // well. The block is discarded anyway, and its words would only take slots
+  // from the blocks after it, so losses at overflow come in whole blocks and
+  // the lanes keep finding complete ones.
+  localparam int WORDS = block_words(LANES);
+
   logic       write_now;
   logic [7:0] used_bound;
+  logic [5:0] block_word_q;
+  logic       block_lost_q;
+  logic [5:0] word_position;
+  logic       block_first;
 
-  assign used_bound = {1'b0, used_q} + {7'd0, wrote_q[0]} + {7'd0, wrote_q[1]};
-  assign write_now  = ev_word && (used_bound <= 8'd126);
+  assign word_position = (ev_data[WORD_INDEX_HI:WORD_INDEX_LO] == 21'd0) ? 6'd0 : block_word_q;
+  assign block_first   = (word_position == 6'd0);
+  assign used_bound    = {1'b0, used_q} + {7'd0, wrote_q[0]} + {7'd0, wrote_q[1]};
+  assign write_now     = ev_word && (block_first || !block_lost_q) && (used_bound <= 8'd126);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_q  <= 7'd0;
-      wrote_q <= 2'd0;
+      head_q       <= 7'd0;
+      wrote_q      <= 2'd0;
+      block_word_q <= 6'd0;
+      block_lost_q <= 1'b0;
     end else begin
       wrote_q <= {wrote_q[0], write_now};
       if (write_now) begin
         head_q <= head_q + 7'd1;
+      end
+      if (ev_word) begin
+        block_word_q <= (word_position == 6'(WORDS - 1)) ? 6'd0 : word_position + 6'd1;
+        block_lost_q <= !write_now || (block_lost_q && !block_first);
       end
     end
   end

@@ -284,6 +284,9 @@ module front_tb;
   // Counters
   // ----------------------------------------------------------------------------
   int lost_words = 0;
+  int busy_cycles = 0;
+  int window_cycles = 0;
+  logic stimulus_on = 1'b0;
   int accepted = 0;
   int short_wedges = 0;
   int discarded = 0;
@@ -294,6 +297,12 @@ module front_tb;
       accepted     += accepted_valid ? int'(accepted_count) : 0;
       short_wedges += int'(wedge_short);
       discarded    += int'(discarded_block);
+    end
+    if (stimulus_on && blocks_seen > LANES) begin
+      window_cycles++;
+      for (int i = 0; i < LANES; i++) begin
+        busy_cycles += int'(!blk_ready[i]);
+      end
     end
   end
 
@@ -329,6 +338,7 @@ module front_tb;
 
     beats = 0;
     expected_samples = 0;
+    stimulus_on = 1'b1;
     while (stim[beats] !== 64'hFFFF_FFFF_FFFF_FFFF) begin
       repeat (int'(stim[beats][63:48])) @(posedge clk);
       smp_valid <= 1'b1;
@@ -343,6 +353,8 @@ module front_tb;
       beats++;
       expected_samples += LANES;
     end
+
+    stimulus_on = 1'b0;
 
     // Beats after the end of scan are ignored.
     repeat (4) @(posedge clk);
@@ -371,6 +383,10 @@ module front_tb;
              beats, accepted, lost_words, discarded, short_wedges);
     $display("order entries %0d: blocks %0d, discards %0d, track ends %0d",
              order_index, blocks_seen, discards_seen, track_ends_seen);
+    if (window_cycles != 0) begin
+      $display("lanes busy %0.4f of %0d cycles while beats flow",
+               real'(busy_cycles) / real'(LANES * window_cycles), window_cycles);
+    end
     if (exact != 0) begin
       if (order[order_index] !== '1) begin
         fail($sformatf("only %0d order entries", order_index));
