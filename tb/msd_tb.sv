@@ -85,24 +85,28 @@ module msd_tb;
 
   function automatic void fail(input string message);
     error_count++;
-    $display("BENCH FAIL: %s (%0.3f ns, core cycle %0d)", message, $realtime, core_cycles);
+    if (!finished)
+      $display("BENCH FAIL: %s (%0.3f ns, core cycle %0d)", message, $realtime, core_cycles);
   endfunction
 
   function automatic void note(input string message);
     $display("INFO %0.3f ns: %s", $realtime, message);
   endfunction
 
-  function automatic void finish_run();
-    if (finished)
-      return;
-    finished = 1'b1;
-    $display("FIGURE cycles %0d", core_cycles);
-    if (error_count == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d checks failed in run %s", error_count, test_name);
-    $finish;
-  endfunction
+  // The caller stops here, so that the verdict stays the last line.
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("FIGURE cycles %0d", core_cycles);
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d checks failed in run %s", error_count, test_name);
+      $finish;
+    end
+    forever
+      #1000;
+  endtask
 
   always @(posedge clk) begin
     core_cycles++;
@@ -541,12 +545,11 @@ module msd_tb;
     string files [5];
     directory = {case_root, "/", name, "/"};
     files = '{"config.hex", "stim.hex", "expect_hist.hex", "expect_dl.hex", "expect_regs.hex"};
-    foreach (files[i]) begin
-      if (!file_readable({directory, files[i]})) begin
+    foreach (files[i])
+      if (!file_readable({directory, files[i]}))
         fail($sformatf("case %s: cannot read %s%s", name, directory, files[i]));
-        finish_run();
-      end
-    end
+    if (error_count > 0)
+      finish_run();
     for (int i = 0; i < LIST_MAX; i++) begin
       config_mem[i] = '0;
       regs_mem[i] = '0;
