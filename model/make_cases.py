@@ -244,18 +244,19 @@ def case_workload(lanes):
                 "for lane_rate, input_rate and power activity.")
     seed = 0x5A5A
     case.configure(seed, nf_threshold=0, gap=4)
-    length = case.align(10 * case.block_samples + 200)
-    wedge = 0
-    for number in range(2):
-        plan = TrackPlan(TrackChannel(length, seed, ("uniform", 3), noise_seed=100 + number),
-                         wedge_changes(length, wedge, 160, lanes))
-        plan.note("clean channel, uniform noise of at most 3, a beat every cycle")
-        case.add_track(plan)
-        wedge = plan.last_wedge
+    # One track at the full bus rate: the store keeps a backlog of complete
+    # blocks, so every lane stays busy, and the track ends before the backlog
+    # reaches the store's size. A track boundary would idle the lanes while the
+    # next track's first block fills.
+    length = case.align(12 * case.block_samples + 200)
+    plan = TrackPlan(TrackChannel(length, seed, ("uniform", 3), noise_seed=100),
+                     wedge_changes(length, 0, 160, lanes))
+    plan.note("clean channel, uniform noise of at most 3, a beat every cycle")
+    case.add_track(plan)
     case.inexact_registers = {reg.LOST_WORDS, reg.DISCARDED_BLOCKS, reg.STICKY}
     case.bounded = [
-        "The store overflows: LOST_WORDS > 0, DISCARDED_BLOCKS >= 1 and STICKY "
-        "bit 0 (STORE_OVERFLOW) set are expected but not exact.",
+        "LOST_WORDS, DISCARDED_BLOCKS and STICKY bit 0 (STORE_OVERFLOW) are not "
+        "exact, although the track is sized to end before the store overflows.",
         "STICKY is not listed in expect_regs; its other bits must read 0.",
     ]
     case.notes.append("Histograms, class counters and the defect list are exact "

@@ -158,7 +158,11 @@ module msd_stitch #(
 
   assign ord_ready = !order_full;
 
-  msd_lane_fifo #(.WIDTH(26), .DEPTH(4)) u_order_fifo (
+  // Every lane can hold an active and a queued block, and a track end can
+  // follow them, so a shorter queue stalls dispatch at track boundaries.
+  localparam int ORDER_DEPTH = 1 << $clog2(2 * LANES + 2);
+
+  msd_lane_fifo #(.WIDTH(26), .DEPTH(ORDER_DEPTH)) u_order_fifo (
     .clk       (clk),
     .clear     (clear),
     .push      (ord_valid && ord_ready),
