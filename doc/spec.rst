@@ -231,7 +231,12 @@ A block is dispatched when its warm-up word and all of its new words are in the
 store, and its tail word is either in the store or known to be absent. Each lane
 can hold one further block while it processes one, and fetches the next block's
 first word during its current tail, so a lane that always has a block processes one
-sample per cycle without a gap.
+sample per cycle without a gap. A lane has a block whenever the store holds a
+backlog of complete blocks, which is the case while the bus runs faster than the
+lanes. At the start of a track, lanes that have finished the previous track wait
+until the first block of the new track is complete, up to ``L / LANES`` cycles at
+the full bus rate. Over a track of millions of samples this costs well under 0.1%
+of the lane rate.
 
 4.5 Decided bits
 ----------------
