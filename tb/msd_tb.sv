@@ -114,7 +114,7 @@ module msd_tb;
       fail($sformatf("watchdog: run %s exceeded %0d core cycles", test_name, max_cycles));
       finish_run();
     end
-    if (error_count >= ERROR_LIMIT) begin
+    if (error_count >= ERROR_LIMIT && !finished) begin
       $display("BENCH FAIL: stopping after %0d failed checks", error_count);
       finish_run();
     end
@@ -717,6 +717,7 @@ module msd_tb;
   bit  inject_rp_resets  = 1'b0;
   bit  expect_overflow   = 1'b0;
   bit  expect_span_drop  = 1'b0;
+  bit  start_in_flush    = 1'b0;
 
   // progress
   longint      sync_cycle [0:TRACK_MAX-1];
@@ -1133,13 +1134,27 @@ module msd_tb;
   endtask
 
   task automatic flush_and_check(input string label);
-    longint deadline;
-    int     severity_last;
-    int     severity;
+    longint      deadline;
+    int          severity_last;
+    int          severity;
+    dl_mode_t    mode;
+    logic [31:0] sticky;
     note($sformatf("scan %s: FLUSH", label));
     dl_arm(dl_known);
     dl_expected_count = dl_known ? dl_expected_count : 0;
     reg_write(REG_CONTROL, CMD_FLUSH);
+    if (start_in_flush) begin
+      mode = dl_mode;
+      while (dl_count < 2 && !dl_done)
+        @(posedge clk);
+      dl_mode = DL_LOW;
+      reg_read(REG_STICKY, sticky);
+      reg_write(REG_CONTROL, CMD_START);
+      reg_write(REG_CONTROL, CMD_END_SCAN);
+      reg_expect(REG_STATUS, 32'(ST_FLUSHING), {label, ": START and END_SCAN during the flush"});
+      reg_expect(REG_STICKY, sticky | (32'h1 << STICKY_START_REFUSED), {label, ": START during the flush"});
+      dl_mode = mode;
+    end
     if (inject_rp_resets) begin
       while (dl_count < 1 && !dl_done)
         @(posedge clk);
@@ -1179,6 +1194,7 @@ module msd_tb;
   logic [31:0] segment_count [0:7];
   longint      segment_cycle [0:7];
   bit          segment_valid = 1'b0;
+  int          segment_beats = 600;
 
   task automatic segment(const ref logic [31:0] first [0:7], const ref longint first_cycle [0:7]);
     logic [31:0] count [0:7];
@@ -1235,7 +1251,9 @@ module msd_tb;
     reg_read(REG_ACCEPTED_SAMPLES, accepted_first);
     accepted_first_cycle = access_start_cycle;
     // segments of the window, to show where lanes wait
-    for (int next = start_beat + 600; next + 300 < end_beat; next += 600) begin
+    for (int next = start_beat + segment_beats; next + segment_beats / 2 < end_beat; next += segment_beats) begin
+      if (beat_index + segment_beats / 2 >= end_beat)
+        break;
       while (beat_index < next)
         @(posedge clk);
       segment(first, first_cycle);
@@ -1475,6 +1493,31 @@ module msd_tb;
     wait_state(ST_IDLE, 2000, "after the empty list");
     if (dl_count != 1)
       fail($sformatf("empty scan: defect list of %0d words, expected the end word alone", dl_count));
+    reg_write(REG_STICKY, STICKY_ALL);
+
+    // END_SCAN with FLUSH, then START and FLUSH while a full-rate backlog drains
+    generate_clean(1, 6000, 15'h3C3C, 0, 0);
+    clean_config(15'h3C3C);
+    for (int i = 0; i < n_config; i++)
+      reg_write(config_mem[i][47:32], config_mem[i][31:0]);
+    reg_write(REG_CONTROL, CMD_START);
+    stretch_enabled = 1'b0;
+    drive_stim();
+    stretch_enabled = 1'b1;
+    reg_write(REG_CONTROL, CMD_END_SCAN | CMD_FLUSH);
+    reg_expect(REG_STATUS, 32'(ST_ENDING) | 32'h40, "END_SCAN with FLUSH after a full-rate track");
+    reg_write(REG_CONTROL, CMD_START);
+    reg_write(REG_CONTROL, CMD_FLUSH);
+    reg_expect(REG_STICKY, (32'h1 << STICKY_START_REFUSED) | (32'h1 << STICKY_FLUSH_REFUSED),
+               "END_SCAN with FLUSH, START and FLUSH in ENDING");
+    wait_state(ST_DONE, 20000, "drain after END_SCAN");
+    reg_expect(REG_STATUS, 32'(ST_DONE) | 32'h10, "DONE with the bank of the only track READY");
+    reg_write(REG_CONTROL, CMD_RELEASE0);
+    reg_expect(REG_STATUS, 32'(ST_DONE), "RELEASE_BANK0 in DONE");
+    dl_expected_count = 1;
+    dl_expect[0] = 64'h0;
+    dl_known = 1'b1;
+    flush_and_check("full-rate track");
     reg_write(REG_STICKY, STICKY_ALL);
 
     // clean scan: no errors, zero histograms, list [0]
@@ -1753,6 +1796,7 @@ module msd_tb;
     endcase
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("segment=%d", segment_beats));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     if ($test$plusargs("hist_listed_only"))
       hist_listed_only = 1'b1;
@@ -1805,7 +1849,11 @@ module msd_tb;
         expect_span_drop = 1'b1;
         test_case(case_name);
       end
-      "detect", "regions", "table_full", "bucket_full", "dlist":
+      "dlist": begin
+        start_in_flush = 1'b1;
+        test_case(case_name);
+      end
+      "detect", "regions", "table_full", "bucket_full":
         test_case(case_name);
       "banks":
         test_banks();
