@@ -181,6 +181,7 @@ module msd
   logic [LANES-1:0] blk_valid;
   logic [LANES-1:0] blk_ready;
   logic [LANES-1:0] lane_room;
+  logic [LANES-1:0] lane_sample;
   logic [6:0]       blk_first_slot;
   logic             blk_has_warmup;
   logic [5:0]       blk_new_words;
@@ -224,6 +225,7 @@ module msd
     .blk_valid        (blk_valid),
     .blk_ready        (blk_ready),
     .lane_room        (lane_room),
+    .lane_sample      (lane_sample),
     .blk_first_slot   (blk_first_slot),
     .blk_has_warmup   (blk_has_warmup),
     .blk_new_words    (blk_new_words),
@@ -273,7 +275,6 @@ module msd
   logic [LANES-1:0][OFFSET_WIDTH-1:0] rec_last;
   logic [LANES-1:0][7:0]            rec_errors;
   logic [LANES-1:0][7:0]            rec_wedge;
-  logic [LANES-1:0]                 lane_sample;
   logic [LANES-1:0]                 lane_idle;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane

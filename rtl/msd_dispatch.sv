@@ -24,6 +24,7 @@ module msd_dispatch
   output logic [LANES-1:0] blk_valid,
   input  logic [LANES-1:0] blk_ready,
   input  logic [LANES-1:0] lane_room,
+  input  logic [LANES-1:0] lane_sample,
   output logic [6:0]       blk_first_slot,
   output logic             blk_has_warmup,
   output logic [5:0]       blk_new_words,
@@ -261,12 +262,61 @@ module msd_dispatch
   logic             issue_final;
   logic             issue_end;
 
+  // Lane loads: samples dispatched to a lane and not yet processed. A block
+  // goes to the least loaded lane, which runs dry first; round robin only
+  // serves when that lane cannot take it. Plain rotation leaves a lane idle
+  // after a short last block or a discarded block while the others queue.
+  logic [LANES-1:0][12:0] lane_load_q;
+  logic [2:0]             lane_least_q;
+  logic [2:0]             lane_least;
+  logic [12:0]            block_load;
+
+  assign block_load = {2'd0, 6'(head.has_warmup) + head.new_words + 6'(head.has_tail), 5'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      lane_load_q <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (issue_block && (lane_index == 3'(i))) begin
+          lane_load_q[i] <= lane_load_q[i] + block_load - 13'(lane_sample[i] && (lane_load_q[i] != 13'd0));
+        end else if (lane_sample[i] && (lane_load_q[i] != 13'd0)) begin
+          lane_load_q[i] <= lane_load_q[i] - 13'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    lane_least = 3'd0;
+    for (int i = 1; i < LANES; i++) begin
+      if (lane_load_q[i] < lane_load_q[lane_least]) begin
+        lane_least = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      lane_least_q <= 3'd0;
+    end else begin
+      lane_least_q <= lane_least;
+    end
+  end
+
   assign lane_open = blk_ready & lane_room;
 
   always_comb begin
     lane_pick  = '0;
     lane_any   = 1'b0;
     lane_index = 3'd0;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_open[i] && (lane_least_q == 3'(i))) begin
+        lane_pick[i] = 1'b1;
+        lane_index   = 3'(i);
+        lane_any     = 1'b1;
+      end
+    end
     for (int n = 0; n < LANES; n++) begin
       for (int i = 0; i < LANES; i++) begin
         if (!lane_any && lane_open[i] && ((32'(lane_round_q) + n) % LANES == i)) begin

@@ -104,7 +104,7 @@ module front_tb;
   msd_dispatch #(.LANES(LANES)) u_dispatch (
     .clk, .rst, .start,
     .st_valid, .st_word, .st_lost, .st_slot, .st_count, .st_end, .st_final,
-    .blk_valid, .blk_ready, .lane_room,
+    .blk_valid, .blk_ready, .lane_room, .lane_sample (~blk_ready),
     .blk_first_slot, .blk_has_warmup, .blk_new_words, .blk_last_count,
     .blk_has_tail, .blk_tail_count, .blk_start_pos, .blk_bank,
     .ord_valid, .ord_ready, .ord_type, .ord_lane, .ord_track, .ord_bank,
