@@ -269,17 +269,32 @@ module msd_dispatch
   logic [LANES-1:0][12:0] lane_load_q;
   logic [2:0]             lane_least_q;
   logic [2:0]             lane_least;
-  logic [12:0]            block_load;
+  logic [7:0][12:0]       tree_value;
+  logic [7:0][2:0]        tree_index;
+  logic [LANES-1:0]       load_add_q;
+  logic [12:0]            load_amount_q;
 
-  assign block_load = {2'd0, 6'(head.has_warmup) + head.new_words + 6'(head.has_tail), 5'd0};
+  // The dispatch is counted a cycle late, which keeps the adders off the
+  // issue path.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      load_add_q <= '0;
+    end else begin
+      load_add_q <= blk_valid & blk_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_amount_q <= {2'd0, 6'(head.has_warmup) + head.new_words + 6'(head.has_tail), 5'd0};
+  end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       lane_load_q <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
-        if (issue_block && (lane_index == 3'(i))) begin
-          lane_load_q[i] <= lane_load_q[i] + block_load - 13'(lane_sample[i] && (lane_load_q[i] != 13'd0));
+        if (load_add_q[i]) begin
+          lane_load_q[i] <= lane_load_q[i] + load_amount_q - 13'(lane_sample[i] && (lane_load_q[i] != 13'd0));
         end else if (lane_sample[i] && (lane_load_q[i] != 13'd0)) begin
           lane_load_q[i] <= lane_load_q[i] - 13'd1;
         end
@@ -287,13 +302,21 @@ module msd_dispatch
     end
   end
 
+  // Minimum tree, ties to the lower lane
   always_comb begin
-    lane_least = 3'd0;
-    for (int i = 1; i < LANES; i++) begin
-      if (lane_load_q[i] < lane_load_q[lane_least]) begin
-        lane_least = 3'(i);
+    for (int i = 0; i < 8; i++) begin
+      tree_value[i] = (i < LANES) ? lane_load_q[i % LANES] : 13'h1FFF;
+      tree_index[i] = 3'(i);
+    end
+    for (int step = 1; step < 8; step = 2 * step) begin
+      for (int i = 0; i + step < 8; i = i + 2 * step) begin
+        if (tree_value[i + step] < tree_value[i]) begin
+          tree_value[i] = tree_value[i + step];
+          tree_index[i] = tree_index[i + step];
+        end
       end
     end
+    lane_least = tree_index[0];
   end
 
   always_ff @(posedge clk) begin
