@@ -129,7 +129,8 @@ write while scanning takes effect at an unspecified sample.
    0x0010    TRACK               RO    0          19:0 number of the last track begun
    0x0011    BANK0_TRACK         RO    0          19:0 track held by bank 0
    0x0012    BANK1_TRACK         RO    0          19:0 track held by bank 1
-   0x0020+i  LANE_SAMPLES[i]     RO    0          samples processed by lane i, wrapping
+   0x0020+i  LANE_SAMPLES[i]     RO    0          samples processed by lane i (warm-up,
+                                                  new and tail), wrapping
    0x0028    ACCEPTED_SAMPLES    RO    0          samples written to the store, wrapping
    0x0029    LOST_WORDS          RO    0          words lost to store overflow
    0x002A    DISCARDED_BLOCKS    RO    0          blocks discarded for a lost word
@@ -182,7 +183,9 @@ Sticky bits are cleared by ``rst_n``, not by ``START``.
 5.4 Histogram window
 --------------------
 
-Address ``0x1000 + 512*bank + 2*wedge + half`` reads two counters of one wedge.
+Address ``0x1000 + 512*bank + 2*wedge + half`` reads two counters of one wedge, so
+the window covers 0x1000 to 0x13FF. LANE_SAMPLES registers of lanes that are not
+built, and every address from 0x1400 up, are unmapped.
 Half 0 holds bit errors in bits 15:0 and error events in 31:16. Half 1 holds bursts
 in bits 15:0 and near-failures in 31:16. The read returns the bank's current
 content in any bank state, and 0 for an entry not written since the bank was taken.
@@ -217,8 +220,9 @@ after a core reset, and a read then returns the value read after the reset.
 6.2 Register port reset
 -----------------------
 
-``rp_rst_n`` is asserted asynchronously and released synchronously to ``rp_clk``.
-While the register port domain is in reset, ``rp_ack`` is low and requests are
+``rp_rst_n`` is asserted asynchronously and released synchronously to ``rp_clk`` by
+a two-flop reset synchronizer, so the domain stays in reset for two ``rp_clk`` cycles
+after the release. While the register port domain is in reset, ``rp_ack`` is low and requests are
 ignored. An access in flight is abandoned: a write may or may not have taken effect
 in the core, and the host must issue it again. The core domain, the sample path and
 the defect list keep running.
