@@ -250,7 +250,10 @@ has neither an error nor a near-failure.
 ------------------
 
 A completed word is written only if the store has a free slot. Otherwise it is lost,
-``STORE_OVERFLOW`` is set and ``LOST_WORDS`` is incremented. The sample input still
+``STORE_OVERFLOW`` is set and ``LOST_WORDS`` is incremented. Once a new word of a
+block is lost, the remaining new words of that block are not written either and
+count as lost, because the block is discarded anyway and the space serves the next
+block. The sample input still
 steps the pattern, positions, wedges and track boundaries on every beat, so a sync
 is never lost. A block with a lost new word is discarded without being processed,
 and ``DISCARDED_BLOCKS`` is incremented. A block whose warm-up word is lost starts
