@@ -92,14 +92,18 @@ outline: $(FLOW_BUILD)/1_synth.v
 # ------------------------------------------------------------------------------
 $(STAMPS)/ci_checks: $(FLOW_BUILD)/4_1_gpl.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(OUTLINE) $(SCRIPTS)/ci_checks.tcl scripts/check_floorplan.tcl
+# The three modes and the floorplan check run side by side, two threads each.
+CHECK_RUN = CHECK_DB=$(FLOW_BUILD)/4_1_gpl.odb THREADS=2 $(RUN_OR)
 $(FLOW_BUILD)/reports/ci_checks.txt: $(STAMPS)/ci_checks
-	@for mode in flow func shift; do \
-	    echo "ci checks: $$mode"; \
-	    CHECK_MODE=$$mode CHECK_DB=$(FLOW_BUILD)/4_1_gpl.odb $(RUN_OR) $(SCRIPTS)/ci_checks.tcl \
-	        2>&1 | tee $(LOGS)/ci_checks_$$mode.log | grep -E "^(PASS|FAIL)|^Error" || exit 1; \
-	done
-	@CHECK_DB=$(FLOW_BUILD)/4_1_gpl.odb $(RUN_OR) scripts/check_floorplan.tcl \
-	    2>&1 | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)|^Error|^floorplan"
+	@rm -f $@
+	@status=0; \
+	for mode in flow func shift; do \
+	    CHECK_MODE=$$mode $(CHECK_RUN) $(SCRIPTS)/ci_checks.tcl > $(LOGS)/ci_checks_$$mode.log 2>&1 & \
+	done; \
+	CHECK_STAGE=gpl $(CHECK_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 & \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -hE "^(PASS|FAIL|SKIP)|^Error" $(LOGS)/ci_checks_*.log $(LOGS)/check_floorplan.log; \
+	exit $$status
 	@cat $(FLOW_BUILD)/reports/ci_checks_*.txt $(FLOW_BUILD)/reports/check_floorplan.txt > $@
 
 ci-flow: $(FLOW_BUILD)/reports/ci_checks.txt

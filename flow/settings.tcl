@@ -142,6 +142,10 @@ set pdn_extra_rc {M8 8.4e-3 M9 8.9e-3}
 # Placement
 # ------------------------------------------------------------------------------
 set place_density    0.65
+set place_td_overflow {40}
+# Fanout bound for repair: scan_en and the resets then get buffer trees
+# rather than chains.
+set place_max_fanout  24
 set place_pad_global 0
 set place_pad_detail 0
 set tap_distance     25

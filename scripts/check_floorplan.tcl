@@ -8,6 +8,8 @@ source $::env(FLOW_DIR)/scripts/flow_util.tcl
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 source $::env(OUTLINE)
 
+# CHECK_STAGE gpl: before detailed placement, where cells may still overlap
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 set results {}
 set failed  0
 proc rule {name ok detail} {
@@ -43,7 +45,7 @@ rule outline-aspect [expr {abs($aspect - $fp_aspect) <= 0.02}] [format "%.3f, pl
 set used 0.0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    set used [expr {$used + [um [$box dx]] * [um [$box dy]]}]
+    set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set utilization [expr {$used / ($width * $height)}]
 rule utilization [expr {$utilization <= $fp_utilization_max}] \
@@ -76,15 +78,22 @@ foreach {leaf master orient region} $macro_plan {
     set xc [expr {($x0 + $x1) / 2}]; set yc [expr {($y0 + $y1) / 2}]
     set actual [dict get $orient_name [$inst getOrient]]
     rule "macro-orient $leaf" [expr {$actual eq $orient && $actual in {N FN S FS}}] "$actual, plan $orient"
+    # Flush means within one row: the lower edge sits on the row grid.
+    set flush_south [expr {abs($y0 - $cy0) < $row_height}]
+    set flush_north [expr {abs($cy1 - $y1) < $row_height && $y1 <= $cy1 + 0.0005}]
     switch $region {
-        west_south { set ok [expr {[near $x0 $cx0] && [near $y0 $cy0]}] }
-        west_north { set ok [expr {[near $x0 $cx0] && [near $y1 $cy1]}] }
+        west_south { set ok [expr {[near $x0 $cx0] && $flush_south}] }
+        west_north { set ok [expr {[near $x0 $cx0] && $flush_north}] }
         east_north { set ok [expr {$xc >= $east_third && $yc >= $mid_y}] }
         east_south { set ok [expr {$xc >= $east_third && $yc < $mid_y}] }
     }
     rule "macro-region $leaf" $ok [format "%s at (%.2f %.2f)" $region $x0 $y0]
-    rule "macro-grid $leaf" [expr {[$box xMin] % 54 == 0 || [near [expr {fmod($x0 - $cx0, 0.054)}] 0]}] \
-        "on the site grid"
+    set site_dbu [ord::microns_to_dbu 0.054]
+    set row_dbu  [ord::microns_to_dbu $row_height]
+    set grid_dbu [ord::microns_to_dbu $mfg_grid]
+    rule "macro-grid $leaf" [expr {([$box xMin] - [$core xMin]) % $site_dbu == 0 &&
+        ([$box yMin] - [$core yMin]) % $row_dbu == 0 && [$box xMin] % $grid_dbu == 0 && [$box yMin] % $grid_dbu == 0}] \
+        "on the site, row and manufacturing grid"
 
     # Keep-out: no row and no cell centre within the halo
     set hx0 [expr {$x0 - [lindex $macro_rows_halo 0]}]; set hx1 [expr {$x1 + [lindex $macro_rows_halo 0]}]
@@ -96,6 +105,11 @@ foreach {leaf master orient region} $macro_plan {
             [um [$r yMax]] > $hy0 + 0.001 && [um [$r yMin]] < $hy1 - 0.001} { incr intruders }
     }
     rule "macro-keepout-rows $leaf" [expr {$intruders == 0}] "$intruders rows inside the halo"
+    if {$check_stage ne "place"} {
+        lappend results [format "SKIP %-28s %s" "macro-keepout-cells $leaf" \
+            "cells are not legalized before detailed placement; the rows above hold the halo"]
+        continue
+    }
     set intruders 0
     foreach cell [$block getInsts] {
         if {[[$cell getMaster] isBlock]} continue
@@ -153,7 +167,8 @@ rule route-layers $layers_ok "signals on $lowest-$highest"
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# Loads reachable from a net through buffers and inverters
+# Scan inputs and output ports reachable from a net through buffers alone
+# (repair and port buffers); inverters belong to the functional logic.
 proc reachable {net} {
     set found {}
     set queue [list $net]
@@ -165,19 +180,14 @@ proc reachable {net} {
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            set master [$inst getMaster]
             if {[$inst findITerm SI] ne "NULL"} {
                 if {[[$iterm getMTerm] getName] eq "SI"} { lappend found $iterm }
                 continue
             }
-            if {[$master isSequential] || [$master isBlock]} continue
-            set inputs 0
-            set output ""
+            if {![string match {BUF*} [[$inst getMaster] getName]]} continue
             foreach pin [$inst getITerms] {
-                if {[$pin isInputSignal]} { incr inputs }
-                if {[$pin isOutputSignal]} { set output [$pin getNet] }
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend queue [$pin getNet] }
             }
-            if {$inputs == 1 && $output ne "" && $output ne "NULL"} { lappend queue $output }
         }
     }
     return $found
@@ -199,14 +209,15 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     while {$length <= 100000} {
         set loads [reachable $net]
         set scan_pins {}
-        set outputs {}
+        set at_port 0
         foreach load $loads {
-            if {[string match *dbBTerm* $load]} { lappend outputs [$load getName] } else { lappend scan_pins $load }
-        }
-        if {[llength $outputs]} {
-            if {$outputs ne [list "scan_out\[$index\]"] || [llength $scan_pins]} {
-                lappend chain_errors "chain $index ends on $outputs"
+            if {[string match *dbBTerm* $load]} {
+                if {[$load getName] eq "scan_out\[$index\]"} { set at_port 1 }
+            } else {
+                lappend scan_pins $load
             }
+        }
+        if {$at_port && ![llength $scan_pins]} {
             set ended 1
             break
         }

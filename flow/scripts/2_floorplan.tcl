@@ -64,14 +64,15 @@ proc macro_master {leaf} {
 proc macro_width  {leaf} { ord::dbu_to_microns [[macro_master $leaf] getWidth] }
 proc macro_height {leaf} { ord::dbu_to_microns [[macro_master $leaf] getHeight] }
 
-# Lower-left corner on the row and site grid, then fixed.
+# Lower-left corner on the row and site grid, then fixed. Snapping goes
+# down and west, so that a macro flush with the north edge stays inside.
 proc put_macro {leaf x y} {
     global macro_orient site_name row_height core_x0 core_y0
     if {![have_macro $leaf]} return
     set inst [find_macro $leaf]
     set site_width 0.054
-    set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
-    set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+    set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+    set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
     $inst setOrient [dict get {N R0 S R180 FN MY FS MX} [dict get $macro_orient $leaf]]
     $inst setLocation [um $x] [um $y]
     set box [$inst getBBox]

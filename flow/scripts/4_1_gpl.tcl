@@ -10,8 +10,12 @@ set_dont_use $dont_use_cells
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density \
-    -pad_left $place_pad_global -pad_right $place_pad_global
+# Synthesis buffers go first: the placer's own repair buffers nets better
+# and much faster without them. One timing reweight keeps the stage within
+# the CI budget.
+remove_buffers
+global_placement -timing_driven -timing_driven_net_reweight_overflow $place_td_overflow \
+    -density $place_density -pad_left $place_pad_global -pad_right $place_pad_global
 report_stage 4_1_gpl
 
 # ------------------------------------------------------------------------------

@@ -69,8 +69,10 @@ if {$mode eq "flow"} {
     # --------------------------------------------------------------------------
     set open [catch {check_supply_pins} message]
     check supply-pins [expr {!$open}] [expr {$open ? $message : "every supply pin connected"}]
+    # Globally placed cells are off their rows, so only the grid itself is
+    # judged here; the placement stage checks every cell's rails.
     foreach net {VDD VSS} {
-        set bad [catch {check_power_grid -net $net -error_file $report_dir/ci_grid_$net.rpt} message]
+        set bad [catch {check_power_grid -net $net -floorplanning -error_file $report_dir/ci_grid_$net.rpt} message]
         check "power-grid $net" [expr {!$bad}] [expr {$bad ? $message : "connected"}]
     }
 }
