@@ -115,3 +115,6 @@ ci-flow: $(FLOW_BUILD)/reports/ci_checks.txt
 .PHONY: signoff-early
 signoff-early: $(FLOW_BUILD)/4_place.odb
 	signoff run signoff/msd.toml --early $< --out build/signoff_early
+
+# Model, bench, sign-off and CI targets
+include mk/project.mk

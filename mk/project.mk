@@ -1,0 +1,73 @@
+# ==============================================================================
+# project.mk    Model, bench, sign-off and CI targets
+# ==============================================================================
+# Included by the Makefile, whose flow variables (FLOW_BUILD, THREADS) it uses.
+
+.PHONY: model-test cases bench function mutants coverage early ci own-checks loops
+
+SIGNOFF_CONFIG ?= signoff/msd.toml
+CI_BUILD       ?= build/ci
+LANES_BUILT    := $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/msd.sv | head -n 1)
+
+# ------------------------------------------------------------------------------
+# Reference model and bench cases
+# ------------------------------------------------------------------------------
+model-test:
+	python3 -m pytest model/tests -q
+
+cases:
+	python3 model/make_cases.py --lanes $(LANES_BUILT) --out tests/cases
+
+# ------------------------------------------------------------------------------
+# Function checks of the sign-off command
+# ------------------------------------------------------------------------------
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_function
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
+
+# Constraints and taps on the globally placed database
+early: $(FLOW_BUILD)/4_1_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early
+
+# ------------------------------------------------------------------------------
+# Loop report and the project's own checks
+# ------------------------------------------------------------------------------
+loops:
+	openroad -no_init -no_splash -exit scripts/loop_report.tcl
+
+own-checks:
+	python3 scripts/scan_shift.py
+	python3 scripts/xcheck.py
+	python3 scripts/project_checks.py
+	bash tests/scan_shift_bad_chain.sh
+	bash tests/xcheck_bad_reset.sh
+	bash tests/project_checks_bad_input.sh
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The sign-off function checks run beside the flow; each step's verdict is
+# collected so that the summary names every failure.
+ci:
+	@mkdir -p $(CI_BUILD)
+	@rm -f $(CI_BUILD)/*.status
+	@( $(MAKE) --no-print-directory model-test > $(CI_BUILD)/model-test.log 2>&1; echo $$? > $(CI_BUILD)/model-test.status ) & \
+	( $(MAKE) --no-print-directory function > $(CI_BUILD)/function.log 2>&1; echo $$? > $(CI_BUILD)/function.status ) & \
+	( $(MAKE) --no-print-directory mutants > $(CI_BUILD)/mutants.log 2>&1; echo $$? > $(CI_BUILD)/mutants.status ) & \
+	( $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS) > $(CI_BUILD)/ci-flow.log 2>&1; echo $$? > $(CI_BUILD)/ci-flow.status; \
+	  $(MAKE) --no-print-directory early > $(CI_BUILD)/early.log 2>&1; echo $$? > $(CI_BUILD)/early.status ) & \
+	wait
+	@passed=0; failed=0; \
+	for step in model-test function mutants ci-flow early; do \
+	    status=$$(cat $(CI_BUILD)/$$step.status 2>/dev/null || echo 1); \
+	    echo "==== $$step (exit $$status)"; \
+	    tail -n 25 $(CI_BUILD)/$$step.log; \
+	    if [ "$$status" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
