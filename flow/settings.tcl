@@ -110,13 +110,14 @@ set pin_plan {
     rp_*       east
     scan_out*  east
 }
-# Fraction of the edge that the pass-through pins share, centred
-set pin_centre_span 0.6
+# Fraction of the edge that the pass-through pins share, centred; it must
+# stay clear of the histogram macros in the north-east corner.
+set pin_centre_span 0.34
 
 # Pass-through bands: flop name pattern, edge, band width and depth (um)
 set passthru_plan {
-    *u_passthru*stage1* north 100.0 9.0
-    *u_passthru*stage2* south 100.0 9.0
+    *u_passthru*stage1* north 84.0 9.0
+    *u_passthru*stage2* south 84.0 9.0
 }
 
 # ------------------------------------------------------------------------------

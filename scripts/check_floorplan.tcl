@@ -130,6 +130,24 @@ lassign $route_layers lowest highest
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set dx1 [um [$die xMax]]; set dy1 [um [$die yMax]]
 set half_span [expr {$pin_centre_span * $width / 2}]
+# Each pin must face rows: a probe just inside the core may not fall on a
+# macro or its halo.
+set blocked_boxes {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend blocked_boxes [list [expr {[um [$box xMin]] - [lindex $macro_rows_halo 0]}] \
+        [expr {[um [$box yMin]] - [lindex $macro_rows_halo 1]}] \
+        [expr {[um [$box xMax]] + [lindex $macro_rows_halo 0]}] \
+        [expr {[um [$box yMax]] + [lindex $macro_rows_halo 1]}]]
+}
+proc probe_blocked {x y} {
+    foreach box $::blocked_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+set facing_macro {}
 set wrong_side {}
 set wrong_layer {}
 set off_centre {}
@@ -154,11 +172,20 @@ foreach bterm [$block getBTerms] {
                 lappend wrong_layer "$name ($layer)"
             }
             if {[string match pt_* $name] && abs($x - $mid_x) > $half_span} { lappend off_centre $name }
+            switch $side {
+                west    { set probe [list [expr {$cx0 + 0.5}] $y] }
+                east    { set probe [list [expr {$cx1 - 0.5}] $y] }
+                south   { set probe [list $x [expr {$cy0 + 0.5}]] }
+                north   { set probe [list $x [expr {$cy1 - 0.5}]] }
+                default { set probe [list $x $y] }
+            }
+            if {[probe_blocked {*}$probe]} { lappend facing_macro $name }
         }
     }
 }
 rule pins-planned [expr {![llength $unplanned]}] "[llength $unplanned] ports with no edge [lrange $unplanned 0 4]"
 rule pins-side [expr {![llength $wrong_side]}] "[llength $wrong_side] off their edge [lrange $wrong_side 0 4]"
+rule pins-clear [expr {![llength $facing_macro]}] "[llength $facing_macro] facing a macro [lrange $facing_macro 0 4]"
 rule pins-centre [expr {![llength $off_centre]}] "[llength $off_centre] pass-through pins off the centre"
 rule pins-layer [expr {![llength $wrong_layer]}] "[llength $wrong_layer] outside $lowest-$highest [lrange $wrong_layer 0 4]"
 set layers_ok [expr {[lsearch $layer_order $lowest] >= 1 && [lsearch $layer_order $highest] <= 6}]

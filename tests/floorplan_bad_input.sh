@@ -23,7 +23,7 @@ if ! grep -Eq '^\s*dl_\*\s+west' "$work/settings.tcl"; then
 fi
 
 if SETTINGS="$work/settings.tcl" BUILD_DIR="$work" FLOW_DIR=flow THREADS=${THREADS:-8} \
-   OUTLINE=${OUTLINE:-flow/outline.tcl} CHECK_DB="$database" \
+   OUTLINE=${OUTLINE:-flow/outline.tcl} CHECK_DB="$database" CHECK_STAGE=${CHECK_STAGE:-gpl} \
    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$work/check.log" 2>&1; then
     echo "FAIL floorplan_bad_input: the check passed with dl_* planned on the west edge"
     echo "0 passed, 1 failed"
