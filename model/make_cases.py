@@ -705,8 +705,76 @@ def case_banks(lanes):
     return case, check
 
 
+def case_long(lanes):
+    case = Case("long", lanes, "Long tracks: a region beyond position 65,536, spans "
+                "merged along the track across block boundaries, and short last "
+                "blocks dispatched while every lane is busy.")
+    seed = 0x2C2C
+    case.configure(seed, nf_threshold=0, gap=4, pad_along=64, pad_cross=0)
+    L = case.block_samples
+
+    # Every track ends in a last block of one to four words, the last one
+    # partial. The next sync follows the last beat at once, so that block is
+    # queued behind a block that a lane is still fetching. At three lanes the
+    # lengths put the three queued blocks in different lanes.
+    far = 65800
+    lengths = [case.align((far // L + 1) * L + 21), case.align(8 * L + 40),
+               case.align(8 * L + 100)]
+    lengths = [length - lanes if length % 32 == 0 else length for length in lengths]
+    plans = []
+    for number, length in enumerate(lengths):
+        plan = TrackPlan(TrackChannel(length, seed, ("uniform", 3), noise_seed=900 + number),
+                         wedge_changes(length, 0x40 * number, 600, lanes), rate=(8, 1),
+                         lead_gap=0 if number else 20)
+        plan.note("%d samples, %d in the last block, %d in its last word"
+                  % (length, length % L, length % 32))
+        plans.append(plan)
+    t0, t1, t2 = plans
+
+    # Bursts on both sides of a block boundary. PAD_CROSS is 0, so only the
+    # merge along the track can make one region of a pair.
+    pairs = [(t0, 2 * L, 64), (t0, 5 * L, 65), (t0, 40 * L, 30), (t0, 55 * L, 64),
+             (t1, 3 * L, 50), (t2, 4 * L, 64), (t2, 5 * L, 66)]
+    merged = []
+    for plan, boundary, distance in pairs:
+        before = boundary - 29
+        after = before + 9 + distance
+        plan.channel.burst(before, 10)
+        plan.channel.burst(after, 10)
+        merged.append((plan, before, after + 9, distance <= 64))
+        plan.note("10-bit bursts at %d and %d across the block boundary %d, %d apart: %s"
+                  % (before, after, boundary, distance,
+                     "one span" if distance <= 64 else "two spans"))
+
+    t0.channel.burst(far, 12)
+    t0.note("12-bit burst at %d, a region starting in unit %d" % (far, far // 128))
+    for plan in plans:
+        case.add_track(plan)
+    case.notes.append("The stimulus is long, because position 65,536 alone takes "
+                      "%d beats." % -(-65536 // lanes))
+
+    def check(scanner, defect_list):
+        regions = records(defect_list)
+        for plan, first, last, joined in merged:
+            number = plans.index(plan)
+            spans = [(s.first, s.last) for s in scanner.results[number].spans
+                     if s.last >= first and s.first <= last]
+            found = [r for r in regions if r.first_track == number
+                     and r.start * 128 <= last and (r.start + r.length) * 128 + 127 >= first]
+            if joined:
+                assert spans == [(first, last)], spans
+                assert len(found) == 1, found
+            else:
+                apart = (last - 9) // 128 > (first + 9) // 128
+                assert len(spans) == 2 and len(found) == 1 + apart, (spans, found)
+        assert [r.start for r in regions if r.start >= 512] == [far // 128]
+        for plan in plans:
+            assert plan.length % L < 128 and plan.length % 32
+    return case, check
+
+
 CASES = [case_workload, case_detect, case_regions, case_table_full,
-         case_bucket_full, case_overflow, case_span_queue, case_banks]
+         case_bucket_full, case_overflow, case_span_queue, case_banks, case_long]
 
 
 # ==============================================================================
