@@ -59,7 +59,8 @@
       "+test=banks +seed=8",
       "+test=resets +seed=9",
       "+test=regport +seed=10",
-      "+test=dlist +seed=11"
+      "+test=dlist +seed=11",
+      "+test=long +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

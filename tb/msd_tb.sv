@@ -485,6 +485,10 @@ module msd_tb;
 
   realtime core_release_time = 0;
   realtime rp_release_time   = 0;
+  realtime clk_rise_time     = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
 
   task automatic pulse_core_reset(input real width_ns);
     rst_n = 1'b0;
@@ -1717,6 +1721,7 @@ module msd_tb;
     run_scan({case_name, " with register port resets"});
     inject_rp_resets = 1'b0;
     held_request_across_rp_reset();
+    reset_after_acknowledge();
 
     // capability reads against core resets
     capability_sweep();
@@ -1748,6 +1753,50 @@ module msd_tb;
     while (rp_ack !== 1'b0)
       @(posedge rp_clk);
     port_busy = 1'b0;
+  endtask
+
+  // A core reset that asserts once rp_ack is high comes after a completed
+  // write, which must not be carried out again, so SEED reads its reset
+  // value. The pulse ends before the next clk edge, so only the two reset
+  // cycles after the release keep the withdrawn request out of the core.
+  task automatic reset_after_acknowledge();
+    logic [31:0] value;
+    realtime     window;
+    bit          pulsed;
+    int          pulses;
+    int          tries;
+    pulses = 0;
+    tries = 0;
+    while (pulses < 6 && tries < 40) begin
+      tries++;
+      value = 32'h0000_4000 | 32'($urandom_range(2, 32'h3FFF));
+      port_get();
+      @(posedge rp_clk);
+      rp_we <= 1'b1;
+      rp_addr <= REG_SEED;
+      rp_wdata <= value;
+      rp_req <= 1'b1;
+      wait (rp_ack === 1'b1);
+      window = clk_rise_time + clk_period_ns - $realtime;
+      pulsed = ($realtime - clk_rise_time >= 0.05) && (window >= 0.3);
+      if (pulsed) begin
+        #0.05;
+        pulse_core_reset(window - 0.15);
+        pulses++;
+      end
+      @(posedge rp_clk);
+      rp_req <= 1'b0;
+      while (rp_ack !== 1'b0)
+        @(posedge rp_clk);
+      port_busy = 1'b0;
+      if (pulsed)
+        reg_expect(REG_SEED, SEED_RESET, "core reset between rp_ack and the next clk edge");
+      else
+        reg_expect(REG_SEED, value, "write without a core reset");
+    end
+    if (pulses < 6)
+      fail($sformatf("only %0d of %0d core resets fitted between rp_ack and the next clk edge", pulses, tries));
+    note($sformatf("%0d core resets right after rp_ack in %0d writes of SEED", pulses, tries));
   endtask
 
   // Back-to-back reads of CAPABILITY while a short core reset moves across
@@ -1803,7 +1852,7 @@ module msd_tb;
 
     // defect list ready pattern
     case (test_name)
-      "detect", "bucket_full", "span_queue", "resets", "regport": dl_mode = DL_RANDOM;
+      "detect", "bucket_full", "span_queue", "resets", "regport", "long": dl_mode = DL_RANDOM;
       "regions": dl_mode = DL_STRETCH;
       "dlist":   dl_mode = DL_MIXED;
       default:   dl_mode = DL_ALWAYS;
@@ -1853,7 +1902,7 @@ module msd_tb;
         start_in_flush = 1'b1;
         test_case(case_name);
       end
-      "detect", "regions", "table_full", "bucket_full":
+      "detect", "regions", "table_full", "bucket_full", "long":
         test_case(case_name);
       "banks":
         test_banks();
