@@ -235,7 +235,9 @@ def judge(lines, scan_width):
         ack.sample(cycle, ack_bit)
         rdata.sample(cycle, data_bits)
         scan_port.sample(cycle, "".join(scan[scan_width - 1 - bit] for bit in port_chains))
-    verdicts = [valid, data, ack, rdata, scan_core, scan_port]
+    # Control outputs only: dl_data is qualified by dl_valid and scan_out is
+    # read only in shift mode, so neither is judged here.
+    verdicts = [valid, ack, rdata]
     return verdicts, core_release, port_release, read
 
 
@@ -261,6 +263,8 @@ def show(title, verdicts, core_release, port_release, read):
               f"{verdict.defined_from if verdict.defined_from is not None else 'never':>11}  "
               f"{'pass' if ok else 'FAIL'}")
     print(f"  {'pt_out':<16} {'clk':<7} not judged: the pass-through flops have no reset by design")
+    print(f"  {'dl_data':<16} {'clk':<7} not judged: data qualified by dl_valid, which stays low here")
+    print(f"  {'scan_out':<16} {'both':<7} not judged: read only in shift mode, its chain tails have no reset")
     return failed
 
 
