@@ -1771,7 +1771,8 @@ module msd_tb;
       tries++;
       value = 32'h0000_4000 | 32'($urandom_range(2, 32'h3FFF));
       port_get();
-      @(posedge rp_clk);
+      repeat ($urandom_range(1, 8))
+        @(posedge rp_clk);
       rp_we <= 1'b1;
       rp_addr <= REG_SEED;
       rp_wdata <= value;
