@@ -1,0 +1,125 @@
+# ==============================================================================
+# eco.tcl    Timing ECO on the routed database
+# ==============================================================================
+source $::env(FLOW_DIR)/scripts/flow_util.tcl
+
+set input  [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "8_finish"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
+
+set ::clock_tree_built 1
+load_stage $build_dir/$input.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Sign-off's own SPEF files may be named instead of the finish stage's.
+foreach corner {slow fast} {
+    set variable ECO_SPEF_[string toupper $corner]
+    set spef [expr {[info exists ::env($variable)] && $::env($variable) ne "" \
+        ? $::env($variable) : "$build_dir/${input}_$corner.spef"}]
+    read_spef -corner $corner $spef
+}
+report_stage ${output}_before routed
+
+# ------------------------------------------------------------------------------
+# Snapshot
+# ------------------------------------------------------------------------------
+proc instance_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+remove_fillers
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [instance_state $inst]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+# Only new and resized cells may move; the rest keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} continue
+    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# ------------------------------------------------------------------------------
+# Touched nets
+# ------------------------------------------------------------------------------
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [instance_state $inst]} {
+        dict set changed_insts $name 1
+    }
+}
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$redo} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set redo 1
+                break
+            }
+        }
+    }
+    if {!$redo} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "eco: [dict size $changed_insts] cells new, moved or resized, $touched nets to reroute"
+
+# ------------------------------------------------------------------------------
+# Reroute
+# ------------------------------------------------------------------------------
+global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
+detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed 1 -verbose 1
+if {![design_is_routed -verbose]} {
+    error "eco: some nets are left unrouted"
+}
+
+# ------------------------------------------------------------------------------
+# Fill and supplies
+# ------------------------------------------------------------------------------
+set fill_cells {}
+foreach flavour $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_cells
+global_connect_supplies
+check_placement -verbose
+check_supply_pins
+save_stage $output
