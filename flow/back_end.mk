@@ -1,0 +1,146 @@
+# ==============================================================================
+# back_end.mk    Clock tree, routing, finish, GDS, views and ECO targets
+# ==============================================================================
+# Included by the Makefile, whose variables (FLOW_BUILD, STAMPS, LOGS, STAMP,
+# SCRIPTS, COMMON, RUN_OR, THREADS) it uses.
+
+.PHONY: cts groute route finish gds picture views eco signoff
+
+# Stage whose database goes to GDS, views and sign-off; 9_eco_final after an ECO
+FINAL_STAGE ?= 8_finish
+VIEWS_DIR   ?= $(FLOW_BUILD)/views
+KLAYOUT     ?= klayout
+SIGNOFF     ?= signoff
+# Make targets of the project's own checks, run after the sign-off run
+SIGNOFF_PROJECT_CHECKS ?=
+# Sign-off's parasitics for the ECO (its parasitics/CORNER.spef); default: the finish stage's
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+
+BACK_COMMON  = $(COMMON) $(SCRIPTS)/5_clock_util.tcl
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+cts:     $(FLOW_BUILD)/5_cts.odb
+groute:  $(FLOW_BUILD)/6_groute.odb
+route:   $(FLOW_BUILD)/7_droute.odb
+finish:  $(FLOW_BUILD)/8_finish.odb
+gds:     $(FLOW_BUILD)/$(FINAL_STAGE).gds
+picture: $(FLOW_BUILD)/$(FINAL_STAGE).png
+eco:     $(FLOW_BUILD)/9_eco_final.odb
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+$(STAMPS)/5_cts: $(FLOW_BUILD)/4_place.odb FORCE
+	@$(STAMP) $@ $< $(BACK_COMMON) $(SCRIPTS)/5_cts.tcl
+$(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts
+	@mkdir -p $(LOGS)
+	$(RUN_OR) $(SCRIPTS)/5_cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/5_cts_timing.txt
+
+$(STAMPS)/6_groute: $(FLOW_BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ $< $(BACK_COMMON) $(SCRIPTS)/6_groute.tcl
+$(FLOW_BUILD)/6_groute.odb: $(STAMPS)/6_groute
+	$(RUN_OR) $(SCRIPTS)/6_groute.tcl 2>&1 | tee $(LOGS)/6_groute.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/6_groute_timing.txt
+
+$(STAMPS)/7_droute: $(FLOW_BUILD)/6_groute.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/7_droute.tcl
+$(FLOW_BUILD)/7_droute.odb: $(STAMPS)/7_droute
+	$(RUN_OR) $(SCRIPTS)/7_droute.tcl 2>&1 | tee $(LOGS)/7_droute.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/7_droute_summary.txt
+
+# The finish stage also writes its DEF, netlist and one SPEF a corner.
+$(STAMPS)/8_finish: $(FLOW_BUILD)/7_droute.odb FORCE
+	@$(STAMP) $@ $< $(BACK_COMMON) $(SCRIPTS)/8_finish.tcl
+$(FLOW_BUILD)/8_finish.odb: $(STAMPS)/8_finish
+	$(RUN_OR) $(SCRIPTS)/8_finish.tcl 2>&1 | tee $(LOGS)/8_finish.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/8_finish_timing.txt
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+$(STAMPS)/9_eco: $(FLOW_BUILD)/8_finish.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+	    -- "$(ECO_SPEF_SLOW)" "$(ECO_SPEF_FAST)"
+$(FLOW_BUILD)/9_eco.odb: $(STAMPS)/9_eco
+	@mkdir -p $(LOGS)
+	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	    $(RUN_OR) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log > /dev/null
+
+$(STAMPS)/9_eco_final: $(FLOW_BUILD)/9_eco.odb FORCE
+	@$(STAMP) $@ $< $(BACK_COMMON) $(SCRIPTS)/8_finish.tcl
+$(FLOW_BUILD)/9_eco_final.odb: $(STAMPS)/9_eco_final
+	FINISH_INPUT=9_eco FINISH_OUTPUT=9_eco_final \
+	    $(RUN_OR) $(SCRIPTS)/8_finish.tcl 2>&1 | tee $(LOGS)/9_eco_final.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/9_eco_final_timing.txt
+
+# ------------------------------------------------------------------------------
+# GDS and picture
+# ------------------------------------------------------------------------------
+# LEF and cell GDS lists come from the settings, so that they follow its flavours.
+GDS_LEFS  = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source $(SETTINGS); puts "$$tech_lef $$cell_lefs $$macro_lefs"')
+GDS_CELLS = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source $(SETTINGS); foreach f $$vt_flavours { puts $$platform_dir/gds/asap7sc7p5t_28_$${f}_220121a.gds }')
+
+# Pattern stamps would count as intermediate files and be deleted.
+.PRECIOUS: $(STAMPS)/gds_%
+
+$(STAMPS)/gds_%: $(FLOW_BUILD)/%.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/$*.def $(SETTINGS) $(SCRIPTS)/gds.py
+# The SRAM macros have no layout: they stay empty cells (black boxes).
+$(FLOW_BUILD)/%.gds: $(STAMPS)/gds_%
+	@mkdir -p $(LOGS)
+	$(KLAYOUT) -zz -r $(SCRIPTS)/gds.py \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(FLOW_BUILD)/$*.def \
+	    -rd lef_files="$(GDS_LEFS)" \
+	    -rd gds_files="$(GDS_CELLS)" \
+	    -rd design=msd -rd black_boxes='fake(ram|regfile).*' \
+	    -rd out_file=$(@:.gds=.part.gds) 2>&1 | tee $(LOGS)/$*_gds.log
+	mv $(@:.gds=.part.gds) $@
+
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.gds $(SCRIPTS)/gds_picture.py
+	@mkdir -p $(LOGS)
+	$(KLAYOUT) -zz -r $(SCRIPTS)/gds_picture.py \
+	    -rd gds_file=$< -rd layer_props=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    -rd out_file=$@ -rd width=900 2>&1 | tee $(LOGS)/$*_picture.log
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# One openroad session a corner, so that each model has its own corner's delays.
+VIEW_FILES = $(VIEWS_DIR)/msd.lef $(VIEWS_DIR)/msd_slow.lib $(VIEWS_DIR)/msd_fast.lib $(VIEWS_DIR)/msd.v \
+             $(VIEWS_DIR)/msd_slow.spef $(VIEWS_DIR)/msd_fast.spef $(VIEWS_DIR)/msd.sdc
+views: $(VIEW_FILES)
+
+$(STAMPS)/views: $(FLOW_BUILD)/$(FINAL_STAGE).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_BUILD)/$(FINAL_STAGE)_slow.spef $(FLOW_BUILD)/$(FINAL_STAGE)_fast.spef \
+	    $(COMMON) $(SCRIPTS)/views.tcl -- $(FINAL_STAGE)
+$(VIEWS_DIR)/msd_%.lib: $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR) $(LOGS)
+	FINAL_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+	    $(RUN_OR) $(SCRIPTS)/views.tcl 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
+# The slow session writes the abstract LEF as well.
+$(VIEWS_DIR)/msd.lef: $(VIEWS_DIR)/msd_slow.lib
+	@test -f $@
+$(VIEWS_DIR)/msd.v: $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/$(FINAL_STAGE).v $@
+$(VIEWS_DIR)/msd_%.spef: $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/$(FINAL_STAGE)_$*.spef $@
+$(VIEWS_DIR)/msd.sdc: $(FLOW_SDC) $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_SDC) $@
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# From a clean checkout: the whole flow to GDS, then sign-off into
+# build/signoff/msd and the project's own checks. Every part runs; the
+# target fails if any of them failed.
+signoff: $(FLOW_BUILD)/$(FINAL_STAGE).gds $(FLOW_BUILD)/$(FINAL_STAGE).png
+	@status=0; \
+	$(SIGNOFF) run signoff/msd.toml -D final=$(FINAL_STAGE) || status=1; \
+	for check in $(SIGNOFF_PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
