@@ -77,3 +77,11 @@ scheme = "other"
 from   = ["rst_n", "rp_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronisers with the raw reset ports, which the tester holds inactive while shifting"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
+reason = "no register has a writable bit above bit 25 (the paddings are the widest at 26 bits), so synthesis removes these bits' input flops"

@@ -133,6 +133,11 @@ proc stitch_scan_chains {} {
         set old_net [$scan_out_port getNet]
         $scan_out_port disconnect
         $scan_out_port connect $previous
+        # The RTL's constant net may also feed tie loads elsewhere; keeping the
+        # port's name on it would short it to the port in a written netlist.
+        if {$old_net ne "NULL" && [llength [$old_net getITerms]]} {
+            $old_net rename "scan_out_${index}_constant"
+        }
         drop_dangling $old_net
         puts $file [format "chain %2d  %5d flops  first %s  last %s" $index [llength $chain] \
             [[lindex $chain 0] getName] [[lindex $chain end] getName]]
