@@ -1,0 +1,66 @@
+# msd: media surface defect scanner
+
+`msd` is the media surface defect scanner of a hard-disk-drive controller SoC, built as
+one flat hard macro in the ASAP7 kit with a core clock of 889 ps (1.125 GHz) at SS,
+0.63 V, 100 C. During the factory surface scan it re-detects the read channel's
+equalized samples in three EPR4 Viterbi lanes, compares the decisions with the
+written pseudo-random pattern, counts bit errors, error events, bursts and
+near-failures per wedge, joins defective spans on adjacent tracks into regions, and
+emits the regions sorted by severity. Nine SRAM macros hold the sample store, the
+histogram banks, the region tables and the bucket store.
+
+The design is **not signed off**. The open items are listed below and in
+`signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS | 889 ps | see `runs/runs.rst` | |
+| Lane rate (workload) | at least 0.995 samples per lane per cycle | 1.0004 | bench `+test=workload` |
+| Lanes | 3 to 6 | 3 | run 01 |
+| Placed cells | about 48,000 | see `runs/runs.rst` | |
+| Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,547 | run 01 |
+| SLVT share | at most 35% of cells | see `runs/runs.rst` | |
+| Utilization at the first netlist | 54% | 54.0% | `make floorplan` |
+| Static IR drop | 2% per rail | not yet measured | |
+| Bench | every run passes | 12 of 12 | `make bench` |
+| Coverage | 90% lines and branches | 97.7% and 95.5% | `make function` |
+| Mutants | 26 of 30 and 14 of 20 | passed | `make mutants` |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and Yosys
+(with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with
+pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`
+(`/opt/orfs/flow` by default).
+
+## Use
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage`
+and `--only mutants`, the flow through global placement with its checks, and
+`signoff run --early` on the placed database. The whole flow and sign-off is
+
+    make signoff
+
+and the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist,
+SPEF and SDC) come from `make views`.
+
+## Contents
+
+| Folder | Content |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review record |
+| `rtl/` | SystemVerilog RTL; `rtl/macros/` holds the SRAM models |
+| `model/` | Python reference model, its tests and the case generator |
+| `tb/` | top-level testbench; `tb/unit/` holds the unit testbenches |
+| `tests/cases/` | bench cases written by the model's generator |
+| `constraints/` | SDC of the flow and of the sign-off modes `func` and `shift` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
+| `scripts/` | the project's own checks: scan shift, X check, project targets, loop report |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `runs/` | run table and run records |
