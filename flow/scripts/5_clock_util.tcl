@@ -135,7 +135,11 @@ proc hang_macro_clocks {detached} {
                 set best_distance $distance
             }
         }
-        if {$leaf eq "NULL"} { error "clock: no register leaf below [$root getName] for $inst_name" }
+        # A clock that reaches no register keeps the macro on its own net.
+        if {$leaf eq "NULL"} {
+            puts "clock: no register leaf below [$root getName], $inst_name stays on it"
+            set leaf $root
+        }
 
         # Up the tree through its buffers, never past the root
         set branch $leaf
