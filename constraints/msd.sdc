@@ -98,13 +98,13 @@ if {$shift_mode} {
 
 if {!$shift_mode} {
     # Scan data ports get half a period, as in shift, at the functional clocks.
-    port_budget $at_clk    $scan_clk_in $scan_clk_out 444
-    port_budget $at_rp_clk $scan_rp_in  $scan_rp_out  2500
+    port_budget $at_clk    $scan_clk_in $scan_clk_out [expr {$clk_period / 2.0}]
+    port_budget $at_rp_clk $scan_rp_in  $scan_rp_out  [expr {$rp_clk_period / 2.0}]
 }
 if {$sdc_mode eq "flow"} {
     # The free scan and test enables take the core clock; they reach the
     # register port through the crossing bound.
-    port_budget $at_clk [get_ports {scan_en test_mode}] {} 444
+    port_budget $at_clk [get_ports {scan_en test_mode}] {} [expr {$clk_period / 2.0}]
 }
 
 # ------------------------------------------------------------------------------

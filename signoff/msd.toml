@@ -53,6 +53,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps flops for scan flops after synthesis and stitches the chains after placement"
 
+# Scan data ports in functional mode: half a period of their own clock, as
+# in shift
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------

@@ -6,6 +6,8 @@ source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
 load_stage $build_dir/3_pdn.odb
 set_dont_use $dont_use_cells
+# The placer's repair then builds trees, not chains, for scan_en and resets.
+set_max_fanout $place_max_fanout [current_design]
 
 # ------------------------------------------------------------------------------
 # Global placement
