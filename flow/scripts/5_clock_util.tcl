@@ -169,9 +169,15 @@ proc hang_macro_clocks {detached} {
 # Clock arrival reports
 # ------------------------------------------------------------------------------
 # Registers at the ports: the walk passes port buffers and hold buffers only.
+# The scan and test enables are held by case analysis in the functional mode
+# and the resets are asynchronous, so their registers are left out.
+set port_report_skip {scan_en test_mode rst_n rp_rst_n}
+
 proc port_register_clock_pins {} {
+    global port_report_skip
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getName] in $port_report_skip} continue
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[$bterm getIoType] eq "INPUT"} {
