@@ -100,20 +100,20 @@ not part of CI.
 
 .. table:: Own checks
 
-   ==========================  ===============================================  =====================================
-   Script                      Check                                            Shown failing on
-   ==========================  ===============================================  =====================================
-   ``scripts/scan_shift.py``   traces the 16 chains from the netlist and        a cut chain, a scan enable tied low
-                               shifts a pattern through each (Icarus)           (``tests/scan_shift_bad_chain.sh``)
-   ``scripts/xcheck.py``       four-state simulation: no control output         a removed reset on ``dl_valid``
-                               unknown after either reset                       (``tests/xcheck_bad_reset.sh``)
-   ``scripts/project_checks``  SLVT share, placed cells against the estimate,   an all-SLVT copy, a small estimate
-                               outline, utilization, flatness                   (``tests/project_checks_bad_input.sh``)
-   ``scripts/check_floorplan`` pin sides, macro places and orientations,        a wrong pin side
-                               keep-outs, chains, routing layers                (``tests/floorplan_bad_input.sh``)
-   ``scripts/loop_report``     worst slack of each lane's metric loop and of    not a pass/fail check
-                               the histogram loop, both corners
-   ==========================  ===============================================  =====================================
+   ============================  ===============================================  =====================================
+   Script                        Check                                            Shown failing on
+   ============================  ===============================================  =====================================
+   ``scripts/scan_shift.py``     traces the 16 chains from the netlist and        a cut chain, a scan enable tied low
+                                 shifts a pattern through each (Icarus)           (``tests/scan_shift_bad_chain.sh``)
+   ``scripts/xcheck.py``         four-state simulation: no control output         a removed reset on ``dl_valid``
+                                 unknown after either reset                       (``tests/xcheck_bad_reset.sh``)
+   ``scripts/project_checks``    SLVT share, placed cells against the estimate,   an all-SLVT copy, a small estimate
+                                 outline, utilization, flatness                   (``tests/project_checks_bad_input.sh``)
+   ``scripts/check_floorplan`  ` pin sides, macro places and orientations,        a wrong pin side
+                                 keep-outs, chains, routing layers                (``tests/floorplan_bad_input.sh``)
+   ``scripts/loop_report``       worst slack of each lane's metric loop and of    not a pass/fail check
+                                 the histogram loop, both corners
+   ============================  ===============================================  =====================================
 
 The design is flat, so there is no hierarchy to time across.
 
