@@ -109,7 +109,7 @@ not part of CI.
                                  unknown after either reset                       (``tests/xcheck_bad_reset.sh``)
    ``scripts/project_checks``    SLVT share, placed cells against the estimate,   an all-SLVT copy, a small estimate
                                  outline, utilization, flatness                   (``tests/project_checks_bad_input.sh``)
-   ``scripts/check_floorplan`  ` pin sides, macro places and orientations,        a wrong pin side
+   ``scripts/check_floorplan``   pin sides, macro places and orientations,        a wrong pin side
                                  keep-outs, chains, routing layers                (``tests/floorplan_bad_input.sh``)
    ``scripts/loop_report``       worst slack of each lane's metric loop and of    not a pass/fail check
                                  the histogram loop, both corners
