@@ -102,9 +102,10 @@ if {!$shift_mode} {
     port_budget $at_rp_clk $scan_rp_in  $scan_rp_out  [expr {$rp_clk_period / 2.0}]
 }
 if {$sdc_mode eq "flow"} {
-    # The free scan and test enables take the core clock; they reach the
-    # register port through the crossing bound.
-    port_budget $at_clk [get_ports {scan_en test_mode}] {} [expr {$clk_period / 2.0}]
+    # The free scan and test enables are quasi-static: the tester settles
+    # them cycles ahead, so their trees of 20,000 loads get the whole core
+    # cycle. They reach the register port through the crossing bound.
+    port_budget $at_clk [get_ports {scan_en test_mode}] {} 0
 }
 
 # ------------------------------------------------------------------------------
