@@ -138,9 +138,12 @@ $(VIEWS_DIR)/msd.sdc: $(FLOW_SDC) $(STAMPS)/views
 # ------------------------------------------------------------------------------
 # From a clean checkout: the whole flow to GDS, then sign-off into
 # build/signoff/msd and the project's own checks. Every part runs; the
-# target fails if any of them failed.
+# target fails if any of them failed. The sign-off line holds no $(MAKE), so
+# that make -n only prints it.
+SIGNOFF_FAILED = $(FLOW_BUILD)/signoff_failed
+
 signoff: $(FLOW_BUILD)/$(FINAL_STAGE).gds $(FLOW_BUILD)/$(FINAL_STAGE).png
-	@status=0; \
-	$(SIGNOFF) run signoff/msd.toml -D final=$(FINAL_STAGE) || status=1; \
-	for check in $(SIGNOFF_PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/msd.toml -D final=$(FINAL_STAGE) || touch $(SIGNOFF_FAILED)
+	$(if $(SIGNOFF_PROJECT_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_PROJECT_CHECKS) || touch $(SIGNOFF_FAILED))
+	@test ! -f $(SIGNOFF_FAILED)
