@@ -103,9 +103,11 @@ if {!$shift_mode} {
 }
 if {$sdc_mode eq "flow"} {
     # The free scan and test enables are quasi-static: the tester settles
-    # them cycles ahead, so their trees of 20,000 loads get the whole core
-    # cycle. They reach the register port through the crossing bound.
+    # them cycles ahead, and the shift mode times them at its 10 ns clocks.
+    # Their trees of 20,000 loads get that period here too, also into the
+    # register port, so that repair spends nothing on a path that no mode has.
     port_budget $at_clk [get_ports {scan_en test_mode}] {} 0
+    set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 
 # ------------------------------------------------------------------------------
