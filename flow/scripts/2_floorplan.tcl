@@ -77,7 +77,37 @@ proc put_macro {leaf x y} {
     $inst setLocation [um $x] [um $y]
     set box [$inst getBBox]
     $inst setLocation [expr {2 * [um $x] - [$box xMin]}] [expr {2 * [um $y] - [$box yMin]}]
+    snap_pins_to_tracks $inst
     $inst setPlacementStatus FIRM
+}
+
+# The macros' signal pins are M4 stubs on a 0.048 um pitch. The row grid
+# leaves them between M4 tracks, where the router cannot reach them, so the
+# macro moves down (up when at the core's south edge) onto the track grid.
+proc snap_pins_to_tracks {inst} {
+    global core_y0
+    set pitch  [um 0.048]
+    set offset [um 0.012]
+    set pin {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { set pin $iterm; break }
+    }
+    if {$pin eq ""} { error "floorplan: [$inst getName] has no signal pin" }
+    set box    [$pin getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set error  [expr {($centre - $offset) % $pitch}]
+    if {$error == 0} return
+    lassign [$inst getLocation] x y
+    set shift [expr {-$error}]
+    if {[[$inst getBBox] yMin] + $shift < [um $core_y0]} { set shift [expr {$pitch - $error}] }
+    $inst setLocation $x [expr {$y + $shift}]
+    foreach iterm [$inst getITerms] {
+        if {!([$iterm isInputSignal] || [$iterm isOutputSignal])} continue
+        set box [$iterm getBBox]
+        if {(([$box yMin] + [$box yMax]) / 2 - $offset) % $pitch} {
+            error "floorplan: pin [$iterm getName] of [$inst getName] stays off the M4 tracks"
+        }
+    }
 }
 
 # West: the sample RAMs flush with the west edge in both corners, pins east
