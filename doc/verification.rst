@@ -71,11 +71,12 @@ All twelve runs pass in ``signoff run signoff/msd.toml --only lock,design,bench`
 3 Coverage and mutants
 ======================
 
-``signoff run --only coverage`` gave 97.7% of lines and 95.5% of branches. ``signoff
-run --only mutants`` passed both bars with seven survivors. Four of them now fail a
-test added for them (a region start above position 65,536, the core reset
-released one cycle early, a short last block's word count, span merging across a
-block boundary). The other three cannot change any output:
+``make function`` (``signoff run --only lock,design,bench,coverage``) gives 98.0% of
+lines and 95.9% of branches. The first ``signoff run --only mutants`` passed both bars
+with seven survivors. Four of them fail a test added for them (a region start above
+position 65,536, the core reset released one cycle early, a short last block's word
+count, span merging across a block boundary), and ``make mutants`` now leaves three
+survivors, none of which can change any output:
 
 * the reset of the histogram readout's response flag, which the register file's own
   reset masks in the same cycle;

@@ -25,8 +25,8 @@ The design is **not signed off**. The open items are listed below and in
 | Utilization at the first netlist | 54% | 54.0% | `make floorplan` |
 | Static IR drop | 2% per rail | not yet measured | |
 | Bench | every run passes | 12 of 12 | `make bench` |
-| Coverage | 90% lines and branches | 97.7% and 95.5% | `make function` |
-| Mutants | 26 of 30 and 14 of 20 | passed | `make mutants` |
+| Coverage | 90% lines and branches | 98.0% and 95.9% | `make function` |
+| Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors that no output can show | `make mutants` |
 
 ## Tools
 
