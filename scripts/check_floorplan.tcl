@@ -91,9 +91,19 @@ foreach {leaf master orient region} $macro_plan {
     set site_dbu [ord::microns_to_dbu 0.054]
     set row_dbu  [ord::microns_to_dbu $row_height]
     set grid_dbu [ord::microns_to_dbu $mfg_grid]
+    # Macros sit on the site grid in x and on the M4 track grid (their pin
+    # stubs' layer) in y, which the row grid does not meet.
+    set pitch_dbu  [ord::microns_to_dbu 0.048]
+    set offset_dbu [ord::microns_to_dbu 0.012]
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {!([$iterm isInputSignal] || [$iterm isOutputSignal])} continue
+        set pin [$iterm getBBox]
+        if {(([$pin yMin] + [$pin yMax]) / 2 - $offset_dbu) % $pitch_dbu} { incr off_track }
+    }
     rule "macro-grid $leaf" [expr {([$box xMin] - [$core xMin]) % $site_dbu == 0 &&
-        ([$box yMin] - [$core yMin]) % $row_dbu == 0 && [$box xMin] % $grid_dbu == 0 && [$box yMin] % $grid_dbu == 0}] \
-        "on the site, row and manufacturing grid"
+        $off_track == 0 && [$box xMin] % $grid_dbu == 0 && [$box yMin] % $grid_dbu == 0}] \
+        "on the site and manufacturing grid, $off_track signal pins off the M4 tracks"
 
     # Keep-out: no row and no cell centre within the halo
     set hx0 [expr {$x0 - [lindex $macro_rows_halo 0]}]; set hx1 [expr {$x1 + [lindex $macro_rows_halo 0]}]
