@@ -529,6 +529,23 @@ all standard cells and macros over the core area, as OpenROAD's
 ``initialize_floorplan`` counts it, and is 54% for the first synthesized netlist.
 The outline is then fixed, and later netlists are placed in the same outline.
 
+The first netlist with all nine macros (four lanes, 128,106 cells, 16,191 um2 of
+cells and 5,309 um2 of macros) gave the outline, which was frozen with the RTL at
+commit ``ca66bbe``.
+
+.. table:: Frozen outline
+
+   ======  ===========  ===========  ==========
+   Item    Width (um)   Height (um)  Area (um2)
+   ======  ===========  ===========  ==========
+   Core    251.856      158.220      39,849
+   Die     254.016      160.380      40,739
+   ======  ===========  ===========  ==========
+
+The three-lane netlist fills 53.6% of this core at global placement, with taps and
+scan flops. The outline is about 40% larger than the plan's 178 x 111 um, because the
+netlist is about 2.3 times the plan's estimate (see the run records).
+
 The nine macros take about 5,300 um2.
 
 .. table:: Macro areas
