@@ -1,0 +1,33 @@
+.. ============================================================================
+.. runs.rst    Table of the implementation runs of msd
+.. ============================================================================
+
+==========================================
+msd Run Table
+==========================================
+
+Each row is one stage of one run, in order. Slacks are at SS for setup and at FF for
+hold, from the stage's own report under ``build/flow/reports/`` (estimated
+parasitics before detailed routing, extracted after). Cells are standard cells
+without taps and fill. A record (``NN_*.rst``) gives the cause and fix where a run
+decided something.
+
+.. table:: Runs
+
+   ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
+   Run  Stage                    WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC    Cells    Record
+   ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
+   01   synthesis, 4 lanes       -          -           -          -         -      128,097  01
+   01   synthesis, 3 lanes       -          -           -          -         -      111,547  01
+   02   bench workload           -          -           -          -         -      -        02
+   03   placement (scan_en)      -189.6     -58.7       -10.8      -         -      -        03
+   03   trial clock tree         +2.1       0           +7.6       -         -      -        03
+   03   trial global route       -          -           -          0         -      -        03
+   04   placement                -107.2     -7.3        -11.0      -         -      -        04
+   04   clock tree               -1.5       -0.006      +8.5       -         -      -        04
+   04   global route             -1.0       -0.004      +10.0      0         -      -        04
+   ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
+
+Run 04 is the flow from the floorplan with the macros on the track grid and the
+scan enables bounded by the shift period (``make finish``, 8 threads to global
+route).
