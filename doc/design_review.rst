@@ -9,8 +9,8 @@ msd Design Review Record
 1 Scope
 =======
 
-The plan was reviewed twice against the requirements by reviewers who had no part in
-it. Each finding below was shown with a failing case. The tables give the case, its
+The plan was reviewed twice against the requirements, independently of its writing.
+Each finding below was shown with a failing case. The tables give the case, its
 severity, the fix now in the Specification (or the reason for none) and the bench run
 or flow run that covers it. Bench runs are named by their plusargs in the
 testbench, and their status is in the Verification report.
