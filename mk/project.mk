@@ -37,8 +37,8 @@ early: $(FLOW_BUILD)/4_1_gpl.odb
 # ------------------------------------------------------------------------------
 # Loop report and the project's own checks
 # ------------------------------------------------------------------------------
-loops:
-	openroad -no_init -no_splash -exit scripts/loop_report.tcl
+loops: $(FLOW_BUILD)/$(FINAL_STAGE).odb
+	FINAL_STAGE=$(FINAL_STAGE) $(RUN_OR) $(SCRIPTS)/loops.tcl 2>&1 | tee $(LOGS)/$(FINAL_STAGE)_loops.log | tail -n 6
 
 own-checks:
 	python3 scripts/scan_shift.py
