@@ -20,12 +20,14 @@ The design is **not signed off**. The open items are listed below and in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 889 ps | see `runs/runs.rst` | |
+| Core clock at SS | 889 ps, setup slack not negative | -1.0 ps after global route, estimated parasitics | run 04 |
+| Hold at FF | slack not negative | +10.0 ps after global route | run 04 |
+| Global route overflow | none | 0 | run 04 |
 | Lane rate (workload) | at least 0.995 samples per lane per cycle | 1.0004 | bench `+test=workload` |
 | Lanes | 3 to 6 | 3 | run 01 |
-| Placed cells | about 48,000 | see `runs/runs.rst` | |
+| Placed cells | about 48,000 | 127,920 at global placement (2.67 times) | run 04, `scripts/project_checks.py` |
 | Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,547 | run 01 |
-| SLVT share | at most 35% of cells | see `runs/runs.rst` | |
+| SLVT share | at most 35% of cells | 3.8% at global placement | `scripts/project_checks.py` |
 | Utilization at the first netlist | 54% | 54.0% | `make floorplan` |
 | Static IR drop | 2% per rail | not yet measured | |
 | Bench | every run passes | 12 of 12 | `make bench` |
