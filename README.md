@@ -25,9 +25,9 @@ The design is **not signed off**. The open items are listed below and in
 | Global route overflow | none | 0 | run 04 |
 | Lane rate (workload) | at least 0.995 samples per lane per cycle | 1.0004 | bench `+test=workload` |
 | Lanes | 3 to 6 | 3 | run 01 |
-| Placed cells | about 48,000 | 127,920 at global placement (2.67 times) | run 04, `scripts/project_checks.py` |
+| Placed cells | about 48,000 | 123,350 after global route (2.57 times) | run 04, `scripts/project_checks.py` |
 | Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,547 | run 01 |
-| SLVT share | at most 35% of cells | 3.8% at global placement | `scripts/project_checks.py` |
+| SLVT share | at most 35% of cells | 5.1% after global route | run 04, `scripts/project_checks.py` |
 | Utilization at the first netlist | 54% | 54.0% | `make floorplan` |
 | Static IR drop | 2% per rail | not yet measured | |
 | Bench | every run passes | 12 of 12 | `make bench` |
