@@ -25,7 +25,9 @@ decided something.
    03   trial global route       -          -           -          0         -      -        03
    04   placement                -107.2     -7.3        -11.0      -         -      -        04
    04   clock tree               -1.5       -0.006      +8.5       -         -      -        04
-   04   global route             -1.0       -0.004      +10.0      0         -      -        04
+   04   global route             -1.0       -0.004      +10.0      0         -      123,350  04
+   04   detailed route           -          -           -          -         0      -        04
+   04   finish, extracted        -2.1       -0.002      -7.8       -         -      -        04
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
