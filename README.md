@@ -9,6 +9,12 @@ near-failures per wedge, joins defective spans on adjacent tracks into regions, 
 emits the regions sorted by severity. Nine SRAM macros hold the sample store, the
 histogram banks, the region tables and the bucket store.
 
+![Routed layout of msd, run 04](runs/msd_layout.png)
+
+The picture shows the routed run 04 (254 x 160 um), written by `make picture`
+(`flow/scripts/gds_picture.py`): the sample RAMs on the west edge, the histogram
+macros at the north-east, the region tables and the bucket store at the south-east.
+
 The RTL is frozen at commit `ca66bbe`. An RTL change after it needs a reason from a
 report, a review or a failing test, named in its commit. The outline is frozen with
 it: core 251.856 x 158.220 um, die 254.016 x 160.380 um (40,739 um2).
