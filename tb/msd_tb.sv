@@ -43,24 +43,56 @@ module msd_tb;
   logic [15:0]         scan_in   = '0;
   logic [15:0]         scan_out;
 
+  // Inputs reach the design 50 ps after the edge that launched them, as
+  // board wiring would. A routed netlist's clock tree has no delay in a
+  // zero-delay simulation, so an input changed at the edge itself would race
+  // the flops behind the tree.
+  localparam real INPUT_DELAY_NS = 0.05;
+
+  logic                rst_n_in;
+  logic                smp_valid_in;
+  logic [SMP_BITS-1:0] smp_data_in;
+  logic [7:0]          smp_wedge_in;
+  logic                smp_sync_in;
+  logic                dl_ready_in;
+  logic [135:0]        pt_in_in;
+  logic                rp_rst_n_in;
+  logic                rp_req_in;
+  logic                rp_we_in;
+  logic [15:0]         rp_addr_in;
+  logic [31:0]         rp_wdata_in;
+
+  assign #(INPUT_DELAY_NS) rst_n_in     = rst_n;
+  assign #(INPUT_DELAY_NS) smp_valid_in = smp_valid;
+  assign #(INPUT_DELAY_NS) smp_data_in  = smp_data;
+  assign #(INPUT_DELAY_NS) smp_wedge_in = smp_wedge;
+  assign #(INPUT_DELAY_NS) smp_sync_in  = smp_sync;
+  assign #(INPUT_DELAY_NS) dl_ready_in  = dl_ready;
+  assign #(INPUT_DELAY_NS) pt_in_in     = pt_in;
+  assign #(INPUT_DELAY_NS) rp_rst_n_in  = rp_rst_n;
+  assign #(INPUT_DELAY_NS) rp_req_in    = rp_req;
+  assign #(INPUT_DELAY_NS) rp_we_in     = rp_we;
+  assign #(INPUT_DELAY_NS) rp_addr_in   = rp_addr;
+  assign #(INPUT_DELAY_NS) rp_wdata_in  = rp_wdata;
+
   msd dut (
     .clk       (clk),
-    .rst_n     (rst_n),
-    .smp_valid (smp_valid),
-    .smp_data  (smp_data),
-    .smp_wedge (smp_wedge),
-    .smp_sync  (smp_sync),
+    .rst_n     (rst_n_in),
+    .smp_valid (smp_valid_in),
+    .smp_data  (smp_data_in),
+    .smp_wedge (smp_wedge_in),
+    .smp_sync  (smp_sync_in),
     .dl_valid  (dl_valid),
     .dl_data   (dl_data),
-    .dl_ready  (dl_ready),
-    .pt_in     (pt_in),
+    .dl_ready  (dl_ready_in),
+    .pt_in     (pt_in_in),
     .pt_out    (pt_out),
     .rp_clk    (rp_clk),
-    .rp_rst_n  (rp_rst_n),
-    .rp_req    (rp_req),
-    .rp_we     (rp_we),
-    .rp_addr   (rp_addr),
-    .rp_wdata  (rp_wdata),
+    .rp_rst_n  (rp_rst_n_in),
+    .rp_req    (rp_req_in),
+    .rp_we     (rp_we_in),
+    .rp_addr   (rp_addr_in),
+    .rp_wdata  (rp_wdata_in),
     .rp_rdata  (rp_rdata),
     .rp_ack    (rp_ack),
     .scan_en   (scan_en),
