@@ -28,8 +28,11 @@ decided something.
    04   global route             -1.0       -0.004      +10.0      0         -      123,350  04
    04   detailed route           -          -           -          -         0      -        04
    04   finish, extracted        -2.1       -0.002      -7.8       -         -      -        04
+   05   sign-off, extracted      -2.1       -0.002      -5.3       -         0      123,350  05
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
 scan enables bounded by the shift period (``make finish``, 8 threads to global
-route).
+route, 14 from detailed routing on). Run 05 is the sign-off command on run 04's
+layout; its hold figure is the worst over both modes and all corners, and its DRC
+column counts the judged markers of the kit's deck.

@@ -19,15 +19,26 @@ The RTL is frozen at commit `ca66bbe`. An RTL change after it needs a reason fro
 report, a review or a failing test, named in its commit. The outline is frozen with
 it: core 251.856 x 158.220 um, die 254.016 x 160.380 um (40,739 um2).
 
-The design is **not signed off**. The open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. The first full sign-off run (run 05) passed 20 of
+its checks. It missed one setup endpoint (-2.1 ps), one hold endpoint (-5.3 ps), one
+port register's clock skew, the slew of the reset synchronizer's tie cell, and the
+register-by-register comparison with the RTL, and it ended before the routing, power
+and IR drop checks had finished. Every miss stands in `signoff/pending` with its
+cause. The gate simulation failure of that run came from the bench and is fixed
+(run 05 record). The scripted ECO stage (`make eco`) is the next step for the
+timing, skew and slew misses.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 889 ps, setup slack not negative | -1.0 ps after global route, estimated parasitics | run 04 |
-| Hold at FF | slack not negative | +10.0 ps after global route | run 04 |
+| Core clock at SS | 889 ps, setup slack not negative | -2.1 ps at one endpoint, extracted | run 05 (sign-off) |
+| Hold | slack not negative in both modes | -5.3 ps at one endpoint (scan_in[0]) | run 05 |
+| Lane metric loops at SS | met | +33.1 to +44.9 ps | run 05, `make loops` |
+| Histogram loop at SS | met | -2.1 ps | run 05, `make loops` |
+| Port register skew | 5% of the period (44.45 ps) | 53 ps (scan chain 14 tail) | run 05 |
+| DRC, LVS | clean | pass, pass | run 05 |
+| Detailed route | no marker | 0 router violations | run 04 |
 | Global route overflow | none | 0 | run 04 |
 | Lane rate (workload) | at least 0.995 samples per lane per cycle | 1.0004 | bench `+test=workload` |
 | Lanes | 3 to 6 | 3 | run 01 |
@@ -35,7 +46,7 @@ The design is **not signed off**. The open items are listed below and in
 | Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,547 | run 01 |
 | SLVT share | at most 35% of cells | 5.1% after global route | run 04, `scripts/project_checks.py` |
 | Utilization at the first netlist | 54% | 54.0% | `make floorplan` |
-| Static IR drop | 2% per rail | not yet measured | |
+| Static IR drop | 2% per rail | not measured: run 05 ended before the check | run 05 |
 | Bench | every run passes | 12 of 12 | `make bench` |
 | Coverage | 90% lines and branches | 98.0% and 95.9% | `make function` |
 | Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors that no output can show | `make mutants` |
