@@ -125,5 +125,10 @@ The design is flat, so there is no hierarchy to time across.
   the unit tests only.
 * Track number and position wrap are not simulated.
 * Lane counts other than three are run in the unit tests of the front end only.
-* Gate-level simulation of the bench, equivalence and the other layout checks rest
-  on the full sign-off run, recorded in ``runs/``.
+* The gate-level simulation of all twelve runs passes on the synthesized and the
+  final netlist (``signoff run --only gatesim`` on the layout of run 04), after the
+  bench was changed to drive its inputs 50 ps after the clock edge. The
+  register-by-register comparison of the final netlist with the RTL fails on
+  registers that synthesis merged or re-encoded (run 05 record).
+* Power, IR drop and the router's check of the final layout did not finish in the
+  first full sign-off run.

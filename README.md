@@ -19,7 +19,7 @@ The RTL is frozen at commit `ca66bbe`. An RTL change after it needs a reason fro
 report, a review or a failing test, named in its commit. The outline is frozen with
 it: core 251.856 x 158.220 um, die 254.016 x 160.380 um (40,739 um2).
 
-The design is **not signed off**. The first full sign-off run (run 05) passed 20 of
+The design is **not signed off**. The first full sign-off run (run 05) passed 19 of
 its checks. It missed one setup endpoint (-2.1 ps), one hold endpoint (-5.3 ps), one
 port register's clock skew, the slew of the reset synchronizer's tie cell, and the
 register-by-register comparison with the RTL, and it ended before the routing, power
