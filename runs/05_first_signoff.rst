@@ -7,9 +7,13 @@ Run 05: first full sign-off run
 
 ``signoff run signoff/msd.toml --record`` ran on the routed database and GDS of run
 04 (``build/flow/8_finish.odb`` and ``.gds``), in both modes and at the SS, TT and FF
-corners. The session ended before the routing, power, IR drop, goals and record
-checks had finished, so the run has no verdict and ``runs/signoff.csv`` was not
-written.
+corners, in 58 minutes. Its verdict::
+
+    SIGNOFF FAIL msd (not signed off): 21 passed; failed: gatesim, rtl, power, ir,
+    slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+It wrote its 17 main figures to ``runs/signoff.csv``.
 
 .. table:: Checks of run 05
 
@@ -42,15 +46,17 @@ written.
    drc          pass    3 of 3, on 89 of 442 windows; 51,070 markers in rules
                         that stock blocks break are not judged
    lvs          pass    7 of 7
-   routing      open    markers in the first re-checked tile; not finished
-   power, ir    open    not reached
+   routing      pass    6 of 6; 660,806 um of signal wire
+   goals        pass    lane rate 1.0004 against at least 0.995
+   power, ir    error   the workload failed on the final netlist, as gatesim
    ===========  ======  ========================================================
 
 The gate simulation of the final netlist failed every run, for example::
 
     BENCH FAIL: regions: TRACK read 18 while tracks 0 to 0 had started
 
-while the synthesized netlist passed every run. The bench drove its inputs with
+while the synthesized netlist passed every run. The power and IR drop checks
+simulate the same workload on the final netlist, so they could not run either. The bench drove its inputs with
 non-blocking assignments at the clock edge. In a zero-delay simulation of the routed
 netlist, the flops sit behind clock buffers that switch later in the same time step,
 so they took the new input values one cycle early, and the sample input counted a

@@ -19,13 +19,12 @@ The RTL is frozen at commit `ca66bbe`. An RTL change after it needs a reason fro
 report, a review or a failing test, named in its commit. The outline is frozen with
 it: core 251.856 x 158.220 um, die 254.016 x 160.380 um (40,739 um2).
 
-The design is **not signed off**. The first full sign-off run (run 05) passed 19 of
-its checks. It missed one setup endpoint (-2.1 ps), one hold endpoint (-5.3 ps), one
-port register's clock skew, the slew of the reset synchronizer's tie cell, and the
-register-by-register comparison with the RTL, and it ended before the routing, power
-and IR drop checks had finished. Every miss stands in `signoff/pending` with its
-cause. The gate simulation failure of that run came from the bench and is fixed
-(run 05 record). The scripted ECO stage (`make eco`) is the next step for the
+The design is **not signed off**. The first full sign-off run (run 05) passed 21 of
+its checks, routing, DRC and LVS among them. It missed one setup endpoint (-2.1 ps),
+one hold endpoint (-5.3 ps), one port register's clock skew, the slew of the reset
+synchronizer's tie cell, and the register-by-register comparison with the RTL. Every
+miss stands in `signoff/pending` with its cause. Its gate simulation, power and IR
+drop failures came from a race in the bench, which is fixed (run 05 record). The scripted ECO stage (`make eco`) is the next step for the
 timing, skew and slew misses.
 
 ## Targets and results
@@ -46,7 +45,7 @@ timing, skew and slew misses.
 | Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,547 | run 01 |
 | SLVT share | at most 35% of cells | 5.1% after global route | run 04, `scripts/project_checks.py` |
 | Utilization at the first netlist | 54% | 54.0% | `make floorplan` |
-| Static IR drop | 2% per rail | not measured: run 05 ended before the check | run 05 |
+| Static IR drop | 2% per rail | not measured in run 05 (its workload failed on the bench race) | run 05 |
 | Bench | every run passes | 12 of 12 | `make bench` |
 | Coverage | 90% lines and branches | 98.0% and 95.9% | `make function` |
 | Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors that no output can show | `make mutants` |
