@@ -64,6 +64,13 @@ track on most beats. The bench now delays every input by 50 ps after its launchi
 edge. ``signoff run --only gatesim`` then passed 24 of 24 on the same layout
 (``build/signoff_gatesim``), and the RTL bench still passes.
 
+With the fixed bench, ``signoff run --only power,ir`` on the same layout
+(``build/signoff_power``) passed every power item and measured a static drop of
+0.83% on VDD and 0.77% on VSS, against 2%. Both figures are estimates, because the
+SRAM macros have typical-only views and their power is the 2 mW a macro that the
+specification states. That run also flagged the pending row for power, which had
+been listed before the fix, and the row is gone.
+
 The rtl check compares the final netlist with the RTL register by register. Its
 differences lie in registers that synthesis merged, removed or re-encoded (the region
 builder's prefetch queue, constant bits of the survivor rows, the lane feed's

@@ -45,7 +45,7 @@ timing, skew and slew misses.
 | Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,547 | run 01 |
 | SLVT share | at most 35% of cells | 5.1% after global route | run 04, `scripts/project_checks.py` |
 | Utilization at the first netlist | 54% | 54.0% | `make floorplan` |
-| Static IR drop | 2% per rail | not measured in run 05 (its workload failed on the bench race) | run 05 |
+| Static IR drop | 2% per rail | VDD 0.83%, VSS 0.77% (estimate: typical-only SRAM views) | run 05, `signoff run --only power,ir` after the bench fix |
 | Bench | every run passes | 12 of 12 | `make bench` |
 | Coverage | 90% lines and branches | 98.0% and 95.9% | `make function` |
 | Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors that no output can show | `make mutants` |
