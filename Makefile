@@ -83,9 +83,10 @@ $(FLOW_BUILD)/4_place.odb: $(STAMPS)/4_place
 # Outline
 # ------------------------------------------------------------------------------
 # Run once on the first netlist of a new RTL; the result is committed.
+# OUTLINE_CORE_AREA=<um2> re-solves the frozen outline at its frozen area.
 .PHONY: outline
 outline: $(FLOW_BUILD)/1_synth.v
-	OUTLINE_OUT=$(OUTLINE) $(RUN_OR) $(SCRIPTS)/derive_outline.tcl 2>&1 | tee $(LOGS)/outline.log | tail -n 1
+	OUTLINE_OUT=$(OUTLINE) OUTLINE_CORE_AREA=$(OUTLINE_CORE_AREA) $(RUN_OR) $(SCRIPTS)/derive_outline.tcl 2>&1 | tee $(LOGS)/outline.log | tail -n 1
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -39,8 +39,14 @@ rule outline-core [expr {[near $width $core_width] && [near $height $core_height
 rule outline-die [expr {[near [um [$die xMax]] [expr {$cx1 + $core_margin}]] &&
     [near [um [$die yMax]] [expr {$cy1 + $core_margin}]] && [near $cx0 $core_margin] && [near $cy0 $core_margin]}] \
     [format "die %.3f x %.3f um" [um [$die xMax]] [um [$die yMax]]]
-set aspect [expr {$width / $height}]
-rule outline-aspect [expr {abs($aspect - $fp_aspect) <= 0.02}] [format "%.3f, plan %.2f" $aspect $fp_aspect]
+# The die is the outline that the top receives, so it carries the aspect,
+# to within one site in width and one row in height.
+set die_width  [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set aspect_off [expr {abs($die_width - $fp_aspect * $die_height)}]
+rule outline-aspect [expr {$aspect_off <= [um $site_width] + $fp_aspect * $row_height + 1e-6}] \
+    [format "die aspect %.4f, plan %.2f (width off by %.3f um)" [expr {$die_width / $die_height}] $fp_aspect $aspect_off]
 
 set used 0.0
 foreach inst [$block getInsts] {
@@ -241,6 +247,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     if {$port eq "NULL"} { lappend chain_errors "scan_in\[$index\] missing"; continue }
     set net [$port getNet]
     set length 0
+    set first ""
     set last ""
     set ended 0
     while {$length <= 100000} {
@@ -268,6 +275,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
             break
         }
         dict set chained [$flop getName] $index
+        if {!$length} { set first $flop }
         set root [clock_root [$flop findITerm CLK]]
         if {$root ne $clock} { lappend chain_errors "chain $index: [$flop getName] on '$root', not $clock" }
         set last $flop
@@ -279,6 +287,13 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         foreach pattern $scan_no_tail {
             if {[string match $pattern [$last getName]]} {
                 lappend chain_errors "chain $index ends on synchroniser stage [$last getName]"
+            }
+        }
+        foreach pattern $scan_no_end {
+            foreach {end flop} [list starts $first ends $last] {
+                if {[string match $pattern [$flop getName]]} {
+                    lappend chain_errors "chain $index $end on SRAM wrapper register [$flop getName]"
+                }
             }
         }
     }

@@ -17,11 +17,14 @@ SCRIPT_DIR = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_ODB = flow_output("odb")
 DEFAULT_SYNTH = flow_output("synth")
 
-CELL_ESTIMATE = 48000
-CELL_BAND = (0.8, 1.25)
+# Planned size: the placed count of the first full run at three lanes
+# (specification section on size), held within the band there.
+CELL_PLAN = 123350
+CELL_BAND = (0.9, 1.1)
 SLVT_MAX = 0.35
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
 PLAN_UTILIZATION = 0.54
 MACRO_COUNT = 9
 
@@ -30,7 +33,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="Check the project targets that sign-off does not measure.")
     parser.add_argument("odb", nargs="?", default=DEFAULT_ODB, help="final database")
     parser.add_argument("--synth", default=DEFAULT_SYNTH, help="synthesized netlist")
-    parser.add_argument("--estimate", type=int, default=CELL_ESTIMATE, help="planned placed cells")
+    parser.add_argument("--plan", type=int, default=CELL_PLAN, help="planned placed cells")
     parser.add_argument("--work", default="build/owncheck/project_checks")
     return parser.parse_args()
 
@@ -152,9 +155,9 @@ def main():
         table.add("cells of no known Vt", str(others), "0", False)
 
     # Cell count
-    ratio = placed_count / args.estimate
-    table.add("placed standard cells", f"{placed_count} = {ratio:.2f} x {args.estimate}",
-              f"{CELL_BAND[0]} to {CELL_BAND[1]} x estimate", CELL_BAND[0] <= ratio <= CELL_BAND[1])
+    ratio = placed_count / args.plan
+    table.add("placed standard cells", f"{placed_count} = {ratio:.3f} x {args.plan}",
+              f"{CELL_BAND[0]} to {CELL_BAND[1]} x plan", CELL_BAND[0] <= ratio <= CELL_BAND[1])
     table.add("unplaced standard cells", str(logic_count - placed_count), "0", logic_count == placed_count)
     table.add("taps, fill and decap", str(sum(master.count for master in physical)), "", None)
     synth_masters = Counter(instance.master for instance in synth.instances.values())
@@ -163,7 +166,7 @@ def main():
     unknown = sorted(name for name in synth_masters if name not in masters)
     if unknown:
         table.add("synthesized masters not in the database", ", ".join(unknown[:3]), "none", False)
-    table.add("synthesized standard cells", f"{synth_cells} = {synth_cells / args.estimate:.2f} x estimate", "", None)
+    table.add("synthesized standard cells", f"{synth_cells} = {synth_cells / args.plan:.3f} x plan", "", None)
     table.add("macros", str(macro_count), str(MACRO_COUNT), macro_count == MACRO_COUNT)
 
     # Outline
@@ -173,9 +176,12 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     table.add("die width x height", f"{die_width:.3f} x {die_height:.3f} um", "", None)
     table.add("core width x height", f"{core_width:.3f} x {core_height:.3f} um", "", None)
-    aspect = core_width / core_height if core_height else 0.0
-    table.add("core aspect (width / height)", f"{aspect:.4f}",
-              f"{ASPECT} +- {100 * ASPECT_TOLERANCE:.0f}%", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE)
+    # The die is the outline that the top receives: its aspect holds to one
+    # site in width and one row in height.
+    aspect = die_width / die_height if die_height else 0.0
+    aspect_off = abs(die_width - ASPECT * die_height)
+    table.add("die aspect (width / height)", f"{aspect:.4f}, width off by {aspect_off:.3f} um",
+              f"{ASPECT}, one site and one row", aspect_off <= SITE_WIDTH + ASPECT * ROW_HEIGHT + 1e-6)
 
     # Utilization
     core_area = core_width * core_height

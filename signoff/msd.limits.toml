@@ -89,3 +89,10 @@ output_pct = [0, 50]
 [[goal]]
 figure = "bench_lane_rate"
 min    = 0.995
+
+# ------------------------------------------------------------------------------
+# Outline: die area frozen at RTL freeze (54% utilization, die aspect 1.6)
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 40741

@@ -27,8 +27,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "swapped \$swapped cells to SLVT"
 write_db [file normalize $work/all_slvt.odb]
 TCL
+cat >"$work/wide_die.tcl" <<TCL
+read_db [file normalize $odb]
+set block [ord::get_db_block]
+set die [\$block getDieArea]
+set wider [expr {[\$die xMax] + [ord::microns_to_dbu 2.592]}]
+\$block setDieArea [odb::new_Rect [\$die xMin] [\$die yMin] \$wider [\$die yMax]]
+puts "die widened by 2.592 um"
+write_db [file normalize $work/wide_die.odb]
+TCL
 openroad -no_init -no_splash -threads 1 -exit "$work/swap_slvt.tcl" >"$work/swap_slvt.log" 2>&1
 grep "swapped" "$work/swap_slvt.log"
+openroad -no_init -no_splash -threads 1 -exit "$work/wide_die.tcl" >"$work/wide_die.log" 2>&1
+grep "widened" "$work/wide_die.log"
 
 # ------------------------------------------------------------------------------
 # Each bad input must fail on its own row
@@ -49,8 +60,10 @@ expect_failure() {
     fi
 }
 expect_failure all_slvt "^SLVT share .*FAIL$" "$work/all_slvt.odb" --synth "$synth"
-# A synthetic estimate of a tenth of the real one puts the count far out of band.
-expect_failure small_estimate "^placed standard cells .*FAIL$" "$odb" --synth "$synth" --estimate 4800
+# A plan of a tenth of the real size puts the count far out of band.
+# A die 2.592 um wider, the error of the first frozen outline, breaks the aspect.
+expect_failure wide_die "^die aspect .*FAIL$" "$work/wide_die.odb" --synth "$synth"
+expect_failure small_plan "^placed standard cells .*FAIL$" "$odb" --synth "$synth" --plan 12335
 
 if [ $status -eq 0 ]; then
     echo "BAD INPUT TEST PASS"
