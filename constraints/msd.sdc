@@ -61,9 +61,15 @@ source /opt/signoff/sdc.tcl
 set at_clk    [at_mean_arrival clk]
 set at_rp_clk [at_mean_arrival rp_clk]
 
-proc port_budget {at inputs outputs max} {
+# Routing took up to 18 ps of hold slack from the input paths after the
+# global-route repair (scan_in[0] into chain 0), so the flow repairs input
+# hold against arrivals 20 ps ahead of the budget. Sign-off times the budget.
+set input_min [expr {$sdc_mode eq "flow" ? -20 : 0}]
+
+proc port_budget {at inputs outputs max {min ""}} {
+    if {$min eq ""} { upvar 1 input_min caller_min; set min $caller_min }
     if {[llength $inputs]} {
-        set_input_delay  {*}$at -min 0    $inputs
+        set_input_delay  {*}$at -min $min $inputs
         set_input_delay  {*}$at -max $max $inputs
     }
     if {[llength $outputs]} {
@@ -106,7 +112,7 @@ if {$sdc_mode eq "flow"} {
     # them cycles ahead, and the shift mode times them at its 10 ns clocks.
     # Their trees of 20,000 loads get that period here too, also into the
     # register port, so that repair spends nothing on a path that no mode has.
-    port_budget $at_clk [get_ports {scan_en test_mode}] {} 0
+    port_budget $at_clk [get_ports {scan_en test_mode}] {} 0 0
     set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 

@@ -6,8 +6,13 @@
 
 .PHONY: cts groute route finish gds picture views eco signoff
 
-# Stage whose database goes to GDS, views and sign-off; 9_eco_final after an ECO
-FINAL_STAGE ?= 8_finish
+# Stage whose database goes to GDS, views and sign-off: the ECO's
+FINAL_STAGE ?= 9_eco_final
+# Detailed route threads, pinned so that a route repeats exactly. Memory
+# grows with them: 14 peaked at 41.7 GB of the machine's 48.
+ROUTE_THREADS ?= 12
+# Extra arguments of the sign-off run, such as --record
+SIGNOFF_ARGS ?=
 VIEWS_DIR   ?= $(FLOW_BUILD)/views
 KLAYOUT     ?= klayout
 SIGNOFF     ?= signoff
@@ -45,9 +50,12 @@ $(FLOW_BUILD)/6_groute.odb: $(STAMPS)/6_groute
 	@cat $(FLOW_BUILD)/reports/6_groute_timing.txt
 
 $(STAMPS)/7_droute: $(FLOW_BUILD)/6_groute.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/7_droute.tcl
+	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/7_droute.tcl -- $(ROUTE_THREADS)
+# The peak memory of the route goes to its summary.
 $(FLOW_BUILD)/7_droute.odb: $(STAMPS)/7_droute
-	$(RUN_OR) $(SCRIPTS)/7_droute.tcl 2>&1 | tee $(LOGS)/7_droute.log > /dev/null
+	THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(LOGS)/7_droute_time.txt \
+	    $(RUN_OR) $(SCRIPTS)/7_droute.tcl 2>&1 | tee $(LOGS)/7_droute.log > /dev/null
+	@grep -E "Maximum resident|Elapsed" $(LOGS)/7_droute_time.txt | tee -a $(FLOW_BUILD)/reports/7_droute_summary.txt
 	@cat $(FLOW_BUILD)/reports/7_droute_summary.txt
 
 # The finish stage also writes its DEF, netlist and one SPEF a corner.
@@ -105,33 +113,8 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.gds $(SCRIPTS)/gds_picture.py
 	    -rd gds_file=$< -rd layer_props=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	    -rd out_file=$@ -rd width=900 2>&1 | tee $(LOGS)/$*_picture.log
 
-# ------------------------------------------------------------------------------
 # Hand-off views
-# ------------------------------------------------------------------------------
-# One openroad session a corner, so that each model has its own corner's delays.
-VIEW_FILES = $(VIEWS_DIR)/msd.lef $(VIEWS_DIR)/msd_slow.lib $(VIEWS_DIR)/msd_fast.lib $(VIEWS_DIR)/msd.v \
-             $(VIEWS_DIR)/msd_slow.spef $(VIEWS_DIR)/msd_fast.spef $(VIEWS_DIR)/msd.sdc
-views: $(VIEW_FILES)
-
-$(STAMPS)/views: $(FLOW_BUILD)/$(FINAL_STAGE).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_BUILD)/$(FINAL_STAGE)_slow.spef $(FLOW_BUILD)/$(FINAL_STAGE)_fast.spef \
-	    $(COMMON) $(SCRIPTS)/views.tcl -- $(FINAL_STAGE)
-$(VIEWS_DIR)/msd_%.lib: $(STAMPS)/views
-	@mkdir -p $(VIEWS_DIR) $(LOGS)
-	FINAL_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
-	    $(RUN_OR) $(SCRIPTS)/views.tcl 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
-# The slow session writes the abstract LEF as well.
-$(VIEWS_DIR)/msd.lef: $(VIEWS_DIR)/msd_slow.lib
-	@test -f $@
-$(VIEWS_DIR)/msd.v: $(STAMPS)/views
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_BUILD)/$(FINAL_STAGE).v $@
-$(VIEWS_DIR)/msd_%.spef: $(STAMPS)/views
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_BUILD)/$(FINAL_STAGE)_$*.spef $@
-$(VIEWS_DIR)/msd.sdc: $(FLOW_SDC) $(STAMPS)/views
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_SDC) $@
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -144,6 +127,6 @@ SIGNOFF_FAILED = $(FLOW_BUILD)/signoff_failed
 
 signoff: $(FLOW_BUILD)/$(FINAL_STAGE).gds $(FLOW_BUILD)/$(FINAL_STAGE).png
 	@rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/msd.toml -D final=$(FINAL_STAGE) || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/msd.toml -D final=$(FINAL_STAGE) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	$(if $(SIGNOFF_PROJECT_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_PROJECT_CHECKS) || touch $(SIGNOFF_FAILED))
 	@test ! -f $(SIGNOFF_FAILED)

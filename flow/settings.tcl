@@ -150,6 +150,8 @@ set place_max_fanout  24
 set place_pad_global 0
 set place_pad_detail 0
 set tap_distance     25
+# Tie cells sit this far (um) from the pin that they drive.
+set place_tie_separation 0.5
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -162,6 +164,10 @@ set scan_clock_chains {clk {0 14} rp_clk {15 15}}
 set scan_exclude  {*u_rst_*}
 # A chain never ends on the first stage of a synchroniser.
 set scan_no_tail  {*sync*stage1* *sync*meta*}
+# Neither end of a chain is an SRAM wrapper's register: those sit beside
+# their macros, on the tree's latest leaves, and the chain ends are port
+# registers, held to the mean clock arrival.
+set scan_no_end   {*u_*_ram*}
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -4,10 +4,10 @@
 include = "signoff/msd.limits.toml"
 design  = "design.json"
 
-# The database and GDS come from the stage named here; -D final=4_place
-# points a trial run at an earlier one.
+# The database and GDS come from the stage named here, the ECO's final
+# database; -D final=8_finish points a run at the database before the ECO.
 [vars]
-final = "8_finish"
+final = "9_eco_final"
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -29,9 +29,11 @@ hierarchy -check -top $design_top
 # Generic synthesis
 # ------------------------------------------------------------------------------
 # No adder map and no early ABC: the delay mapping below sizes the adders.
-synth -flatten -top $design_top -noabc -run :fine \
+# State registers keep the RTL's encoding, so that every register of the
+# netlist has its partner in the RTL.
+synth -flatten -nofsm -top $design_top -noabc -run :fine \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design_top -noabc -run fine:check
+synth -nofsm -top $design_top -noabc -run fine:check
 chformal -remove
 delete t:\$print
 

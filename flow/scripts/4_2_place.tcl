@@ -9,6 +9,13 @@ set_dont_use $dont_use_cells
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Synthesis leaves one tie cell of each kind for the whole design; each
+# constant pin gets its own tie beside it, so no tie net crosses the die.
+foreach {cell port} [concat $synth_tie_low $synth_tie_high] {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation $place_tie_separation $library/$cell/$port
+}
+
 estimate_parasitics -placement
 set_max_fanout $place_max_fanout [current_design]
 repair_design

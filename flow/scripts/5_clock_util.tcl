@@ -251,6 +251,7 @@ proc report_clocks {stage} {
         if {$clock_pin ne "NULL"} { lappend register_pins [iterm_name $clock_pin] }
     }
     set lines {}
+    set means {}
     foreach {group pins} [list registers $register_pins ports [port_register_clock_pins]] {
         dict for {clock entries} [clock_arrivals $pins] {
             set slow {}
@@ -261,6 +262,23 @@ proc report_clocks {stage} {
             }
             lappend lines [spread_line "$group $clock slow late" $slow]
             lappend lines [spread_line "$group $clock fast early" $fast]
+            if {$group eq "registers"} {
+                dict set means $clock [list [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}] \
+                    [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]]
+                continue
+            }
+            # Port registers farthest from their clock's register mean
+            set ranked {}
+            lassign [dict get $means $clock] slow_mean fast_mean
+            foreach entry $entries {
+                lassign $entry name late early
+                lappend ranked [list [expr {max(abs($late - $slow_mean), abs($early - $fast_mean))}] $name $late $early]
+            }
+            foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 4] {
+                lassign $entry off name late early
+                lappend lines [format "  port register %-60s slow %7.1f  fast %7.1f  off register mean %6.1f" \
+                    $name $late $early $off]
+            }
         }
     }
 

@@ -36,27 +36,31 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Moves a flop that may not end a chain away from the tail.
-proc fix_tail {chain} {
-    global scan_no_tail
-    set last [lindex $chain end]
-    set bad 0
-    foreach pattern $scan_no_tail {
-        if {[string match $pattern [$last getName]]} { set bad 1 }
+proc matches_any {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} { return 1 }
     }
-    if {!$bad} { return $chain }
-    for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
+    return 0
+}
+
+# Swaps a flop that may not sit at one end of a chain with the nearest flop,
+# counted along the chain, that may.
+proc fix_end {chain end_index step patterns} {
+    if {![matches_any [lindex $chain $end_index] $patterns]} { return $chain }
+    for {set index [expr {$end_index + $step}]} {$index >= 0 && $index < [llength $chain]} {incr index $step} {
         set other [lindex $chain $index]
-        set fine 1
-        foreach pattern $scan_no_tail {
-            if {[string match $pattern [$other getName]]} { set fine 0 }
-        }
-        if {$fine} {
-            set chain [lreplace $chain $index $index $last]
-            return [lreplace $chain end end $other]
+        if {![matches_any $other $patterns]} {
+            set chain [lreplace $chain $index $index [lindex $chain $end_index]]
+            return [lreplace $chain $end_index $end_index $other]
         }
     }
-    error "scan: every flop of a chain is a synchroniser's first stage"
+    error "scan: no flop of the chain from [[lindex $chain 0] getName] may end it"
+}
+
+proc fix_ends {chain} {
+    global scan_no_tail scan_no_end
+    set chain [fix_end $chain 0 1 $scan_no_end]
+    return [fix_end $chain [expr {[llength $chain] - 1}] -1 [concat $scan_no_tail $scan_no_end]]
 }
 
 # Removes a net that nothing reads any more, with buffers and ties feeding it.
@@ -109,7 +113,7 @@ proc stitch_scan_chains {} {
             set chain {}
             foreach entry [lsort -integer -index 0 [lrange $flops $from $to]] { lappend chain [lindex $entry 2] }
             if {![llength $chain]} { error "scan: chain [expr {$first + $strip}] is empty" }
-            dict set chains [expr {$first + $strip}] [fix_tail $chain]
+            dict set chains [expr {$first + $strip}] [fix_ends $chain]
         }
     }
 
