@@ -133,7 +133,8 @@ write while scanning takes effect at an unspecified sample.
                                                   new and tail), wrapping
    0x0028    ACCEPTED_SAMPLES    RO    0          samples written to the store, wrapping
    0x0029    LOST_WORDS          RO    0          words lost to store overflow
-   0x002A    DISCARDED_BLOCKS    RO    0          blocks discarded for a lost word
+   0x002A    DISCARDED_BLOCKS    RO    0          blocks discarded for a lost word or
+                                                  at a full dispatch queue
    0x002B    DROPPED_SPANS       RO    0          spans dropped at a full span queue
    0x002C    DROPPED_REGIONS     RO    0          new regions dropped at a full table
    0x002D    TRUNCATED_REGIONS   RO    0          regions closed with the truncated flag
@@ -175,6 +176,7 @@ FLUSH, RELEASE_BANK0, RELEASE_BANK1.
    6    START_REFUSED        START was written in SCANNING, ENDING or FLUSHING
    7    WEDGE_SHORT          a wedge change came within 64 samples of the last
    8    HIST_SATURATED       a histogram counter saturated
+   9    DISPATCH_QUEUE_FULL  a block was discarded at a full dispatch queue
    ===  ===================  ===================================================
 
 A sticky bit that is set in the same cycle as a write of 1 to it stays set.

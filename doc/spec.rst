@@ -24,8 +24,8 @@ own clock ``rp_clk`` (200 MHz) configures the block and reads its results.
 Detection runs in ``LANES`` parallel detector lanes (3 to 6). Each lane processes one
 sample per core cycle, so the detector throughput is ``LANES`` x 1.125 GS/s. The block
 is built with three lanes (3.375 GS/s), the smallest count that the requirements
-accept, because the first synthesis at four lanes gave 128,097 cells against an
-estimate of 48,000.
+accept, because the first synthesis at four lanes gave 128,097 cells against the
+requirements' estimate of 48,000 (section 10.1).
 
 2 Data flow
 ===========
@@ -237,6 +237,14 @@ lanes. At the start of a track, lanes that have finished the previous track wait
 until the first block of the new track is complete, up to ``L / LANES`` cycles at
 the full bus rate. Over a track of millions of samples this costs well under 0.1%
 of the lane rate.
+
+Blocks wait for their lane in an entry queue of 16 entries, in which every track
+takes at least one entry. A block that arrives while more than 12 entries are held
+is queued as discarded, counted in ``DISCARDED_BLOCKS`` and sets
+``DISPATCH_QUEUE_FULL``. A one-block track discarded this way shares the entry of a
+discarded one-block track ahead of it, up to 16 tracks an entry, so that every track
+end and bank is still issued in order. A long run of one-word tracks at the full
+bus rate can still outrun the bank turnover and is not covered.
 
 4.5 Decided bits
 ----------------
@@ -524,27 +532,65 @@ it is not in the histogram loop.
 10 Floorplan and power
 ======================
 
-The core is a rectangle 1.6 times as wide as it is tall. Utilization is the area of
-all standard cells and macros over the core area, as OpenROAD's
-``initialize_floorplan`` counts it, and is 54% for the first synthesized netlist.
-The outline is then fixed, and later netlists are placed in the same outline.
+The die is a rectangle 1.6 times as wide as it is tall, because the die is the
+outline in the abstract that the top level places. Utilization is the area of all
+standard cells and macros over the core area, as OpenROAD's ``initialize_floorplan``
+counts it, and is 54% for the first synthesized netlist. The outline is then fixed,
+and later netlists are placed in the same outline.
 
 The first netlist with all nine macros (four lanes, 128,106 cells, 16,191 um2 of
-cells and 5,309 um2 of macros) gave the outline, which was frozen with the RTL at
-commit ``ca66bbe``.
+cells and 5,309 um2 of macros) gave the core area, which was frozen with the RTL at
+commit ``ca66bbe``. The core has a margin of 1.08 um to the die on every side, and its
+width is a multiple of 0.432 um (eight sites, on the M5 track grid) and its height a
+whole number of 0.27 um rows. The first frozen outline took the aspect at the core and
+then rounded the core to keep its area, which left the die at an aspect of 1.584
+(254.016 x 160.380 um). The outline below solves for the die aspect on that grid at
+the same core area, so utilization is unchanged.
 
 .. table:: Frozen outline
 
-   ======  ===========  ===========  ==========
-   Item    Width (um)   Height (um)  Area (um2)
-   ======  ===========  ===========  ==========
-   Core    251.856      158.220      39,849
-   Die     254.016      160.380      40,739
-   ======  ===========  ===========  ==========
+   ======  ===========  ===========  ==========  ======
+   Item    Width (um)   Height (um)  Area (um2)  Aspect
+   ======  ===========  ===========  ==========  ======
+   Core    253.152      157.410      39,849      1.608
+   Die     255.312      159.570      40,740      1.600
+   ======  ===========  ===========  ==========  ======
 
-The three-lane netlist fills 53.6% of this core at global placement, with taps and
-scan flops. The outline is about 40% larger than the plan's 178 x 111 um, because the
-netlist is about 2.3 times the plan's estimate (see the run records).
+The core holds 4,688 sites by 583 rows. The floorplan check holds the die aspect to
+1.6 within one site in width and one row in height.
+
+10.1 Size
+---------
+
+The requirements estimate about 48,000 placed cells. The three-lane netlist is 111,547
+synthesized and 123,350 placed cells (runs 01 and 04), and this is the planned size.
+The estimate allowed about 7,500 flops, and the netlist has 20,341, by unit as below
+(run 01). A lane holds about 2.7 times the flops that the estimate allowed, and the
+stitch unit's span queues alone hold about 5,000. ASAP7 maps about 5.5 cells to a flop.
+
+.. table:: Flops by unit at three lanes
+
+   ====================  =====
+   Unit                  Flops
+   ====================  =====
+   Stitch                4,996
+   Each lane             2,659
+   Bucket sort           1,752
+   Sample store          1,104
+   Region builder        1,016
+   Histogram merge       1,003
+   Register file           879
+   Dispatcher              703
+   Sample input            596
+   Pass-through            272
+   ====================  =====
+
+The placed count of a later run must stay within 10% of 123,350 placed cells
+(111,015 to 135,685), so that growth during timing closure is caught. The project's
+own checks hold it there.
+
+10.2 Macros and regions
+-----------------------
 
 The nine macros take about 5,300 um2.
 
@@ -578,6 +624,9 @@ Macros stay in orientations N, FN, S or FS with room for about five hold buffers
 pin, because the macros need about 50 ps of hold at every corner. Their clock pins
 are taken off the macro tree and joined to the register tree after it is built, so
 that the macros are clocked with their registers.
+
+10.3 Routing and power
+----------------------
 
 Signals use M2 to M7. The power grid has M1 and M2 rails and straps on M5 to M9, with
 the power pins on M9, and M8 and M9 carry power only. Static IR drop is at most 2% of

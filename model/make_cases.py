@@ -156,8 +156,8 @@ class Case:
         for address, value in self.config:
             scanner.write(address, value)
         scanner.start()
-        for _, sync, wedge, samples in self.beats():
-            scanner.beat(samples, wedge, bool(sync))
+        for gap, sync, wedge, samples in self.beats():
+            scanner.beat(samples, wedge, bool(sync), gap)
         scanner.end_scan()
         registers = {address: scanner.read(address) for address in EXACT_REGISTERS}
         histograms = scanner.histograms()
@@ -773,8 +773,70 @@ def case_long(lanes):
     return case, check
 
 
+def case_short_tracks(lanes):
+    case = Case("short_tracks", lanes, "Dispatch queue guard: a run of tracks of one "
+                "to three words at the full bus rate fills the dispatch queue, which "
+                "discards blocks; the tracks before and after it are exact.")
+    seed = 0x3C3C
+    case.configure(seed, nf_threshold=0, gap=4)
+    L = case.block_samples
+
+    first = TrackPlan(TrackChannel(case.align(2 * L + 500), seed, ("uniform", 2), noise_seed=1000),
+                      wedge_changes(case.align(2 * L + 500), 0, 160, lanes),
+                      rate=(3, 1), lead_gap=20)
+    first.channel.burst(300, 12)
+    first.channel.flip([L + 40, 2 * L + 100])
+    first.note("12-bit burst at 300, errors at %d and %d" % (L + 40, 2 * L + 100))
+    case.add_track(first)
+
+    short_count = 96
+    wedge = first.last_wedge
+    for number in range(short_count):
+        words = 1 + number % 3
+        length = case.align(32 * words)
+        wedge = (wedge + 1) & 0xFF
+        plan = TrackPlan(TrackChannel(length, seed, ("uniform", 2), noise_seed=1001 + number),
+                         [(0, wedge)])
+        case.add_track(plan)
+    case.tracks[1].note("first of %d clean tracks of 1, 2 and 3 words in turn, a beat "
+                        "every cycle and no gap between tracks" % short_count)
+
+    length = case.align(2 * L + 300)
+    last = TrackPlan(TrackChannel(length, seed, ("uniform", 2), noise_seed=1200),
+                     wedge_changes(length, (wedge + 1) & 0xFF, 160, lanes),
+                     rate=(3, 1), lead_gap=6000)
+    last.channel.burst(L - 6, 10)
+    last.channel.flip([500, 2 * L + 40])
+    last.note("6000 idle cycles before the sync let the queue and banks drain; "
+              "10-bit burst across %d, errors at 500 and %d" % (L, 2 * L + 40))
+    case.add_track(last)
+
+    case.inexact_registers = {reg.DISCARDED_BLOCKS, reg.STICKY}
+    case.bounded = [
+        "DISCARDED_BLOCKS >= 1 and at most the %d blocks of the short tracks; STICKY "
+        "bit 9 (DISPATCH_QUEUE_FULL) set." % short_count,
+        "STICKY bit 2 (BANK_OVERRUN) may be set if the host releases a bank late; "
+        "bit 0 (STORE_OVERFLOW) may be set with LOST_WORDS > 0 if the store fills "
+        "(LOST_WORDS is then not exact either); other STICKY bits 0.",
+        "Histograms of the short tracks are zero whichever blocks are discarded, "
+        "because their channel is clean; TRACK and the first and last tracks are exact.",
+    ]
+    case.notes.append("Which blocks the guard discards depends on the lane and bank "
+                      "timing; the model's figure is an estimate.")
+
+    def check(scanner, defect_list):
+        assert scanner.read(reg.DISCARDED_BLOCKS) > 0
+        assert scanner.read(reg.STICKY) >> reg.DISPATCH_QUEUE_FULL & 1
+        check_clean_without_warmup(case, scanner, range(1, short_count + 1))
+        assert scanner.results[0].spans and scanner.results[short_count + 1].spans
+        assert not any(block.discarded for block in scanner.results[0].blocks)
+        assert not any(block.discarded for block in scanner.results[short_count + 1].blocks)
+    return case, check
+
+
 CASES = [case_workload, case_detect, case_regions, case_table_full,
-         case_bucket_full, case_overflow, case_span_queue, case_banks, case_long]
+         case_bucket_full, case_overflow, case_span_queue, case_banks, case_long,
+         case_short_tracks]
 
 
 # ==============================================================================

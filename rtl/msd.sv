@@ -207,6 +207,7 @@ module msd
   logic [1:0]       bank_ready;
   logic [1:0][19:0] bank_track;
   logic             discarded_block;
+  logic             full_discard;
   logic             dispatch_idle;
 
   msd_dispatch #(
@@ -251,6 +252,7 @@ module msd
     .hold_valid       (dispatch_hold_valid),
     .hold_slot        (dispatch_hold_slot),
     .discarded_block  (discarded_block),
+    .full_discard     (full_discard),
     .dispatch_idle    (dispatch_idle)
   );
 
@@ -563,6 +565,7 @@ module msd
     .accepted_count   (accepted_count),
     .lost_word        (lost_word),
     .discarded_block  (discarded_block),
+    .full_discard     (full_discard),
     .dropped_span     (dropped_span),
     .dropped_region   (dropped_region),
     .truncated_region (truncated_region),

@@ -58,11 +58,13 @@ module msd_dispatch
 
   // Status
   output logic             discarded_block,
+  output logic             full_discard,
   output logic             dispatch_idle
 );
 
   localparam int WORDS = block_words(LANES);
   localparam int DEPTH = 16;
+  localparam int GUARD = 4;
 
   typedef struct packed {
     logic        final_entry;
@@ -75,6 +77,7 @@ module msd_dispatch
     logic [5:0]  last_count;
     logic        has_tail;
     logic [5:0]  tail_count;
+    logic [3:0]  more_tracks;
   } block_entry_t;
 
   // ----------------------------------------------------------------------------
@@ -121,6 +124,7 @@ module msd_dispatch
         open_next.last_count  = st_count;
         open_next.has_tail    = 1'b0;
         open_next.tail_count  = 6'd0;
+        open_next.more_tracks = 4'd0;
       end else begin
         open_next.discard    = open_q.discard || st_lost;
         open_next.new_words  = open_q.new_words + 6'd1;
@@ -208,9 +212,8 @@ module msd_dispatch
   // Entry queue
   // ----------------------------------------------------------------------------
   // Sixteen entries cover the blocks that the store holds plus the discarded
-  // blocks of a full-rate input while a first block waits for its bank. Tracks
-  // of only a few words arriving faster than the lanes finish them are not
-  // covered. Every entry holds from its first slot on.
+  // blocks of a full-rate input while a first block waits for its bank. Every
+  // entry holds from its first slot on.
   block_entry_t [DEPTH-1:0] queue_q;
   logic [3:0]               write_pointer_q;
   logic [3:0]               read_pointer_q;
@@ -218,16 +221,53 @@ module msd_dispatch
   logic                     pop;
   block_entry_t             head;
   logic                     head_valid;
+  logic [3:0]               tail_pointer;
+  logic                     tail_whole;
+  logic [3:0]               tail_more;
+  logic                     queue_guard;
+  logic                     merge_tail;
+  logic                     write_first;
+  block_entry_t             guarded_first;
+  block_entry_t             guarded_second;
 
-  assign head       = queue_q[read_pointer_q];
-  assign head_valid = (queue_count_q != 5'd0);
+  assign head         = queue_q[read_pointer_q];
+  assign head_valid   = (queue_count_q != 5'd0);
+  assign tail_pointer = write_pointer_q - 4'd1;
+  assign tail_whole   = queue_q[tail_pointer].discard && queue_q[tail_pointer].first_block
+                     && queue_q[tail_pointer].ends_track;
+  assign tail_more    = queue_q[tail_pointer].more_tracks;
+
+  // Queue guard
+  // Short tracks can arrive faster than their banks turn over, one entry each.
+  // Near full, every block is written as discarded, and a discarded one-block
+  // track joins a discarded one-block track at the tail, so that sixteen such
+  // tracks share one slot and no track end is dropped.
+  assign queue_guard = (queue_count_q > 5'(DEPTH - GUARD));
+  assign merge_tail  = queue_guard && push_first && !push_second
+                    && first_entry.first_block && first_entry.ends_track
+                    && tail_whole && (tail_more != 4'hF);
+  assign write_first = push_first && !merge_tail;
+
+  always_comb begin
+    guarded_first  = first_entry;
+    guarded_second = second_entry;
+    if (queue_guard && !first_entry.final_entry) begin
+      guarded_first.discard = 1'b1;
+    end
+    if (queue_guard) begin
+      guarded_second.discard = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (push_first) begin
-      queue_q[write_pointer_q] <= first_entry;
+    if (write_first) begin
+      queue_q[write_pointer_q] <= guarded_first;
     end
     if (push_second) begin
-      queue_q[write_pointer_q + 4'd1] <= second_entry;
+      queue_q[write_pointer_q + 4'd1] <= guarded_second;
+    end
+    if (merge_tail) begin
+      queue_q[tail_pointer].more_tracks <= tail_more + 4'd1;
     end
   end
 
@@ -237,9 +277,9 @@ module msd_dispatch
       read_pointer_q  <= 4'd0;
       queue_count_q   <= 5'd0;
     end else begin
-      write_pointer_q <= write_pointer_q + 4'(push_first) + 4'(push_second);
+      write_pointer_q <= write_pointer_q + 4'(write_first) + 4'(push_second);
       read_pointer_q  <= read_pointer_q + 4'(pop);
-      queue_count_q   <= queue_count_q + 5'(push_first) + 5'(push_second) - 5'(pop);
+      queue_count_q   <= queue_count_q + 5'(write_first) + 5'(push_second) - 5'(pop);
     end
   end
 
@@ -261,6 +301,8 @@ module msd_dispatch
   logic             issue_discard;
   logic             issue_final;
   logic             issue_end;
+  logic             head_more;
+  logic [3:0]       head_track_q;
 
   // Lane loads: samples dispatched to a lane and not yet processed. A block
   // goes to the least loaded lane, which runs dry first; round robin only
@@ -358,7 +400,8 @@ module msd_dispatch
   assign issue_final   = head_valid && head.final_entry && !end_pending_q && ord_ready;
   assign issue_discard = head_block && !bank_wait && head.discard && ord_ready;
   assign issue_block   = head_block && !bank_wait && !head.discard && lane_any && ord_ready;
-  assign pop           = issue_final || issue_discard || issue_block;
+  assign head_more     = (head_track_q != head.more_tracks);
+  assign pop           = issue_final || (issue_discard && !head_more) || issue_block;
 
   always_comb begin
     ord_valid = 1'b0;
@@ -406,6 +449,15 @@ module msd_dispatch
     end
   end
 
+  // Tracks issued from a merged entry
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      head_track_q <= 4'd0;
+    end else if (issue_discard) begin
+      head_track_q <= head_more ? head_track_q + 4'd1 : 4'd0;
+    end
+  end
+
   // Track number and start word follow the issued entries.
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -432,15 +484,17 @@ module msd_dispatch
   // ----------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      bank_take        <= 1'b0;
-      block_dispatched <= 1'b0;
-      track_ended      <= 1'b0;
-      discarded_block  <= 1'b0;
+      bank_take          <= 1'b0;
+      block_dispatched   <= 1'b0;
+      track_ended        <= 1'b0;
+      discarded_block    <= 1'b0;
+      full_discard       <= 1'b0;
     end else begin
-      bank_take        <= (issue_block || issue_discard) && head.first_block;
-      block_dispatched <= issue_block;
-      track_ended      <= issue_end;
-      discarded_block  <= issue_discard;
+      bank_take          <= (issue_block || issue_discard) && head.first_block;
+      block_dispatched   <= issue_block;
+      track_ended        <= issue_end;
+      discarded_block    <= issue_discard;
+      full_discard       <= queue_guard && ((push_first && !first_entry.final_entry) || push_second);
     end
   end
 

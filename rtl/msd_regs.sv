@@ -59,6 +59,7 @@ module msd_regs
   input  logic [5:0]            accepted_count,
   input  logic                  lost_word,
   input  logic                  discarded_block,
+  input  logic                  full_discard,
   input  logic [LANES-1:0]      dropped_span,
   input  logic                  dropped_region,
   input  logic                  truncated_region,
@@ -78,6 +79,10 @@ module msd_regs
 );
 
   localparam int WORDS = block_words(LANES);
+
+  // Sticky bit beyond the package's set
+  localparam int STATUS_BITS         = STICKY_BITS + 1;
+  localparam int DISPATCH_QUEUE_FULL = 9;
 
   function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [3:0] increment);
     logic [32:0] sum;
@@ -339,7 +344,7 @@ module msd_regs
   logic             truncated_region_q;
   logic             bucket_drop_q;
   logic [4:0][2:0]  class_sum_q;
-  logic [STICKY_BITS-1:0] sticky_set_q;
+  logic [STATUS_BITS-1:0] sticky_set_q;
   logic [2:0]       dropped_spans_sum;
   logic [4:0][2:0]  class_sum;
 
@@ -392,6 +397,7 @@ module msd_regs
       sticky_set_q[STICKY_START_REFUSED]     <= start_refused;
       sticky_set_q[STICKY_WEDGE_SHORT]       <= wedge_short;
       sticky_set_q[STICKY_HIST_SATURATED]    <= hist_saturated;
+      sticky_set_q[DISPATCH_QUEUE_FULL]      <= full_discard;
     end
   end
 
@@ -399,10 +405,10 @@ module msd_regs
   // Sticky bits
   // ----------------------------------------------------------------------------
   // A bit set in the cycle of its write-one-to-clear stays set.
-  logic [STICKY_BITS-1:0] sticky_q;
-  logic [STICKY_BITS-1:0] sticky_clear;
+  logic [STATUS_BITS-1:0] sticky_q;
+  logic [STATUS_BITS-1:0] sticky_clear;
 
-  assign sticky_clear = (write_exec && (access_addr_q == ADDR_STICKY)) ? access_wdata_q[STICKY_BITS-1:0] : '0;
+  assign sticky_clear = (write_exec && (access_addr_q == ADDR_STICKY)) ? access_wdata_q[STATUS_BITS-1:0] : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -470,7 +476,7 @@ module msd_regs
     case (access_addr_q)
       ADDR_CAPABILITY:        read_value = {CAPABILITY_ID, 8'(WORDS), 8'(LANES)};
       ADDR_STATUS:            read_value = {24'd0, bank_active, bank_ready, 1'b0, state_q};
-      ADDR_STICKY:            read_value = {23'd0, sticky_q};
+      ADDR_STICKY:            read_value = {22'd0, sticky_q};
       ADDR_SEED:              read_value = {17'd0, seed};
       ADDR_DETECT:            read_value = {20'd0, gap, 1'b0, nf_threshold};
       ADDR_PAD_ALONG:         read_value = {6'd0, pad_along};

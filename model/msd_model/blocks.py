@@ -165,3 +165,79 @@ def run_track(samples, pattern_bits, blocks, nf_threshold):
             flags.nf[position] = int(nf_threshold > 0
                                      and result.margins[step] < nf_threshold)
     return flags
+
+
+# ------------------------------------------------------------------------------
+# Dispatch queue
+# ------------------------------------------------------------------------------
+QUEUE_DEPTH = 16
+QUEUE_GUARD = 4
+MERGE_TRACKS = 16
+
+
+class DispatchQueue:
+    """Entry queue of the dispatcher with its guard, on an estimated time line.
+
+    Entries follow the specification's rule: a block entry that arrives while
+    more than QUEUE_DEPTH - QUEUE_GUARD entries are held is discarded, and a
+    discarded one-block track joins a discarded one-block track at the tail.
+    When entries leave is only estimated (lanes of one sample a cycle, a fixed
+    bank turnover), so which blocks the guard takes is not cycle exact.
+    """
+
+    LANE_OVERHEAD = 24
+    BANK_TURNOVER = 40
+
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.held = []
+        self.last_issue = 0
+        self.lane_free = [0] * lanes
+        self.bank_free = [0, 0]
+        self.track_done = 0
+        self.tail_tracks = 0
+        self.most = 0
+
+    def _occupancy(self, cycle):
+        self.held = [entry for entry in self.held if entry[1] > cycle]
+        return len(self.held)
+
+    def track(self, number, arrivals, blocks):
+        """Queue one track's blocks; arrivals holds each block's entry cycle.
+
+        Returns the indices of the blocks that the guard discards.
+        """
+        guarded = set()
+        first_issue = None
+        for block, arrival in zip(blocks, arrivals):
+            count = self._occupancy(arrival)
+            whole = len(blocks) == 1
+            if count > QUEUE_DEPTH - QUEUE_GUARD:
+                guarded.add(block.index)
+            discarded = block.discarded or block.index in guarded
+            issue = max(arrival + 1, self.last_issue + 1)
+            if block.index == 0:
+                issue = max(issue, self.bank_free[number % 2])
+                first_issue = issue
+            if not discarded:
+                lane = min(range(self.lanes), key=lambda i: self.lane_free[i])
+                issue = max(issue, self.lane_free[lane] - self.LANE_OVERHEAD)
+                words = block.end_word - block.first_word
+                words += int(block.warmup) + int(block.tail)
+                self.lane_free[lane] = max(issue, self.lane_free[lane]) \
+                    + 32 * words + self.LANE_OVERHEAD
+                self.track_done = max(self.track_done, self.lane_free[lane])
+            merged = (whole and discarded and block.index in guarded
+                      and self.held and self.held[-1][2]
+                      and self.tail_tracks < MERGE_TRACKS)
+            if merged:
+                self.tail_tracks += 1
+                self.held[-1][1] = max(self.held[-1][1], issue)
+            else:
+                self.tail_tracks = 1
+                self.held.append([arrival, issue, whole and discarded])
+            self.most = max(self.most, len(self.held))
+            self.last_issue = issue + int(block.index == len(blocks) - 1)
+        done = max(self.last_issue, self.track_done if first_issue is not None else 0)
+        self.bank_free[number % 2] = done + self.BANK_TURNOVER
+        return guarded

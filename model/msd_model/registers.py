@@ -51,16 +51,17 @@ RELEASE_BANK1_BIT = 5
 # ------------------------------------------------------------------------------
 # STICKY bits
 # ------------------------------------------------------------------------------
-STORE_OVERFLOW    = 0
-SPAN_QUEUE_FULL   = 1
-BANK_OVERRUN      = 2
-REGION_TABLE_FULL = 3
-BUCKET_FULL       = 4
-FLUSH_REFUSED     = 5
-START_REFUSED     = 6
-WEDGE_SHORT       = 7
-HIST_SATURATED    = 8
-STICKY_MASK       = 0x1FF
+STORE_OVERFLOW      = 0
+SPAN_QUEUE_FULL     = 1
+BANK_OVERRUN        = 2
+REGION_TABLE_FULL   = 3
+BUCKET_FULL         = 4
+FLUSH_REFUSED       = 5
+START_REFUSED       = 6
+WEDGE_SHORT         = 7
+HIST_SATURATED      = 8
+DISPATCH_QUEUE_FULL = 9
+STICKY_MASK         = 0x3FF
 
 # ------------------------------------------------------------------------------
 # Scan states

@@ -4,7 +4,8 @@
 
 from . import pattern
 from . import registers as reg
-from .blocks import TrackInput, block_size, cut_blocks, run_track, sample_wedges
+from .blocks import (DispatchQueue, TrackInput, WORD_SAMPLES, block_size,
+                     cut_blocks, run_track, sample_wedges)
 from .bucket import Bucket
 from .clusters import TrackClusters, merge_spans
 from .histogram import TrackHistogram, fill
@@ -27,8 +28,9 @@ class TrackResult:
 
 
 class Scanner:
-    def __init__(self, lanes=4, lost_words=(), rounded_sweep=True):
+    def __init__(self, lanes=4, lost_words=(), rounded_sweep=True, queue_guard=True):
         self.lanes = lanes
+        self.queue_guard = queue_guard
         self.block_words, self.block_samples = block_size(lanes)
         self.lost_words = set(lost_words)
         self.rounded_sweep = rounded_sweep
@@ -53,6 +55,9 @@ class Scanner:
         self.regions = RegionBuilder(self.config[reg.PAD_CROSS], self.rounded_sweep)
         self.bucket = Bucket()
         self.results = {}
+        self.queue = DispatchQueue(self.lanes)
+        self.cycle = 0
+        self.beat_cycles = []
 
     def _count(self, address, amount=1):
         self.counters[address] = min(reg.COUNTER_LIMIT,
@@ -154,22 +159,25 @@ class Scanner:
     # --------------------------------------------------------------------------
     # Sample bus
     # --------------------------------------------------------------------------
-    def beat(self, samples, wedge, sync=False):
+    def beat(self, samples, wedge, sync=False, gap=0):
         if len(samples) != self.lanes:
             raise ValueError("a beat carries %d samples" % self.lanes)
         if self.state != reg.SCANNING:
             return
+        self.cycle += 1 + gap
         if sync:
             if self.current is not None:
                 self._end_track()
             self.track = self.track_count & TRACK_MASK
             self.track_count += 1
             self.current = TrackInput()
+            self.beat_cycles = []
             self.bank_state[self.track % 2] = ACTIVE
             self.bank_track[self.track % 2] = self.track
             self.bank_taken[self.track % 2] = True
         if self.current is not None:
             self.current.add_beat(list(samples), wedge & 0xFF)
+            self.beat_cycles.append(self.cycle)
 
     def _end_scan(self):
         if self.current is not None:
@@ -201,8 +209,17 @@ class Scanner:
         self.accepted_samples += sum(word.count for word in words
                                      if word.index not in lost)
 
-        # lanes
+        # dispatch queue
         blocks = cut_blocks(len(words), self.lanes, lost)
+        if self.queue_guard:
+            guarded = self.queue.track(number, self._arrivals(blocks, len(words)), blocks)
+            for block in blocks:
+                if block.index in guarded:
+                    block.discarded = True
+            if guarded:
+                self._set_sticky(reg.DISPATCH_QUEUE_FULL)
+
+        # lanes
         pattern_bits = pattern.bits(seed, len(track_input.samples))[0]
         flags = run_track(track_input.samples, pattern_bits, blocks, nf_threshold)
         self._count(reg.DISCARDED_BLOCKS, flags.discarded_blocks)
@@ -227,6 +244,18 @@ class Scanner:
 
         self.results[number] = TrackResult(number, words, blocks, flags,
                                            clusters, spans, histogram)
+
+    def _arrivals(self, blocks, word_count):
+        """Cycle at which each block's entry reaches the dispatch queue."""
+        arrivals = []
+        for block in blocks:
+            if block.end_word < word_count:
+                last = (block.end_word + 1) * WORD_SAMPLES - 1
+            else:
+                last = word_count * WORD_SAMPLES
+            beat = min(last // self.lanes, len(self.beat_cycles) - 1)
+            arrivals.append(self.beat_cycles[beat] + 1)
+        return arrivals
 
     def _drain_regions(self):
         regions = self.regions
