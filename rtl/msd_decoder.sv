@@ -68,7 +68,7 @@ module msd_decoder #(
   logic [OW-1:0] offset;
   logic [27:0]   near_fail_line;
   logic [14:0]   prbs;
-  logic [7:0]    wedge;
+  logic [7:0]    bit_wedge;
   logic          word_change;
   logic [4:0]    word_change_offset;
   logic [7:0]    word_new_wedge;
@@ -84,6 +84,7 @@ module msd_decoder #(
   assign tag_pop    = word_start && !tag_empty;
   assign info_pop   = in_valid && in_last && !info_empty;
 
+  // Between tags the wedge is the one of the last decided bit (bit_wedge)
   always_comb begin
     if (word_start) begin
       prbs_now  = tag_data[14:0];
@@ -93,7 +94,7 @@ module msd_decoder #(
       wedge_now = word_new_wedge;
     end else begin
       prbs_now  = prbs;
-      wedge_now = wedge;
+      wedge_now = bit_wedge;
     end
   end
 
@@ -123,8 +124,7 @@ module msd_decoder #(
 
   always_ff @(posedge clk) begin
     if (decided) begin
-      prbs  <= {prbs_now[13:0], prbs_now[14] ^ prbs_now[13]};
-      wedge <= wedge_now;
+      prbs <= {prbs_now[13:0], prbs_now[14] ^ prbs_now[13]};
     end
     if (word_start) begin
       word_change        <= tag_data[23];
@@ -138,7 +138,6 @@ module msd_decoder #(
   logic [OW-1:0] bit_offset;
   logic          bit_error;
   logic          bit_near_fail;
-  logic [7:0]    bit_wedge;
   logic          bit_bank;
 
   logic          end1_valid;
@@ -306,6 +305,13 @@ module msd_decoder #(
   logic   stray_event_valid;
   logic   stray_burst_valid;
 
+  logic        stray_event_bank;
+  logic [7:0]  stray_event_wedge;
+  logic [10:0] stray_event_events;
+  logic        stray_burst_bank;
+  logic [7:0]  stray_burst_wedge;
+  logic [10:0] stray_burst_bursts;
+
   logic   event_to_current;
   logic   event_to_previous;
   logic   event_stray;
@@ -436,33 +442,33 @@ module msd_decoder #(
     end
   end
 
-  // A stray lands on a wedge that is no longer held, which takes two wedge changes within the gap
+  // A stray lands on a wedge that is no longer held, which takes two wedge changes within the gap.
+  // Only the bank, wedge and single count of a stray are registered.
   always_ff @(posedge clk) begin
     if (event_stray) begin
-      if (stray_event_valid && !write_stray_event && (stray_event.wedge == event_wedge)) begin
-        stray_event.events <= stray_event.events + 11'd1;
+      if (stray_event_valid && !write_stray_event && (stray_event_wedge == event_wedge)) begin
+        stray_event_events <= stray_event_events + 11'd1;
       end else begin
-        stray_event.bank       <= current.bank;
-        stray_event.wedge      <= event_wedge;
-        stray_event.bits       <= '0;
-        stray_event.events     <= 11'd1;
-        stray_event.bursts     <= '0;
-        stray_event.near_fails <= '0;
+        stray_event_bank   <= current.bank;
+        stray_event_wedge  <= event_wedge;
+        stray_event_events <= 11'd1;
       end
     end
     if (burst_stray) begin
-      if (stray_burst_valid && !write_stray_burst && (stray_burst.wedge == defect_wedge)) begin
-        stray_burst.bursts <= stray_burst.bursts + 11'd1;
+      if (stray_burst_valid && !write_stray_burst && (stray_burst_wedge == defect_wedge)) begin
+        stray_burst_bursts <= stray_burst_bursts + 11'd1;
       end else begin
-        stray_burst.bank       <= current.bank;
-        stray_burst.wedge      <= defect_wedge;
-        stray_burst.bits       <= '0;
-        stray_burst.events     <= '0;
-        stray_burst.bursts     <= 11'd1;
-        stray_burst.near_fails <= '0;
+        stray_burst_bank   <= current.bank;
+        stray_burst_wedge  <= defect_wedge;
+        stray_burst_bursts <= 11'd1;
       end
     end
   end
+
+  assign stray_event = '{bank: stray_event_bank, wedge: stray_event_wedge, bits: '0,
+                         events: stray_event_events, bursts: '0, near_fails: '0};
+  assign stray_burst = '{bank: stray_burst_bank, wedge: stray_burst_wedge, bits: '0,
+                         events: '0, bursts: stray_burst_bursts, near_fails: '0};
 
   msd_lane_fifo #(.WIDTH($bits(count_t)), .DEPTH(4)) u_count_fifo (
     .clk       (clk),
@@ -561,14 +567,14 @@ module msd_decoder #(
   // ==========================================================================
 
   logic          fragment_event_valid;
-  logic [2:0]    fragment_event_kind;
+  logic [2:1]    fragment_event_kind;
   logic [OW-1:0] fragment_event_first;
   logic [OW-1:0] fragment_event_last;
   logic [7:0]    fragment_event_errors;
   logic [7:0]    fragment_event_wedge;
 
   logic          fragment_defect_valid;
-  logic [2:0]    fragment_defect_kind;
+  logic [2:1]    fragment_defect_kind;
   logic [OW-1:0] fragment_defect_first;
   logic [OW-1:0] fragment_defect_last;
   logic [7:0]    fragment_defect_errors;
@@ -585,6 +591,7 @@ module msd_decoder #(
                        !fragment_defect_valid && !span_valid;
 
   // Fragment kind: bit 0 defect, bit 1 leading, bit 2 trailing
+  // Bit 0 is known from the fragment register it waits in, so only bits 2:1 are held.
   always_ff @(posedge clk) begin
     if (clear) begin
       fragment_event_valid  <= 1'b0;
@@ -611,14 +618,14 @@ module msd_decoder #(
 
   always_ff @(posedge clk) begin
     if (event_fragment) begin
-      fragment_event_kind   <= {event_trail, event_lead, 1'b0};
+      fragment_event_kind   <= {event_trail, event_lead};
       fragment_event_first  <= event_first;
       fragment_event_last   <= event_last;
       fragment_event_errors <= event_errors;
       fragment_event_wedge  <= event_wedge;
     end
     if (defect_fragment) begin
-      fragment_defect_kind   <= {defect_trail, defect_lead, 1'b1};
+      fragment_defect_kind   <= {defect_trail, defect_lead};
       fragment_defect_first  <= defect_first;
       fragment_defect_last   <= defect_last;
       fragment_defect_errors <= defect_errors;
@@ -641,13 +648,13 @@ module msd_decoder #(
 
   always_ff @(posedge clk) begin
     if (take_event) begin
-      rec_kind   <= fragment_event_kind;
+      rec_kind   <= {fragment_event_kind, 1'b0};
       rec_first  <= fragment_event_first;
       rec_last   <= fragment_event_last;
       rec_errors <= fragment_event_errors;
       rec_wedge  <= fragment_event_wedge;
     end else if (take_defect) begin
-      rec_kind   <= fragment_defect_kind;
+      rec_kind   <= {fragment_defect_kind, 1'b1};
       rec_first  <= fragment_defect_first;
       rec_last   <= fragment_defect_last;
       rec_errors <= fragment_defect_errors;

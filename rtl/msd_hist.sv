@@ -150,6 +150,7 @@ module msd_hist #(
   logic [7:0]  stage3_wedge;
   logic [63:0] stage3_sum;
   logic        stage3_overflow;
+  logic [3:0]  stage3_write;
 
   logic [63:0] stage4_sum;
 
@@ -223,6 +224,8 @@ module msd_hist #(
   end
 
   // Stage 3 and 4, sums kept for forwarding
+  // Stage 3 also drives the macro write ports, which ends the loop at
+  // stage3_sum instead of at a write register beside each macro.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       stage3_valid <= 1'b0;
@@ -233,6 +236,9 @@ module msd_hist #(
     stage3_wedge    <= stage2_wedge;
     stage3_sum      <= stage2_sum;
     stage3_overflow <= |stage2_carry;
+    for (int macro = 0; macro < 4; macro++) begin
+      stage3_write[macro] <= stage2_valid && {stage2_bank, stage2_wedge[0]} == 2'(macro);
+    end
     stage4_sum      <= stage3_sum;
   end
 
@@ -299,7 +305,6 @@ module msd_hist #(
   // Macro index is {bank, wedge[0]}; the entry address is wedge[7:1].
   logic [3:0]       macro_read;
   logic [3:0][6:0]  macro_read_address;
-  logic [3:0]       macro_write;
 
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
@@ -309,48 +314,47 @@ module msd_hist #(
       readout_hit = hrd_ready && {hrd_bank, hrd_wedge[0]} == 2'(macro);
       macro_read[macro]         = merge_hit | readout_hit;
       macro_read_address[macro] = merge_hit ? stage0_wedge[7:1] : hrd_wedge[7:1];
-      macro_write[macro]        = stage2_valid && {stage2_bank, stage2_wedge[0]} == 2'(macro);
     end
   end
 
   msd_sram_128x64_2p u_hist_ram0a (
-    .clk     (gated_clk),
-    .rd_en   (macro_read[0]),
-    .rd_addr (macro_read_address[0]),
-    .rd_data (macro_rdata[0]),
-    .wr_en   (macro_write[0]),
-    .wr_addr (stage2_wedge[7:1]),
-    .wr_data (stage2_sum)
+    .clk       (gated_clk),
+    .rd_en     (macro_read[0]),
+    .rd_addr   (macro_read_address[0]),
+    .rd_data   (macro_rdata[0]),
+    .wr_en_q   (stage3_write[0]),
+    .wr_addr_q (stage3_wedge[7:1]),
+    .wr_data_q (stage3_sum)
   );
 
   msd_sram_128x64_2p u_hist_ram0b (
-    .clk     (gated_clk),
-    .rd_en   (macro_read[1]),
-    .rd_addr (macro_read_address[1]),
-    .rd_data (macro_rdata[1]),
-    .wr_en   (macro_write[1]),
-    .wr_addr (stage2_wedge[7:1]),
-    .wr_data (stage2_sum)
+    .clk       (gated_clk),
+    .rd_en     (macro_read[1]),
+    .rd_addr   (macro_read_address[1]),
+    .rd_data   (macro_rdata[1]),
+    .wr_en_q   (stage3_write[1]),
+    .wr_addr_q (stage3_wedge[7:1]),
+    .wr_data_q (stage3_sum)
   );
 
   msd_sram_128x64_2p u_hist_ram1a (
-    .clk     (gated_clk),
-    .rd_en   (macro_read[2]),
-    .rd_addr (macro_read_address[2]),
-    .rd_data (macro_rdata[2]),
-    .wr_en   (macro_write[2]),
-    .wr_addr (stage2_wedge[7:1]),
-    .wr_data (stage2_sum)
+    .clk       (gated_clk),
+    .rd_en     (macro_read[2]),
+    .rd_addr   (macro_read_address[2]),
+    .rd_data   (macro_rdata[2]),
+    .wr_en_q   (stage3_write[2]),
+    .wr_addr_q (stage3_wedge[7:1]),
+    .wr_data_q (stage3_sum)
   );
 
   msd_sram_128x64_2p u_hist_ram1b (
-    .clk     (gated_clk),
-    .rd_en   (macro_read[3]),
-    .rd_addr (macro_read_address[3]),
-    .rd_data (macro_rdata[3]),
-    .wr_en   (macro_write[3]),
-    .wr_addr (stage2_wedge[7:1]),
-    .wr_data (stage2_sum)
+    .clk       (gated_clk),
+    .rd_en     (macro_read[3]),
+    .rd_addr   (macro_read_address[3]),
+    .rd_data   (macro_rdata[3]),
+    .wr_en_q   (stage3_write[3]),
+    .wr_addr_q (stage3_wedge[7:1]),
+    .wr_data_q (stage3_sum)
   );
 
   // ============================================================================

@@ -64,6 +64,7 @@ module msd_lane_feed #(
   logic                    queued_has_tail;
   logic [5:0]              queued_tail_count;
   logic                    queued_bank;
+  logic [OFFSET_WIDTH-1:5] queued_new_high;
   logic [OFFSET_WIDTH-1:0] queued_new_samples;
   logic [4:0]              queued_tail_used;
   logic [OFFSET_WIDTH:0]   queued_sum;
@@ -88,6 +89,10 @@ module msd_lane_feed #(
     end
   end
 
+  // New samples are whole words plus the last count, so the low five bits
+  // are not registered twice.
+  assign queued_new_samples = {queued_new_high, queued_last_count[4:0]};
+
   // Decided bits need 31 later samples in the same block, so only tail samples up to 31 count
   always_ff @(posedge clk) begin
     if (blk_valid && blk_ready) begin
@@ -98,7 +103,7 @@ module msd_lane_feed #(
       queued_has_tail    <= blk_has_tail;
       queued_tail_count  <= blk_tail_count;
       queued_bank        <= blk_bank;
-      queued_new_samples <= OFFSET_WIDTH'({blk_new_words - 6'd1, 5'd0}) + OFFSET_WIDTH'(blk_last_count);
+      queued_new_high    <= (OFFSET_WIDTH - 5)'(blk_new_words - 6'd1) + (OFFSET_WIDTH - 5)'(blk_last_count[5]);
       if (!blk_has_tail) begin
         queued_tail_used <= 5'd0;
       end else if (blk_tail_count >= 6'd31) begin
@@ -144,11 +149,13 @@ module msd_lane_feed #(
   logic       grant;
   logic       buffer_free;
 
-  logic       buffer_valid [2];
-  logic [191:0] buffer_data [2];
-  logic [5:0] buffer_count [2];
-  logic       buffer_first [2];
-  logic       buffer_last [2];
+  // Packed arrays keep the buffers plain registers. Unpacked, they were
+  // mapped as a memory, which copied shift_select into an unnamed register.
+  logic [1:0]        buffer_valid;
+  logic [1:0][191:0] buffer_data;
+  logic [1:0][5:0]   buffer_count;
+  logic [1:0]        buffer_first;
+  logic [1:0]        buffer_last;
 
   // Word in hand
   always_comb begin
@@ -272,10 +279,14 @@ module msd_lane_feed #(
     end
   end
 
+  logic [OFFSET_WIDTH-1:5] info_new_high;
+
+  assign info_new_samples = {info_new_high, fetch_last_count[4:0]};
+
   always_ff @(posedge clk) begin
     if (fetch_load) begin
       info_has_warmup  <= queued_has_warmup;
-      info_new_samples <= queued_new_samples;
+      info_new_high    <= queued_new_high;
       info_bank        <= queued_bank;
       if (queued_sum > (OFFSET_WIDTH + 1)'(31)) begin
         info_decided <= OFFSET_WIDTH'(queued_sum - (OFFSET_WIDTH + 1)'(31));

@@ -34,6 +34,25 @@ module msd_region (
 
   localparam int PREFETCH_DEPTH = 4;
 
+  // Region fields held in registers
+  typedef struct packed {
+    logic [18:0] start_unit;
+    logic [19:0] end_unit;
+    logic [27:0] limit;
+    logic [19:0] first_track;
+    logic [5:0]  tracks;
+    logic [7:0]  errors;
+  } region_t;
+
+  // Closed region, past the last use of its limit
+  typedef struct packed {
+    logic [18:0] start_unit;
+    logic [19:0] end_unit;
+    logic [19:0] first_track;
+    logic [5:0]  tracks;
+    logic [7:0]  errors;
+  } closed_t;
+
   // Sweep item: a span of the current track or a region of the previous one
   typedef struct packed {
     logic [25:0] first;
@@ -65,6 +84,10 @@ module msd_region (
   logic        hold_valid;
   logic [1:0]  hold_type;
   logic [19:0] hold_track;
+  logic [25:0] hold_first;
+  logic [18:0] hold_end_unit;
+  logic [26:0] hold_limit;
+  logic [7:0]  hold_errors;
   item_t       hold_item;
   logic        hold_consume;
 
@@ -79,17 +102,25 @@ module msd_region (
       hold_valid <= 1'b0;
     end
     if (sp_valid && sp_ready) begin
-      hold_type              <= sp_type;
-      hold_track             <= sp_track;
-      hold_item.first        <= sp_first;
-      hold_item.start_unit   <= sp_first[25:7];
-      hold_item.end_unit     <= {1'b0, sp_last[25:7]};
-      hold_item.limit        <= {2'b00, sp_last[25:7], 7'h7F} + {2'b00, pad_cross};
-      hold_item.first_track  <= sp_track;
-      hold_item.tracks       <= 6'd1;
-      hold_item.errors       <= sp_errors;
-      hold_item.is_span      <= 1'b1;
+      hold_type     <= sp_type;
+      hold_track    <= sp_track;
+      hold_first    <= sp_first;
+      hold_end_unit <= sp_last[25:7];
+      hold_limit    <= {1'b0, sp_last[25:7], 7'h7F} + {1'b0, pad_cross};
+      hold_errors   <= sp_errors;
     end
+  end
+
+  // Held span as a sweep item
+  always_comb begin
+    hold_item.first       = hold_first;
+    hold_item.start_unit  = hold_first[25:7];
+    hold_item.end_unit    = {1'b0, hold_end_unit};
+    hold_item.limit       = {1'b0, hold_limit};
+    hold_item.first_track = hold_track;
+    hold_item.tracks      = 6'd1;
+    hold_item.errors      = hold_errors;
+    hold_item.is_span     = 1'b1;
   end
 
   // ============================================================================
@@ -145,8 +176,9 @@ module msd_region (
   logic [2:0]  inflight;
   logic [2:0]  inflight_count;
   logic [2:0]  prefetch_count;
-  item_t       prefetch [PREFETCH_DEPTH];
-  item_t       read_item;
+  region_t [PREFETCH_DEPTH-1:0] prefetch;
+  region_t     read_item;
+  item_t       prefetch_item;
   logic [63:0] read_record;
   logic        prefetch_pop;
   logic        previous_exhausted;
@@ -159,14 +191,24 @@ module msd_region (
   assign read_record = current_table ? ram_rdata[0] : ram_rdata[1];
 
   always_comb begin
-    read_item.first       = {read_record[63:45], 7'h00};
     read_item.start_unit  = read_record[63:45];
     read_item.end_unit    = {1'b0, read_record[63:45]} + {10'd0, read_record[44:35]};
     read_item.limit       = {1'b0, read_item.end_unit, 7'h7F} + {2'b00, pad_cross};
     read_item.first_track = read_record[34:15];
     read_item.tracks      = read_record[14:9];
     read_item.errors      = read_record[8:1];
-    read_item.is_span     = 1'b0;
+  end
+
+  // Head of the queue as a sweep item
+  always_comb begin
+    prefetch_item.first       = {prefetch[0].start_unit, 7'h00};
+    prefetch_item.start_unit  = prefetch[0].start_unit;
+    prefetch_item.end_unit    = prefetch[0].end_unit;
+    prefetch_item.limit       = prefetch[0].limit;
+    prefetch_item.first_track = prefetch[0].first_track;
+    prefetch_item.tracks      = prefetch[0].tracks;
+    prefetch_item.errors      = prefetch[0].errors;
+    prefetch_item.is_span     = 1'b0;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -194,7 +236,7 @@ module msd_region (
   // Sweep
   // ============================================================================
   logic        open_valid;
-  item_t       open_item;
+  region_t     open_item;
   logic        open_has_span;
   logic        open_has_region;
 
@@ -209,9 +251,10 @@ module msd_region (
   logic        close_last;
   logic        swap;
   item_t       item;
+  region_t     item_region;
   logic        joins;
   logic        close_open;
-  item_t       merged;
+  region_t     merged;
 
   assign step_enable = !close_valid || close_drain;
   assign hold_span   = hold_valid && hold_type == TYPE_SPAN;
@@ -224,11 +267,18 @@ module msd_region (
   assign close_last  = step_enable && hold_end && previous_exhausted && open_valid;
   assign swap        = hold_end && previous_exhausted && !open_valid && !close_valid;
 
-  assign item         = take_region ? prefetch[0] : hold_item;
+  assign item         = take_region ? prefetch_item : hold_item;
   assign joins         = open_valid && {2'b00, item.first} <= open_item.limit;
   assign close_open   = open_valid && (take_item && !joins || close_last);
   assign prefetch_pop = take_region;
   assign hold_consume = take_span | swap;
+
+  assign item_region = '{start_unit:  item.start_unit,
+                         end_unit:    item.end_unit,
+                         limit:       item.limit,
+                         first_track: item.first_track,
+                         tracks:      item.tracks,
+                         errors:      item.errors};
 
   always_comb begin
     merged = open_item;
@@ -259,7 +309,7 @@ module msd_region (
         open_has_span   <= open_has_span | item.is_span;
         open_has_region <= open_has_region | !item.is_span;
       end else begin
-        open_item       <= item;
+        open_item       <= item_region;
         open_has_span   <= item.is_span;
         open_has_region <= !item.is_span;
       end
@@ -284,7 +334,7 @@ module msd_region (
   // ============================================================================
   // Close stage
   // ============================================================================
-  item_t       close_item;
+  closed_t     close_item;
   logic        close_has_span;
   logic        close_has_region;
   logic [19:0] close_track;
@@ -307,7 +357,11 @@ module msd_region (
       close_valid <= 1'b0;
     end
     if (close_open) begin
-      close_item       <= open_item;
+      close_item       <= '{start_unit:  open_item.start_unit,
+                            end_unit:    open_item.end_unit,
+                            first_track: open_item.first_track,
+                            tracks:      open_item.tracks,
+                            errors:      open_item.errors};
       close_has_span   <= open_has_span;
       close_has_region <= open_has_region;
       close_track      <= hold_track;

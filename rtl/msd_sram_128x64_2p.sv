@@ -7,27 +7,22 @@ module msd_sram_128x64_2p (
   input  logic        rd_en,
   input  logic [6:0]  rd_addr,
   output logic [63:0] rd_data,
-  input  logic        wr_en,
-  input  logic [6:0]  wr_addr,
-  input  logic [63:0] wr_data
+  input  logic        wr_en_q,
+  input  logic [6:0]  wr_addr_q,
+  input  logic [63:0] wr_data_q
 );
 
   logic        rd_en_q;
   logic [6:0]  rd_addr_q;
-  logic        wr_en_q;
-  logic [6:0]  wr_addr_q;
-  logic [63:0] wr_data_q;
 
-  // Input registers
+  // Read input registers
   always_ff @(posedge clk) begin
     rd_en_q   <= rd_en;
     rd_addr_q <= rd_addr;
-    wr_en_q   <= wr_en;
-    wr_addr_q <= wr_addr;
-    wr_data_q <= wr_data;
   end
 
-  // Read data leaves unregistered because the histogram adder registers the sum
+  // The write port takes registers of msd_hist stage 3, which end the
+  // read-modify-write loop once for all four macros.
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
     .ren_in    (rd_en_q),
