@@ -69,7 +69,7 @@ $(FLOW_BUILD)/8_finish.odb: $(STAMPS)/8_finish
 # ECO
 # ------------------------------------------------------------------------------
 $(STAMPS)/9_eco: $(FLOW_BUILD)/8_finish.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
 	    -- "$(ECO_SPEF_SLOW)" "$(ECO_SPEF_FAST)"
 $(FLOW_BUILD)/9_eco.odb: $(STAMPS)/9_eco
 	@mkdir -p $(LOGS)

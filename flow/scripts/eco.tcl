@@ -2,6 +2,8 @@
 # eco.tcl    Timing ECO on the routed database
 # ==============================================================================
 source $::env(FLOW_DIR)/scripts/flow_util.tcl
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 
 set input  [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "8_finish"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
@@ -55,6 +57,9 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+# A chain end further than 30 ps from its clock's mean arrival (two thirds of
+# sign-off's 5% of the period) swaps with a member among the next 40.
+reorder_chain_ends 30 40 $report_dir/${output}_scan_ends.txt
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
