@@ -51,16 +51,16 @@
     "plusargs": [
       "+test=workload",
       "+test=detect +seed=2",
-      "+test=regions +seed=3",
-      "+test=table_full +seed=4",
-      "+test=bucket_full +seed=5",
+      "+test=regions+table_full +seed=3",
+      "+test=bucket_full+long +seed=5",
       "+test=overflow +seed=6",
       "+test=span_queue +seed=7",
       "+test=banks +seed=8",
       "+test=resets +seed=9",
       "+test=regport +seed=10",
       "+test=dlist +seed=11",
-      "+test=long +seed=12"
+      "+test=short_tracks +seed=13",
+      "+test=stream +seed=14"
     ]
   },
   "spec": "doc/spec.rst",

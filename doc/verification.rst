@@ -27,46 +27,86 @@ pass-through scoreboard and a defect list monitor in every run.
 
 The runs below are the bench of the sign-off command, in the order of
 ``design.json``. Outputs that depend on timing (store overflow, span queue drops,
-late bank release) are checked against bounds, and every other output is compared
-exactly with the model.
+dispatch queue discards, late bank release) are checked against bounds, and every
+other output is compared exactly with the model. The sign-off command takes at most
+twelve runs, so a run can name several tests joined by ``+``, which follow one
+another after one power-up reset.
 
 .. table:: Bench runs
 
-   =======================  ============================================================
-   Run                      Content
-   =======================  ============================================================
-   ``test=workload``        one clean track at the full bus rate; prints ``FIGURE
-                            lane_rate`` and ``FIGURE input_rate``; gives the activity
-                            for power
-   ``test=detect``          a 10-bit burst and two errors within GAP across block
-                            boundaries (one event each), a dropout of 40 zero samples
-                            after alternating bits, a weak bit after a wedge change, a
-                            20-sample wedge, records of both banks at a track change,
-                            a defect on the last two tracks, flush with random
-                            ``dl_ready``
-   ``test=regions``         Y- and V-shaped defects, a region over three tracks,
-                            severity order
-   ``test=table_full``      128 regions on one track and 130 live records on the next
-   ``test=bucket_full``     136 closed regions, with replacement and dropping
-   ``test=overflow``        store overflow, a sync while the store is full, an exact
-                            next track
-   ``test=span_queue``      dense bursts that fill a lane's span queue
-   ``test=banks``           tracks of ten, two and ten blocks; a late host release
-                            that must set BANK_OVERRUN
-   ``test=resets``          each reset alone in mid-traffic, an access in the first
-                            cycle after each reset, the core reset swept across the
-                            register handshake, a reset right after an acknowledge
-   ``test=regport``         reset values and access types of every register, command
-                            acceptance and refusal, samples ignored after END_SCAN
-   ``test=dlist``           the defect list under random and long ``dl_ready``
-                            back-pressure, START refused during a flush
-   ``test=long``            a region beyond position 65,536, spans merged along the
-                            track across block boundaries, short last blocks queued
-                            behind busy lanes
-   =======================  ============================================================
+   ============================  ============================================================
+   Run                           Content
+   ============================  ============================================================
+   ``test=workload``             one clean track at the full bus rate; prints ``FIGURE
+                                 lane_rate`` and ``FIGURE input_rate``; gives the activity
+                                 for power
+   ``test=detect``               a 10-bit burst and two errors within GAP across block
+                                 boundaries (one event each), a dropout of 40 zero samples
+                                 after alternating bits, a weak bit after a wedge change, a
+                                 20-sample wedge, records of both banks at a track change,
+                                 a defect on the last two tracks, flush with random
+                                 ``dl_ready``
+   ``test=regions+table_full``   Y- and V-shaped defects, a region over three tracks,
+                                 severity order; then 128 regions on one track and 130 live
+                                 records on the next
+   ``test=bucket_full+long``     136 closed regions, with replacement and dropping; then a
+                                 region beyond position 65,536, spans merged along the
+                                 track across block boundaries, short last blocks queued
+                                 behind busy lanes
+   ``test=overflow``             store overflow, a sync while the store is full, an exact
+                                 next track
+   ``test=span_queue``           dense bursts that fill a lane's span queue
+   ``test=banks``                tracks of ten, two and ten blocks; a late host release
+                                 that must set BANK_OVERRUN
+   ``test=resets``               each reset alone in mid-traffic, an access in the first
+                                 cycle after each reset, the core reset swept across the
+                                 register handshake, a reset right after an acknowledge
+   ``test=regport``              reset values and access types of every register, command
+                                 acceptance and refusal, samples ignored after END_SCAN
+   ``test=dlist``                the defect list under random and long ``dl_ready``
+                                 back-pressure, START refused during a flush
+   ``test=short_tracks``         96 clean tracks of one to three words at the full bus rate
+                                 with no bus hold for bank releases, between two tracks
+                                 with defects; defect list, class counters and TRACK
+                                 exact, LOST_WORDS bounded, DISPATCH_QUEUE_FULL set,
+                                 DISCARDED_BLOCKS from 1 to the number of one-block tracks,
+                                 lane samples short by that many one-block tracks,
+                                 BANK_OVERRUN allowed; histograms of the tracks whose bank
+                                 is still READY after the read, the last track required
+   ``test=stream``               one clean track with a beat on every cycle until the store
+                                 overflows and well beyond; prints ``FIGURE stream_rate``,
+                                 the new samples of completed blocks per cycle between one
+                                 discarded block and the third after it, with the plan's
+                                 ``LANES * L / (L + 64)`` as ``stream_rate_plan``; zero
+                                 counts, an empty list and bounded overflow counters at
+                                 DONE
+   ============================  ============================================================
 
-All twelve runs pass in ``signoff run signoff/msd.toml --only lock,design,bench``
-(build ``build/signoff_bench``), in about 3 s of simulation together.
+The stream rate is the bus rate less the samples of the blocks discarded in the
+window, so it counts exactly the new samples that reach a lane. The lane sample
+counters over the same window give the lanes' own rate (``FIGURE stream_lane_rate``
+per lane), and the samples that they process beyond the new ones must come to
+between 0 and 64 for each completed block (warm-up and tail).
+
+In ``signoff run signoff/msd.toml --only design,bench`` every run passes, in about
+3.5 s of simulation together.
+
+The stream rate is judged against the plan by the project checks
+(``scripts/project_checks.py``), which read the figure from the sign-off's bench log,
+because a failing bench run would also stop coverage, mutants and the gate
+simulations that are built on the bench. The check fails, and the miss stands in
+``signoff/pending`` under ``stream_rate``. The run measures 2.801 samples per cycle
+against at least 2.814 (the plan's 2.842 less 1%). The lanes are busy for 98.3% of
+the window, and each lane stands idle for about 100 cycles after every discarded
+block, which comes every 5,800 cycles. The lanes process 61 samples per completed
+block beyond its new ones.
+
+In ``test=short_tracks`` the store overflows during the run of short tracks (26 lost
+words, 74 blocks discarded), because blocks queued as discarded keep their words in
+the store until their entry leaves the queue. The reference model does not follow the
+store's occupancy cycle by cycle, so LOST_WORDS is bounded in this case and not exact,
+like DISCARDED_BLOCKS. The first track's bank is taken by track 2 as soon as it is
+READY, so its histogram cannot be read; the histograms of tracks 94 to 97 are read.
 
 3 Coverage and mutants
 ======================
@@ -125,10 +165,9 @@ The design is flat, so there is no hierarchy to time across.
   the unit tests only.
 * Track number and position wrap are not simulated.
 * Lane counts other than three are run in the unit tests of the front end only.
-* The gate-level simulation of all twelve runs passes on the synthesized and the
-  final netlist (``signoff run --only gatesim`` on the layout of run 04), after the
-  bench was changed to drive its inputs 50 ps after the clock edge. The
-  register-by-register comparison of the final netlist with the RTL fails on
-  registers that synthesis merged or re-encoded (run 05 record).
-* Power, IR drop and the router's check of the final layout did not finish in the
-  first full sign-off run.
+* The reference model estimates when dispatch queue entries leave, so it is not
+  cycle exact for the queue guard: DISCARDED_BLOCKS and LOST_WORDS of
+  ``test=short_tracks`` are bounded, not compared exactly.
+* A long unbroken run of one-word tracks at the full bus rate can still outrun the
+  bank turnover and overflow the dispatch queue (specification section 4.4). The
+  model test for it is kept as an expected failure, and no bench run drives it.

@@ -811,7 +811,7 @@ def case_short_tracks(lanes):
               "10-bit burst across %d, errors at 500 and %d" % (L, 2 * L + 40))
     case.add_track(last)
 
-    case.inexact_registers = {reg.DISCARDED_BLOCKS, reg.STICKY}
+    case.inexact_registers = {reg.LOST_WORDS, reg.DISCARDED_BLOCKS, reg.STICKY}
     case.bounded = [
         "DISCARDED_BLOCKS >= 1 and at most the %d blocks of the short tracks; STICKY "
         "bit 9 (DISPATCH_QUEUE_FULL) set." % short_count,

@@ -3,6 +3,7 @@
 # project_checks.py    Vt share, cell count, outline and flatness of msd
 # ==============================================================================
 import argparse
+import glob
 import os
 import subprocess
 import sys
@@ -27,6 +28,9 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 PLAN_UTILIZATION = 0.54
 MACRO_COUNT = 9
+# Sustained stream rate: at least the plan's LANES * L / (L + 64) less 1%
+STREAM_LOG = "build/signoff/msd/bench/run.test=stream*.log"
+STREAM_TOLERANCE = 0.01
 
 
 def parse_arguments():
@@ -34,6 +38,8 @@ def parse_arguments():
     parser.add_argument("odb", nargs="?", default=DEFAULT_ODB, help="final database")
     parser.add_argument("--synth", default=DEFAULT_SYNTH, help="synthesized netlist")
     parser.add_argument("--plan", type=int, default=CELL_PLAN, help="planned placed cells")
+    parser.add_argument("--stream-log", default=STREAM_LOG,
+                        help="sign-off bench log of the stream run (glob)")
     parser.add_argument("--work", default="build/owncheck/project_checks")
     return parser.parse_args()
 
@@ -110,6 +116,22 @@ class Table:
         print(f"{'figure':<{widths[0]}}  {'value':<{widths[1]}}  {'target':<{widths[2]}}  result")
         for figure, value, target, result in self.rows:
             print(f"{figure:<{widths[0]}}  {value:<{widths[1]}}  {target:<{widths[2]}}  {result}")
+
+
+def stream_figures(pattern):
+    """FIGURE stream_rate and stream_rate_plan of the newest matching log."""
+    logs = sorted(glob.glob(pattern), key=os.path.getmtime)
+    if not logs:
+        return None
+    figures = {}
+    with open(logs[-1]) as file:
+        for line in file:
+            words = line.split()
+            if len(words) == 3 and words[0] == "FIGURE" and words[1] in ("stream_rate", "stream_rate_plan"):
+                figures[words[1]] = float(words[2])
+    if len(figures) != 2:
+        return None
+    return figures["stream_rate"], figures["stream_rate_plan"]
 
 
 def main():
@@ -204,6 +226,15 @@ def main():
               f"{records['top'][0]}", "flat", flat)
     table.add("hierarchy of the synthesized netlist", f"one module, {len(synth.instances)} instances",
               "flat", True)
+
+    # Stream rate, from the sign-off's bench run
+    stream = stream_figures(args.stream_log)
+    if stream is None:
+        table.add("sustained stream rate", f"no FIGURE stream_rate in {args.stream_log}", "", False)
+    else:
+        rate, plan = stream
+        table.add("sustained stream rate", f"{rate:.4f} new samples a cycle, plan {plan:.4f}",
+                  f"at least {(1 - STREAM_TOLERANCE) * plan:.4f}", rate >= (1 - STREAM_TOLERANCE) * plan)
 
     print(f"database {args.odb}, synthesized netlist {args.synth}")
     print("cells are standard cells with signal pins; taps, fill and decap are counted apart")

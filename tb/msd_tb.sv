@@ -754,11 +754,14 @@ module msd_tb;
   bit  expect_overflow   = 1'b0;
   bit  expect_span_drop  = 1'b0;
   bit  start_in_flush    = 1'b0;
+  bit  expect_queue_full = 1'b0;
+  bit  stream_mode       = 1'b0;
 
   // progress
   longint      sync_cycle [0:TRACK_MAX-1];
   bit          released   [0:TRACK_MAX-1];
   bit          track_done [0:TRACK_MAX-1];
+  bit          track_read [0:TRACK_MAX-1];
   bit          end_scan_written;
   logic [31:0] sev_err;
   logic [31:0] sev_size;
@@ -885,6 +888,7 @@ module msd_tb;
     for (int t = 0; t < TRACK_MAX; t++) begin
       released[t] = 1'b0;
       track_done[t] = 1'b0;
+      track_read[t] = 1'b0;
     end
     end_scan_written = 1'b0;
     stretch_cycles = 0;
@@ -895,7 +899,10 @@ module msd_tb;
 
     fork
       begin
-        drive_stim();
+        if (stream_mode)
+          drive_stream();
+        else
+          drive_stim();
         repeat (16)
           bus_idle();
         reg_write(REG_CONTROL, CMD_END_SCAN);
@@ -904,6 +911,8 @@ module msd_tb;
       hist_reader(label);
       if (measure_rate)
         rate_probe();
+      if (stream_mode)
+        stream_probe();
       if (inject_rp_resets)
         rp_reset_injector();
     join
@@ -991,12 +1000,17 @@ module msd_tb;
           end
 
           if (status[4 + bank] && !track_done[track] && track != late_track) begin
-            read_bank(label, bank, track);
-            reg_write(REG_CONTROL, bank == 0 ? CMD_RELEASE0 : CMD_RELEASE1);
+            if (expect_queue_full) begin
+              read_bank_racing(label, bank, track);
+            end else begin
+              read_bank(label, bank, track);
+              reg_write(REG_CONTROL, bank == 0 ? CMD_RELEASE0 : CMD_RELEASE1);
+              track_read[track] = 1'b1;
+            end
             released[track] = 1'b1;
             track_done[track] = 1'b1;
             reg_read(REG_STATUS, after);
-            if (after[4 + bank]) begin
+            if (after[4 + bank] && track_read[track]) begin
               reg_read(REG_BANK0_TRACK + 16'(bank), holder);
               if (int'(holder[19:0]) == track)
                 fail($sformatf("%s: bank %0d still READY with track %0d after RELEASE", label, bank, track));
@@ -1007,14 +1021,66 @@ module msd_tb;
 
       if (ending && state == ST_DONE) begin
         for (int t = 0; t < n_tracks; t++)
-          if (!track_done[t])
+          if (!track_done[t] && !(expect_queue_full && t + 1 < n_tracks))
             fail($sformatf("%s: track %0d was %s before DONE", label, t,
                            t == late_track ? "never taken over by the late track" : "never READY"));
+        if (expect_queue_full) begin
+          int    count;
+          string list;
+          count = 0;
+          list = "";
+          for (int t = 0; t < n_tracks; t++) begin
+            if (track_read[t]) begin
+              count++;
+              list = {list, $sformatf(" %0d", t)};
+            end
+          end
+          note($sformatf("%s: histograms of %0d of %0d tracks read before their bank was taken (tracks%s)",
+                         label, count, n_tracks, list));
+          if (n_tracks > 0 && !track_read[n_tracks - 1])
+            fail($sformatf("%s: histogram of the last track %0d was never read", label, n_tracks - 1));
+        end
         complete = 1'b1;
       end else begin
         repeat (4)
           @(posedge rp_clk);
       end
+    end
+  endtask
+
+  // Histogram mismatches are held back while a bank can be taken under the
+  // reader, because the entries then belong to a later track.
+  bit    hist_defer = 1'b0;
+  string hist_problems [$];
+
+  function automatic void hist_fail(input string message);
+    if (hist_defer)
+      hist_problems.push_back(message);
+    else
+      fail(message);
+  endfunction
+
+  // A bank can be taken by a newer track without a release while a run of
+  // short tracks fills the dispatch queue. The entries count only if the bank
+  // still holds the track, READY, after they were read, and the bank is
+  // released only then.
+  task automatic read_bank_racing(input string label, input int bank, input int track);
+    logic [31:0] holder;
+    logic [31:0] status;
+    hist_problems.delete();
+    hist_defer = 1'b1;
+    read_bank(label, bank, track);
+    hist_defer = 1'b0;
+    reg_read(REG_BANK0_TRACK + 16'(bank), holder);
+    reg_read(REG_STATUS, status);
+    if (int'(holder[19:0]) == track && status[4 + bank]) begin
+      foreach (hist_problems[i])
+        fail(hist_problems[i]);
+      reg_write(REG_CONTROL, bank == 0 ? CMD_RELEASE0 : CMD_RELEASE1);
+      track_read[track] = 1'b1;
+    end else begin
+      note($sformatf("%s: bank %0d was taken by track %0d while track %0d was read, not checked",
+                     label, bank, holder[19:0], track));
     end
   endtask
 
@@ -1037,7 +1103,7 @@ module msd_tb;
       reg_read(hist_address(bank, wedge, 0), low);
       reg_read(hist_address(bank, wedge, 1), high);
       if ({high, low} !== entry)
-        fail($sformatf("%s: histogram track %0d wedge %0d: expected errors %0d events %0d bursts %0d nf %0d, got %0d %0d %0d %0d",
+        hist_fail($sformatf("%s: histogram track %0d wedge %0d: expected errors %0d events %0d bursts %0d nf %0d, got %0d %0d %0d %0d",
                        label, track, wedge, entry[15:0], entry[31:16], entry[47:32], entry[63:48],
                        low[15:0], low[31:16], high[15:0], high[31:16]));
     end
@@ -1071,7 +1137,7 @@ module msd_tb;
       reg_read(hist_address(bank, picks[k], 0), low);
       reg_read(hist_address(bank, picks[k], 1), high);
       if ({high, low} !== 64'h0)
-        fail($sformatf("%s: histogram track %0d wedge %0d must read zero, got 0x%08h%08h",
+        hist_fail($sformatf("%s: histogram track %0d wedge %0d must read zero, got 0x%08h%08h",
                        label, track, picks[k], high, low));
     end
   endtask
@@ -1104,7 +1170,24 @@ module msd_tb;
     longint      accepted_delta;
     longint      lane_delta;
     bit          sticky_listed;
+    int          short_count;
+    int          short_least;
+    int          short_most;
     sticky_listed = 1'b0;
+
+    // one-block tracks of at most three words, which the dispatch queue can discard
+    short_count = 0;
+    short_least = 96;
+    short_most = 0;
+    for (int t = 0; t < n_tracks; t++) begin
+      if (track_samples[t] > 0 && track_samples[t] <= 96) begin
+        short_count++;
+        if (track_samples[t] < short_least)
+          short_least = track_samples[t];
+        if (track_samples[t] > short_most)
+          short_most = track_samples[t];
+      end
+    end
     for (int i = 0; i < n_regs; i++)
       if (regs_mem[i][47:32] == REG_STICKY)
         sticky_listed = 1'b1;
@@ -1127,18 +1210,30 @@ module msd_tb;
       if (accepted_delta != total_samples)
         fail($sformatf("%s: ACCEPTED_SAMPLES rose by %0d, expected %0d with no lost words",
                        label, accepted_delta, total_samples));
-      if (lane_delta != lane_samples_expected)
-        fail($sformatf("%s: LANE_SAMPLES rose by %0d in total, expected %0d (new, warm-up and tail samples)",
-                       label, lane_delta, lane_samples_expected));
-      if (discarded != 0)
-        fail($sformatf("%s: DISCARDED_BLOCKS %0d with no lost words", label, discarded));
+      if (expect_queue_full) begin
+        // A discarded one-block track leaves its lane samples out.
+        if (discarded < 1 || discarded > short_count)
+          fail($sformatf("%s: DISCARDED_BLOCKS %0d, expected 1 to %0d (the one-block tracks of up to three words)",
+                         label, discarded, short_count));
+        else if (lane_delta > lane_samples_expected - longint'(short_least) * longint'(discarded)
+                 || lane_delta < lane_samples_expected - longint'(short_most) * longint'(discarded))
+          fail($sformatf("%s: LANE_SAMPLES rose by %0d in total, expected %0d less %0d to %0d samples for each of %0d discarded blocks",
+                         label, lane_delta, lane_samples_expected, short_least, short_most, discarded));
+      end else begin
+        if (lane_delta != lane_samples_expected)
+          fail($sformatf("%s: LANE_SAMPLES rose by %0d in total, expected %0d (new, warm-up and tail samples)",
+                         label, lane_delta, lane_samples_expected));
+        if (discarded != 0)
+          fail($sformatf("%s: DISCARDED_BLOCKS %0d with no lost words", label, discarded));
+      end
       if (sticky[STICKY_STORE_OVERFLOW])
         fail($sformatf("%s: STORE_OVERFLOW set with no lost words", label));
     end else begin
       if (!sticky[STICKY_STORE_OVERFLOW])
         fail($sformatf("%s: %0d lost words but STORE_OVERFLOW clear", label, lost));
-      if (discarded < 1 || discarded > lost)
-        fail($sformatf("%s: DISCARDED_BLOCKS %0d, expected 1 to LOST_WORDS (%0d)", label, discarded, lost));
+      if (discarded < 1 || discarded > lost + (expect_queue_full ? short_count : 0))
+        fail($sformatf("%s: DISCARDED_BLOCKS %0d, expected 1 to LOST_WORDS (%0d)%s", label, discarded, lost,
+                       expect_queue_full ? " plus the one-block tracks" : ""));
       if (discarded > total_blocks)
         fail($sformatf("%s: DISCARDED_BLOCKS %0d exceeds the %0d blocks of the scan", label, discarded, total_blocks));
       if (lost > total_words)
@@ -1149,6 +1244,8 @@ module msd_tb;
     end
     if (expect_overflow && lost == 0)
       fail($sformatf("%s: the store never overflowed (LOST_WORDS 0)", label));
+    if (expect_queue_full && !sticky[STICKY_DISPATCH_QUEUE_FULL])
+      fail($sformatf("%s: DISPATCH_QUEUE_FULL clear (STICKY 0x%03h, DISCARDED_BLOCKS %0d)", label, sticky, discarded));
     if (expect_span_drop) begin
       reg_read(REG_DROPPED_SPANS, dropped);
       if (!sticky[STICKY_SPAN_QUEUE_FULL] || dropped == 0)
@@ -1159,7 +1256,8 @@ module msd_tb;
       allowed = '0;
       allowed[STICKY_STORE_OVERFLOW] = (lost != 0);
       allowed[STICKY_SPAN_QUEUE_FULL] = expect_span_drop;
-      allowed[STICKY_BANK_OVERRUN] = (late_track >= 0);
+      allowed[STICKY_BANK_OVERRUN] = (late_track >= 0) || expect_queue_full;
+      allowed[STICKY_DISPATCH_QUEUE_FULL] = expect_queue_full;
       if ((sticky & ~allowed) != 0)
         fail($sformatf("%s: STICKY 0x%03h has bits set beyond the bounded ones (0x%03h)", label, sticky, allowed));
     end
@@ -1322,6 +1420,160 @@ module msd_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Sustained stream
+  // --------------------------------------------------------------------------
+
+  localparam int STREAM_BEATS_MAX = 80000;
+
+  int          stream_discards = 3;
+  bit          stream_stop     = 1'b0;
+  bit          stream_ended    = 1'b0;
+  int          stream_beats    = 0;
+  logic [14:0] stream_seed     = 15'h4B1D;
+
+  // One track of ideal samples with a beat on every cycle, until the probe
+  // has closed its window.
+  task automatic drive_stream();
+    logic [14:0] state;
+    logic [35:0] data;
+    logic [7:0]  wedge;
+    int          x0;
+    int          x1;
+    int          x2;
+    int          x3;
+    state = stream_seed;
+    x1 = -1;
+    x2 = -1;
+    x3 = -1;
+    wedge = 8'($urandom());
+    stream_beats = 0;
+    stream_ended = 1'b0;
+    track_wedges[0] = '0;
+    while (!stream_stop && stream_beats < STREAM_BEATS_MAX) begin
+      if (stream_beats != 0 && stream_beats % 64 == 0)
+        wedge = wedge + 8'd1;
+      track_wedges[0][wedge] = 1'b1;
+      data = '0;
+      for (int s = 0; s < lanes; s++) begin
+        x0 = state[14] ? 1 : -1;
+        state = prbs_next(state);
+        data[6*s +: 6] = 6'(6 * (x0 + x1 - x2 - x3));
+        x3 = x2;
+        x2 = x1;
+        x1 = x0;
+      end
+      @(posedge clk);
+      smp_valid <= 1'b1;
+      smp_data <= data;
+      smp_wedge <= wedge;
+      smp_sync <= (stream_beats == 0);
+      if (stream_beats == 0) begin
+        drive_track = 0;
+        sync_cycle[0] = core_cycles;
+      end
+      beat_index = stream_beats;
+      stream_beats++;
+    end
+    stream_ended = 1'b1;
+    bus_idle();
+    if (!stream_stop)
+      fail($sformatf("stream: no steady window closed within %0d beats", STREAM_BEATS_MAX));
+
+    // totals of the one track
+    track_samples[0] = stream_beats * lanes;
+    track_listed[0] = '0;
+    n_tracks = 1;
+    total_samples = track_samples[0];
+    total_words = (total_samples + 31) / 32;
+    total_blocks = (total_samples + block_len - 1) / block_len;
+    lane_samples_expected = total_samples + 64 * (total_blocks - 1);
+  endtask
+
+  task automatic poll_discarded(input logic [31:0] target, output logic [31:0] value, output longint cycle);
+    reg_read(REG_DISCARDED_BLOCKS, value);
+    cycle = access_start_cycle;
+    while (value < target && !stream_ended) begin
+      repeat (2)
+        @(posedge rp_clk);
+      reg_read(REG_DISCARDED_BLOCKS, value);
+      cycle = access_start_cycle;
+    end
+  endtask
+
+  // The window runs from one discarded block to the stream_discards-th after
+  // it, so both ends fall at the same point of the discard pattern. Within it
+  // the bus brings LANES samples a cycle and the discarded blocks take L each,
+  // and the rest are the new samples of blocks that the lanes complete.
+  task automatic stream_probe();
+    logic [31:0] first  [0:7];
+    logic [31:0] second [0:7];
+    longint      first_cycle  [0:7];
+    longint      second_cycle [0:7];
+    logic [31:0] discarded;
+    logic [31:0] window_discards;
+    logic [31:0] difference;
+    longint      overflow_cycle;
+    longint      start_cycle;
+    longint      end_cycle;
+    real         plan;
+    real         stream_rate;
+    real         lane_rate;
+    real         overhead;
+    string       relation;
+
+    // overflow
+    while (beat_index < 0)
+      @(posedge clk);
+    poll_discarded(32'd1, discarded, overflow_cycle);
+    if (stream_ended)
+      return;
+    note($sformatf("stream: first block discarded about %0d cycles after the sync", overflow_cycle - sync_cycle[0]));
+
+    // steady window
+    poll_discarded(discarded + 32'd1, discarded, start_cycle);
+    window_discards = discarded;
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_SAMPLES + 16'(i), first[i]);
+      first_cycle[i] = access_start_cycle;
+    end
+    $display("FIGURE stream_start_ns %0.1f", $realtime);
+    poll_discarded(window_discards + 32'(stream_discards), discarded, end_cycle);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_SAMPLES + 16'(i), second[i]);
+      second_cycle[i] = access_start_cycle;
+    end
+    $display("FIGURE stream_end_ns %0.1f", $realtime);
+    stream_stop = 1'b1;
+    if (stream_ended)
+      return;
+    window_discards = discarded - window_discards;
+
+    // rates
+    plan = stream_rate_plan(lanes);
+    stream_rate = real'(lanes) - real'(window_discards) * real'(block_len) / real'(end_cycle - start_cycle);
+    lane_rate = 0.0;
+    for (int i = 0; i < lanes; i++) begin
+      difference = second[i] - first[i];
+      lane_rate += real'(difference) / real'(second_cycle[i] - first_cycle[i]);
+    end
+    overhead = (lane_rate - stream_rate) * real'(block_len) / stream_rate;
+    note($sformatf("stream: %0d blocks discarded in %0d cycles, lanes processed %0.4f samples per cycle together, %0.1f per completed block beyond its %0d new ones",
+                   window_discards, end_cycle - start_cycle, lane_rate, overhead, block_len));
+    $display("FIGURE stream_rate %0.4f", stream_rate);
+    $display("FIGURE stream_lane_rate %0.4f", lane_rate / real'(lanes));
+    relation = stream_rate < real'(lanes) ? "below" : "not below";
+    note($sformatf("stream: stream_rate %0.4f is %s the full bus rate of %0.1f", stream_rate, relation, real'(lanes)));
+    relation = stream_rate < plan ? "below" : "not below";
+    note($sformatf("stream: stream_rate %0.4f is %s the plan's %0.4f (LANES * L / (L + 64))", stream_rate, relation, plan));
+    // The rate against the plan is judged by the project checks, which read
+    // this figure, so that a shortfall does not stop the runs built on the bench.
+    $display("FIGURE stream_rate_plan %0.4f", plan);
+    if (overhead < -8.0 || overhead > 72.0)
+      fail($sformatf("stream: lanes processed %0.1f samples per completed block beyond its new ones, expected 0 to 64 (warm-up and tail)",
+                     overhead));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register port reset during a scan
   // --------------------------------------------------------------------------
 
@@ -1386,6 +1638,42 @@ module msd_tb;
   task automatic test_case(input string name);
     load_case(name);
     run_scan(name);
+  endtask
+
+  task automatic test_short_tracks();
+    load_case(case_name);
+    expect_queue_full = 1'b1;
+    stretch_enabled = 1'b0;
+    run_scan(case_name);
+  endtask
+
+  // Clean samples, so every count is zero and the list holds only the end word.
+  task automatic test_stream();
+    clean_config(stream_seed);
+    n_stim = 0;
+    n_hist = 0;
+    n_tracks = 1;
+    track_samples[0] = 0;
+    track_wedges[0] = '0;
+    track_listed[0] = '0;
+    n_regs = 0;
+    regs_mem[n_regs] = {16'h0, REG_TRACK, 32'h0};
+    n_regs++;
+    for (logic [15:0] a = REG_DROPPED_SPANS; a <= REG_BUCKET_DROPS; a++) begin
+      regs_mem[n_regs] = {16'h0, a, 32'h0};
+      n_regs++;
+    end
+    for (logic [15:0] a = REG_CLASS_1; a <= REG_CLASS_8; a++) begin
+      regs_mem[n_regs] = {16'h0, a, 32'h0};
+      n_regs++;
+    end
+    dl_known = 1'b1;
+    dl_expect[0] = 64'h0;
+    dl_expected_count = 1;
+    expect_overflow = 1'b1;
+    stream_mode = 1'b1;
+    stream_stop = 1'b0;
+    run_scan("stream");
   endtask
 
   task automatic test_banks();
@@ -1863,62 +2151,47 @@ module msd_tb;
   // Main
   // ==========================================================================
 
-  initial begin
-    string mode;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    case (test_name)
+  // A run can name several tests joined by "+", which then follow one
+  // another in the same run.
+  string dl_ready_arg = "";
+
+  task automatic run_test(input string name, input bit alone);
+    measure_rate = 1'b0;
+    expect_overflow = 1'b0;
+    expect_span_drop = 1'b0;
+    start_in_flush = 1'b0;
+    expect_queue_full = 1'b0;
+    stream_mode = 1'b0;
+    stretch_enabled = 1'b1;
+    late_track = -1;
+    hist_check = 1'b1;
+    case (name)
       "banks":  case_name = "banks";
       "resets": case_name = "detect";
       "dlist":  case_name = "bucket_full";
-      default:  case_name = test_name;
+      default:  case_name = name;
     endcase
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("cases=%s", case_root));
-    void'($value$plusargs("segment=%d", segment_beats));
-    void'($value$plusargs("max_cycles=%d", max_cycles));
-    if ($test$plusargs("hist_listed_only"))
-      hist_listed_only = 1'b1;
+    if (alone)
+      void'($value$plusargs("case=%s", case_name));
 
     // defect list ready pattern
-    case (test_name)
-      "detect", "bucket_full", "span_queue", "resets", "regport", "long": dl_mode = DL_RANDOM;
+    case (name)
+      "detect", "bucket_full", "span_queue", "resets", "regport", "long", "short_tracks": dl_mode = DL_RANDOM;
       "regions": dl_mode = DL_STRETCH;
       "dlist":   dl_mode = DL_MIXED;
       default:   dl_mode = DL_ALWAYS;
     endcase
-    if ($value$plusargs("dl_ready=%s", mode)) begin
-      case (mode)
-        "always":  dl_mode = DL_ALWAYS;
-        "random":  dl_mode = DL_RANDOM;
-        "stretch": dl_mode = DL_STRETCH;
-        "mixed":   dl_mode = DL_MIXED;
-        default:   fail($sformatf("unknown dl_ready pattern %s", mode));
-      endcase
-    end
+    case (dl_ready_arg)
+      "":        ;
+      "always":  dl_mode = DL_ALWAYS;
+      "random":  dl_mode = DL_RANDOM;
+      "stretch": dl_mode = DL_STRETCH;
+      "mixed":   dl_mode = DL_MIXED;
+      default:   fail($sformatf("unknown dl_ready pattern %s", dl_ready_arg));
+    endcase
 
-    note($sformatf("run %s, case %s, seed %0d, clk %0.3f ns, rp_clk %0.3f ns",
-                   test_name, case_name, seed, clk_period_ns, rp_period_ns));
-
-    // power-up reset of both domains
-    rst_n = 1'b0;
-    rp_rst_n = 1'b0;
-    repeat (20)
-      @(posedge clk);
-    #(real'($urandom_range(0, 800)) / 1000.0);
-    rst_n = 1'b1;
-    @(posedge rp_clk);
-    #(real'($urandom_range(0, 4000)) / 1000.0);
-    rp_rst_n = 1'b1;
-    repeat (4)
-      @(posedge rp_clk);
-    reset_done = 1'b1;
-    identify();
-
-    case (test_name)
+    note($sformatf("test %s, case %s", name, case_name));
+    case (name)
       "workload": begin
         measure_rate = 1'b1;
         test_case(case_name);
@@ -1937,6 +2210,10 @@ module msd_tb;
       end
       "detect", "regions", "table_full", "bucket_full", "long":
         test_case(case_name);
+      "short_tracks":
+        test_short_tracks();
+      "stream":
+        test_stream();
       "banks":
         test_banks();
       "resets":
@@ -1944,8 +2221,57 @@ module msd_tb;
       "regport":
         test_regport();
       default:
-        fail($sformatf("unknown run +test=%s", test_name));
+        fail($sformatf("unknown run +test=%s", name));
     endcase
+  endtask
+
+  initial begin
+    string tests [$];
+    int    from;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("segment=%d", segment_beats));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("dl_ready=%s", dl_ready_arg));
+    void'($value$plusargs("stream_discards=%d", stream_discards));
+    if (stream_discards < 1)
+      stream_discards = 1;
+    if ($test$plusargs("hist_listed_only"))
+      hist_listed_only = 1'b1;
+
+    // test list
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    note($sformatf("run %s, seed %0d, clk %0.3f ns, rp_clk %0.3f ns",
+                   test_name, seed, clk_period_ns, rp_period_ns));
+
+    // power-up reset of both domains
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
+    repeat (20)
+      @(posedge clk);
+    #(real'($urandom_range(0, 800)) / 1000.0);
+    rst_n = 1'b1;
+    @(posedge rp_clk);
+    #(real'($urandom_range(0, 4000)) / 1000.0);
+    rp_rst_n = 1'b1;
+    repeat (4)
+      @(posedge rp_clk);
+    reset_done = 1'b1;
+    identify();
+
+    foreach (tests[i])
+      run_test(tests[i], tests.size() == 1);
 
     note($sformatf("pass-through checked in %0d cycles", pt_checked));
     finish_run();

@@ -52,16 +52,17 @@ package msd_tb_pkg;
   localparam int ST_DONE     = 3;
   localparam int ST_FLUSHING = 4;
 
-  localparam int STICKY_STORE_OVERFLOW    = 0;
-  localparam int STICKY_SPAN_QUEUE_FULL   = 1;
-  localparam int STICKY_BANK_OVERRUN      = 2;
-  localparam int STICKY_REGION_TABLE_FULL = 3;
-  localparam int STICKY_BUCKET_FULL       = 4;
-  localparam int STICKY_FLUSH_REFUSED     = 5;
-  localparam int STICKY_START_REFUSED     = 6;
-  localparam int STICKY_WEDGE_SHORT       = 7;
-  localparam int STICKY_HIST_SATURATED    = 8;
-  localparam logic [31:0] STICKY_ALL      = 32'h0000_01FF;
+  localparam int STICKY_STORE_OVERFLOW      = 0;
+  localparam int STICKY_SPAN_QUEUE_FULL     = 1;
+  localparam int STICKY_BANK_OVERRUN        = 2;
+  localparam int STICKY_REGION_TABLE_FULL   = 3;
+  localparam int STICKY_BUCKET_FULL         = 4;
+  localparam int STICKY_FLUSH_REFUSED       = 5;
+  localparam int STICKY_START_REFUSED       = 6;
+  localparam int STICKY_WEDGE_SHORT         = 7;
+  localparam int STICKY_HIST_SATURATED      = 8;
+  localparam int STICKY_DISPATCH_QUEUE_FULL = 9;
+  localparam logic [31:0] STICKY_ALL      = 32'h0000_03FF;
 
   // ==========================================================================
   // Reset values and readable bits
@@ -89,6 +90,14 @@ package msd_tb_pkg;
   // 16 words of slack fit in the 128-word store.
   function automatic int block_words(input int lanes);
     return (128 - 19) / lanes;
+  endfunction
+
+  // Samples per cycle that the lanes sustain, one overlap word each side of
+  // every block.
+  function automatic real stream_rate_plan(input int lanes);
+    real length;
+    length = real'(32 * block_words(lanes));
+    return real'(lanes) * length / (length + 64.0);
   endfunction
 
   function automatic logic [15:0] hist_address(input int bank, input int wedge, input int half);
