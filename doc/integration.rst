@@ -1,74 +1,381 @@
 .. ============================================================================
-.. integration.rst    Notes for the chip-level integration of msd
+.. integration.rst    Placing, connecting and timing msd at the chip top
 .. ============================================================================
 
 ==========================================
 msd Integration Notes
 ==========================================
 
-1 Deliverables
-==============
-
-The block is handed to the chip top as one flat hard macro. ``make views`` writes
-the views below from the final database into ``build/views/``.
-
-.. table:: Hand-off views
-
-   ======================  ==================================================
-   View                    Content
-   ======================  ==================================================
-   ``msd.gds``             layout, streamed with the platform's layer map;
-                           the SRAM macros are referenced as black boxes
-   ``msd.lef``             abstract with pins, obstructions on M1 to M7 and
-                           the power pins on M9
-   ``msd.v``               final netlist with scan chains
-   ``msd_slow.lib``        timing model at SS, 0.63 V, 100 C
-   ``msd_fast.lib``        timing model at FF, 0.77 V, 0 C
-   ``msd_slow.spef``       parasitics at the slow corner
-   ``msd_fast.spef``       parasitics at the fast corner
-   ``msd_func.sdc``        functional-mode constraints
-   ``msd_shift.sdc``       scan-shift constraints
-   ======================  ==================================================
-
-Each Liberty model is written in an OpenROAD session that has only its own corner
-loaded, because a session with both corners gives the fast view the slow
-clock-to-output and hides hold misses at the top.
-
-2 Clocks and resets
-===================
-
-``clk`` is the 889 ps core clock and ``rp_clk`` the 5 ns register port clock. The two
-are asynchronous, and the block crosses between them only through the register
-port's handshake. The chip top must not time paths between them. Both resets are
-asserted asynchronously and released inside the block by two-flop synchronizers, so
-the top needs no reset synchronizer of its own for them. In test mode the raw reset
-ports reach the flops directly.
-
-3 Port timing
-=============
-
-Port budgets are input and output delays counted from the mean clock arrival at the
-block's port registers, as the Interface specification lists them. The top's clock
-tree must deliver ``clk`` to the block's clock pin with the latency that the Liberty
-model states, and the top owns the skew between its own registers and the block's.
-
-``dl_ready`` is the only input with logic behind it inside the block. It reaches the
-select of the 65 defect list output flops, so its 485 ps input delay must hold at
-the top.
-
-4 Power
+1 Block
 =======
 
-The block's supplies ``VDD`` and ``VSS`` have pins on M9. The top's straps on M8 and
-M9 connect to them, and the block routes no signal above M7. The static drop inside
-the block is counted against the 2% budget of each rail, so the top's own drop adds
-to it.
+msd is handed to the chip top as one flat hard macro in ASAP7. It holds nine SRAM
+macros and about 123,000 placed cells, runs on the core clock ``clk`` (889 ps) and
+the register port clock ``rp_clk`` (5 ns), and has one supply pair, ``VDD`` and
+``VSS``. The top places the abstract, connects the pins and the supply straps, times
+the block by its Liberty model and stitches its scan chains into the chip's test
+access.
 
-5 Test
+The figures marked *run 04* in this document come from the routed database of run 04 on the
+earlier outline (254.016 x 160.380 um), before the ECO. The make targets named in
+each table print them again from the final database, which replaces them.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is a rectangle 1.6 times as wide as it is tall. The core keeps a margin
+of 1.08 um to the die on every side, which holds no cell. An earlier outline of
+254.016 x 160.380 um took the aspect of 1.6 at the core, which left the die at
+1.584, and is replaced by the one below at the same core area.
+
+.. table:: Outline
+
+   ======  ===========  ===========  ==========  ======
+   Item    Width (um)   Height (um)  Area (um2)  Aspect
+   ======  ===========  ===========  ==========  ======
+   Die     255.312      159.570      40,740      1.600
+   Core    253.152      157.410      39,849      1.608
+   ======  ===========  ===========  ==========  ======
+
+The abstract is a ``CLASS BLOCK`` macro whose ``SIZE`` equals the die, with the
+origin at the die's lower left corner. ``make views`` checks the size against the die
+and every pin against its edge and layer (``scripts/views_check.py``).
+
+2.2 Pins
+--------
+
+Every signal pin is a 0.24 x 0.024 um shape that touches its edge, on M4 at the west
+and east edges and on M5 at the north and south edges. The pass-through pins share
+the middle 34% of the north and south edges, and ``pt_in[i]`` lies straight above
+``pt_out[i]``. The pin order along each edge is the abstract's.
+
+.. table:: Pins by edge
+
+   ======  =====  =====  ==============================================================
+   Edge    Layer  Pins   Ports, from south to north or from west to east
+   ======  =====  =====  ==============================================================
+   west    M4     48     ``clk``, ``rst_n``, ``smp_data``, ``smp_sync``, ``smp_valid``,
+                         ``smp_wedge``, ``scan_en``, ``test_mode``, ``scan_in``
+   east    M4     167    ``dl_data``, ``dl_ready``, ``dl_valid``, ``rp_ack``,
+                         ``rp_addr``, ``rp_clk``, ``rp_rdata``, ``rp_req``,
+                         ``rp_rst_n``, ``rp_wdata``, ``rp_we``, ``scan_out``
+   north   M5     136    ``pt_in``
+   south   M5     136    ``pt_out``
+   ======  =====  =====  ==============================================================
+
+``rp_wdata[31:26]`` have no load inside the block, because no register has a
+writable bit above bit 25. The top may tie them or leave them driven.
+
+3 Supplies
+==========
+
+The block's grid has straps on M5 to M9. ``VDD`` and ``VSS`` are pins on M9 only
+(``USE POWER`` and ``USE GROUND``), as vertical stripes 1.6 um wide at a pitch of
+21.6 um that run from 1.07 um above the south edge to 1.07 um below the north edge.
+The abstract lists 12 stripes of each (*run 04*, ``VSS`` first at x = 2.28 um and
+``VDD`` at x = 4.28 um).
+
+The top connects at M9 only. Its vertical M9 straps must lie on the block's stripes,
+with the same x positions and width, and cross the block, so that each stripe is
+overlapped along its length. M8 is obstructed over the whole block, because the
+block's own M8 straps run there, and no top strap or signal may enter it. The
+abstract leaves M9 free of obstructions, because the stripes are the only shapes
+there, so that a grid generator does not cut the top's straps at the block's edge.
+
+The block's own static drop was 0.83% on ``VDD`` and 0.77% on ``VSS`` (run 05),
+against 2% of each rail. The rest of each 2% belongs to the top's grid, measured
+at the block's M9 pins. Both figures are estimates, because the SRAM power is the
+2 mW a macro that the specification states.
+
+4 Keep-outs
+===========
+
+The abstract obstructs M1 to M8 over the whole die, so the top routes no signal
+across the block and places no cell inside it. The top should keep a halo of
+1.08 um free of its own cells along every edge, as the block keeps around its own
+macros, so that every pin can be reached on its layer. Signals
+inside the block use M2 to M7, and M8 and M9 carry power only.
+
+5 Clocks
+========
+
+``clk`` and ``rp_clk`` are asynchronous. Each has its own tree inside the block,
+from its pin to every register and SRAM clock pin. The insertion delay below is
+the Liberty model's ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising
+and falling edges, no derate), and the mean is the mean arrival at the registers
+that the port budgets count from.
+
+.. table:: Clock insertion delay (run 04)
+
+   ========  ======  ========  ========  =========
+   Clock     Corner  Min (ps)  Max (ps)  Mean (ps)
+   ========  ======  ========  ========  =========
+   clk       SS      258       390       300
+   clk       FF      164       241       191
+   rp_clk    SS      62        76        67
+   rp_clk    FF      39        45        41
+   ========  ======  ========  ========  =========
+
+The top must treat each clock pin as a sink whose insertion delay is the block's
+mean arrival, and balance its own registers that talk to the block against that
+arrival, not against the pin. Each Liberty arc already holds the block's tree, so a
+top that balances to the pin instead loses the whole insertion delay from its port
+budgets. The source latency up to the pin is the top's, and the models carry none.
+
+6 Port timing
+=============
+
+Sign-off times the block against the budgets below (``constraints/msd.sdc``) in both
+modes, with 27 ps of setup and 8 ps of hold uncertainty and 5% derates early and
+late. Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers (section 5). An input may change from 0 ps up to
+its budget after that edge. An output is valid its budget ahead of the next edge and
+holds until that edge. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every
+output drives 5 fF.
+
+.. table:: Port budgets in the functional mode
+
+   ========================================  ======  ========  ========
+   Ports                                     Clock   Input     Output
+   ========================================  ======  ========  ========
+   ``smp_valid``, ``smp_data``,              clk     400 ps
+   ``smp_wedge``, ``smp_sync``
+   ``dl_ready``                              clk     485 ps
+   ``dl_valid``, ``dl_data``                 clk               485 ps
+   ``pt_in``                                 clk     445 ps
+   ``pt_out``                                clk               445 ps
+   ``rp_req``, ``rp_we``, ``rp_addr``,       rp_clk  2.0 ns
+   ``rp_wdata``
+   ``rp_rdata``, ``rp_ack``                  rp_clk            2.0 ns
+   ``scan_in[14:0]``                         clk     444.5 ps
+   ``scan_out[14:0]``                        clk               444.5 ps
+   ``scan_in[15]``                           rp_clk  2.5 ns
+   ``scan_out[15]``                          rp_clk            2.5 ns
+   ``rst_n``, ``rp_rst_n``                   none    889 ps
+   ========================================  ======  ========  ========
+
+In the shift mode every data port has 5 ns of its 10 ns clock. The resets are
+bounded to 889 ps from the pin to every flop and have no hold check. ``dl_ready`` is
+the only input with logic behind it (the select of the 65 defect list output flops),
+so its 485 ps must hold at the top. The top must time the block by its Liberty model
+with its own uncertainty and derates applied to the model's arcs, because the model
+holds none (section 11).
+
+7 Resets
+========
+
+``rst_n`` resets the core domain and ``rp_rst_n`` the register port domain, and each
+acts on its own domain only. Each is asserted asynchronously and released through
+two flops of its own clock (``msd_reset_sync``), so the top needs no synchronizer.
+The flops behind the synchronizer have synchronous reset, so a reset takes effect
+only at a clock edge.
+
+.. table:: Resets
+
+   ============  =======  ================================================  =================
+   Reset         Domain   Effect while asserted                             Hold low for
+   ============  =======  ================================================  =================
+   ``rst_n``     clk      scan state IDLE, every core unit empty,           2 ``clk`` cycles
+                          configuration lost, ``dl_valid`` low
+   ``rp_rst_n``  rp_clk   ``rp_ack`` low, requests ignored, an access in    2 ``rp_clk``
+                          flight abandoned                                  cycles
+   ============  =======  ================================================  =================
+
+Each reset acts on its own domain only. The pass-through keeps running through a
+core reset, and a register access pending when the core leaves reset is carried out
+once. The core keeps running through a register port reset. The clock must run
+while a reset is held.
+
+The first edge after the assertion resets the flops, once the asynchronous clear of
+the synchronizer has crossed the reset tree, which is bounded to one core period.
+After the release the domain stays in reset for two more edges of its clock. The
+Interface specification, section 6, gives the outcome of an access in flight at
+either reset. In test mode the reset pins bypass the synchronizers.
+
+8 Clock-domain crossings
+========================
+
+The block crosses between ``clk`` and ``rp_clk`` only through the register port's
+four-phase handshake. The request and the acknowledge each pass two synchronizer
+flops, and the address, write data and read data are held from request to
+acknowledge. Each crossing is bounded to 889 ps with the clock latency ignored and
+has no hold check. The top must declare the two clocks asynchronous and must not
+time paths between them. No port crosses domains inside the block, and every port is
+timed against the clock listed in section 6.
+
+9 Test
 ======
 
-Scan is full, in 16 chains. Chains 0 to 14 run on ``clk`` and chain 15 on
-``rp_clk``. In shift mode ``scan_en`` and ``test_mode`` are held at 1, both clocks run
-at 10 ns, and the resets are held inactive. The ASAP7 scan flop has only an
-inverting output, so data is inverted at every flop of a chain. The project's scan
-shift check gives each chain's length and polarity.
+Scan is full, in 16 chains, and every flop outside the reset synchronizers is a scan
+flop. In the shift mode ``scan_en`` and ``test_mode`` are held at 1, both clocks run
+at 10 ns and the resets are held inactive. In the functional mode both are held at
+0. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flop has
+only an inverting output, so the data is inverted at every flop, and a chain of odd
+length inverts what it shifts.
+
+.. table:: Scan chains
+
+   ======  ========  =======================================================
+   Chain   Clock     Flops
+   ======  ========  =======================================================
+   0-14    clk       1,347 or 1,348 each, balanced to one flop
+   15      rp_clk    126
+   ======  ========  =======================================================
+
+The scan stitch of the flow (``flow/scripts/scan_stitch.tcl``) writes each chain's
+length and its first and last flop to ``build/flow/reports/scan_chains.txt``. The ECO
+stage may then swap the end of a chain with a nearby member of the same chain
+(``flow/scripts/scan_reorder.tcl``), so the final order is the one in the netlist
+``msd.v``. No chain begins or ends on
+an SRAM wrapper's register or ends on a synchronizer's first stage. The clock gates
+take their test enable from ``scan_en``.
+
+10 Views
+========
+
+``make views`` writes every view from the final database into ``build/flow/views``.
+The LEF and the two Liberty models are committed under ``views/`` by ``make
+views-commit``, a plain copy, and the sign-off run checks that the committed files
+equal the built ones. Each committed file begins with a comment naming the command
+that writes it.
+
+.. table:: Views
+
+   ==================  ======  ================================================  ==============
+   File                Corner  Content                                           Written by
+   ==================  ======  ================================================  ==============
+   ``msd.gds``         -       layout, with the SRAMs referenced by the kit's    ``make gds``,
+                               names (``fakeram7_64x256`` and so on) and left    linked by
+                               undefined for the top's merge                     ``make views``
+   ``msd.lef``         -       abstract with die, pins, M9 supply pins and       ``make views``
+                               obstructions on M1 to M8 (committed)
+   ``msd.v``           -       final netlist without fill, tap and decap cells   ``make views``
+   ``msd_physical.v``  -       final netlist with every cell                     ``make views``
+   ``msd_slow.lib``    SS      timing model at 0.63 V, 100 C (committed)         ``make views``
+   ``msd_fast.lib``    FF      timing model at 0.77 V, 0 C (committed)           ``make views``
+   ``msd_slow.spef``   SS      extracted parasitics                              ``make views``
+   ``msd_fast.spef``   FF      extracted parasitics                              ``make views``
+   ``msd_func.sdc``    -       functional constraints as sign-off reads them     ``make views``
+   ``msd_shift.sdc``   -       shift constraints as sign-off reads them          ``make views``
+   ==================  ======  ================================================  ==============
+
+ASAP7 has one set of extraction rules, so the two SPEF files hold the same
+parasitics. The SDC files are written by ``write_sdc`` after the mode's SDC was read
+on the extracted layout with propagated clocks. The port delays in them keep a
+``-reference_pin`` on the register clock pin nearest the mean arrival, so they are
+for timing the block's own netlist with its SPEF. At the top, the Liberty model
+carries the same budgets in its arcs.
+
+11 Liberty model and its check
+==============================
+
+Each model is written in a session that holds only its own corner, from the
+functional SDC with no ``set_driving_cell`` (``msd_model_CORNER.sdc`` beside the
+views), with propagated clocks and no source latency. Input arcs are setup and hold
+checks against the clock pin, and output arcs are clock-to-output delays over the
+output load, both with the block's tree inside. The model holds no derate, no
+uncertainty and no port delay, and its clock-to-output has one value, the latest
+path, at each corner.
+
+``make liberty-check`` reads each model alone as the top would (``sta``, a one-cell
+top), and times the same ports of the extracted block at the same corner. Both sides
+read the same bare constraints, with zero port delays, no derate and no uncertainty.
+The table below gives the worst port of each interface, and the difference is the
+largest one over the interface's ports. The check fails when a difference exceeds
+5 ps or 2% of the block's figure, and ``tests/liberty_check_bad_lib.sh`` shows that it
+fails on a model with one arc 40 ps longer. Setup, hold and the latest
+clock-to-output agree within 0.3 ps at both corners. The earliest clock-to-output
+misses by up to 19.8 ps (section 12), so the check fails. ``make liberty-check``
+prints the table below again into ``build/flow/reports/liberty_check.rst``.
+
+.. table:: Liberty check (run 04)
+
+   =============  ======  ===================  ============  ==========  =========
+   Interface      Corner  Quantity             Liberty (ps)  Block (ps)  Diff (ps)
+   =============  ======  ===================  ============  ==========  =========
+   samples        slow    setup                -141.2        -141.2      0.0
+   samples        slow    hold                 200.9         200.9       0.0
+   defect list    slow    setup                10.6          10.6        0.0
+   defect list    slow    hold                 212.4         212.4       0.0
+   defect list    slow    clock to output max  556.3         556.5       -0.2
+   defect list    slow    clock to output min  414.7         398.1       18.0
+   pass-through   slow    setup                -119.9        -119.9      0.0
+   pass-through   slow    hold                 193.7         193.7       0.0
+   pass-through   slow    clock to output max  426.6         426.8       -0.3
+   pass-through   slow    clock to output min  395.3         380.0       16.3
+   register port  slow    setup                46.1          46.1        0.0
+   register port  slow    hold                 18.5          18.5        0.0
+   register port  slow    clock to output max  285.4         285.6       -0.3
+   register port  slow    clock to output min  187.2         175.5       11.9
+   scan           slow    setup                131.7         131.7       0.0
+   scan           slow    hold                 256.8         256.8       0.0
+   scan           slow    clock to output max  544.0         544.2       -0.2
+   scan           slow    clock to output min  216.3         208.6       19.8
+   samples        fast    setup                -114.7        -114.7      0.0
+   samples        fast    hold                 148.1         148.1       0.0
+   defect list    fast    setup                -24.2         -24.2       0.0
+   defect list    fast    hold                 142.2         142.2       0.0
+   defect list    fast    clock to output max  308.1         308.3       -0.2
+   defect list    fast    clock to output min  251.8         242.7       9.9
+   pass-through   fast    setup                -107.4        -107.4      0.0
+   pass-through   fast    hold                 146.3         146.3       0.0
+   pass-through   fast    clock to output max  257.3         257.5       -0.3
+   pass-through   fast    clock to output min  240.0         232.0       9.0
+   register port  fast    setup                15.4          15.4        0.0
+   register port  fast    hold                 19.7          19.7        0.0
+   register port  fast    clock to output max  149.6         149.7       -0.2
+   register port  fast    clock to output min  102.9         97.6        5.4
+   scan           fast    setup                84.3          84.3        0.0
+   scan           fast    hold                 163.6         163.6       0.0
+   scan           fast    clock to output max  323.9         324.1       -0.2
+   scan           fast    clock to output min  118.4         114.9       11.2
+   =============  ======  ===================  ============  ==========  =========
+
+12 Weak points and open items
+=============================
+
+The items below are known and open at hand-off.
+
+* The model's clock-to-output has one value for each edge, from the latest path.
+  The block's own early analysis takes the cells' smaller pin capacitances, and its
+  earliest output comes up to 19.8 ps sooner at SS and 11.2 ps at FF (*run 04*), so
+  ``make liberty-check`` fails on the earliest clock-to-output of every output
+  interface. A hold check at the top against a block output must keep 20 ps
+  of margin, or time the block's netlist with its SPEF and ``msd_func.sdc``.
+* The mode SDC files keep a ``-reference_pin`` on a register clock pin inside the
+  block. They serve the block's netlist and SPEF, not a top that sees the abstract.
+* The model holds no on-chip variation. The top must derate its arcs by its own 5%,
+  and the SRAM paths inside carry a 10% derate that the model can't hold, so paths
+  through the SRAMs to a port are estimates.
+* The SRAM macros have typical-only timing views and a power figure from the
+  specification. Every SS and FF figure of a path through an SRAM, the histogram
+  loop below and the static drop in section 3 rest on them and are estimates.
+* The histogram read-modify-write loop is the tightest path of the block, at the
+  slack below. ``make loops`` times it and the metric loops of lanes 0 to 2 in one
+  session a corner, in the functional mode, and writes the worst path of each to
+  ``build/flow/reports/STAGE_loops.txt``. On the run 04 database the worst setup path
+  of the histogram loop runs from ``u_hist.stage2_select_macro[0]`` through 13
+  stages to the write data register of ``u_hist_ram1b``, which the final RTL no
+  longer has.
+* The GDS holds no SRAM layout. The top must merge the kit's SRAM layouts under the
+  referenced names before streaming out.
+
+The slack of each loop on the run 04 database is given below.
+
+.. table:: Loop slack (run 04)
+
+   ==========  ======  ==========  =========  ======
+   Loop        Corner  Setup (ps)  Hold (ps)  Stages
+   ==========  ======  ==========  =========  ======
+   hist rmw    SS      -2.1        26.4       13
+   lane0 acs   SS      44.9        34.5       20
+   lane1 acs   SS      33.1        30.4       21
+   lane2 acs   SS      36.6        32.4       19
+   hist rmw    FF      274.1       7.3        15
+   lane0 acs   FF      424.8       11.0       20
+   lane1 acs   FF      416.2       9.8        20
+   lane2 acs   FF      421.6       7.7        20
+   ==========  ======  ==========  =========  ======

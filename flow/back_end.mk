@@ -125,7 +125,8 @@ include flow/views.mk
 # that make -n only prints it.
 SIGNOFF_FAILED = $(FLOW_BUILD)/signoff_failed
 
-signoff: $(FLOW_BUILD)/$(FINAL_STAGE).gds $(FLOW_BUILD)/$(FINAL_STAGE).png
+# The views come first: sign-off compares the committed ones with them.
+signoff: $(FLOW_BUILD)/$(FINAL_STAGE).gds $(FLOW_BUILD)/$(FINAL_STAGE).png views
 	@rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/msd.toml -D final=$(FINAL_STAGE) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	$(if $(SIGNOFF_PROJECT_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_PROJECT_CHECKS) || touch $(SIGNOFF_FAILED))

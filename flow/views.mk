@@ -1,33 +1,87 @@
 # ==============================================================================
 # views.mk    Hand-off views of msd for the chip top
 # ==============================================================================
-# Included by flow/back_end.mk, whose variables it uses.
+# Included by flow/back_end.mk, whose variables it uses. On a database that
+# make must not rebuild, name it old:
+#   make views FLOW_BUILD=DIR FINAL_STAGE=8_finish -o DIR/8_finish.odb -o DIR/8_finish.gds
+
+.PHONY: views views-check views-commit liberty-check
+
+VIEWS_COMMITTED ?= views
+VIEW_RUN = FINAL_STAGE=$(FINAL_STAGE) VIEWS_DIR=$(VIEWS_DIR) $(RUN_OR) $(SCRIPTS)/views.tcl
 
 # ------------------------------------------------------------------------------
-# Hand-off views
+# Views
 # ------------------------------------------------------------------------------
-# One openroad session a corner, so that each model has its own corner's delays.
-VIEW_FILES = $(VIEWS_DIR)/msd.lef $(VIEWS_DIR)/msd_slow.lib $(VIEWS_DIR)/msd_fast.lib $(VIEWS_DIR)/msd.v \
-             $(VIEWS_DIR)/msd_slow.spef $(VIEWS_DIR)/msd_fast.spef $(VIEWS_DIR)/msd.sdc
+VIEW_FILES = $(VIEWS_DIR)/msd.gds $(VIEWS_DIR)/msd.lef \
+             $(VIEWS_DIR)/msd.v $(VIEWS_DIR)/msd_physical.v \
+             $(VIEWS_DIR)/msd_slow.lib $(VIEWS_DIR)/msd_fast.lib \
+             $(VIEWS_DIR)/msd_slow.spef $(VIEWS_DIR)/msd_fast.spef \
+             $(VIEWS_DIR)/msd_func.sdc $(VIEWS_DIR)/msd_shift.sdc
 views: $(VIEW_FILES)
+	python3 scripts/views_check.py --views $(VIEWS_DIR) --odb-def $(FLOW_BUILD)/$(FINAL_STAGE).def
 
 $(STAMPS)/views: $(FLOW_BUILD)/$(FINAL_STAGE).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_BUILD)/$(FINAL_STAGE)_slow.spef $(FLOW_BUILD)/$(FINAL_STAGE)_fast.spef \
 	    $(COMMON) $(SCRIPTS)/views.tcl -- $(FINAL_STAGE)
+
+# One openroad session a corner, so that each model has its own corner's
+# delays; the slow session writes the abstract and the netlists as well.
 $(VIEWS_DIR)/msd_%.lib: $(STAMPS)/views
 	@mkdir -p $(VIEWS_DIR) $(LOGS)
-	FINAL_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
-	    $(RUN_OR) $(SCRIPTS)/views.tcl 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
-# The slow session writes the abstract LEF as well.
-$(VIEWS_DIR)/msd.lef: $(VIEWS_DIR)/msd_slow.lib
-	@test -f $@
-$(VIEWS_DIR)/msd.v: $(STAMPS)/views
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_BUILD)/$(FINAL_STAGE).v $@
+	VIEW_CORNER=$* $(VIEW_RUN) 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
+	@test -s $@
+$(VIEWS_DIR)/msd.lef $(VIEWS_DIR)/msd.v $(VIEWS_DIR)/msd_physical.v: $(VIEWS_DIR)/msd_slow.lib
+	@test -s $@
+
+$(VIEWS_DIR)/msd_func.sdc $(VIEWS_DIR)/msd_shift.sdc: $(VIEWS_DIR)/msd_%.sdc: $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR) $(LOGS)
+	VIEW_MODE=$* $(VIEW_RUN) 2>&1 | tee $(LOGS)/views_sdc_$*.log > /dev/null
+	@test -s $@
+
 $(VIEWS_DIR)/msd_%.spef: $(STAMPS)/views
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_BUILD)/$(FINAL_STAGE)_$*.spef $@
-$(VIEWS_DIR)/msd.sdc: $(FLOW_SDC) $(STAMPS)/views
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_SDC) $@
 
+# The GDS is large: a hard link where the file system allows one.
+$(VIEWS_DIR)/msd.gds: $(FLOW_BUILD)/$(FINAL_STAGE).gds
+	@mkdir -p $(VIEWS_DIR)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+views-check:
+	python3 scripts/views_check.py --views $(VIEWS_DIR) --odb-def $(FLOW_BUILD)/$(FINAL_STAGE).def
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+# The built files carry their header already, so a plain copy keeps them equal.
+views-commit: $(VIEWS_DIR)/msd.lef $(VIEWS_DIR)/msd_slow.lib $(VIEWS_DIR)/msd_fast.lib
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
+
+# ------------------------------------------------------------------------------
+# Liberty check
+# ------------------------------------------------------------------------------
+# Each model, read alone as the top reads it (sta), against the block's own
+# timing of the same ports, one corner a session. LIBERTY_TOLERANCE_PS and
+# _PCT bound the largest difference.
+STA ?= sta
+LIBERTY_TOLERANCE_PS  ?= 5
+LIBERTY_TOLERANCE_PCT ?= 2
+LIBERTY_CHECK_DIR     ?= $(FLOW_BUILD)/liberty_check
+liberty-check: $(VIEWS_DIR)/msd_slow.lib $(VIEWS_DIR)/msd_fast.lib
+	@mkdir -p $(LIBERTY_CHECK_DIR) $(LOGS)
+	@rm -f $(LIBERTY_CHECK_DIR)/*.txt
+	@for corner in slow fast; do \
+	    CHECK_SIDE=block CHECK_CORNER=$$corner CHECK_DIR=$(LIBERTY_CHECK_DIR) FINAL_STAGE=$(FINAL_STAGE) THREADS=2 \
+	        $(RUN_OR) scripts/liberty_check.tcl > $(LOGS)/liberty_check_block_$$corner.log 2>&1 & \
+	    CHECK_SIDE=model CHECK_CORNER=$$corner CHECK_DIR=$(LIBERTY_CHECK_DIR) \
+	        CHECK_LIB=$(VIEWS_DIR)/msd_$$corner.lib \
+	        $(STA) -no_init -no_splash -exit scripts/liberty_check.tcl > $(LOGS)/liberty_check_model_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status -eq 0 ] || { tail -n 5 $(LOGS)/liberty_check_*.log; exit 1; }
+	VIEWS_DIR=$(VIEWS_DIR) LIBERTY_CHECK_DIR=$(LIBERTY_CHECK_DIR) bash tests/liberty_check_bad_lib.sh $(FLOW_BUILD)
+	python3 scripts/liberty_compare.py --dir $(LIBERTY_CHECK_DIR) \
+	    --tolerance-ps $(LIBERTY_TOLERANCE_PS) --tolerance-pct $(LIBERTY_TOLERANCE_PCT) \
+	    --out $(FLOW_BUILD)/reports/liberty_check.txt --rst $(FLOW_BUILD)/reports/liberty_check.rst

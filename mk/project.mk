@@ -37,8 +37,15 @@ early: $(FLOW_BUILD)/4_1_gpl.odb
 # ------------------------------------------------------------------------------
 # Loop report and the project's own checks
 # ------------------------------------------------------------------------------
+# One openroad session a corner, slow first; the fast one writes the table.
 loops: $(FLOW_BUILD)/$(FINAL_STAGE).odb
-	FINAL_STAGE=$(FINAL_STAGE) $(RUN_OR) $(SCRIPTS)/loops.tcl 2>&1 | tee $(LOGS)/$(FINAL_STAGE)_loops.log | tail -n 6
+	@mkdir -p $(LOGS)
+	@rm -f $(FLOW_BUILD)/reports/$(FINAL_STAGE)_loops*
+	for corner in slow fast; do \
+	    LOOP_CORNER=$$corner FINAL_STAGE=$(FINAL_STAGE) $(RUN_OR) $(SCRIPTS)/loops.tcl \
+	        > $(LOGS)/$(FINAL_STAGE)_loops_$$corner.log 2>&1 || { tail -n 5 $(LOGS)/$(FINAL_STAGE)_loops_$$corner.log; exit 1; }; \
+	done
+	cat $(FLOW_BUILD)/reports/$(FINAL_STAGE)_loops.txt
 
 own-checks:
 	python3 scripts/scan_shift.py

@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# liberty_compare.py    Liberty model against the block's port timing
+# ==============================================================================
+import argparse
+import sys
+from pathlib import Path
+
+INTERFACES = [("samples", "smp_"), ("defect list", "dl_"), ("pass-through", "pt_"),
+              ("register port", "rp_"), ("scan", "scan_")]
+# Earliest output arrival is a hold figure: the smaller value is the worse.
+EARLIEST = {"clock_to_output_min"}
+
+
+def read_figures(path):
+    figures = {}
+    for line in path.read_text().splitlines():
+        port, quantity, value = line.split()
+        figures[(port, quantity)] = None if value == "none" else float(value)
+    return figures
+
+
+def interface_of(port):
+    for name, prefix in INTERFACES:
+        if port.startswith(prefix):
+            return name
+    return None
+
+
+def worst(values, quantity):
+    values = [value for value in values if value is not None]
+    if not values:
+        return None
+    return min(values) if quantity in EARLIEST else max(values)
+
+
+def write_rst(path, rows):
+    header = ("Interface", "Corner", "Quantity", "Liberty (ps)", "Block (ps)", "Diff (ps)")
+    widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+    lines = [rule, "   " + "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("   " + "  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--corners", default="slow,fast")
+    parser.add_argument("--tolerance-ps", type=float, default=5.0)
+    parser.add_argument("--tolerance-pct", type=float, default=2.0)
+    parser.add_argument("--out")
+    parser.add_argument("--rst", help="the table again, as reStructuredText for the integration notes")
+    args = parser.parse_args()
+    folder = Path(args.dir)
+
+    lines = []
+    rows = []
+    failures = []
+    largest = (0.0, None)
+    header = f"{'interface':<14} {'corner':<6} {'quantity':<20} {'liberty_ps':>10} {'block_ps':>10} {'diff_ps':>8}  worst port"
+    lines.append(header)
+    for corner in args.corners.split(","):
+        block = read_figures(folder / f"block_{corner}.txt")
+        model = read_figures(folder / f"model_{corner}.txt")
+        groups = {}
+        for (port, quantity), value in block.items():
+            groups.setdefault((interface_of(port), quantity), []).append(port)
+        for name, _ in INTERFACES:
+            for quantity in ("setup", "hold", "clock_to_output_max", "clock_to_output_min"):
+                ports = groups.get((name, quantity))
+                if not ports:
+                    continue
+                block_values = [block[(port, quantity)] for port in ports]
+                model_values = [model.get((port, quantity)) for port in ports]
+                diff, diff_port = 0.0, ""
+                misses = []
+                for port, block_value, model_value in zip(ports, block_values, model_values):
+                    if block_value is None and model_value is None:
+                        continue
+                    if block_value is None or model_value is None:
+                        misses.append((float("inf"), port, "only one side has a path"))
+                        continue
+                    difference = model_value - block_value
+                    bound = max(args.tolerance_ps, abs(block_value) * args.tolerance_pct / 100)
+                    if abs(difference) > bound:
+                        misses.append((abs(difference), port,
+                                       f"liberty {model_value:.1f} block {block_value:.1f} ps"))
+                    if abs(difference) >= abs(diff):
+                        diff, diff_port = difference, port
+                    if abs(difference) > abs(largest[0]):
+                        largest = (difference, f"{port} {quantity} {corner}")
+                if misses:
+                    _, port, text = max(misses)
+                    failures.append(f"{name} {quantity} {corner}: {len(misses)} of {len(ports)} ports"
+                                    f" over the tolerance, worst {port} ({text})")
+                model_worst = worst(model_values, quantity)
+                block_worst = worst(block_values, quantity)
+                text = [f"{value:10.1f}" if value is not None else f"{'none':>10}"
+                        for value in (model_worst, block_worst)]
+                lines.append(f"{name:<14} {corner:<6} {quantity:<20} {text[0]} {text[1]} {diff:8.1f}  {diff_port}")
+                rows.append((name, corner, quantity.replace("_", " "), text[0].strip(), text[1].strip(),
+                             f"{diff:.1f}"))
+
+    if len(lines) == 1:
+        failures.append("no port figures to compare")
+    lines.append("")
+    lines.append(f"largest difference {largest[0]:.1f} ps ({largest[1]}); tolerance"
+                 f" {args.tolerance_ps:g} ps or {args.tolerance_pct:g}% of the block's figure")
+    for failure in failures:
+        lines.append(f"FAIL {failure}")
+    lines.append("liberty_check: " + ("FAIL" if failures else "PASS"))
+    text = "\n".join(lines)
+    print(text)
+    if args.rst:
+        write_rst(args.rst, rows)
+    if args.out:
+        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.out).write_text(text + "\n")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
