@@ -134,3 +134,39 @@ the plan is listed with the change that it caused.
      - medium
      - Samples are ignored from END_SCAN until the next START, and START is refused from FLUSH until the end-of-list word has transferred.
      - ``test=regport``
+
+4 Closure findings
+==================
+
+The first full sign-off run and the bench left four findings on the design and the
+flow. Each is listed with what now covers it.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The dispatcher's entry queue of 16 entries has no guard, so a run of tracks of a few words each, arriving faster than the lanes drain them, overflows it.
+     - high
+     - A block that arrives while more than 12 entries are held is queued as discarded, counted in DISCARDED_BLOCKS and sets DISPATCH_QUEUE_FULL; discarded one-block tracks share an entry (Specification section 4.4). A long unbroken run of one-word tracks at the full bus rate can still outrun the bank turnover, and stays open.
+     - ``test=short_tracks``; model tests of the queue (one expected failure for the open case)
+   * - C2
+     - The workload's input rate (3.003) is measured before the store overflows, so it shows burst acceptance and not the rate that the block sustains.
+     - medium
+     - A run holds a beat on every cycle well past the store's slack and prints ``FIGURE stream_rate``. It measures 2.801 new samples per cycle against the interface's 3 and the plan's 2.842, because every block carries a 64-sample overlap and each discarded block leaves the lanes idle for about 100 cycles. The shortfall against the plan stays open (``stream_rate`` in the pending list).
+     - ``test=stream``; ``scripts/project_checks.py``
+   * - C3
+     - The requirements' 48,000 placed cells is an estimate; the netlist at three lanes is 2.3 times larger, and nothing caught growth during closure.
+     - low
+     - The measured size (111,547 synthesized, 123,350 placed cells) is the planned size, with a band of 10% (Specification section 10.1).
+     - ``scripts/project_checks.py`` (placed standard cells)
+   * - C4
+     - Detailed routing at 14 threads peaked at 41.7 GB of the machine's 48 GB, so a run killed for memory would lose hours.
+     - medium
+     - Detailed routing is pinned at 12 threads and its peak memory is logged into the route summary; nothing large runs beside it.
+     - ``build/flow/reports/7_droute_summary.txt`` of run 06

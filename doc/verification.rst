@@ -111,19 +111,19 @@ READY, so its histogram cannot be read; the histograms of tracks 94 to 97 are re
 3 Coverage and mutants
 ======================
 
-``make function`` (``signoff run --only lock,design,bench,coverage``) gives 98.0% of
-lines and 95.9% of branches. The first ``signoff run --only mutants`` passed both bars
-with seven survivors. Four of them fail a test added for them (a region start above
-position 65,536, the core reset released one cycle early, a short last block's word
-count, span merging across a block boundary), and ``make mutants`` now leaves three
+``make function`` (``signoff run --only lock,design,bench,coverage``) gives 98.3% of
+lines and 96.0% of branches on the RTL of the closure run. The first
+``signoff run --only mutants`` passed both bars with seven survivors. Four of them fail
+a test added for them (a region start above position 65,536, the core reset released
+one cycle early, a short last block's word count, span merging across a block
+boundary). The third, a survivor row bit at the start of a block, went with the
+constant row bits that the RTL no longer holds. ``make mutants`` now leaves two
 survivors, none of which can change any output:
 
 * the reset of the histogram readout's response flag, which the register file's own
   reset masks in the same cycle;
 * a lane's clock-gate enable held at 1, which only adds clock edges while every
-  valid bit is 0;
-* a survivor row bit at the start of a block, which reaches bit 31 only at step 21,
-  before the first decided bit.
+  valid bit is 0.
 
 4 Unit tests
 ============
