@@ -60,6 +60,10 @@ global_route -start_incremental
 # A chain end further than 30 ps from its clock's mean arrival (two thirds of
 # sign-off's 5% of the period) swaps with a member among the next 40.
 reorder_chain_ends 30 40 $report_dir/${output}_scan_ends.txt
+
+# The extracted wires slow some nets past the slew limit that the estimates
+# kept, such as chain tails that also drive an output buffer.
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
