@@ -168,5 +168,5 @@ flow. Each is listed with what now covers it.
    * - C4
      - Detailed routing at 14 threads peaked at 41.7 GB of the machine's 48 GB, so a run killed for memory would lose hours.
      - medium
-     - Detailed routing is pinned at 12 threads and its peak memory is logged into the route summary; nothing large runs beside it.
-     - ``build/flow/reports/7_droute_summary.txt`` of run 06
+     - Detailed routing is pinned at 12 threads and its peak memory is logged into the route summary. Run 06 peaked at 41.3 GB (42.3 GB resident), no lower than at 14 threads, so the thread count is not the lever, and the ECO's route of a few hundred nets grows to the same size. A CI run started beside the ECO's route had it killed for memory, so nothing else may run beside either route. The margin to the machine stays open.
+     - ``build/flow/reports/7_droute_summary.txt`` of run 06; run 06 record

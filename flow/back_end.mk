@@ -8,8 +8,9 @@
 
 # Stage whose database goes to GDS, views and sign-off: the ECO's
 FINAL_STAGE ?= 9_eco_final
-# Detailed route threads, pinned so that a route repeats exactly. Memory
-# grows with them: 14 peaked at 41.7 GB of the machine's 48.
+# Detailed route threads, pinned so that a route repeats exactly. The route
+# peaks near 42 GB of the machine's 48 at 12 threads as at 14, and so does the
+# ECO's route: run nothing large beside either.
 ROUTE_THREADS ?= 12
 # Extra arguments of the sign-off run, such as --record
 SIGNOFF_ARGS ?=
