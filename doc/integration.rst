@@ -16,9 +16,9 @@ the register port clock ``rp_clk`` (5 ns), and has one supply pair, ``VDD`` and
 the block by its Liberty model and stitches its scan chains into the chip's test
 access.
 
-The figures marked *run 04* in this document come from the routed database of run 04 on the
-earlier outline (254.016 x 160.380 um), before the ECO. The make targets named in
-each table print them again from the final database, which replaces them.
+The figures in this document come from the routed database of run 06 (the finish
+stage, ``build/flow/8_finish.odb``) unless a table names another run. The make targets
+named in each table print them again from the final database.
 
 2 Outline and pins
 ==================
@@ -75,7 +75,7 @@ writable bit above bit 25. The top may tie them or leave them driven.
 The block's grid has straps on M5 to M9. ``VDD`` and ``VSS`` are pins on M9 only
 (``USE POWER`` and ``USE GROUND``), as vertical stripes 1.6 um wide at a pitch of
 21.6 um that run from 1.07 um above the south edge to 1.07 um below the north edge.
-The abstract lists 12 stripes of each (*run 04*, ``VSS`` first at x = 2.28 um and
+The abstract lists 12 stripes of each (run 06, ``VSS`` first at x = 2.28 um and
 ``VDD`` at x = 4.28 um).
 
 The top connects at M9 only. Its vertical M9 straps must lie on the block's stripes,
@@ -108,15 +108,15 @@ the Liberty model's ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising
 and falling edges, no derate), and the mean is the mean arrival at the registers
 that the port budgets count from.
 
-.. table:: Clock insertion delay (run 04)
+.. table:: Clock insertion delay (run 06)
 
    ========  ======  ========  ========  =========
    Clock     Corner  Min (ps)  Max (ps)  Mean (ps)
    ========  ======  ========  ========  =========
-   clk       SS      258       390       300
-   clk       FF      164       241       191
-   rp_clk    SS      62        76        67
-   rp_clk    FF      39        45        41
+   clk       SS      246       324       294
+   clk       FF      158       214       188
+   rp_clk    SS      79        85        82
+   rp_clk    FF      49        53        51
    ========  ======  ========  ========  =========
 
 The top must treat each clock pin as a sink whose insertion delay is the block's
@@ -221,15 +221,16 @@ length inverts what it shifts.
    ======  ========  =======================================================
    Chain   Clock     Flops
    ======  ========  =======================================================
-   0-14    clk       1,347 or 1,348 each, balanced to one flop
-   15      rp_clk    126
+   0-14    clk       1,351 or 1,352 each, balanced to one flop
+   15      rp_clk    125
    ======  ========  =======================================================
 
 The scan stitch of the flow (``flow/scripts/scan_stitch.tcl``) writes each chain's
-length and its first and last flop to ``build/flow/reports/scan_chains.txt``. The ECO
-stage may then swap the end of a chain with a nearby member of the same chain
-(``flow/scripts/scan_reorder.tcl``), so the final order is the one in the netlist
-``msd.v``. No chain begins or ends on
+length and its first and last flop to ``build/flow/reports/scan_chains.txt``, and run
+06's final database keeps that order. The ECO stage, when it completes, may swap the
+end of a chain with a nearby member of the same chain
+(``flow/scripts/scan_reorder.tcl``), so the final order is always the one in the
+netlist ``msd.v``. No chain begins or ends on
 an SRAM wrapper's register or ends on a synchronizer's first stage. The clock gates
 take their test enable from ``scan_en``.
 
@@ -287,51 +288,54 @@ The table below gives the worst port of each interface, and the difference is th
 largest one over the interface's ports. The check fails when a difference exceeds
 5 ps or 2% of the block's figure, and ``tests/liberty_check_bad_lib.sh`` shows that it
 fails on a model with one arc 40 ps longer. Setup, hold and the latest
-clock-to-output agree within 0.3 ps at both corners. The earliest clock-to-output
-misses by up to 19.8 ps (section 12), so the check fails. ``make liberty-check``
+clock-to-output agree within 0.3 ps at both corners for the worst port of each
+interface. The earliest clock-to-output misses by up to 18.8 ps (``scan_out[5]`` at
+SS, section 12), and the setup of ``smp_valid`` at SS by 40 ps on the safe side (the
+model asks 40 ps more than the block needs), so the
+check fails. ``make liberty-check``
 prints the table below again into ``build/flow/reports/liberty_check.rst``.
 
-.. table:: Liberty check (run 04)
+.. table:: Liberty check (run 06)
 
    =============  ======  ===================  ============  ==========  =========
    Interface      Corner  Quantity             Liberty (ps)  Block (ps)  Diff (ps)
    =============  ======  ===================  ============  ==========  =========
-   samples        slow    setup                -141.2        -141.2      0.0
-   samples        slow    hold                 200.9         200.9       0.0
-   defect list    slow    setup                10.6          10.6        0.0
-   defect list    slow    hold                 212.4         212.4       0.0
-   defect list    slow    clock to output max  556.3         556.5       -0.2
-   defect list    slow    clock to output min  414.7         398.1       18.0
-   pass-through   slow    setup                -119.9        -119.9      0.0
-   pass-through   slow    hold                 193.7         193.7       0.0
-   pass-through   slow    clock to output max  426.6         426.8       -0.3
-   pass-through   slow    clock to output min  395.3         380.0       16.3
-   register port  slow    setup                46.1          46.1        0.0
-   register port  slow    hold                 18.5          18.5        0.0
-   register port  slow    clock to output max  285.4         285.6       -0.3
-   register port  slow    clock to output min  187.2         175.5       11.9
-   scan           slow    setup                131.7         131.7       0.0
-   scan           slow    hold                 256.8         256.8       0.0
-   scan           slow    clock to output max  544.0         544.2       -0.2
-   scan           slow    clock to output min  216.3         208.6       19.8
-   samples        fast    setup                -114.7        -114.7      0.0
-   samples        fast    hold                 148.1         148.1       0.0
-   defect list    fast    setup                -24.2         -24.2       0.0
-   defect list    fast    hold                 142.2         142.2       0.0
-   defect list    fast    clock to output max  308.1         308.3       -0.2
-   defect list    fast    clock to output min  251.8         242.7       9.9
-   pass-through   fast    setup                -107.4        -107.4      0.0
-   pass-through   fast    hold                 146.3         146.3       0.0
-   pass-through   fast    clock to output max  257.3         257.5       -0.3
-   pass-through   fast    clock to output min  240.0         232.0       9.0
-   register port  fast    setup                15.4          15.4        0.0
-   register port  fast    hold                 19.7          19.7        0.0
-   register port  fast    clock to output max  149.6         149.7       -0.2
-   register port  fast    clock to output min  102.9         97.6        5.4
-   scan           fast    setup                84.3          84.3        0.0
-   scan           fast    hold                 163.6         163.6       0.0
-   scan           fast    clock to output max  323.9         324.1       -0.2
-   scan           fast    clock to output min  118.4         114.9       11.2
+   samples        slow    setup                -87.1         -87.1       0.0
+   samples        slow    hold                 167.0         167.0       0.0
+   defect list    slow    setup                0.0           0.0         0.0
+   defect list    slow    hold                 156.1         156.1       0.0
+   defect list    slow    clock to output max  571.2         571.3       -0.2
+   defect list    slow    clock to output min  422.0         404.4       18.2
+   pass-through   slow    setup                -65.0         -65.0       0.0
+   pass-through   slow    hold                 146.7         146.7       0.0
+   pass-through   slow    clock to output max  416.4         416.6       -0.3
+   pass-through   slow    clock to output min  397.1         382.4       15.6
+   register port  slow    setup                80.0          80.0        0.0
+   register port  slow    hold                 -18.8         -18.8       0.0
+   register port  slow    clock to output max  278.0         278.2       -0.2
+   register port  slow    clock to output min  205.4         195.7       13.3
+   scan           slow    setup                119.9         119.9       0.0
+   scan           slow    hold                 168.0         168.0       0.0
+   scan           slow    clock to output max  605.7         605.9       -0.2
+   scan           slow    clock to output min  232.0         225.5       18.8
+   samples        fast    setup                -90.0         -90.0       0.0
+   samples        fast    hold                 128.1         128.1       0.0
+   defect list    fast    setup                -18.6         -18.6       0.0
+   defect list    fast    hold                 123.5         123.5       0.0
+   defect list    fast    clock to output max  304.7         304.9       -0.2
+   defect list    fast    clock to output min  257.5         247.6       10.4
+   pass-through   fast    setup                -83.5         -83.5       0.0
+   pass-through   fast    hold                 122.0         122.0       -0.0
+   pass-through   fast    clock to output max  250.6         250.8       -0.3
+   pass-through   fast    clock to output min  239.1         231.4       8.5
+   register port  fast    setup                27.6          27.6        0.0
+   register port  fast    hold                 5.9           5.9         0.0
+   register port  fast    clock to output max  145.3         145.5       -0.2
+   register port  fast    clock to output min  113.7         109.3       6.2
+   scan           fast    setup                74.0          74.0        0.0
+   scan           fast    hold                 126.8         126.8       0.0
+   scan           fast    clock to output max  358.8         359.0       -0.2
+   scan           fast    clock to output min  127.7         124.5       10.4
    =============  ======  ===================  ============  ==========  =========
 
 12 Weak points and open items
@@ -341,7 +345,7 @@ The items below are known and open at hand-off.
 
 * The model's clock-to-output has one value for each edge, from the latest path.
   The block's own early analysis takes the cells' smaller pin capacitances, and its
-  earliest output comes up to 19.8 ps sooner at SS and 11.2 ps at FF (*run 04*), so
+  earliest output comes up to 18.8 ps sooner at SS and 10.4 ps at FF (run 06), so
   ``make liberty-check`` fails on the earliest clock-to-output of every output
   interface. A hold check at the top against a block output must keep 20 ps
   of margin, or time the block's netlist with its SPEF and ``msd_func.sdc``.
@@ -356,26 +360,31 @@ The items below are known and open at hand-off.
 * The histogram read-modify-write loop is the tightest path of the block, at the
   slack below. ``make loops`` times it and the metric loops of lanes 0 to 2 in one
   session a corner, in the functional mode, and writes the worst path of each to
-  ``build/flow/reports/STAGE_loops.txt``. On the run 04 database the worst setup path
-  of the histogram loop runs from ``u_hist.stage2_select_macro[0]`` through 13
-  stages to the write data register of ``u_hist_ram1b``, which the final RTL no
-  longer has.
+  ``build/flow/reports/STAGE_loops.txt``. In run 06 the worst setup path of the
+  histogram loop runs from ``u_hist.stage2_select_macro[1]`` through 16 stages to
+  ``u_hist.stage3_sum[9]`` at +11.1 ps (SS), against -2.1 ps to a wrapper's write
+  data register in run 04.
+* Six pins of the final database exceed the 320 ps slew limit, up to 421 ps, on the
+  tails of scan chains 0 to 2, whose outputs drive both a defect list port buffer
+  and a scan output buffer. The ECO stage that buffers them stopped in its route on
+  a scan input without an access point, so the hand-off is the finish stage's
+  database, not the ECO's.
 * The GDS holds no SRAM layout. The top must merge the kit's SRAM layouts under the
   referenced names before streaming out.
 
-The slack of each loop on the run 04 database is given below.
+The slack of each loop on the final database of run 06 is given below.
 
-.. table:: Loop slack (run 04)
+.. table:: Loop slack (run 06)
 
    ==========  ======  ==========  =========  ======
    Loop        Corner  Setup (ps)  Hold (ps)  Stages
    ==========  ======  ==========  =========  ======
-   hist rmw    SS      -2.1        26.4       13
-   lane0 acs   SS      44.9        34.5       20
-   lane1 acs   SS      33.1        30.4       21
-   lane2 acs   SS      36.6        32.4       19
-   hist rmw    FF      274.1       7.3        15
-   lane0 acs   FF      424.8       11.0       20
-   lane1 acs   FF      416.2       9.8        20
-   lane2 acs   FF      421.6       7.7        20
+   hist rmw    SS      11.1        22.2       16
+   lane0 acs   SS      68.2        34.1       18
+   lane1 acs   SS      53.5        32.5       20
+   lane2 acs   SS      61.5        34.1       18
+   hist rmw    FF      245.0       2.9        17
+   lane0 acs   FF      418.0       10.2       21
+   lane1 acs   FF      417.8       10.1       20
+   lane2 acs   FF      429.9       11.7       20
    ==========  ======  ==========  =========  ======

@@ -527,7 +527,23 @@ skew.
    ==========================  ===========================================  ==========
 
 The valid bit of a histogram entry is looked up one cycle ahead of the SRAM data, so
-it is not in the histogram loop.
+it is not in the histogram loop. The loop ends at ``stage3_sum`` alone, and the four
+histogram wrappers take their write data, address and enable from the stage-3
+registers.
+
+.. table:: Loop slack on the final database (run 06, extracted, ``make loops``)
+
+   ==========  ==============  ==============  =============  =============
+   Loop        Setup SS (ps)   Setup FF (ps)   Hold SS (ps)   Hold FF (ps)
+   ==========  ==============  ==============  =============  =============
+   Lane 0      +68.2           +418.0          +34.1          +10.2
+   Lane 1      +53.5           +417.8          +32.5          +10.1
+   Lane 2      +61.5           +429.9          +34.1          +11.7
+   Histogram   +11.1           +245.0          +22.2          +2.9
+   ==========  ==============  ==============  =============  =============
+
+Every lane meets the core clock, and so does the histogram loop. The histogram
+figures rest on the SRAMs' typical-only views and are estimates.
 
 10 Floorplan and power
 ======================
