@@ -29,10 +29,26 @@ decided something.
    04   detailed route           -          -           -          -         0      -        04
    04   finish, extracted        -2.1       -0.002      -7.8       -         -      -        04
    05   sign-off, extracted      -2.1       -0.002      -5.3       -         0      123,350  05
+   06t  trial placement         -107.1     -11.6       -20.7      -         -      -        06
+   06r  trial rtl check          -          -           -          -         -      -        06
+   06   synthesis                -          -           -          -         -      112,703  06
+   06   placement                -55.8      -4.2        -20.7      -         -      -        06
+   06   clock tree               +0.6       0           -0.1       -         -      -        06
+   06   global route             -3.0       -0.023      +9.7       0         -      -        06
+   06   detailed route           -          -           -          -         0      -        06
+   06   finish, extracted        +11.1      0           +2.9       -         -      125,453  06
+   06   ECO, first               stopped    -           -          -         -      -        06
+   06   ECO, second              killed     -           -          -         -      -        06
+   06   ECO, third               failed     -           -          -         -      -        06
+   06   sign-off, extracted      +11.1      0           +2.9       -         0      125,453  06
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
 scan enables bounded by the shift period (``make finish``, 8 threads to global
 route, 14 from detailed routing on). Run 05 is the sign-off command on run 04's
 layout; its hold figure is the worst over both modes and all corners, and its DRC
-column counts the judged markers of the kit's deck.
+column counts the judged markers of the kit's deck. Run 06t placed run 04's netlist
+in the corrected outline with the tie and scan-end fixes, and was stopped at the clock
+tree once the closure run could start. Run 06r is ``signoff run --only rtl`` on the
+floorplan netlist of run 06. Run 06 is the closure run, ``make signoff`` from an empty
+flow folder, with its ECO and sign-off.

@@ -94,3 +94,19 @@ reason = "test_mode bypasses the reset synchronisers with the raw reset ports, w
 what   = "unread_input"
 names  = ["rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
 reason = "no register has a writable bit above bit 25 (the paddings are the widest at 26 bits), so synthesis removes these bits' input flops"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make views writes them from the final database, make views-commit copies them.
+[[rebuilt]]
+committed = "views/msd.lef"
+built     = "build/flow/views/msd.lef"
+
+[[rebuilt]]
+committed = "views/msd_slow.lib"
+built     = "build/flow/views/msd_slow.lib"
+
+[[rebuilt]]
+committed = "views/msd_fast.lib"
+built     = "build/flow/views/msd_fast.lib"
