@@ -174,6 +174,9 @@ The design is flat, so there is no hierarchy to time across.
 * The reference model estimates when dispatch queue entries leave, so it is not
   cycle exact for the queue guard: DISCARDED_BLOCKS and LOST_WORDS of
   ``test=short_tracks`` are bounded, not compared exactly.
+* The X check (``scripts/xcheck.py``) simulates the synthesized netlist only. Icarus
+  does not read the named assignment pattern of a struct in ``msd_decoder.sv``, so
+  the RTL is not checked for unknown outputs after reset.
 * A long unbroken run of one-word tracks at the full bus rate can still outrun the
   bank turnover and overflow the dispatch queue (specification section 4.4). The
   model test for it is kept as an expected failure, and no bench run drives it.
