@@ -57,8 +57,8 @@ number of all of them in ``smp_wedge``, and in ``smp_sync`` the start of a new t
 at sample 0. The bus has no back-pressure. Beats are taken only in the SCANNING
 state, and ``smp_wedge`` and ``smp_sync`` are ignored when ``smp_valid`` is low. The
 bus may carry a beat every cycle. The lanes sustain ``LANES * L / (L + 64)`` samples
-per cycle (2.84 at three lanes), and the store absorbs bursts at the full rate
-within its 16 words of slack. Beyond that, words are lost as the Specification,
+per cycle (2.82 at three lanes), and the store absorbs bursts at the full rate
+within its spare block. Beyond that, words are lost as the Specification,
 section "Store overflow", describes.
 
 3 Defect list

@@ -204,9 +204,9 @@ a 64-bit tag. The last word of a track can hold fewer samples.
 ----------
 
 Each track is cut into blocks of ``L`` new samples, ``W = L/32`` words. ``L`` is the
-largest multiple of 32 for which ``LANES * W + 19 <= 128``, so that the store holds
-``LANES`` blocks in flight, their shared overlap words, the word being filled and 16
-words of slack.
+largest multiple of 32 for which ``(LANES + 1) * W + 3 <= 128``, so that the store
+holds ``LANES`` blocks in flight, one further complete block, their shared overlap
+words and the word being filled.
 
 .. table:: Block length by lane count
 
@@ -214,10 +214,10 @@ words of slack.
    LANES  L      W     Stream rate (samples     At 1.125 GHz
                        per cycle)
    =====  =====  ====  =======================  ==========================
-   3      1152   36    2.84                     3.20 GS/s
-   4      864    27    3.72                     4.19 GS/s
-   5      672    21    4.57                     5.14 GS/s
-   6      576    18    5.40                     6.08 GS/s
+   3      992    31    2.82                     3.17 GS/s
+   4      800    25    3.70                     4.17 GS/s
+   5      640    20    4.55                     5.11 GS/s
+   6      544    17    5.37                     6.04 GS/s
    =====  =====  ====  =======================  ==========================
 
 Block ``b`` of a track holds the new samples at positions ``b*L`` to ``(b+1)*L - 1``,
@@ -233,7 +233,11 @@ can hold one further block while it processes one, and fetches the next block's
 first word during its current tail, so a lane that always has a block processes one
 sample per cycle without a gap. A lane has a block whenever the store holds a
 backlog of complete blocks, which is the case while the bus runs faster than the
-lanes. At the start of a track, lanes that have finished the previous track wait
+lanes. The store is released in slot order, so while the oldest lane reads its tail
+word, the words that the next lane has already processed are still held. The spare
+block in the store sizing is what keeps a complete block waiting at that point, so
+that a block discarded at overflow (section 4.6) does not leave the lanes without
+one. At the start of a track, lanes that have finished the previous track wait
 until the first block of the new track is complete, up to ``L / LANES`` cycles at
 the full bus rate. Over a track of millions of samples this costs well under 0.1%
 of the lane rate.

@@ -94,18 +94,17 @@ In ``signoff run signoff/msd.toml --only design,bench`` every run passes, in abo
 The stream rate is judged against the plan by the project checks
 (``scripts/project_checks.py``), which read the figure from the sign-off's bench log,
 because a failing bench run would also stop coverage, mutants and the gate
-simulations that are built on the bench. The check fails, and the miss stands in
-``signoff/pending`` under ``stream_rate``. The run measures 2.801 samples per cycle
-against at least 2.814 (the plan's 2.842 less 1%). The lanes are busy for 98.3% of
-the window. A trace of the run shows no stall in the dispatcher, the lane feed or
-the store: after each block discarded at overflow (one in 15 blocks, every 5,760
-cycles) no complete block exists for 64 to 128 cycles a lane. The store sizing of
-specification section 4.4 (``LANES * W + 19 <= 128`` words) leaves less than one
-whole block of backlog, because slots are freed in order from the oldest hold. In a
-bench trial, a sizing of ``(LANES + 1) * W + 3 <= 128`` (31 words a block at three
-lanes) kept the lanes busy for the whole window and gave 2.8232 against its plan of
-2.8182, with every other run passing. It changes the specification and the RTL, so
-it waits for the next freeze.
+simulations that are built on the bench. Under the first store sizing of
+specification section 4.4 (``LANES * W + 19 <= 128`` words, 36 words a block) the run
+measured 2.801 samples per cycle against at least 2.814 (that plan's 2.842 less 1%),
+and the lanes were busy for 98.3% of the window. A trace of the run showed no stall
+in the dispatcher, the lane feed or the store: after each block discarded at
+overflow (one in 15 blocks, every 5,760 cycles) no complete block existed for 64 to
+128 cycles a lane, because slots are freed in order from the oldest hold and that
+sizing leaves less than one whole block of backlog. The sizing is now
+``(LANES + 1) * W + 3 <= 128`` (31 words a block at three lanes), which keeps one
+spare block in the store. ``make bench`` on that RTL gives 2.8232 against its plan of
+2.8182, with every run passing; the figure of the closure run is in the README.
 
 In ``test=short_tracks`` the store overflows during the run of short tracks (26 lost
 words, 74 blocks discarded), because blocks queued as discarded keep their words in

@@ -572,9 +572,10 @@ def case_overflow(lanes):
     L = case.block_samples
 
     # At the full bus rate the store gains lanes - sustained samples a cycle;
-    # the track runs long enough to gain 40 words beyond that.
+    # the track runs long enough to gain 24 words beyond the spare slots.
     sustained = lanes * L / (L + 64)
-    gained = 40 * 32
+    spare = 128 - 3 - lanes * (L // 32)
+    gained = (spare + 24) * 32
     blocks = -(-int(lanes * gained / (lanes - sustained)) // L)
     length = case.align(blocks * L + 300)
     t0 = case.add_track(TrackPlan(TrackChannel(length, seed, ("uniform", 3), noise_seed=600),

@@ -4,7 +4,7 @@
 
 module msd_lane #(
   parameter int LANES         = 4,
-  parameter int WORDS         = (128 - 19) / LANES,
+  parameter int WORDS         = (128 - 3) / (LANES + 1),
   parameter int OFFSET_WIDTH  = $clog2(32 * WORDS)
 ) (
   input  logic                    clk,

@@ -7,10 +7,11 @@ package msd_pkg;
   // ----------------------------------------------------------------------------
   // Block size
   // ----------------------------------------------------------------------------
-  // The store keeps LANES blocks, their overlap words, the word being filled
-  // and 16 words of slack in 128 slots.
+  // The store keeps LANES blocks in flight and one more complete block, their
+  // overlap words and the word being filled in 128 slots. The spare block
+  // covers the gap that a discarded block leaves in a full-rate stream.
   function automatic int block_words(input int lanes);
-    return (128 - 19) / lanes;
+    return (128 - 3) / (lanes + 1);
   endfunction
 
   function automatic int block_samples(input int lanes);

@@ -1625,7 +1625,7 @@ module msd_tb;
     lanes = int'(capability[7:0]);
     if (capability[31:16] !== CAPABILITY_TAG || lanes < 3 || lanes > 6
         || block_len_words != block_words(lanes)) begin
-      fail($sformatf("CAPABILITY 0x%08h: expected 0x%04h in 31:16, LANES 3 to 6 and W = 109 / LANES",
+      fail($sformatf("CAPABILITY 0x%08h: expected 0x%04h in 31:16, LANES 3 to 6 and W = 125 / (LANES + 1)",
                      capability, CAPABILITY_TAG));
       finish_run();
     end

@@ -86,10 +86,10 @@ package msd_tb_pkg;
   // Helpers
   // ==========================================================================
 
-  // Largest block for which LANES blocks, their overlap, one open word and
-  // 16 words of slack fit in the 128-word store.
+  // Largest block for which LANES blocks in flight, one spare block, their
+  // overlap and one open word fit in the 128-word store.
   function automatic int block_words(input int lanes);
-    return (128 - 19) / lanes;
+    return (128 - 3) / (lanes + 1);
   endfunction
 
   // Samples per cycle that the lanes sustain, one overlap word each side of

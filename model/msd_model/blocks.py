@@ -10,7 +10,7 @@ STORE_WORDS = 128
 
 
 def block_size(lanes):
-    words = (STORE_WORDS - 19) // lanes
+    words = (STORE_WORDS - 3) // (lanes + 1)
     return words, WORD_SAMPLES * words
 
 

@@ -17,7 +17,7 @@ def make_input(wedges_by_beat, lanes=4):
 
 def test_block_sizes():
     assert [block_size(lanes) for lanes in (3, 4, 5, 6)] == \
-        [(36, 1152), (27, 864), (21, 672), (18, 576)]
+        [(31, 992), (25, 800), (20, 640), (17, 544)]
 
 
 def test_word_round_trip():
@@ -68,15 +68,15 @@ def test_change_on_word_boundary_is_carried_by_wedge_field():
 def test_blocks_with_lost_words():
     blocks = cut_blocks(100, 4)
     assert [(b.first_word, b.end_word, b.warmup, b.tail) for b in blocks] == \
-        [(0, 27, False, True), (27, 54, True, True), (54, 81, True, True),
-         (81, 100, True, False)]
+        [(0, 25, False, True), (25, 50, True, True), (50, 75, True, True),
+         (75, 100, True, False)]
 
-    blocks = cut_blocks(100, 4, lost={27})
+    blocks = cut_blocks(100, 4, lost={25})
     assert [b.discarded for b in blocks] == [False, True, False, False]
     assert blocks[0].tail is False
     assert blocks[2].warmup is True
 
-    blocks = cut_blocks(100, 4, lost={53})
+    blocks = cut_blocks(100, 4, lost={49})
     assert [b.discarded for b in blocks] == [False, True, False, False]
     assert blocks[0].tail is True
     assert blocks[2].warmup is False

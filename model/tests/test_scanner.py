@@ -9,7 +9,7 @@ from msd_model.regions import Record
 
 from helpers import detect_value, run_scan
 
-L = 864
+L = 800
 
 
 def classes(scanner):
@@ -133,7 +133,7 @@ def test_lost_new_word_discards_block():
 def test_lost_tail_and_warmup_words():
     channel = TrackChannel(3 * L, 1)
     channel.flip([L - 10, 2 * L + 3])
-    scanner = run_scan([channel], lost_words={(0, 27), (0, 53)})
+    scanner = run_scan([channel], lost_words={(0, 25), (0, 49)})
     assert scanner.read(reg.DISCARDED_BLOCKS) == 1
     flags = scanner.results[0].flags
     # Block 0 lost its tail, block 2 its warm-up.
@@ -181,7 +181,7 @@ def test_beats_outside_tracks_are_ignored():
 
 def test_register_masks_and_capability():
     scanner = Scanner()
-    assert scanner.read(reg.CAPABILITY) == 0x4D531B04
+    assert scanner.read(reg.CAPABILITY) == 0x4D531904
     assert scanner.read(reg.DETECT) == 0x0408
     scanner.write(reg.DETECT, 0xFFFFFFFF)
     scanner.write(reg.SEED, 0xFFFFFFFF)

@@ -22,7 +22,7 @@ from msd_model.channel import TrackChannel                         # noqa: E402
 from msd_model.clusters import clusters, effective_gap              # noqa: E402
 
 LANES = 4
-WORDS = (128 - 19) // LANES
+WORDS = (128 - 3) // (LANES + 1)
 RTL = ["msd_lane.sv", "msd_lane_feed.sv", "msd_lane_fifo.sv", "msd_bmu.sv", "msd_acs.sv",
        "msd_survivor.sv", "msd_best_state.sv", "msd_decoder.sv", "msd_cluster.sv",
        "msd_clock_gate.sv"]

@@ -5,7 +5,7 @@
 module stitch_tb;
 
   localparam int LANES = 4;
-  localparam int WORDS = (128 - 19) / LANES;
+  localparam int WORDS = (128 - 3) / (LANES + 1);
   localparam int OW    = $clog2(32 * WORDS);
 
   logic clk = 1'b0;

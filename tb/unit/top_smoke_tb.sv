@@ -159,7 +159,7 @@ module top_smoke_tb;
     repeat (4) @(posedge rp_clk);
 
     // Configure and start
-    expect_register(16'h0000, {16'h4D53, 8'((128 - 19) / LANES), 8'(LANES)});
+    expect_register(16'h0000, {16'h4D53, 8'((128 - 3) / (LANES + 1)), 8'(LANES)});
     write_register(16'h0004, 32'h0000_5A5A);
     write_register(16'h0005, 32'h0000_0400);
     write_register(16'h0001, 32'h0000_0001);

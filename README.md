@@ -27,6 +27,12 @@ specification (section 4.4). Setup and hold at SS, TT and FF in both modes, port
 register skew, the register-by-register comparison with the RTL, gate simulation,
 power, IR drop, DRC and LVS all pass in the same run. Release 1.0 is not made.
 
+Since run 06, the store of the specification (section 4.4) keeps one spare block,
+which lifts the sustained stream rate to 2.8232 in `make bench` (plan 2.8182), the
+flow repairs slew and capacitance 20% inside their limits before routing, and the
+ECO repairs only what the extracted wires miss. The pending list is empty for run
+07, the closure run of this RTL; until its figures are in, the table gives run 06's.
+
 ## Outline
 
 The die is 255.312 x 159.570 um (40,740 um2), an aspect of 1.6000, with a core of
