@@ -6,9 +6,9 @@
 
 .PHONY: cts groute route finish gds picture views eco signoff
 
-# Stage whose database goes to GDS, views and sign-off. The ECO's route
-# stops on a scan input without an access point, so it is the finish stage.
-FINAL_STAGE ?= 8_finish
+# Stage whose database goes to GDS, views and sign-off: the ECO's, extracted
+# again by the finish script
+FINAL_STAGE ?= 9_eco_final
 # Detailed route threads, pinned so that a route repeats exactly. The route
 # peaks near 42 GB of the machine's 48 at 12 threads as at 14, and so does the
 # ECO's route: run nothing large beside either.

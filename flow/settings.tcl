@@ -182,3 +182,14 @@ set wire_rc_signal_layer M3
 set wire_rc_clock_layer  M5
 set hold_margin_ps       10
 set setup_margin_ps      0
+# Electrical repair before routing aims this far (percent) inside the slew
+# and capacitance limits. The estimates read a long net's far-end slew up to
+# 30% under its extracted value: in run 06 a chain tail crossing 120 um to
+# its scan output read 296 ps at global route and 421 ps after extraction,
+# against the 320 ps limit.
+set repair_slew_margin_pct 20
+set repair_cap_margin_pct  20
+# The ECO repairs hold only where it is missed on the extracted wires, plus
+# this much (ps); a larger margin there adds cells and wires to a routed
+# layout for slack that sign-off does not ask for.
+set eco_hold_margin_ps    2

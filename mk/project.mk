@@ -47,9 +47,13 @@ loops: $(FLOW_BUILD)/$(FINAL_STAGE).odb
 	done
 	cat $(FLOW_BUILD)/reports/$(FINAL_STAGE)_loops.txt
 
+# The X check simulates the synthesized netlist. Icarus 12 does not read the
+# RTL (a struct assignment pattern, an enum from a conditional, variable
+# indices into arrays of packed vectors), and without --skip-rtl the check
+# fails on that.
 own-checks:
 	python3 scripts/scan_shift.py
-	python3 scripts/xcheck.py
+	python3 scripts/xcheck.py --skip-rtl
 	python3 scripts/project_checks.py
 	bash tests/scan_shift_bad_chain.sh
 	bash tests/xcheck_bad_reset.sh

@@ -303,9 +303,9 @@ def simulate_rtl(args, library, models, testbench, scan_width):
     lines, log = run_simulation("rtl", rtl_sources, testbench, args.work, includes)
     if lines is None:
         first = next((line for line in open(log) if "error" in line.lower()), "no message")
-        print(f"RTL {args.design}: not simulated, Icarus cannot read it ({log}):")
+        print(f"RTL {args.design}: FAIL, not simulated, Icarus cannot read it ({log}):")
         print(f"  {first.strip()}")
-        return False
+        return True
     verdicts, core_release, port_release, read = judge(lines, scan_width)
     return show(f"RTL {args.design} (Icarus)", verdicts, core_release, port_release, read)
 

@@ -4,11 +4,10 @@
 include = "signoff/msd.limits.toml"
 design  = "design.json"
 
-# The database and GDS come from the stage named here. The ECO's final
-# database (9_eco_final) is not built: the ECO's route stops on a scan
-# input without an access point, so sign-off reads the finish stage.
+# The database and GDS come from the stage named here: the ECO's final
+# database, extracted again by the finish script.
 [vars]
-final = "8_finish"
+final = "9_eco_final"
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -18,7 +18,7 @@ foreach {cell port} [concat $synth_tie_low $synth_tie_high] {
 
 estimate_parasitics -placement
 set_max_fanout $place_max_fanout [current_design]
-repair_design
+repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct
 global_connect_supplies
 
 # ------------------------------------------------------------------------------

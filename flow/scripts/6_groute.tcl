@@ -40,7 +40,7 @@ report_stage 6_groute_initial routed
 # ------------------------------------------------------------------------------
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 
-repair_design
+repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

@@ -65,19 +65,29 @@ reorder_chain_ends 30 40 $report_dir/${output}_scan_ends.txt
 # kept, such as chain tails that also drive an output buffer.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 
-# Only new and resized cells may move; the rest keep their wires.
+# Only new and resized cells may move; the rest keep their wires. New and
+# resized cells keep one site clear on each side, so that they take no
+# access point from the pins of the cells beside them (run 06's ECO route
+# stopped with DRT-1231 on a scan input next to a new buffer).
 set locked {}
+set fresh {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_insts $name]} continue
-    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before_insts $name] ||
+        [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+        lappend fresh $inst
+        continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+if {[llength $fresh]} {
+    set_placement_padding -instances [lmap inst $fresh { get_cells [$inst getName] }] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -91,7 +101,7 @@ foreach inst [$block getInsts] {
         dict set changed_insts $name 1
     }
 }
-set touched 0
+set rerouted [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -107,15 +117,55 @@ foreach net [$block getNets] {
     if {!$redo} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
+    dict set rerouted $name 1
 }
-puts "eco: [dict size $changed_insts] cells new, moved or resized, $touched nets to reroute"
+
+# The cells that abut a new or moved cell in its row lose access points to
+# it; their signal nets are routed again too (clock nets keep their wires), so that the router looks for new
+# access to their pins rather than stopping on the old wires (DRT-1231).
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach name [dict keys $changed_insts] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    if {![dict exists $by_row [$box yMin]]} continue
+    set low  [expr {[$box xMin] - $site_width}]
+    set high [expr {[$box xMax] + $site_width}]
+    foreach entry [dict get $by_row [$box yMin]] {
+        lassign $entry other_low other_high other
+        if {$other_high < $low || $other_low > $high} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
+                [dict exists $rerouted [$net getName]]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            dict set rerouted [$net getName] 1
+            incr neighbours
+        }
+    }
+}
+set touched [dict size $rerouted]
+puts "eco: [dict size $changed_insts] cells new, moved or resized, $touched nets to reroute\
+    ($neighbours of them on the cells beside those)"
 
 # ------------------------------------------------------------------------------
 # Reroute
 # ------------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
-detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed 1 -verbose 1
+# A round that changed nothing keeps the finish stage's wiring as it is.
+if {$touched > 0} {
+    detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed 1 -verbose 1
+} else {
+    puts "eco: nothing changed, no detailed route"
+}
 if {![design_is_routed -verbose]} {
     error "eco: some nets are left unrouted"
 }
