@@ -30,8 +30,9 @@ power, IR drop, DRC and LVS all pass in the same run. Release 1.0 is not made.
 Since run 06, the store of the specification (section 4.4) keeps one spare block,
 which lifts the sustained stream rate to 2.8232 in `make bench` (plan 2.8182), the
 flow repairs slew and capacitance 20% inside their limits before routing, and the
-ECO repairs only what the extracted wires miss. The pending list is empty for run
-07, the closure run of this RTL; until its figures are in, the table gives run 06's.
+ECO repairs only what the extracted wires miss. Run 07 is the closure run of this
+RTL; its pending list holds only the committed views, which are run 06's until run
+07 rebuilds them. Until its figures are in, the table gives run 06's.
 
 ## Outline
 
