@@ -173,9 +173,19 @@ The design is flat, so there is no hierarchy to time across.
 * The reference model estimates when dispatch queue entries leave, so it is not
   cycle exact for the queue guard: DISCARDED_BLOCKS and LOST_WORDS of
   ``test=short_tracks`` are bounded, not compared exactly.
-* The X check (``scripts/xcheck.py``) simulates the synthesized netlist only. Icarus
-  does not read the named assignment pattern of a struct in ``msd_decoder.sv``, so
-  the RTL is not checked for unknown outputs after reset.
+* The X check (``scripts/xcheck.py --skip-rtl``, as ``make own-checks`` runs it)
+  simulates the synthesized netlist only. Icarus 12 does not read the RTL: named
+  assignment patterns of structs (``msd_decoder.sv``, ``msd_region.sv``), an enum
+  assigned from a conditional and variable indices into arrays of packed vectors
+  (``msd_lane_feed.sv``, ``msd_sample_store.sv``, ``msd_dispatch.sv``), where it also
+  stops on an internal assertion. So the RTL is not checked for unknown outputs after
+  reset. Without ``--skip-rtl`` the check fails on this.
+* Verilator's lint of the whole RTL with all warnings (``tb/unit/top_lint.sh``)
+  exits with 13 warnings: twelve unused signals or bits (among them ``order_count``,
+  ``merge_done``, ``tag_count``, ``info_count``, ``blk_start_pos``, the top bits of the
+  lane's read data) and one width expansion of ``order_count`` onto a 4-bit port in
+  ``msd_stitch.sv``. None of them is read by logic that the bench checks; they stay
+  until the next RTL change.
 * A long unbroken run of one-word tracks at the full bus rate can still outrun the
   bank turnover and overflow the dispatch queue (specification section 4.4). The
   model test for it is kept as an expected failure, and no bench run drives it.
