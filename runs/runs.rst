@@ -41,6 +41,13 @@ decided something.
    06   ECO, second              killed     -           -          -         -      -        06
    06   ECO, third               failed     -           -          -         -      -        06
    06   sign-off, extracted      +11.1      0           +2.9       -         0      125,453  06
+   07   synthesis                -          -           -          -         -      111,371  07
+   07   placement                -90.1      -21.5       -          -         -      -        07
+   07   clock tree               +0.2       0           +0.5       -         -      -        07
+   07   global route             -1.0       -           +1.0       -         -      -        07
+   07   detailed route           -          -           -          -         0      -        07
+   07   finish, extracted        -3.0       -           -5.6       -         -      -        07
+   07   ECO                      cut off    -           -          -         -      -        07
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
@@ -51,4 +58,6 @@ column counts the judged markers of the kit's deck. Run 06t placed run 04's netl
 in the corrected outline with the tie and scan-end fixes, and was stopped at the clock
 tree once the closure run could start. Run 06r is ``signoff run --only rtl`` on the
 floorplan netlist of run 06. Run 06 is the closure run, ``make signoff`` from an empty
-flow folder, with its ECO and sign-off.
+flow folder, with its ECO and sign-off. Run 07 repeats it on the spare-block store and
+the flow's slew margin; the machine was shut down in its ECO's route, and its build
+folder was lost.
