@@ -71,12 +71,26 @@ $(FLOW_BUILD)/8_finish.odb: $(STAMPS)/8_finish
 # ECO
 # ------------------------------------------------------------------------------
 $(STAMPS)/9_eco: $(FLOW_BUILD)/8_finish.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_PINS_FOUND) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
 	    -- "$(ECO_SPEF_SLOW)" "$(ECO_SPEF_FAST)"
+# A route that stops on a pin without an access point (DRT-1231) is run
+# again, up to three times, with the wires of that pin's cell destroyed too.
+# The pins found so on this layout are committed in ECO_PINS_FOUND, so that
+# a rebuild needs one try.
+ECO_PINS_FOUND = flow/eco_reroute_pins.txt
+ECO_PINS = $(FLOW_BUILD)/9_eco_reroute_pins.txt
 $(FLOW_BUILD)/9_eco.odb: $(STAMPS)/9_eco
 	@mkdir -p $(LOGS)
-	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-	    $(RUN_OR) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log > /dev/null
+	@grep -v '^#' $(ECO_PINS_FOUND) > $(ECO_PINS) || true
+	@for try in 1 2 3; do \
+	    echo "eco: try $$try"; \
+	    ECO_REROUTE_PINS=$(ECO_PINS) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	        $(RUN_OR) $(SCRIPTS)/eco.tcl > $(LOGS)/9_eco.log 2>&1 && exit 0; \
+	    cp $(LOGS)/9_eco.log $(LOGS)/9_eco_try$$try.log; \
+	    pins=$$(grep -A1 'DRT-1231' $(LOGS)/9_eco.log | grep -o 'Pin [^ ]*' | cut -c5-); \
+	    if [ -z "$$pins" ]; then tail -n 5 $(LOGS)/9_eco.log; exit 1; fi; \
+	    echo "eco: no access point at $$pins"; echo "$$pins" >> $(ECO_PINS); \
+	done; exit 1
 
 $(STAMPS)/9_eco_final: $(FLOW_BUILD)/9_eco.odb FORCE
 	@$(STAMP) $@ $< $(BACK_COMMON) $(SCRIPTS)/8_finish.tcl
