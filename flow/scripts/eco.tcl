@@ -155,28 +155,33 @@ foreach name [dict keys $changed_insts] {
 # Pins that the router found without an access point in an earlier try of
 # this ECO (DRT-1231, one "inst/pin" a line, as the router prints them): the
 # signal nets of their cells are routed again too.
+set access_nets 0
 if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
     set handle [open $::env(ECO_REROUTE_PINS)]
     foreach line [split [read $handle] "\n"] {
         set line [string trim $line]
-        if {$line eq ""} continue
-        set inst_name [string map {"\\" ""} [string range $line 0 [expr {[string last / $line] - 1}]]]
+        if {$line eq "" || [string match "#*" $line]} continue
+        # The database keeps the escapes of the netlist's names, as the router prints them.
+        set inst_name [string range $line 0 [expr {[string last / $line] - 1}]]
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} { error "eco: no cell $inst_name for the pin $line" }
+        # The pin's own net, and the cell's other signal nets but its clock
+        set pin_name [string range $line [expr {[string last / $line] + 1}] end]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+            if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
             dict set rerouted [$net getName] 1
-            incr neighbours
+            incr access_nets
         }
     }
     close $handle
 }
 set touched [dict size $rerouted]
 puts "eco: [dict size $changed_insts] cells new, moved or resized, $touched nets to reroute\
-    ($neighbours of them on the cells beside those)"
+    ($neighbours of them on the cells beside those, $access_nets on cells whose pins had no access point)"
 
 # ------------------------------------------------------------------------------
 # Reroute
