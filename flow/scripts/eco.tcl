@@ -25,11 +25,24 @@ foreach corner {slow fast} {
 }
 report_stage ${output}_before routed
 
+# The flow's SDC repairs input hold against arrivals 20 ps ahead of the port
+# budget, to allow for the change from estimated to routed wires. The wires
+# are extracted here, so the ECO times the budget that sign-off times (the
+# SDC's own mode "eco": both modes' paths, scan_en free, no allowance).
+set ::sdc_mode eco
+source $::env(FLOW_SDC)
+
 # ------------------------------------------------------------------------------
 # Snapshot
 # ------------------------------------------------------------------------------
+# The kit's three Vt flavours of a cell differ only in their implant layers
+# (their LEF pins and obstructions are the same), so a cell that changes
+# only its flavour keeps its place and its wires.
+proc footprint {master_name} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+}
 proc instance_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    return [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 proc net_pins {net} {
@@ -65,7 +78,12 @@ reorder_chain_ends 30 40 $report_dir/${output}_scan_ends.txt
 # kept, such as chain tails that also drive an output buffer.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
+# Each cell that the ECO inserts costs a detailed route over the whole die,
+# whose pin access failed on untouched scan-enable pins three times in run 08
+# (DRT-1231), so the margin can be set by ECO_HOLD_MARGIN_PS.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne "" \
+    ? $::env(ECO_HOLD_MARGIN_PS) : $eco_hold_margin_ps}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells may move; the rest keep their wires. New and
 # resized cells keep one site clear on each side, so that they take no
@@ -77,7 +95,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {![dict exists $before_insts $name] ||
-        [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+        [lindex [dict get $before_insts $name] 0] ne [footprint [[$inst getMaster] getName]]} {
         lappend fresh $inst
         continue
     }
@@ -154,9 +172,9 @@ foreach name [dict keys $changed_insts] {
 }
 # Pins that the router found without an access point in an earlier try of
 # this ECO (DRT-1231, one "inst/pin" a line, as the router prints them): the
-# signal nets of their cells are routed again too.
+# signal nets of their cells are routed again too, when there is a route.
 set access_nets 0
-if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
+if {[dict size $rerouted] > 0 && [info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
     set handle [open $::env(ECO_REROUTE_PINS)]
     foreach line [split [read $handle] "\n"] {
         set line [string trim $line]
