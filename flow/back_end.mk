@@ -28,6 +28,8 @@ ECO_SPEF_FAST ?=
 # untouched scan-enable pins in three tries on run 08's layout (DRT-1231);
 # the ECO therefore repairs only what sign-off's bar of 0 would fail.
 ECO_HOLD_MARGIN_PS ?= 0
+# 1: the ECO routes new and changed cells (eco.tcl says why it is off)
+ECO_ROUTE ?= 0
 
 BACK_COMMON  = $(COMMON) $(SCRIPTS)/5_clock_util.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -77,7 +79,7 @@ $(FLOW_BUILD)/8_finish.odb: $(STAMPS)/8_finish
 # ------------------------------------------------------------------------------
 $(STAMPS)/9_eco: $(FLOW_BUILD)/8_finish.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_PINS_FOUND) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
-	    -- "$(ECO_SPEF_SLOW)" "$(ECO_SPEF_FAST)" "$(ECO_HOLD_MARGIN_PS)"
+	    -- "$(ECO_SPEF_SLOW)" "$(ECO_SPEF_FAST)" "$(ECO_HOLD_MARGIN_PS)" "$(ECO_ROUTE)"
 # A route that stops on a pin without an access point (DRT-1231) is run
 # again, up to three times, with the wires of that pin's cell destroyed too.
 # The pins found so on this layout are committed in ECO_PINS_FOUND, so that
@@ -89,7 +91,7 @@ $(FLOW_BUILD)/9_eco.odb: $(STAMPS)/9_eco
 	@grep -v '^#' $(ECO_PINS_FOUND) > $(ECO_PINS) || true
 	@for try in 1 2 3; do \
 	    echo "eco: try $$try"; \
-	    ECO_REROUTE_PINS=$(ECO_PINS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	    ECO_REROUTE_PINS=$(ECO_PINS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_ROUTE=$(ECO_ROUTE) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 	        $(RUN_OR) $(SCRIPTS)/eco.tcl > $(LOGS)/9_eco.log 2>&1 && exit 0; \
 	    cp $(LOGS)/9_eco.log $(LOGS)/9_eco_try$$try.log; \
 	    pins=$$(grep -A1 'DRT-1231' $(LOGS)/9_eco.log | grep -o 'Pin [^ ]*' | cut -c5-); \

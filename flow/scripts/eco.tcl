@@ -68,8 +68,16 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# ECO_ROUTE = 1 routes new and changed cells: global routing follows the
+# repairs incrementally, and the detailed route runs over the whole die. On
+# run 08's layout that route stopped three times on untouched scan-enable
+# pins without an access point (DRT-1231), and the incremental global route
+# took the wires of a cell that changed only its Vt flavour. With ECO_ROUTE
+# = 0 (the default) the ECO keeps every wire, and fails if its repairs
+# changed more than Vt flavours.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
+if {$eco_route} { global_route -start_incremental }
 # A chain end further than 30 ps from its clock's mean arrival (two thirds of
 # sign-off's 5% of the period) swaps with a member among the next 40.
 reorder_chain_ends 30 40 $report_dir/${output}_scan_ends.txt
@@ -204,7 +212,13 @@ puts "eco: [dict size $changed_insts] cells new, moved or resized, $touched nets
 # ------------------------------------------------------------------------------
 # Reroute
 # ------------------------------------------------------------------------------
-global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
+if {!$eco_route && $touched > 0} {
+    error "eco: the repairs changed [dict size $changed_insts] cells beyond their Vt flavour\
+        and $touched nets need a route, which runs only with ECO_ROUTE=1"
+}
+if {$eco_route} {
+    global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
+}
 # A round that changed nothing keeps the finish stage's wiring as it is.
 if {$touched > 0} {
     detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed 1 -verbose 1
