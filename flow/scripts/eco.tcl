@@ -68,16 +68,17 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# ECO_ROUTE = 1 routes new and changed cells: global routing follows the
-# repairs incrementally, and the detailed route runs over the whole die. On
+# ECO_ROUTE = 1 routes new and changed cells: the incremental global route
+# ends after the repairs, and the detailed route runs over the whole die. On
 # run 08's layout that route stopped three times on untouched scan-enable
-# pins without an access point (DRT-1231), and the incremental global route
-# took the wires of a cell that changed only its Vt flavour. With ECO_ROUTE
-# = 0 (the default) the ECO keeps every wire, and fails if its repairs
-# changed more than Vt flavours.
+# pins without an access point (DRT-1231), and the end of the incremental
+# global route took the wires of a cell that changed only its Vt flavour.
+# With ECO_ROUTE = 0 (the default) the incremental global route is opened,
+# since the resizer's cell swaps report to it, but never ended: every wire
+# stays, and the ECO fails if its repairs changed more than Vt flavours.
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 set_routing_layers -signal M2-M7 -clock M4-M7
-if {$eco_route} { global_route -start_incremental }
+global_route -start_incremental
 # A chain end further than 30 ps from its clock's mean arrival (two thirds of
 # sign-off's 5% of the period) swaps with a member among the next 40.
 reorder_chain_ends 30 40 $report_dir/${output}_scan_ends.txt
