@@ -78,7 +78,7 @@ $(FLOW_BUILD)/8_finish.odb: $(STAMPS)/8_finish
 # ECO
 # ------------------------------------------------------------------------------
 $(STAMPS)/9_eco: $(FLOW_BUILD)/8_finish.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_PINS_FOUND) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_apply.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_PINS_FOUND) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
 	    -- "$(ECO_SPEF_SLOW)" "$(ECO_SPEF_FAST)" "$(ECO_HOLD_MARGIN_PS)" "$(ECO_ROUTE)"
 # A route that stops on a pin without an access point (DRT-1231) is run
 # again, up to three times, with the wires of that pin's cell destroyed too.
@@ -92,7 +92,8 @@ $(FLOW_BUILD)/9_eco.odb: $(STAMPS)/9_eco
 	@for try in 1 2 3; do \
 	    echo "eco: try $$try"; \
 	    ECO_REROUTE_PINS=$(ECO_PINS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_ROUTE=$(ECO_ROUTE) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-	        $(RUN_OR) $(SCRIPTS)/eco.tcl > $(LOGS)/9_eco.log 2>&1 && exit 0; \
+	        $(RUN_OR) $(SCRIPTS)/eco.tcl > $(LOGS)/9_eco.log 2>&1 && \
+	        { [ "$(ECO_ROUTE)" = 1 ] || $(RUN_OR) $(SCRIPTS)/eco_apply.tcl >> $(LOGS)/9_eco.log 2>&1; } && exit 0; \
 	    cp $(LOGS)/9_eco.log $(LOGS)/9_eco_try$$try.log; \
 	    pins=$$(grep -A1 'DRT-1231' $(LOGS)/9_eco.log | grep -o 'Pin [^ ]*' | cut -c5-); \
 	    if [ -z "$$pins" ]; then tail -n 5 $(LOGS)/9_eco.log; exit 1; fi; \

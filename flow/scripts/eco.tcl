@@ -56,8 +56,10 @@ proc net_pins {net} {
 
 remove_fillers
 set before_insts [dict create]
+set before_masters [dict create]
 foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [instance_state $inst]
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 set before_nets [dict create]
 foreach net [$block getNets] {
@@ -74,8 +76,11 @@ foreach net [$block getNets] {
 # pins without an access point (DRT-1231), and the end of the incremental
 # global route took the wires of a cell that changed only its Vt flavour.
 # With ECO_ROUTE = 0 (the default) the incremental global route is opened,
-# since the resizer's cell swaps report to it, but never ended: every wire
-# stays, and the ECO fails if its repairs changed more than Vt flavours.
+# since the resizer's cell swaps report to it (and crash without it), and
+# the ECO fails if its repairs changed more than Vt flavours. The resizer's
+# swaps took their cells' wires even so, so this session only writes the Vt
+# swaps, and eco_apply.tcl makes them on the input database in a session of
+# its own, which keeps every wire.
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
@@ -217,9 +222,22 @@ if {!$eco_route && $touched > 0} {
     error "eco: the repairs changed [dict size $changed_insts] cells beyond their Vt flavour\
         and $touched nets need a route, which runs only with ECO_ROUTE=1"
 }
-if {$eco_route} {
-    global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
+if {!$eco_route} {
+    set swaps {}
+    dict for {name master} $before_masters {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+            lappend swaps "$name [[$inst getMaster] getName]"
+        }
+    }
+    set file [open $build_dir/${output}_swaps.txt w]
+    puts $file "# Vt swaps of the ECO on $input, one \"instance master\" a line (written by eco.tcl)"
+    foreach swap $swaps { puts $file $swap }
+    close $file
+    puts "eco: [llength $swaps] Vt swaps written to ${output}_swaps.txt"
+    exit 0
 }
+global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
 # A round that changed nothing keeps the finish stage's wiring as it is.
 if {$touched > 0} {
     detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed 1 -verbose 1
