@@ -1,0 +1,91 @@
+.. ============================================================================
+.. 08_closure.rst    Closure run of the spare-block store, with a Vt-only ECO
+.. ============================================================================
+
+Run 08: closure run of the spare-block store, with a Vt-only ECO
+================================================================
+
+Run 08 repeats run 07, whose build folder was lost. It is ``make signoff THREADS=14
+SIGNOFF_ARGS=--record`` in a clean clone of commit ``01c2a52`` with an empty build
+folder. Synthesis to the finish stage ran once from that commit. The ECO stage
+stopped four times; each stop changed the ECO's scripts only (section 3), the clone
+was brought to the new commit, and ``make signoff`` started again, which remade only
+the ECO stage and what follows it, because every earlier stage's inputs kept their
+content. The RTL, constraints and settings are those of run 07.
+
+1 Stages
+--------
+
+.. table:: Stages of run 08
+
+   ==============  =========  =========  =========  ========  ========  ==========
+   Stage           Setup WNS  Setup TNS  Hold WNS   Overflow  Routing   Time
+                   SS (ps)    SS (ns)    FF (ps)              markers   (min)
+   ==============  =========  =========  =========  ========  ========  ==========
+   synthesis       -          -          -          -         -         3
+   floorplan to    -90.1      -21.52     -20.7      -         -         10
+   placement
+   clock tree      +0.2       0          +0.5       -         -         11
+   global route    -1.0       -0.001     +1.0       0         -         26
+   detailed route  -          -          -          -         0         109
+   finish          -3.0       -0.003     -5.6       -         -         2
+   ==============  =========  =========  =========  ========  ========  ==========
+
+Times are wall minutes from the databases' dates. Every figure up to the ECO equals
+run 07's: synthesis gave 111,371 cells and 20,105 flops with 10.6% SLVT, the placed
+loops were +29.8 ps (histogram) and +66.2, +30.0 and +70.5 ps (lanes 0 to 2), and
+``repair_design`` with the 20% margins inserted 38 buffers in 18 nets at placement.
+The clock tree stage inserted 5,769 hold buffers, and global route 335 more, after
+repairing 8 nets for slew and capacitance. Global route began at -53.6 ps and ended
+at -1.0 ps with no overflow; its busiest layer was M2 at 44.2% of its tracks.
+
+Detailed routing at 12 threads took 1 h 49 min and seven iterations to 0 router
+violations, and peaked at 41.75 GB resident (``/usr/bin/time``)::
+
+    [INFO DRT-0199]   Number of violations = 30328.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 3483.     (iteration 1)
+    [INFO DRT-0199]   Number of violations = 0.        (last iteration)
+
+The finish stage, extracted, read -3.0 ps of setup at SS into ``u_regs.rdata_q[6]``
+and -5.6 ps of hold at FF from ``scan_in[14]`` into ``u_passthru.stage1_q[0]``, under
+the flow's input allowance of 20 ps; the next hold endpoint was an address of a
+histogram macro at +1.7 ps. Its electrical report was empty, and every port register
+of ``clk`` was within 19.1 ps of the register mean at SS (``8_finish_clocks.txt``),
+against the limit of 44.45 ps.
+
+3 ECO
+-----
+
+.. table:: Tries of the ECO stage
+
+   ===  =======================================  ==========================================  ===========
+   Try  ECO                                      Result                                      Change after
+   ===  =======================================  ==========================================  ===========
+   1    1 Vt swap, 2 hold buffers (2 ps margin   route stopped after 9 min: DRT-1231 on      ``45a6ba4``,
+        on the flow's constraints), 9 nets       ``u_stitch.g_queue[0]...entry[22][33]/SE``  ``dcc2c70``
+   2    as 1, plus the 4 signal nets of that     route stopped: DRT-1231 on two more         (retry)
+        pin's flop (13 nets)                     scan-enable pins, on other nets
+   3    as 2, 21 nets                            route stopped: DRT-1231 on a fourth         ``e90b1f7``
+                                                 scan-enable pin; stopped by hand
+   4    hold against sign-off's budgets with no  ``ODB-0232``: the four nets of the         ``54d26c5``
+        margin: 1 Vt swap, no hold buffer        swapped cell lost their wires
+   5    as 4, without the incremental global     signal 11 in the global router's           ``730330e``
+        route                                    callback of the Vt swap
+   6    as 4, global route opened, never ended   ``ODB-0232`` again: the swap itself takes  ``51199dd``
+                                                 the wires
+   7    the Vt swap made by odb in a session of  see below                                   -
+        its own (``eco_apply.tcl``)
+   ===  =======================================  ==========================================  ===========
+
+Each DRT-1231 named a scan-enable pin (``SE``) of a flop whose nets the ECO had not
+touched, at x = 31, 175 and 211 um, far from the changed cells: the route of the
+ECO passes over the whole die and finds the pin access of untouched cells anew.
+Three tries did not converge, so the ECO was changed at its cause instead. The
+flow's hold allowance of 20 ps at the inputs covers the change from estimated to
+routed wires; on extracted wires the ECO now times the budget that sign-off times,
+where ``scan_in[14]`` reads +14.4 ps. The hold margin of the ECO is 0, since each
+inserted cell costs a route over the whole die, so the histogram address at +1.7 ps
+keeps its slack. What remains is one Vt swap, and the kit's three Vt flavours of a
+cell have the same pins and obstructions (their LEF macros differ only in the
+implant layers), so the swap needs no route. The route of the ECO is kept for
+``ECO_ROUTE=1``.
