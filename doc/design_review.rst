@@ -168,5 +168,5 @@ flow. Each is listed with what now covers it.
    * - C4
      - Detailed routing at 14 threads peaked at 41.7 GB of the machine's 48 GB, so a run killed for memory would lose hours.
      - medium
-     - Detailed routing is pinned at 12 threads and its peak memory is logged into the route summary. Run 06 peaked at 41.3 GB (42.3 GB resident), no lower than at 14 threads, so the thread count is not the lever, and the ECO's route of a few hundred nets grows to the same size. A CI run started beside the ECO's route had it killed for memory, so nothing else may run beside either route. The margin to the machine stays open.
-     - ``build/flow/reports/7_droute_summary.txt`` of run 06; run 06 record
+     - Detailed routing is pinned at 12 threads and its peak memory is logged into the route summary. Run 06 peaked at 41.3 GB (42.3 GB resident) and run 08 at 41.75 GB resident, no lower than at 14 threads, so the thread count is not the lever. The ECO's route grew to the same size (41.2 GB in run 08's tries), and a CI run started beside it in run 06 had it killed for memory. The ECO now routes nothing by default (Vt swaps only), so only the main route needs the machine to itself. The margin of about 6 GB to the machine stays open.
+     - ``build/flow/reports/7_droute_summary.txt`` of runs 06 and 08; run 06 and run 08 records

@@ -16,8 +16,8 @@ the register port clock ``rp_clk`` (5 ns), and has one supply pair, ``VDD`` and
 the block by its Liberty model and stitches its scan chains into the chip's test
 access.
 
-The figures in this document come from the routed database of run 06 (the finish
-stage, ``build/flow/8_finish.odb``) unless a table names another run. The make targets
+The figures in this document come from the routed database of run 08 (the ECO's
+final stage, ``build/flow/9_eco_final.odb``) unless a table names another run. The make targets
 named in each table print them again from the final database.
 
 2 Outline and pins
@@ -75,7 +75,7 @@ writable bit above bit 25. The top may tie them or leave them driven.
 The block's grid has straps on M5 to M9. ``VDD`` and ``VSS`` are pins on M9 only
 (``USE POWER`` and ``USE GROUND``), as vertical stripes 1.6 um wide at a pitch of
 21.6 um that run from 1.07 um above the south edge to 1.07 um below the north edge.
-The abstract lists 12 stripes of each (run 06, ``VSS`` first at x = 2.28 um and
+The abstract lists 12 stripes of each (run 08, ``VSS`` first at x = 2.28 um and
 ``VDD`` at x = 4.28 um).
 
 The top connects at M9 only. Its vertical M9 straps must lie on the block's stripes,
@@ -104,20 +104,23 @@ inside the block use M2 to M7, and M8 and M9 carry power only.
 
 ``clk`` and ``rp_clk`` are asynchronous. Each has its own tree inside the block,
 from its pin to every register and SRAM clock pin. The insertion delay below is
-the Liberty model's ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising
-and falling edges, no derate), and the mean is the mean arrival at the registers
-that the port budgets count from.
+the Liberty model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at the rising
+edge (no derate, no input driver). The mean is the mean arrival at the registers
+from the project's clock report (``build/flow/reports/STAGE_clocks.txt``), which
+the port budgets count from. That report times the clock as sign-off does, with the
+5% derate (late at SS, early at FF) and the SDC's input driver ahead of the pin, so
+at SS its mean lies above the model's largest arc.
 
-.. table:: Clock insertion delay (run 06)
+.. table:: Clock insertion delay (run 08)
 
-   ========  ======  ========  ========  =========
-   Clock     Corner  Min (ps)  Max (ps)  Mean (ps)
-   ========  ======  ========  ========  =========
-   clk       SS      246       324       294
-   clk       FF      158       214       188
-   rp_clk    SS      79        85        82
-   rp_clk    FF      49        53        51
-   ========  ======  ========  ========  =========
+   ========  ======  ========  ========  ==========================
+   Clock     Corner  Min (ps)  Max (ps)  Register mean, derated (ps)
+   ========  ======  ========  ========  ==========================
+   clk       SS      259       346       356.9
+   clk       FF      167       237       190.3
+   rp_clk    SS      78        87        105.0
+   rp_clk    FF      48        54        53.5
+   ========  ======  ========  ========  ==========================
 
 The top must treat each clock pin as a sink whose insertion delay is the block's
 mean arrival, and balance its own registers that talk to the block against that
@@ -289,53 +292,53 @@ largest one over the interface's ports. The check fails when a difference exceed
 5 ps or 2% of the block's figure, and ``tests/liberty_check_bad_lib.sh`` shows that it
 fails on a model with one arc 40 ps longer. Setup, hold and the latest
 clock-to-output agree within 0.3 ps at both corners for the worst port of each
-interface. The earliest clock-to-output misses by up to 18.8 ps (``scan_out[5]`` at
-SS, section 12), and the setup of ``smp_valid`` at SS by 40 ps on the safe side (the
-model asks 40 ps more than the block needs), so the
+interface (run 08). The earliest clock-to-output misses by up to 21.2 ps
+(``scan_out[6]`` at SS, section 12), and the setup of ``smp_valid`` at SS by 40 ps on
+the safe side (the model asks -99.6 ps where the block needs -139.6 ps), so the
 check fails. ``make liberty-check``
 prints the table below again into ``build/flow/reports/liberty_check.rst``.
 
-.. table:: Liberty check (run 06)
+.. table:: Liberty check (run 08)
 
    =============  ======  ===================  ============  ==========  =========
    Interface      Corner  Quantity             Liberty (ps)  Block (ps)  Diff (ps)
    =============  ======  ===================  ============  ==========  =========
-   samples        slow    setup                -87.1         -87.1       0.0
-   samples        slow    hold                 167.0         167.0       0.0
-   defect list    slow    setup                0.0           0.0         0.0
-   defect list    slow    hold                 156.1         156.1       0.0
-   defect list    slow    clock to output max  571.2         571.3       -0.2
-   defect list    slow    clock to output min  422.0         404.4       18.2
-   pass-through   slow    setup                -65.0         -65.0       0.0
-   pass-through   slow    hold                 146.7         146.7       0.0
-   pass-through   slow    clock to output max  416.4         416.6       -0.3
-   pass-through   slow    clock to output min  397.1         382.4       15.6
-   register port  slow    setup                80.0          80.0        0.0
-   register port  slow    hold                 -18.8         -18.8       0.0
-   register port  slow    clock to output max  278.0         278.2       -0.2
-   register port  slow    clock to output min  205.4         195.7       13.3
-   scan           slow    setup                119.9         119.9       0.0
-   scan           slow    hold                 168.0         168.0       0.0
-   scan           slow    clock to output max  605.7         605.9       -0.2
-   scan           slow    clock to output min  232.0         225.5       18.8
-   samples        fast    setup                -90.0         -90.0       0.0
-   samples        fast    hold                 128.1         128.1       0.0
-   defect list    fast    setup                -18.6         -18.6       0.0
-   defect list    fast    hold                 123.5         123.5       0.0
-   defect list    fast    clock to output max  304.7         304.9       -0.2
-   defect list    fast    clock to output min  257.5         247.6       10.4
-   pass-through   fast    setup                -83.5         -83.5       0.0
-   pass-through   fast    hold                 122.0         122.0       -0.0
-   pass-through   fast    clock to output max  250.6         250.8       -0.3
-   pass-through   fast    clock to output min  239.1         231.4       8.5
-   register port  fast    setup                27.6          27.6        0.0
+   samples        slow    setup                -92.8         -92.8       0.0
+   samples        slow    hold                 175.8         175.8       0.0
+   defect list    slow    setup                -13.8         -13.8       0.0
+   defect list    slow    hold                 173.2         173.2       0.0
+   defect list    slow    clock to output max  476.5         476.7       -0.2
+   defect list    slow    clock to output min  428.5         410.8       19.4
+   pass-through   slow    setup                -65.5         -65.5       0.0
+   pass-through   slow    hold                 147.4         147.4       0.0
+   pass-through   slow    clock to output max  429.3         429.5       -0.3
+   pass-through   slow    clock to output min  406.6         391.1       16.1
+   register port  slow    setup                76.2          76.2        0.0
+   register port  slow    hold                 -18.6         -18.6       0.0
+   register port  slow    clock to output max  271.3         271.4       -0.2
+   register port  slow    clock to output min  198.6         188.8       12.3
+   scan           slow    setup                87.6          87.6        0.0
+   scan           slow    hold                 217.1         217.1       0.0
+   scan           slow    clock to output max  548.1         548.4       -0.2
+   scan           slow    clock to output min  247.5         240.7       21.2
+   samples        fast    setup                -93.3         -93.3       0.0
+   samples        fast    hold                 132.7         132.7       0.0
+   defect list    fast    setup                -38.1         -38.1       0.0
+   defect list    fast    hold                 128.8         128.8       0.0
+   defect list    fast    clock to output max  287.1         287.3       -0.2
+   defect list    fast    clock to output min  261.6         251.7       10.8
+   pass-through   fast    setup                -85.0         -85.0       0.0
+   pass-through   fast    hold                 124.6         124.6       0.0
+   pass-through   fast    clock to output max  257.9         258.1       -0.3
+   pass-through   fast    clock to output min  246.8         238.5       8.8
+   register port  fast    setup                26.2          26.2        0.0
    register port  fast    hold                 5.9           5.9         0.0
-   register port  fast    clock to output max  145.3         145.5       -0.2
-   register port  fast    clock to output min  113.7         109.3       6.2
-   scan           fast    setup                74.0          74.0        0.0
-   scan           fast    hold                 126.8         126.8       0.0
-   scan           fast    clock to output max  358.8         359.0       -0.2
-   scan           fast    clock to output min  127.7         124.5       10.4
+   register port  fast    clock to output max  141.8         142.0       -0.2
+   register port  fast    clock to output min  109.8         105.4       5.8
+   scan           fast    setup                52.6          52.6        0.0
+   scan           fast    hold                 144.7         144.7       0.0
+   scan           fast    clock to output max  324.9         325.1       -0.2
+   scan           fast    clock to output min  137.9         134.5       11.7
    =============  ======  ===================  ============  ==========  =========
 
 12 Weak points and open items
@@ -345,9 +348,9 @@ The items below are known and open at hand-off.
 
 * The model's clock-to-output has one value for each edge, from the latest path.
   The block's own early analysis takes the cells' smaller pin capacitances, and its
-  earliest output comes up to 18.8 ps sooner at SS and 10.4 ps at FF (run 06), so
+  earliest output comes up to 21.2 ps sooner at SS and 11.7 ps at FF (run 08), so
   ``make liberty-check`` fails on the earliest clock-to-output of every output
-  interface. A hold check at the top against a block output must keep 20 ps
+  interface. A hold check at the top against a block output must keep 22 ps
   of margin, or time the block's netlist with its SPEF and ``msd_func.sdc``.
 * The mode SDC files keep a ``-reference_pin`` on a register clock pin inside the
   block. They serve the block's netlist and SPEF, not a top that sees the abstract.
@@ -364,11 +367,14 @@ The items below are known and open at hand-off.
   histogram loop runs from ``u_hist.stage2_select_macro[1]`` through 16 stages to
   ``u_hist.stage3_sum[9]`` at +11.1 ps (SS), against -2.1 ps to a wrapper's write
   data register in run 04.
-* Six pins of the final database exceed the 320 ps slew limit, up to 421 ps, on the
-  tails of scan chains 0 to 2, whose outputs drive both a defect list port buffer
-  and a scan output buffer. The ECO stage that buffers them stopped in its route on
-  a scan input without an access point, so the hand-off is the finish stage's
-  database, not the ECO's.
+* The ECO on the routed database makes Vt swaps only (run 08: one cell). An ECO
+  that inserts cells needs a detailed route over the whole die, which stopped on
+  untouched scan-enable pins without an access point in three tries on run 08's
+  layout. Hold misses after routing must therefore be met before the route, and
+  the ECO's hold margin is 0 against sign-off's budgets.
+* The smallest hold slack inside the block is an address of a histogram macro at
+  +1.7 ps at FF (``u_hist.u_hist_ram1b.rd_addr_q[6]``, run 08), against the SRAM's
+  typical-only view with a 10% derate.
 * The GDS holds no SRAM layout. The top must merge the kit's SRAM layouts under the
   referenced names before streaming out.
 

@@ -89,3 +89,55 @@ keeps its slack. What remains is one Vt swap, and the kit's three Vt flavours of
 cell have the same pins and obstructions (their LEF macros differ only in the
 implant layers), so the swap needs no route. The route of the ECO is kept for
 ``ECO_ROUTE=1``.
+
+The seventh try changed ``_136381_`` from ``AO21x1_ASAP7_75t_R`` to
+``AO21x1_ASAP7_75t_SL`` and kept every wire. The ECO's final stage, extracted again,
+read +19.3 ps of setup at SS, and -5.6 ps of hold at FF in the flow's own constraints,
+the ``scan_in[14]`` path that sign-off's budget puts at +14.4 ps. Its electrical
+report was empty.
+
+4 Sign-off
+----------
+
+``make signoff`` built the GDS, the picture and the views of the ECO's final stage,
+and its sign-off run read them at commit ``51199dd``, where the views of run 06 stood
+in ``views/``. Its rebuilt check therefore failed as pending on both Liberty models
+(the LEF was equal), and the run was stopped. The views of run 08 were committed
+with the pending row removed (``c50bbff``), the clone was brought to that commit, and
+``make signoff THREADS=14 SIGNOFF_ARGS=--record`` ran again, which remade nothing
+before the sign-off run. That run took about 60 minutes in both modes at SS, TT and FF::
+
+    SIGNOFF PASS msd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock check is not applicable in the clone, which has no locked files beside it;
+``make ci`` runs it in the project. The run wrote 23 figures to ``runs/signoff.csv``.
+
+.. table:: Sign-off figures of run 08
+
+   =====================  ======================================================
+   Check                  Figure
+   =====================  ======================================================
+   slack                  42 of 42; setup +19.3 ps (SS, ``u_stitch.record[6]``);
+                          hold +1.7 ps (FF, ``u_hist.u_hist_ram1b`` read address
+                          6), +7.6 ps at TT, +15.6 ps at SS
+   clocks                 16 of 16; port register skew 15.3 ps at SS (limit
+                          44.45 ps); clock slew 30.3 ps at TT
+   electrical             13 of 13; worst slew 319.1 ps at SS (limit 320 ps), on
+                          ``u_hist.u_hist_ram1a.rd_addr_q[4]/D``
+   rtl                    7 of 7; 19 of 20,343 registers by 20,000 random cycles
+   equiv                  234 of 234 outputs, 20,108 of 20,108 registers
+   gatesim                24 of 24
+   power                  67.27 mW at TT on the workload run (estimate)
+   ir                     VDD 0.89%, VSS 0.75% (estimates)
+   drc, lvs               pass; 258 rules on 84 of the 416 windows
+   routing                0 opens, 0 shorts, 0 violations; 661,878 um of wire
+   bench                  12 of 12 runs; lane rate 1.0000; stream rate 2.8232
+                          (plan 2.8182)
+   coverage               98.4% lines, 96.2% branches
+   mutants                28 of 30 and 20 of 20; two survivors, as in run 06
+   goals                  lane rate 1.0000; die 40,740 um2 (at most 40,741)
+   rebuilt                3 of 3
+   =====================  ======================================================
+
+The worst slew of the run sits 0.9 ps under the limit at SS, at the data pin of a
+histogram macro's address register; the path behind it was not read.

@@ -48,6 +48,16 @@ decided something.
    07   detailed route           -          -           -          -         0      -        07
    07   finish, extracted        -3.0       -           -5.6       -         -      -        07
    07   ECO                      cut off    -           -          -         -      -        07
+   08   synthesis                -          -           -          -         -      111,371  08
+   08   placement                -90.1      -21.5       -20.7      -         -      -        08
+   08   clock tree               +0.2       0           +0.5       -         -      -        08
+   08   global route             -1.0       -0.001      +1.0       0         -      -        08
+   08   detailed route           -          -           -          -         0      -        08
+   08   finish, extracted        -3.0       -0.003      -5.6       -         -      -        08
+   08   ECO, tries 1 to 3        stopped    -           -          -         -      -        08
+   08   ECO, tries 4 to 6        failed     -           -          -         -      -        08
+   08   ECO, Vt swap, extracted  +19.3      0           -5.6       -         -      123,826  08
+   08   sign-off, extracted      +19.3      0           +1.7       -         0      123,826  08
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
@@ -60,4 +70,6 @@ tree once the closure run could start. Run 06r is ``signoff run --only rtl`` on 
 floorplan netlist of run 06. Run 06 is the closure run, ``make signoff`` from an empty
 flow folder, with its ECO and sign-off. Run 07 repeats it on the spare-block store and
 the flow's slew margin; the machine was shut down in its ECO's route, and its build
-folder was lost.
+folder was lost. Run 08 repeats run 07 from a clean clone; its ECO stage was remade
+six times with changed ECO scripts before it made one Vt swap without a route. The
+hold figures of the flow's stages time inputs 20 ps ahead of sign-off's budget.
