@@ -85,7 +85,7 @@ block's own M8 straps run there, and no top strap or signal may enter it. The
 abstract leaves M9 free of obstructions, because the stripes are the only shapes
 there, so that a grid generator does not cut the top's straps at the block's edge.
 
-The block's own static drop was 0.83% on ``VDD`` and 0.77% on ``VSS`` (run 05),
+The block's own static drop was 0.89% on ``VDD`` and 0.75% on ``VSS`` (run 08),
 against 2% of each rail. The rest of each 2% belongs to the top's grid, measured
 at the block's M9 pins. Both figures are estimates, because the SRAM power is the
 2 mW a macro that the specification states.
@@ -360,13 +360,15 @@ The items below are known and open at hand-off.
 * The SRAM macros have typical-only timing views and a power figure from the
   specification. Every SS and FF figure of a path through an SRAM, the histogram
   loop below and the static drop in section 3 rest on them and are estimates.
-* The histogram read-modify-write loop is the tightest path of the block, at the
-  slack below. ``make loops`` times it and the metric loops of lanes 0 to 2 in one
+* The histogram read-modify-write loop and the lane metric loops hold the block's
+  feedback paths, at the slack below; the block's worst setup path (+19.3 ps, run 08)
+  is elsewhere. ``make loops`` times the histogram loop and the metric loops of lanes 0 to 2 in one
   session a corner, in the functional mode, and writes the worst path of each to
-  ``build/flow/reports/STAGE_loops.txt``. In run 06 the worst setup path of the
-  histogram loop runs from ``u_hist.stage2_select_macro[1]`` through 16 stages to
-  ``u_hist.stage3_sum[9]`` at +11.1 ps (SS), against -2.1 ps to a wrapper's write
-  data register in run 04.
+  ``build/flow/reports/STAGE_loops.txt``. In run 08 the worst setup path of the
+  histogram loop runs from ``u_hist.stage2_select_macro[1]`` through 17 stages to
+  ``u_hist.stage3_sum[54]`` at +34.4 ps (SS), against +11.1 ps in run 06 and -2.1 ps
+  in run 04. The lane metric loops came out at +27.3 to +37.1 ps at SS, below run
+  06's +53.5 to +68.2 ps; lane 1's +27.3 ps is the smallest setup margin of a loop.
 * The ECO on the routed database makes Vt swaps only (run 08: one cell). An ECO
   that inserts cells needs a detailed route over the whole die, which stopped on
   untouched scan-enable pins without an access point in three tries on run 08's
@@ -378,19 +380,19 @@ The items below are known and open at hand-off.
 * The GDS holds no SRAM layout. The top must merge the kit's SRAM layouts under the
   referenced names before streaming out.
 
-The slack of each loop on the final database of run 06 is given below.
+The slack of each loop on the final database of run 08 is given below.
 
-.. table:: Loop slack (run 06)
+.. table:: Loop slack (run 08)
 
    ==========  ======  ==========  =========  ======
    Loop        Corner  Setup (ps)  Hold (ps)  Stages
    ==========  ======  ==========  =========  ======
-   hist rmw    SS      11.1        22.2       16
-   lane0 acs   SS      68.2        34.1       18
-   lane1 acs   SS      53.5        32.5       20
-   lane2 acs   SS      61.5        34.1       18
-   hist rmw    FF      245.0       2.9        17
-   lane0 acs   FF      418.0       10.2       21
-   lane1 acs   FF      417.8       10.1       20
-   lane2 acs   FF      429.9       11.7       20
+   hist rmw    SS      34.4        29.2       17
+   lane0 acs   SS      36.7        31.1       20
+   lane1 acs   SS      27.3        32.2       20
+   lane2 acs   SS      37.1        33.4       19
+   hist rmw    FF      263.8       1.7        17
+   lane0 acs   FF      411.3       8.4        20
+   lane1 acs   FF      414.7       10.4       20
+   lane2 acs   FF      428.5       11.4       20
    ==========  ======  ==========  =========  ======

@@ -535,15 +535,15 @@ it is not in the histogram loop. The loop ends at ``stage3_sum`` alone, and the 
 histogram wrappers take their write data, address and enable from the stage-3
 registers.
 
-.. table:: Loop slack on the final database (run 06, extracted, ``make loops``)
+.. table:: Loop slack on the final database (run 08, extracted, ``make loops``)
 
    ==========  ==============  ==============  =============  =============
    Loop        Setup SS (ps)   Setup FF (ps)   Hold SS (ps)   Hold FF (ps)
    ==========  ==============  ==============  =============  =============
-   Lane 0      +68.2           +418.0          +34.1          +10.2
-   Lane 1      +53.5           +417.8          +32.5          +10.1
-   Lane 2      +61.5           +429.9          +34.1          +11.7
-   Histogram   +11.1           +245.0          +22.2          +2.9
+   Lane 0      +36.7           +411.3          +31.1          +8.4
+   Lane 1      +27.3           +414.7          +32.2          +10.4
+   Lane 2      +37.1           +428.5          +33.4          +11.4
+   Histogram   +34.4           +263.8          +29.2          +1.7
    ==========  ==============  ==============  =============  =============
 
 Every lane meets the core clock, and so does the histogram loop. The histogram

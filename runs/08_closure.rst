@@ -141,3 +141,52 @@ The lock check is not applicable in the clone, which has no locked files beside 
 
 The worst slew of the run sits 0.9 ps under the limit at SS, at the data pin of a
 histogram macro's address register; the path behind it was not read.
+
+5 The project's own checks
+--------------------------
+
+``make signoff`` ran the own checks and the loop report after the sign-off run, on
+the same database, and every one passed; the target ended without a failure.
+
+.. table:: Own checks of run 08
+
+   ========================  ======  ==============================================
+   Check                     Result  Figures
+   ========================  ======  ==============================================
+   scan shift                pass    16 chains, 20,101 scan flops, each shifted in
+                                     Icarus (695 s)
+   X check                   pass    on the netlist only (``--skip-rtl``: Icarus
+                                     does not read the RTL)
+   project checks            pass    placed 123,826 cells, 1.004 times the plan;
+                                     SLVT 5.3%; die aspect 1.6000; flat; stream
+                                     rate 2.8232 against at least 2.7900
+   bad-input tests           pass    a cut chain and a stuck scan enable, a reset
+                                     tied to its released value, every cell in
+                                     SLVT, a die 2.592 um wider, a tenth of the
+                                     plan: each caught
+   loop report, SS           pass    lanes +36.7, +27.3, +37.1 ps; histogram
+                                     +34.4 ps
+   loop report, FF           pass    lanes +411.3, +414.7, +428.5 ps; histogram
+                                     +263.8 ps; every hold slack positive (+1.7 ps
+                                     at least)
+   Liberty check             fail    earliest clock-to-output up to 21.2 ps later
+                                     in the model (``scan_out[6]``, SS);
+                                     ``smp_valid`` setup 40 ps pessimistic (open)
+   ========================  ======  ==============================================
+
+The Liberty check ran after the target, as ``make liberty-check``. The lane metric
+loops closed with less margin than in run 06 (+27.3 to +37.1 ps at SS, against +53.5
+to +68.2 ps); the requirement asks only that they meet the core clock. CI
+(``.ci/run`` with ``env -i`` and an empty HOME) passed on a clean clone of
+``a209351`` in 37 minutes, beside the sign-off run.
+
+6 What run 08 does not show
+---------------------------
+
+Synthesis to the finish stage ran from an empty build folder; the ECO ran at
+``51199dd`` and the sign-off at ``c50bbff``, on the same earlier stages. A single
+``make signoff`` from a clean checkout of one commit, with an empty build folder,
+has not yet given this verdict. The stages are content-stamped and ran at a pinned
+thread count, and every stage of run 08 up to the ECO repeated run 07's figures, so
+such a run is expected to repeat run 08; it is the release run that is still to
+come.
