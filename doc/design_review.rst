@@ -158,7 +158,7 @@ flow. Each is listed with what now covers it.
    * - C2
      - The workload's input rate (3.003) is measured before the store overflows, so it shows burst acceptance and not the rate that the block sustains.
      - medium
-     - A run holds a beat on every cycle well past the store's slack and prints ``FIGURE stream_rate``. Under the first store sizing (``LANES * W + 19 <= 128``) it measured 2.801 new samples per cycle against the interface's 3 and that plan's 2.842: every block carries a 64-sample overlap, and that sizing left less than one block of backlog, so each block discarded at overflow left the lanes idle for 64 to 128 cycles. The store now holds one spare block (``(LANES + 1) * W + 3 <= 128``, 31 words a block, Specification section 4.4): ``make bench`` gives 2.8232 against the plan's 2.8182. The interface's 3 is not reached, because of the overlap.
+     - A run holds a beat on every cycle well past the store's slack and prints ``FIGURE stream_rate``. Under the first store sizing (``LANES * W + 19 <= 128``) it measured 2.801 new samples per cycle against the interface's 3 and that plan's 2.842: every block carries a 64-sample overlap, and that sizing left less than one block of backlog, so each block discarded at overflow left the lanes idle for 64 to 128 cycles. The store now holds one spare block (``(LANES + 1) * W + 3 <= 128``, 31 words a block, Specification section 4.4): ``make bench`` and the sign-off run of run 08 give 2.8232 against the plan's 2.8182. The interface's 3 is not reached, because of the overlap.
      - ``test=stream``; ``scripts/project_checks.py``
    * - C3
      - The requirements' 48,000 placed cells is an estimate; the netlist at three lanes is 2.3 times larger, and nothing caught growth during closure.
