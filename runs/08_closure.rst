@@ -8,9 +8,9 @@ Run 08: closure run of the spare-block store, with a Vt-only ECO
 Run 08 repeats run 07, whose build folder was lost. It is ``make signoff THREADS=14
 SIGNOFF_ARGS=--record`` in a clean clone of commit ``01c2a52`` with an empty build
 folder. Synthesis to the finish stage ran once from that commit. The ECO stage
-stopped four times; each stop changed the ECO's scripts only (section 3), the clone
-was brought to the new commit, and ``make signoff`` started again, which remade only
-the ECO stage and what follows it, because every earlier stage's inputs kept their
+failed six times (section 2). After each failure but one, which the stage retried
+by itself, the ECO's scripts changed, the clone was brought to the new commit, and
+``make signoff`` started again, which remade only the ECO stage and what follows it, because every earlier stage's inputs kept their
 content. The RTL, constraints and settings are those of run 07.
 
 1 Stages
@@ -53,7 +53,7 @@ histogram macro at +1.7 ps. Its electrical report was empty, and every port regi
 of ``clk`` was within 19.1 ps of the register mean at SS (``8_finish_clocks.txt``),
 against the limit of 44.45 ps.
 
-3 ECO
+2 ECO
 -----
 
 .. table:: Tries of the ECO stage
@@ -96,7 +96,7 @@ read +19.3 ps of setup at SS, and -5.6 ps of hold at FF in the flow's own constr
 the ``scan_in[14]`` path that sign-off's budget puts at +14.4 ps. Its electrical
 report was empty.
 
-4 Sign-off
+3 Sign-off
 ----------
 
 ``make signoff`` built the GDS, the picture and the views of the ECO's final stage,
@@ -142,7 +142,7 @@ The lock check is not applicable in the clone, which has no locked files beside 
 The worst slew of the run sits 0.9 ps under the limit at SS, at the data pin of a
 histogram macro's address register; the path behind it was not read.
 
-5 The project's own checks
+4 The project's own checks
 --------------------------
 
 ``make signoff`` ran the own checks and the loop report after the sign-off run, on
@@ -180,7 +180,7 @@ to +68.2 ps); the requirement asks only that they meet the core clock. CI
 (``.ci/run`` with ``env -i`` and an empty HOME) passed on a clean clone of
 ``a209351`` in 37 minutes, beside the sign-off run.
 
-6 What run 08 does not show
+5 What run 08 does not show
 ---------------------------
 
 Synthesis to the finish stage ran from an empty build folder; the ECO ran at
