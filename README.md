@@ -93,7 +93,7 @@ The test command, which CI runs, is
 
 It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage`
 and `--only mutants`, the flow through global placement with its checks, and
-`signoff run --early` on the placed database. CI took 37 minutes on a clean clone of `a209351`, beside the sign-off run of run 08. The whole flow to GDS,
+`signoff run --early` on the placed database. CI took 37 minutes on a clean clone of `a209351`, beside the sign-off run of run 08, and 24 minutes alone on `9f69d71`. The whole flow to GDS,
 the hand-off views, the sign-off run and the project's own checks are
 
     make signoff THREADS=14
