@@ -22,8 +22,11 @@ on the ECO's final database (record `runs/08_closure.rst`). The project's own ch
 pass in the same run: scan shift through all 16 chains, the X check (netlist only), the project checks (placed cells, die aspect, SLVT share, stream rate) with their bad-input tests, and the loop report, where every lane and the histogram loop meet the core clock at SS and FF. The stages of run 08 were built from an empty build folder, but the ECO
 and the sign-off were run again at later commits that changed only the ECO's scripts,
 the committed views and the documents, so the sign-off is not yet shown by one
-`make signoff` from a clean checkout. Release 1.0 is not made: it needs that run,
-with `make views`, from a clean checkout of the release commit.
+`make signoff` from a clean checkout. Release 1.0 is made from this commit: one
+`make signoff` with `signoff run --release --record`, and `make views`, from a clean
+checkout of it with an empty build folder. That run's record, `runs/09_release.rst`,
+comes in the commit after it, since a record cannot be inside the commit that it
+records; until then the figures below are those of run 08.
 
 Open items, none of them a sign-off miss: the interface's 3 samples a cycle is not
 sustained (2.8232, because every block carries a 64-sample overlap; the plan is
