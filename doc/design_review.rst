@@ -158,7 +158,7 @@ flow. Each is listed with what now covers it.
    * - C2
      - The workload's input rate (3.003) is measured before the store overflows, so it shows burst acceptance and not the rate that the block sustains.
      - medium
-     - A run holds a beat on every cycle well past the store's slack and prints ``FIGURE stream_rate``. Under the first store sizing (``LANES * W + 19 <= 128``) it measured 2.801 new samples per cycle against the interface's 3 and that plan's 2.842: every block carries a 64-sample overlap, and that sizing left less than one block of backlog, so each block discarded at overflow left the lanes idle for 64 to 128 cycles. The store now holds one spare block (``(LANES + 1) * W + 3 <= 128``, 31 words a block, Specification section 4.4): ``make bench`` and the sign-off run of run 08 give 2.8232 against the plan's 2.8182. The interface's 3 is not reached, because of the overlap.
+     - A run holds a beat on every cycle well past the store's slack and prints ``FIGURE stream_rate``. Under the first store sizing (``LANES * W + 19 <= 128``) it measured 2.801 new samples per cycle against the interface's 3 and that plan's 2.842: every block carries a 64-sample overlap, and that sizing left less than one block of backlog, so each block discarded at overflow left the lanes idle for 64 to 128 cycles. The store now holds one spare block (``(LANES + 1) * W + 3 <= 128``, 31 words a block, Specification section 4.4): ``make bench`` and the release sign-off of run 09 give 2.8232 against the plan's 2.8182. The interface's 3 is not reached, because of the overlap.
      - ``test=stream``; ``scripts/project_checks.py``
    * - C3
      - The requirements' 48,000 placed cells is an estimate; the netlist at three lanes is 2.3 times larger, and nothing caught growth during closure.
@@ -168,5 +168,5 @@ flow. Each is listed with what now covers it.
    * - C4
      - Detailed routing at 14 threads peaked at 41.7 GB of the machine's 48 GB, so a run killed for memory would lose hours.
      - medium
-     - Detailed routing is pinned at 12 threads and its peak memory is logged into the route summary. Run 06 peaked at 41.3 GB (42.3 GB resident) and run 08 at 41.75 GB resident, no lower than at 14 threads, so the thread count is not the lever. The ECO's route grew to the same size (41.2 GB in run 08's tries), and a CI run started beside it in run 06 had it killed for memory. The ECO now routes nothing by default (Vt swaps only), so only the main route needs the machine to itself. The margin of about 6 GB to the machine stays open.
-     - ``build/flow/reports/7_droute_summary.txt`` of runs 06 and 08; run 06 and run 08 records
+     - Detailed routing is pinned at 12 threads and its peak memory is logged into the route summary. Run 06 peaked at 41.3 GB (42.3 GB resident) run 08 at 41.75 GB and run 09 at 42.04 GB resident, no lower than at 14 threads, so the thread count is not the lever. The ECO's route grew to the same size (41.2 GB in run 08's tries), and a CI run started beside it in run 06 had it killed for memory. The ECO now routes nothing by default (Vt swaps only), so only the main route needs the machine to itself. The margin of about 6 GB to the machine stays open.
+     - ``build/flow/reports/7_droute_summary.txt`` of runs 06, 08 and 09; records of runs 06, 08 and 09

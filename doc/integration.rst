@@ -16,8 +16,9 @@ the register port clock ``rp_clk`` (5 ns), and has one supply pair, ``VDD`` and
 the block by its Liberty model and stitches its scan chains into the chip's test
 access.
 
-The figures in this document come from the routed database of run 08 (the ECO's
-final stage, ``build/flow/9_eco_final.odb``) unless a table names another run. The make targets
+The figures in this document come from the routed database of run 09, the release
+run of 1.0 (the ECO's final stage, ``build/flow/9_eco_final.odb``), unless a table
+names another run. Every report of run 09 equals run 08's byte for byte. The make targets
 named in each table print them again from the final database.
 
 2 Outline and pins
@@ -75,7 +76,7 @@ writable bit above bit 25. The top may tie them or leave them driven.
 The block's grid has straps on M5 to M9. ``VDD`` and ``VSS`` are pins on M9 only
 (``USE POWER`` and ``USE GROUND``), as vertical stripes 1.6 um wide at a pitch of
 21.6 um that run from 1.07 um above the south edge to 1.07 um below the north edge.
-The abstract lists 12 stripes of each (run 08, ``VSS`` first at x = 2.28 um and
+The abstract lists 12 stripes of each (run 09, ``VSS`` first at x = 2.28 um and
 ``VDD`` at x = 4.28 um).
 
 The top connects at M9 only. Its vertical M9 straps must lie on the block's stripes,
@@ -85,7 +86,7 @@ block's own M8 straps run there, and no top strap or signal may enter it. The
 abstract leaves M9 free of obstructions, because the stripes are the only shapes
 there, so that a grid generator does not cut the top's straps at the block's edge.
 
-The block's own static drop was 0.89% on ``VDD`` and 0.75% on ``VSS`` (run 08),
+The block's own static drop was 0.89% on ``VDD`` and 0.75% on ``VSS`` (run 09),
 against 2% of each rail. The rest of each 2% belongs to the top's grid, measured
 at the block's M9 pins. Both figures are estimates, because the SRAM power is the
 2 mW a macro that the specification states.
@@ -111,7 +112,7 @@ the port budgets count from. That report times the clock as sign-off does, with 
 5% derate (late at SS, early at FF) and the SDC's input driver ahead of the pin, so
 at SS its mean lies above the model's largest arc.
 
-.. table:: Clock insertion delay (run 08)
+.. table:: Clock insertion delay (run 09)
 
    ========  ======  ========  ========  ==========================
    Clock     Corner  Min (ps)  Max (ps)  Register mean, derated (ps)
@@ -292,13 +293,13 @@ largest one over the interface's ports. The check fails when a difference exceed
 5 ps or 2% of the block's figure, and ``tests/liberty_check_bad_lib.sh`` shows that it
 fails on a model with one arc 40 ps longer. Setup, hold and the latest
 clock-to-output agree within 0.3 ps at both corners for the worst port of each
-interface (run 08). The earliest clock-to-output misses by up to 21.2 ps
+interface (run 09). The earliest clock-to-output misses by up to 21.2 ps
 (``scan_out[6]`` at SS, section 12), and the setup of ``smp_valid`` at SS by 40 ps on
 the safe side (the model asks -99.6 ps where the block needs -139.6 ps), so the
 check fails. ``make liberty-check``
 prints the table below again into ``build/flow/reports/liberty_check.rst``.
 
-.. table:: Liberty check (run 08)
+.. table:: Liberty check (run 09)
 
    =============  ======  ===================  ============  ==========  =========
    Interface      Corner  Quantity             Liberty (ps)  Block (ps)  Diff (ps)
@@ -348,7 +349,7 @@ The items below are known and open at hand-off.
 
 * The model's clock-to-output has one value for each edge, from the latest path.
   The block's own early analysis takes the cells' smaller pin capacitances, and its
-  earliest output comes up to 21.2 ps sooner at SS and 11.7 ps at FF (run 08), so
+  earliest output comes up to 21.2 ps sooner at SS and 11.7 ps at FF (run 09), so
   ``make liberty-check`` fails on the earliest clock-to-output of every output
   interface. A hold check at the top against a block output must keep 22 ps
   of margin, or time the block's netlist with its SPEF and ``msd_func.sdc``.
@@ -361,28 +362,28 @@ The items below are known and open at hand-off.
   specification. Every SS and FF figure of a path through an SRAM, the histogram
   loop below and the static drop in section 3 rest on them and are estimates.
 * The histogram read-modify-write loop and the lane metric loops hold the block's
-  feedback paths, at the slack below; the block's worst setup path (+19.3 ps, run 08)
+  feedback paths, at the slack below; the block's worst setup path (+19.3 ps, run 09)
   is elsewhere. ``make loops`` times the histogram loop and the metric loops of lanes 0 to 2 in one
   session a corner, in the functional mode, and writes the worst path of each to
-  ``build/flow/reports/STAGE_loops.txt``. In run 08 the worst setup path of the
+  ``build/flow/reports/STAGE_loops.txt``. In run 09 the worst setup path of the
   histogram loop runs from ``u_hist.stage2_select_macro[1]`` through 17 stages to
   ``u_hist.stage3_sum[54]`` at +34.4 ps (SS), against +11.1 ps in run 06 and -2.1 ps
   in run 04. The lane metric loops came out at +27.3 to +37.1 ps at SS, below run
   06's +53.5 to +68.2 ps; lane 1's +27.3 ps is the smallest setup margin of a loop.
-* The ECO on the routed database makes Vt swaps only (run 08: one cell). An ECO
+* The ECO on the routed database makes Vt swaps only (runs 08 and 09: one cell). An ECO
   that inserts cells needs a detailed route over the whole die, which stopped on
   untouched scan-enable pins without an access point in three tries on run 08's
   layout. Hold misses after routing must therefore be met before the route, and
   the ECO's hold margin is 0 against sign-off's budgets.
 * The smallest hold slack inside the block is an address of a histogram macro at
-  +1.7 ps at FF (``u_hist.u_hist_ram1b.rd_addr_q[6]``, run 08), against the SRAM's
+  +1.7 ps at FF (``u_hist.u_hist_ram1b.rd_addr_q[6]``, run 09), against the SRAM's
   typical-only view with a 10% derate.
 * The GDS holds no SRAM layout. The top must merge the kit's SRAM layouts under the
   referenced names before streaming out.
 
-The slack of each loop on the final database of run 08 is given below.
+The slack of each loop on the final database of run 09 is given below.
 
-.. table:: Loop slack (run 08)
+.. table:: Loop slack (run 09)
 
    ==========  ======  ==========  =========  ======
    Loop        Corner  Setup (ps)  Hold (ps)  Stages

@@ -535,7 +535,7 @@ it is not in the histogram loop. The loop ends at ``stage3_sum`` alone, and the 
 histogram wrappers take their write data, address and enable from the stage-3
 registers.
 
-.. table:: Loop slack on the final database (run 08, extracted, ``make loops``)
+.. table:: Loop slack on the final database (run 09, the release, extracted, ``make loops``)
 
    ==========  ==============  ==============  =============  =============
    Loop        Setup SS (ps)   Setup FF (ps)   Hold SS (ps)   Hold FF (ps)

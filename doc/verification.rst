@@ -104,7 +104,7 @@ overflow (one in 15 blocks, every 5,760 cycles) no complete block existed for 64
 sizing leaves less than one whole block of backlog. The sizing is now
 ``(LANES + 1) * W + 3 <= 128`` (31 words a block at three lanes), which keeps one
 spare block in the store. ``make bench`` on that RTL gives 2.8232 against its plan of
-2.8182, with every run passing, and the sign-off run of run 08 gives the same
+2.8182, with every run passing, and the release sign-off of run 09 gives the same
 2.8232 (plan 2.8182).
 
 In ``test=short_tracks`` the store overflows during the run of short tracks (26 lost
@@ -117,7 +117,7 @@ READY, so its histogram cannot be read; the histograms of tracks 94 to 97 are re
 3 Coverage and mutants
 ======================
 
-The sign-off run of run 08 gives 98.4% of lines (2,090 of 2,124) and 96.2% of
+The release sign-off of run 09 gives 98.4% of lines (2,090 of 2,124) and 96.2% of
 branches (911 of 947), and its mutants check caught 28 of 30 drawn mutants and 20 of
 20 in control logic, with the two survivors below. The first
 ``signoff run --only mutants`` passed both bars with seven survivors. Four of them fail

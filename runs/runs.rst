@@ -29,7 +29,7 @@ decided something.
    04   detailed route           -          -           -          -         0      -        04
    04   finish, extracted        -2.1       -0.002      -7.8       -         -      -        04
    05   sign-off, extracted      -2.1       -0.002      -5.3       -         0      123,350  05
-   06t  trial placement         -107.1     -11.6       -20.7      -         -      -        06
+   06t  trial placement          -107.1     -11.6       -20.7      -         -      -        06
    06r  trial rtl check          -          -           -          -         -      -        06
    06   synthesis                -          -           -          -         -      112,703  06
    06   placement                -55.8      -4.2        -20.7      -         -      -        06
@@ -58,6 +58,14 @@ decided something.
    08   ECO, tries 4 to 6        failed     -           -          -         -      -        08
    08   ECO, Vt swap, extracted  +19.3      0           -5.6       -         -      123,826  08
    08   sign-off, extracted      +19.3      0           +1.7       -         0      123,826  08
+   09   synthesis                -          -           -          -         -      111,371  09
+   09   placement                -90.1      -21.5       -20.7      -         -      -        09
+   09   clock tree               +0.2       0           +0.5       -         -      -        09
+   09   global route             -1.0       -0.001      +1.0       0         -      -        09
+   09   detailed route           -          -           -          -         0      -        09
+   09   finish, extracted        -3.0       -0.003      -5.6       -         -      -        09
+   09   ECO, Vt swap, extracted  +19.3      0           -5.6       -         -      123,826  09
+   09   release sign-off         +19.3      0           +1.7       -         0      123,826  09
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
@@ -71,5 +79,8 @@ floorplan netlist of run 06. Run 06 is the closure run, ``make signoff`` from an
 flow folder, with its ECO and sign-off. Run 07 repeats it on the spare-block store and
 the flow's slew margin; the machine was shut down in its ECO's route, and its build
 folder was lost. Run 08 repeats run 07 from a clean clone; its ECO stage was remade
-six times with changed ECO scripts before it made one Vt swap without a route. The
+six times with changed ECO scripts before it made one Vt swap without a route. Run
+09 is the release run of 1.0, ``make signoff`` in a clean clone of ``be8e3a0`` with an
+empty build folder, then ``signoff run --release`` on its build; every report
+equals run 08's. The
 hold figures of the flow's stages time inputs 20 ps ahead of sign-off's budget.
