@@ -203,17 +203,26 @@ committed ones with them. Run 09 built these in ``build/flow/views``:
 ------------------------------------------
 
 The second pass, ``make signoff THREADS=14 SIGNOFF_ARGS=--release`` in the first
-clone, started at 23:48. It remade no stage and no view (the views check ran again
-and passed) and began the sign-off run into ``build/signoff/msd``, after the
-release's ``report.json`` had been kept apart. It had not ended when this record was
-first committed.
+clone, started at 23:48, after the first release run's ``report.json`` had been kept
+apart. It remade no stage and no view: the views check ran again and passed, and
+the target went straight to its sign-off line. The sign-off run took 56 minutes,
+the first 25 of them beside ``.ci/run`` on ``04691a6``, and gave the same verdict::
+
+    SIGNOFF PASS msd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record check at 25 of 25. The own checks then passed again (scan shift in
+642 s, the X check, the project checks, every bad-input test caught, the loop report
+with the figures of section 3), and the target ended at 01:20 without an error. So
+``make signoff`` with the release's flags passes whole on the build that run 09
+made from an empty folder.
 
 6 What run 09 does not show
 ---------------------------
 
 * The target's first pass ended with an error at its sign-off line, whose flags the
-  command refused; the release verdict of section 2 comes from the sign-off command
-  on the build that this pass made.
+  command refused. The release verdict comes from the sign-off command on the build
+  that this pass made, and from the target's second pass (section 5), which rebuilt
+  nothing; no single pass both built from an empty folder and ended without error.
 * The release and record runs shared the machine with each other and with the own
   checks, so their times (79 minutes each) and the scan shift's (983 s) are not those
   of a quiet machine.

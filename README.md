@@ -37,7 +37,9 @@ refuses ("CI and releases compare figures with the record; write it in a run of
 your own"), so its first pass ended with an error at its sign-off line after the own
 checks had passed. The release and the record were then run as two sign-off runs of
 their own on the same build; the record run wrote `runs/signoff.csv`, equal byte for
-byte to run 08's. Every report of run 09, from synthesis to the final database,
+byte to run 08's. A second pass of the target, `make signoff THREADS=14
+SIGNOFF_ARGS=--release` on that build, remade nothing, gave the same verdict and
+passed its own checks, and ended without an error. Every report of run 09, from synthesis to the final database,
 the picture and the three committed views equal run 08's, so the figures of runs 08
 and 09 are the same. The tag `v1.0` is on `be8e3a0`; the commits after it add run 09's
 record and these documents, and change no file that the build reads.
