@@ -549,6 +549,33 @@ registers.
 Every lane meets the core clock, and so does the histogram loop. The histogram
 figures rest on the SRAMs' typical-only views and are estimates.
 
+9.1 Block margins
+-----------------
+
+Beyond the sign-off bars, the block keeps margins of its own where the final
+database of release 1.0 had none. They are checked on the final database by
+``make margins`` (``scripts/margin_check.tcl``), one corner and mode a session, and
+are not part of the locked limits.
+
+.. table:: Block margins
+
+   ==========================  ===========================================  ===========
+   Item                        Margin                                       Corners
+   ==========================  ===========================================  ===========
+   Hold at SRAM inputs         slack at least +10 ps, after the 8 ps hold   FF, TT
+                               uncertainty
+   Slew                        at most 304 ps on every pin, 5% under the    SS, TT, FF
+                               320 ps limit
+   Setup                       no worse than release 1.0 (+19.3 ps) less    SS
+                               the record's 2%
+   ==========================  ===========================================  ===========
+
+The SRAM views are typical only, so their hold time does not follow the corner;
+the 10 ps cover that. The ECO sets the extra hold as clock uncertainty on the
+macros' clock pins, so that only the SRAM input checks carry it. The loop slacks
+of the table above are held to release 1.0's figures (lane 1 +27.3 ps, histogram
++34.4 ps at SS) by the loop report.
+
 10 Floorplan and power
 ======================
 

@@ -4,7 +4,7 @@
 # Included by the Makefile, whose variables (FLOW_BUILD, STAMPS, LOGS, STAMP,
 # SCRIPTS, COMMON, RUN_OR, THREADS) it uses.
 
-.PHONY: cts groute route finish gds picture views eco signoff
+.PHONY: cts groute route finish gds picture views eco eco-place signoff
 
 # Stage whose database goes to GDS, views and sign-off: the ECO's, extracted
 # again by the finish script
@@ -23,13 +23,9 @@ SIGNOFF_PROJECT_CHECKS ?= own-checks loops
 # Sign-off's parasitics for the ECO (its parasitics/CORNER.spef); default: the finish stage's
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
-# Hold margin of the ECO, against sign-off's port budgets. Each inserted cell
-# costs a detailed route over the whole die, whose pin access failed on
-# untouched scan-enable pins in three tries on run 08's layout (DRT-1231);
-# the ECO therefore repairs only what sign-off's bar of 0 would fail.
-ECO_HOLD_MARGIN_PS ?= 0
-# 1: the ECO routes new and changed cells (eco.tcl says why it is off)
-ECO_ROUTE ?= 0
+# Hold margin of the ECO beyond sign-off's bar of 0, on every endpoint; the
+# SRAM inputs get the specification's 10 ps on top of it (eco.tcl)
+ECO_HOLD_MARGIN_PS ?= 2
 
 BACK_COMMON  = $(COMMON) $(SCRIPTS)/5_clock_util.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -41,6 +37,7 @@ finish:  $(FLOW_BUILD)/8_finish.odb
 gds:     $(FLOW_BUILD)/$(FINAL_STAGE).gds
 picture: $(FLOW_BUILD)/$(FINAL_STAGE).png
 eco:     $(FLOW_BUILD)/9_eco_final.odb
+eco-place: $(FLOW_BUILD)/9_eco_placed.odb
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -77,28 +74,27 @@ $(FLOW_BUILD)/8_finish.odb: $(STAMPS)/8_finish
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
-$(STAMPS)/9_eco: $(FLOW_BUILD)/8_finish.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_apply.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_PINS_FOUND) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
-	    -- "$(ECO_SPEF_SLOW)" "$(ECO_SPEF_FAST)" "$(ECO_HOLD_MARGIN_PS)" "$(ECO_ROUTE)"
-# A route that stops on a pin without an access point (DRT-1231) is run
-# again, up to three times, with the wires of that pin's cell destroyed too.
-# The pins found so on this layout are committed in ECO_PINS_FOUND, so that
-# a rebuild needs one try.
-ECO_PINS_FOUND = flow/eco_reroute_pins.txt
-ECO_PINS = $(FLOW_BUILD)/9_eco_reroute_pins.txt
-$(FLOW_BUILD)/9_eco.odb: $(STAMPS)/9_eco
+# The ECO repairs and places on the routed database in one session, and
+# routes only the nets that it changed in a second, with the rest of the
+# wiring held (eco_route.tcl says why).
+$(STAMPS)/9_eco_placed: $(FLOW_BUILD)/8_finish.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+	    -- "$(ECO_SPEF_SLOW)" "$(ECO_SPEF_FAST)" "$(ECO_HOLD_MARGIN_PS)"
+$(FLOW_BUILD)/9_eco_placed.odb: $(STAMPS)/9_eco_placed
 	@mkdir -p $(LOGS)
-	@grep -v '^#' $(ECO_PINS_FOUND) > $(ECO_PINS) || true
-	@for try in 1 2 3; do \
-	    echo "eco: try $$try"; \
-	    ECO_REROUTE_PINS=$(ECO_PINS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_ROUTE=$(ECO_ROUTE) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-	        $(RUN_OR) $(SCRIPTS)/eco.tcl > $(LOGS)/9_eco.log 2>&1 && \
-	        { [ "$(ECO_ROUTE)" = 1 ] || $(RUN_OR) $(SCRIPTS)/eco_apply.tcl >> $(LOGS)/9_eco.log 2>&1; } && exit 0; \
-	    cp $(LOGS)/9_eco.log $(LOGS)/9_eco_try$$try.log; \
-	    pins=$$(grep -A1 'DRT-1231' $(LOGS)/9_eco.log | grep -o 'Pin [^ ]*' | cut -c5-); \
-	    if [ -z "$$pins" ]; then tail -n 5 $(LOGS)/9_eco.log; exit 1; fi; \
-	    echo "eco: no access point at $$pins"; echo "$$pins" >> $(ECO_PINS); \
-	done; exit 1
+	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	    /usr/bin/time -v -o $(LOGS)/9_eco_placed_time.txt \
+	    $(RUN_OR) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/9_eco_placed.log > /dev/null
+	@grep -E "Maximum resident|Elapsed" $(LOGS)/9_eco_placed_time.txt | tee -a $(FLOW_BUILD)/reports/9_eco_placed_summary.txt
+	@cat $(FLOW_BUILD)/reports/9_eco_placed_summary.txt
+
+$(STAMPS)/9_eco: $(FLOW_BUILD)/9_eco_placed.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_BUILD)/9_eco_placed_nets.txt $(COMMON) $(SCRIPTS)/eco_route.tcl -- $(ROUTE_THREADS)
+$(FLOW_BUILD)/9_eco.odb: $(STAMPS)/9_eco
+	THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(LOGS)/9_eco_time.txt \
+	    $(RUN_OR) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco.log > /dev/null
+	@grep -E "Maximum resident|Elapsed" $(LOGS)/9_eco_time.txt | tee -a $(FLOW_BUILD)/reports/9_eco_route.txt
+	@cat $(FLOW_BUILD)/reports/9_eco_route.txt
 
 $(STAMPS)/9_eco_final: $(FLOW_BUILD)/9_eco.odb FORCE
 	@$(STAMP) $@ $< $(BACK_COMMON) $(SCRIPTS)/8_finish.tcl

@@ -3,7 +3,7 @@
 # ==============================================================================
 # Included by the Makefile, whose flow variables (FLOW_BUILD, THREADS) it uses.
 
-.PHONY: model-test cases bench function mutants coverage early ci own-checks loops
+.PHONY: model-test cases bench function mutants coverage early ci own-checks loops margins
 
 SIGNOFF_CONFIG ?= signoff/msd.toml
 CI_BUILD       ?= build/ci
@@ -46,6 +46,27 @@ loops: $(FLOW_BUILD)/$(FINAL_STAGE).odb
 	        > $(LOGS)/$(FINAL_STAGE)_loops_$$corner.log 2>&1 || { tail -n 5 $(LOGS)/$(FINAL_STAGE)_loops_$$corner.log; exit 1; }; \
 	done
 	cat $(FLOW_BUILD)/reports/$(FINAL_STAGE)_loops.txt
+
+# Margins of the specification's timing section on the final database: each
+# corner and mode in a session of its own, three at a time.
+MARGIN_CORNERS ?= slow fast typ
+MARGIN_MODES   ?= func shift
+margins: $(FLOW_BUILD)/$(FINAL_STAGE).odb
+	@mkdir -p $(LOGS)
+	@rm -f $(FLOW_BUILD)/reports/$(FINAL_STAGE)_margins*
+	@status=0; for corner in $(MARGIN_CORNERS); do \
+	    for mode in $(MARGIN_MODES); do \
+	        MARGIN_CORNER=$$corner MARGIN_MODE=$$mode FINAL_STAGE=$(FINAL_STAGE) THREADS=2 \
+	            $(RUN_OR) scripts/margin_check.tcl > $(LOGS)/$(FINAL_STAGE)_margins_$${corner}_$$mode.log 2>&1 & \
+	    done; \
+	    for job in $$(jobs -p); do wait $$job || status=1; done; \
+	done; \
+	for corner in $(MARGIN_CORNERS); do for mode in $(MARGIN_MODES); do \
+	    report=$(FLOW_BUILD)/reports/$(FINAL_STAGE)_margins_$${corner}_$$mode.txt; \
+	    if [ -f $$report ]; then cat $$report; echo; else echo "FAIL no report $$report"; status=1; fi; \
+	done; done; \
+	[ $$status -eq 0 ]
+	FINAL_STAGE=$(FINAL_STAGE) bash tests/margin_check_bad_input.sh $(FLOW_BUILD)
 
 # The X check simulates the synthesized netlist. Icarus 12 does not read the
 # RTL (a struct assignment pattern, an enum from a conditional, variable

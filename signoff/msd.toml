@@ -95,6 +95,17 @@ names  = ["rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wd
 reason = "no register has a writable bit above bit 25 (the paddings are the widest at 26 bits), so synthesis removes these bits' input flops"
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# The ECO inserts and sizes cells on the routed layout, before fill, and
+# routes only the nets that it changed. Every other cell keeps its place.
+[frozen]
+start  = "build/flow/7_droute.odb"
+keep   = ["logic", "placement", "pins", "pin_order", "outline"]
+except = ["eco_*"]
+reason = "the ECO's own hold and slew buffers, named eco_* when they are placed"
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 # make views writes them from the final database, make views-commit copies them.

@@ -1,12 +1,12 @@
 # ==============================================================================
-# eco.tcl    Timing ECO on the routed database
+# eco.tcl    Timing ECO on the routed database: repairs and placement
 # ==============================================================================
 source $::env(FLOW_DIR)/scripts/flow_util.tcl
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 
 set input  [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "8_finish"}]
-set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco_placed"}]
 
 set ::clock_tree_built 1
 load_stage $build_dir/$input.odb
@@ -31,6 +31,29 @@ report_stage ${output}_before routed
 # SDC's own mode "eco": both modes' paths, scan_en free, no allowance).
 set ::sdc_mode eco
 source $::env(FLOW_SDC)
+
+# ------------------------------------------------------------------------------
+# Block margins
+# ------------------------------------------------------------------------------
+# The specification's timing section asks 10 ps of hold beyond the 8 ps
+# uncertainty at every SRAM input, whose views are typical only, and slew
+# 5% under the 320 ps limit. The extra hold is set as clock uncertainty on
+# the macros' clock pins, so that only their input checks carry it.
+set sram_hold_extra_ps 10
+set eco_slew_margin_pct 5
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+if {[llength $sram_clock_pins] == 0} {
+    error "eco: no SRAM clock pins found"
+}
+set_clock_uncertainty -hold [expr {8 + $sram_hold_extra_ps}] $sram_clock_pins
 
 # ------------------------------------------------------------------------------
 # Snapshot
@@ -67,49 +90,83 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
 }
 
+# Cells of each row, for the in-place check of resized cells
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set core [$block getCoreArea]
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# ECO_ROUTE = 1 routes new and changed cells: the incremental global route
-# ends after the repairs, and the detailed route runs over the whole die. On
-# run 08's layout that route stopped three times on untouched scan-enable
-# pins without an access point (DRT-1231), and the end of the incremental
-# global route took the wires of a cell that changed only its Vt flavour.
-# With ECO_ROUTE = 0 (the default) the incremental global route is opened,
-# since the resizer's cell swaps report to it (and crash without it), and
-# the ECO fails if its repairs changed more than Vt flavours. The resizer's
-# swaps took their cells' wires even so, so this session only writes the Vt
-# swaps, and eco_apply.tcl makes them on the input database in a session of
-# its own, which keeps every wire.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
+# An existing cell may change its size only where the larger cell fits in
+# place, so that no cell of the routed layout moves. One that does not fit
+# is set back and kept dont_touch, and the repairs run once more around it.
+proc resized_out_of_place {} {
+    global block before_insts before_masters row_cells core
+    set misfits {}
+    dict for {name state} $before_insts {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [footprint [[$inst getMaster] getName]] eq [lindex $state 0]} continue
+        set box [$inst getBBox]
+        set fits [expr {[$box xMax] <= [$core xMax]}]
+        foreach entry [dict get $row_cells [$box yMin]] {
+            lassign $entry low high other
+            if {$other eq $name || $high <= [$box xMin] || $low >= [$box xMax]} continue
+            set fits 0
+            break
+        }
+        if {!$fits} { lappend misfits $name }
+    }
+    return $misfits
+}
+
+proc repair_round {} {
+    global setup_margin_ps eco_slew_margin_pct hold_margin
+    repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
+        -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 # A chain end further than 30 ps from its clock's mean arrival (two thirds of
 # sign-off's 5% of the period) swaps with a member among the next 40.
 reorder_chain_ends 30 40 $report_dir/${output}_scan_ends.txt
 
-# The extracted wires slow some nets past the slew limit that the estimates
-# kept, such as chain tails that also drive an output buffer.
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
-# Each cell that the ECO inserts costs a detailed route over the whole die,
-# whose pin access failed on untouched scan-enable pins three times in run 08
-# (DRT-1231), so the margin can be set by ECO_HOLD_MARGIN_PS.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne "" \
     ? $::env(ECO_HOLD_MARGIN_PS) : $eco_hold_margin_ps}]
-repair_timing -hold -hold_margin $hold_margin -verbose
+set kept_size {}
+foreach round {1 2 3} {
+    repair_round
+    set misfits [resized_out_of_place]
+    puts "eco: round $round, [llength $misfits] resized cells do not fit in place"
+    if {[llength $misfits] == 0} break
+    foreach name $misfits {
+        set old [dict get $before_masters $name]
+        replace_cell [get_cells $name] [get_lib_cells $old]
+        set_dont_touch [get_cells $name]
+        lappend kept_size $name
+    }
+}
+if {[llength [resized_out_of_place]] > 0} {
+    error "eco: resized cells still do not fit in place: [resized_out_of_place]"
+}
 
-# Only new and resized cells may move; the rest keep their wires. New and
-# resized cells keep one site clear on each side, so that they take no
-# access point from the pins of the cells beside them (run 06's ECO route
-# stopped with DRT-1231 on a scan input next to a new buffer).
+# ------------------------------------------------------------------------------
+# Placement of new cells
+# ------------------------------------------------------------------------------
+# Only new cells may move. They keep one site clear on each side, so that
+# they take no access point from the pins of the cells beside them.
 set locked {}
 set fresh {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $before_insts $name] ||
-        [lindex [dict get $before_insts $name] 0] ne [footprint [[$inst getMaster] getName]]} {
+    if {![dict exists $before_insts [$inst getName]]} {
         lappend fresh $inst
         continue
     }
@@ -122,18 +179,42 @@ if {[llength $fresh]} {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# The ECO's own cells carry its prefix, so that the frozen check of sign-off
+# can name them.
+set count 0
+foreach inst $fresh {
+    $inst rename eco_[$inst getName]
+    incr count
+}
+puts "eco: $count cells inserted"
 
 # ------------------------------------------------------------------------------
 # Touched nets
 # ------------------------------------------------------------------------------
 set changed_insts [dict create]
+set moved {}
+set resized {}
+set swapped {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [instance_state $inst]} {
-        dict set changed_insts $name 1
+    if {![dict exists $before_insts $name]} continue
+    set old [dict get $before_insts $name]
+    set new [instance_state $inst]
+    if {[lrange $old 1 end] ne [lrange $new 1 end]} { lappend moved $name }
+    if {[lindex $old 0] ne [lindex $new 0]} { lappend resized $name }
+    if {[lindex $old 0] eq [lindex $new 0] && [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        lappend swapped $name
     }
+    if {$old ne $new} { dict set changed_insts $name 1 }
 }
-set rerouted [dict create]
+if {[llength $moved] > 0} {
+    error "eco: cells of the routed layout moved: $moved"
+}
+foreach inst $fresh { dict set changed_insts [$inst getName] 1 }
+
+set rerouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -149,114 +230,27 @@ foreach net [$block getNets] {
     if {!$redo} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    dict set rerouted $name 1
+    lappend rerouted $name
 }
 
-# The cells that abut a new or moved cell in its row lose access points to
-# it; their signal nets are routed again too (clock nets keep their wires), so that the router looks for new
-# access to their pins rather than stopping on the old wires (DRT-1231).
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-foreach name [dict keys $changed_insts] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    if {![dict exists $by_row [$box yMin]]} continue
-    set low  [expr {[$box xMin] - $site_width}]
-    set high [expr {[$box xMax] + $site_width}]
-    foreach entry [dict get $by_row [$box yMin]] {
-        lassign $entry other_low other_high other
-        if {$other_high < $low || $other_low > $high} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
-                [dict exists $rerouted [$net getName]]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            dict set rerouted [$net getName] 1
-            incr neighbours
-        }
-    }
-}
-# Pins that the router found without an access point in an earlier try of
-# this ECO (DRT-1231, one "inst/pin" a line, as the router prints them): the
-# signal nets of their cells are routed again too, when there is a route.
-set access_nets 0
-if {[dict size $rerouted] > 0 && [info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
-    set handle [open $::env(ECO_REROUTE_PINS)]
-    foreach line [split [read $handle] "\n"] {
-        set line [string trim $line]
-        if {$line eq "" || [string match "#*" $line]} continue
-        # The database keeps the escapes of the netlist's names, as the router prints them.
-        set inst_name [string range $line 0 [expr {[string last / $line] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { error "eco: no cell $inst_name for the pin $line" }
-        # The pin's own net, and the cell's other signal nets but its clock
-        set pin_name [string range $line [expr {[string last / $line] + 1}] end]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-            if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            dict set rerouted [$net getName] 1
-            incr access_nets
-        }
-    }
-    close $handle
-}
-set touched [dict size $rerouted]
-puts "eco: [dict size $changed_insts] cells new, moved or resized, $touched nets to reroute\
-    ($neighbours of them on the cells beside those, $access_nets on cells whose pins had no access point)"
-
 # ------------------------------------------------------------------------------
-# Reroute
+# Guides and reports
 # ------------------------------------------------------------------------------
-if {!$eco_route && $touched > 0} {
-    error "eco: the repairs changed [dict size $changed_insts] cells beyond their Vt flavour\
-        and $touched nets need a route, which runs only with ECO_ROUTE=1"
-}
-if {!$eco_route} {
-    set swaps {}
-    dict for {name master} $before_masters {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
-            lappend swaps "$name [[$inst getMaster] getName]"
-        }
-    }
-    set file [open $build_dir/${output}_swaps.txt w]
-    puts $file "# Vt swaps of the ECO on $input, one \"instance master\" a line (written by eco.tcl)"
-    foreach swap $swaps { puts $file $swap }
-    close $file
-    puts "eco: [llength $swaps] Vt swaps written to ${output}_swaps.txt"
-    exit 0
-}
 global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
-# A round that changed nothing keeps the finish stage's wiring as it is.
-if {$touched > 0} {
-    detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed 1 -verbose 1
-} else {
-    puts "eco: nothing changed, no detailed route"
-}
-if {![design_is_routed -verbose]} {
-    error "eco: some nets are left unrouted"
-}
 
-# ------------------------------------------------------------------------------
-# Fill and supplies
-# ------------------------------------------------------------------------------
-set fill_cells {}
-foreach flavour $vt_flavours {
-    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill_cells
-global_connect_supplies
-check_placement -verbose
-check_supply_pins
+set file [open $build_dir/${output}_nets.txt w]
+puts $file "# Nets that the ECO routes again, one a line (written by eco.tcl)"
+foreach name $rerouted { puts $file $name }
+close $file
+
+set file [open $report_dir/${output}_summary.txt w]
+puts $file [format "%-16s %6d" cells_inserted $count]
+puts $file [format "%-16s %6d" cells_resized  [llength $resized]]
+puts $file [format "%-16s %6d" cells_vt_swap  [llength $swapped]]
+puts $file [format "%-16s %6d" kept_size      [llength $kept_size]]
+puts $file [format "%-16s %6d" nets_rerouted  [llength $rerouted]]
+close $file
+puts "eco: [llength $resized] resized, [llength $swapped] Vt swaps, [llength $rerouted] nets to route"
+
+report_stage $output routed
 save_stage $output
