@@ -20,6 +20,7 @@ VIEW_FILES = $(VIEWS_DIR)/msd.gds $(VIEWS_DIR)/msd.lef \
              $(VIEWS_DIR)/msd_func.sdc $(VIEWS_DIR)/msd_shift.sdc
 views: $(VIEW_FILES)
 	python3 scripts/views_check.py --views $(VIEWS_DIR) --odb-def $(FLOW_BUILD)/$(FINAL_STAGE).def
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_STAGE=$(FINAL_STAGE) bash tests/views_check_bad_lef.sh $(FLOW_BUILD)
 
 $(STAMPS)/views: $(FLOW_BUILD)/$(FINAL_STAGE).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_BUILD)/$(FINAL_STAGE)_slow.spef $(FLOW_BUILD)/$(FINAL_STAGE)_fast.spef \
@@ -50,6 +51,7 @@ $(VIEWS_DIR)/msd.gds: $(FLOW_BUILD)/$(FINAL_STAGE).gds
 
 views-check:
 	python3 scripts/views_check.py --views $(VIEWS_DIR) --odb-def $(FLOW_BUILD)/$(FINAL_STAGE).def
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_STAGE=$(FINAL_STAGE) bash tests/views_check_bad_lef.sh $(FLOW_BUILD)
 
 # ------------------------------------------------------------------------------
 # Committed views

@@ -51,7 +51,7 @@ def die_from_def(def_file):
 def parse_lef(lef_file):
     size = None
     pins = {}
-    obstructions = set()
+    obstructions = {}
     pin = None
     layer = None
     in_obs = False
@@ -75,11 +75,77 @@ def parse_lef(lef_file):
         elif words[0] == "LAYER":
             layer = words[1].rstrip(";")
             if in_obs:
-                obstructions.add(layer)
+                obstructions.setdefault(layer, [])
         elif words[0] == "RECT" and pin is not None:
             values = [float(value) for value in words[1:5]]
             pin["rects"].append((layer, values))
+        elif words[0] == "RECT" and in_obs:
+            obstructions[layer].append([float(value) for value in words[1:5]])
     return size, pins, obstructions
+
+
+# Clearance around a signal pin, by layer: the track pitch, or the spacing
+# to wide metal where that is larger, because a router spaces its wires from
+# an obstruction as from wide metal.
+def pin_clearances():
+    match = re.search(r"set tech_lef\s+\$lef_dir/(\S+)", SETTINGS.read_text())
+    if match is None:
+        raise SystemExit("views_check: no tech_lef in the settings")
+    tech_lef = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef" / match.group(1)
+    clearances = {}
+    layer = None
+    in_table = False
+    for line in tech_lef.read_text().splitlines():
+        words = line.split("#")[0].split()
+        if len(words) == 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif words[:1] == ["END"]:
+            layer = None
+        elif layer is None:
+            continue
+        elif words[:1] == ["PITCH"]:
+            clearances[layer] = max(clearances.get(layer, 0.0), float(words[1]))
+        elif words[:1] == ["SPACINGTABLE"]:
+            in_table = True
+        elif in_table and words[:1] == ["WIDTH"]:
+            clearances[layer] = max(clearances.get(layer, 0.0), float(words[2].rstrip(";")))
+        if in_table and line.rstrip().endswith(";"):
+            in_table = False
+    return clearances
+
+
+def nanometres(rect):
+    return [round(value * 1000) for value in rect]
+
+
+# A signal pin needs its own layer free around it, or the top's router finds
+# no access point.
+def check_pin_access(pins, obstructions, failures):
+    clearances = pin_clearances()
+    blocked = {}
+    smallest = {}
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, rect in pin["rects"]:
+            if layer not in clearances:
+                failures.append(f"{name}: no pitch or spacing of {layer} in the technology LEF")
+                continue
+            clearance = round(clearances[layer] * 1000)
+            x1, y1, x2, y2 = nanometres(rect)
+            for obstruction in obstructions.get(layer, []):
+                ox1, oy1, ox2, oy2 = nanometres(obstruction)
+                gap = max(ox1 - x2, x1 - ox2, oy1 - y2, y1 - oy2, 0)
+                smallest[layer] = min(smallest.get(layer, gap), gap)
+                if gap < clearance:
+                    blocked.setdefault(layer, []).append(name)
+                    break
+    for layer in sorted(set(smallest) | set(blocked)):
+        print(f"pin access {layer}  clearance {clearances[layer]:.3f} um, smallest gap to an obstruction"
+              f" {smallest.get(layer, 0) / 1000:.3f} um, pins blocked {len(blocked.get(layer, []))}")
+    for layer, names in sorted(blocked.items()):
+        failures.append(f"{len(names)} signal pins on {layer} lie within {clearances[layer]:.3f} um of an"
+                        f" obstruction on their own layer (first {names[0]})")
 
 
 def check_lef(lef_file, die, failures):
@@ -126,6 +192,7 @@ def check_lef(lef_file, die, failures):
         failures.append("LEF has no obstructions")
     if "M9" in obstructions:
         failures.append("an M9 obstruction covers the supply pins")
+    check_pin_access(pins, obstructions, failures)
 
 
 # ------------------------------------------------------------------------------

@@ -109,19 +109,75 @@ if {$corner eq "slow"} {
     set file [open $lef_file]
     set lines [split [read $file] \n]
     close $file
-    set kept {}
+    regexp {DATABASE MICRONS\s+(\d+)} [join $lines \n] -> lef_units
+    set tech [[ord::get_db] getTech]
+
+    # Signal pin shapes and obstructions by layer
+    set pin_use ""
+    set layer ""
     set in_obs 0
-    set skip 0
+    set pin_rects {}
+    set obs_rects {}
+    set obs_first -1
+    set obs_last -1
+    set index 0
     foreach line $lines {
-        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
-        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set skip [expr {$layer eq $pdn_pin_layer}]
+        if {[regexp {^\s*PIN\s+\S+} $line]} { set pin_use SIGNAL }
+        if {[regexp {^\s*USE\s+(\w+)} $line -> use]} { set pin_use $use }
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1; set obs_first $index }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0; set obs_last $index }
+        regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            set rect {}
+            foreach value [list $x1 $y1 $x2 $y2] { lappend rect [expr {round($value * $lef_units)}] }
+            if {$in_obs} {
+                dict lappend obs_rects $layer $rect
+            } elseif {$pin_use ni {POWER GROUND}} {
+                dict lappend pin_rects $layer $rect
+            }
         }
-        if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0; set skip 0 }
-        if {!$skip} { lappend kept $line }
+        incr index
     }
+    if {$obs_first < 0 || $obs_last < 0} {
+        error "views: no OBS section in $lef_file"
+    }
+
+    # The bloated obstruction covers every pin on its own layer, and a top
+    # router then finds no access point (DRT-0073). Each signal pin is cut
+    # out of its layer's obstruction with a clearance around it of one track
+    # pitch, or of the layer's spacing to wide metal where that is larger
+    # (72 nm on M4 and M5), because the router spaces its wires from an
+    # obstruction as from wide metal.
+    set die_width [[[ord::get_db_block] getDieArea] dx]
+    set obs_lines {}
+    dict for {layer rects} $obs_rects {
+        if {$layer eq $pdn_pin_layer} continue
+        set shapes [odb::newSetFromRect {*}[lindex $rects 0]]
+        foreach rect [lrange $rects 1 end] {
+            set shapes [odb::orSet $shapes [odb::newSetFromRect {*}$rect]]
+        }
+        if {[dict exists $pin_rects $layer]} {
+            set tech_layer [$tech findLayer $layer]
+            set clearance [expr {max([$tech_layer getPitch], [$tech_layer getSpacing $die_width $die_width])}]
+            set clearance [expr {round($clearance * $lef_units / double([$tech getDbUnitsPerMicron]))}]
+            foreach {x1 y1 x2 y2} [concat {*}[dict get $pin_rects $layer]] {
+                set cut [odb::newSetFromRect [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] \
+                    [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+                set shapes [odb::subtractSet $shapes $cut]
+            }
+        }
+        lappend obs_lines "    LAYER $layer ;"
+        foreach rect [odb::getRectangles $shapes] {
+            set corners {}
+            foreach value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+                lappend corners [expr {$value / double($lef_units)}]
+            }
+            lappend obs_lines "     RECT  [join $corners] ;"
+        }
+    }
+    set lines [concat [lrange $lines 0 $obs_first] $obs_lines [lrange $lines $obs_last end]]
     set file [open $lef_file w]
-    puts -nonewline $file [join $kept \n]
+    puts -nonewline $file [join $lines \n]
     close $file
     prepend_header $lef_file $header
 
