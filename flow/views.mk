@@ -5,7 +5,7 @@
 # make must not rebuild, name it old:
 #   make views FLOW_BUILD=DIR FINAL_STAGE=8_finish -o DIR/8_finish.odb -o DIR/8_finish.gds
 
-.PHONY: views views-check views-commit liberty-check
+.PHONY: views views-check views-commit liberty-check trial-top
 
 VIEWS_COMMITTED ?= views
 VIEW_RUN = FINAL_STAGE=$(FINAL_STAGE) VIEWS_DIR=$(VIEWS_DIR) $(RUN_OR) $(SCRIPTS)/views.tcl
@@ -87,3 +87,17 @@ liberty-check: $(VIEWS_DIR)/msd_slow.lib $(VIEWS_DIR)/msd_fast.lib
 	python3 scripts/liberty_compare.py --dir $(LIBERTY_CHECK_DIR) \
 	    --tolerance-ps $(LIBERTY_TOLERANCE_PS) --tolerance-pct $(LIBERTY_TOLERANCE_PCT) \
 	    --out $(FLOW_BUILD)/reports/liberty_check.txt --rst $(FLOW_BUILD)/reports/liberty_check.rst
+
+# ------------------------------------------------------------------------------
+# Trial top
+# ------------------------------------------------------------------------------
+# A top of one msd read from the built abstract: a port a signal pin, each
+# routed to its pin, and M9 straps over the supply pins. Two threads, about
+# two minutes.
+trial-top: $(VIEWS_DIR)/msd.lef
+	@mkdir -p $(LOGS)
+	@rm -f $(FLOW_BUILD)/reports/trial_top.txt
+	TRIAL_LEF=$< THREADS=2 $(RUN_OR) $(SCRIPTS)/trial_top.tcl 2>&1 | tee $(LOGS)/trial_top.log > /dev/null
+	@cat $(FLOW_BUILD)/reports/trial_top.txt
+	@grep -q "^trial_top: PASS" $(FLOW_BUILD)/reports/trial_top.txt
+	TRIAL_LEF=$< bash tests/trial_top_bad_lef.sh $(FLOW_BUILD)
