@@ -70,6 +70,49 @@ the middle 34% of the north and south edges, and ``pt_in[i]`` lies straight abov
 ``rp_wdata[31:26]`` have no load inside the block, because no register has a
 writable bit above bit 25. The top may tie them or leave them driven.
 
+2.3 Pin access
+--------------
+
+The abstract's obstruction on M4 and M5 covers the die, with every signal pin cut
+out of it on the pin's own layer. The cut-out keeps 72 nm of clear metal around
+the pin, which is the wide-metal spacing of M4 and M5 and more than their 48 nm
+track pitch, because a router spaces its wires from an obstruction as from wide
+metal. A cut-out of one pitch leaves no access point for the router (DRT-0073).
+``make views`` fails when a signal pin lies within that clearance of an obstruction
+on its layer.
+
+``make trial-top`` reads the built abstract into a top whose die is 8.64 um larger
+than the block on every side, a whole number of every layer's track pitch and of
+the row height. Each signal pin gets one top port of its size on the same track at
+the facing die edge, and each net is routed by the global and detailed router.
+The target fails on a routing violation, an open or unrouted net, a supply pin
+shape that is not covered by a strap of its own net, a failed ``check_power_grid``
+or a missing report, and writes ``build/flow/reports/trial_top.txt``.
+
+The trial on the abstract from run 09's database gave the figures below.
+
+.. table:: Trial top on the abstract from run 09's database
+
+   ======================================  ====================
+   Quantity                                Value
+   ======================================  ====================
+   Top die                                 272.592 x 176.850 um
+   Signal nets routed                      487
+   Routing violations                      0
+   Open or unrouted nets                   0
+   Signal wire length                      4,122.9 um
+   Supply pin shapes covered (M9)          24 of 24
+   ``check_power_grid`` on VDD and VSS     passed
+   ======================================  ====================
+
+The release 1.0 abstract, whose obstruction covered the pins, also routed in this
+top without a violation, so the clearance is kept for routers that do not carve
+pins out of an obstruction themselves. The trial approaches every pin straight
+along its own track. It does not try a pin from a neighbouring track or a via, and
+it places no top cell. The cut-out also opens the neighbouring track on each side
+of a pin for 0.312 um into the block, where the block's own wires may run, so the
+top must keep other nets out of it. This is not checked against the layout.
+
 3 Supplies
 ==========
 
@@ -84,7 +127,18 @@ with the same x positions and width, and cross the block, so that each stripe is
 overlapped along its length. M8 is obstructed over the whole block, because the
 block's own M8 straps run there, and no top strap or signal may enter it. The
 abstract leaves M9 free of obstructions, because the stripes are the only shapes
-there, so that a grid generator does not cut the top's straps at the block's edge.
+there.
+
+OpenROAD's ``pdngen`` still cuts a core grid's M9 stripes over the block, because
+the block has shapes on M9, and a macro grid for the instance produced no shapes.
+The trial top (section 2.3) therefore draws its straps itself. Each ``VDD`` strap
+runs from an M8 bar 2 um south of the block to the block's north edge, and each
+``VSS`` strap from the block's south edge to an M8 bar 2 um north of it, so that no
+strap crosses the other net's bar. The bars carry the top's supply pins at both die
+edges, with V8 cuts at the 0.114 um pitch of the block's own grid where they meet
+the straps. On the abstract from run 09's database every one of the 24 supply
+pin shapes lies wholly under a strap of its own net, and ``check_power_grid``
+finds every shape of ``VDD`` and ``VSS`` connected.
 
 The block's own static drop was 0.89% on ``VDD`` and 0.75% on ``VSS`` (run 09),
 against 2% of each rail. The rest of each 2% belongs to the top's grid, measured
@@ -256,7 +310,8 @@ that writes it.
                                names (``fakeram7_64x256`` and so on) and left    linked by
                                undefined for the top's merge                     ``make views``
    ``msd.lef``         -       abstract with die, pins, M9 supply pins and       ``make views``
-                               obstructions on M1 to M8 (committed)
+                               obstructions on M1 to M8, with each signal pin
+                               cut out of M4 or M5 (committed)
    ``msd.v``           -       final netlist without fill, tap and decap cells   ``make views``
    ``msd_physical.v``  -       final netlist with every cell                     ``make views``
    ``msd_slow.lib``    SS      timing model at 0.63 V, 100 C (committed)         ``make views``
@@ -266,6 +321,12 @@ that writes it.
    ``msd_func.sdc``    -       functional constraints as sign-off reads them     ``make views``
    ``msd_shift.sdc``   -       shift constraints as sign-off reads them          ``make views``
    ==================  ======  ================================================  ==============
+
+``make views`` also checks the abstract's pin access (section 2.3), and
+``tests/views_check_bad_lef.sh`` shows that check failing on an abstract with the
+whole die obstructed on M4 again. ``make trial-top`` routes a top to the built
+abstract, and ``tests/trial_top_bad_lef.sh`` shows it failing on an abstract whose
+M4 pins are cleared by one pitch only.
 
 ASAP7 has one set of extraction rules, so the two SPEF files hold the same
 parasitics. The SDC files are written by ``write_sdc`` after the mode's SDC was read
