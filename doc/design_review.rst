@@ -170,3 +170,66 @@ flow. Each is listed with what now covers it.
      - medium
      - Detailed routing is pinned at 12 threads and its peak memory is logged into the route summary. Run 06 peaked at 41.3 GB (42.3 GB resident) run 08 at 41.75 GB and run 09 at 42.04 GB resident, no lower than at 14 threads, so the thread count is not the lever. The ECO's route grew to the same size (41.2 GB in run 08's tries), and a CI run started beside it in run 06 had it killed for memory. The ECO now routes nothing by default (Vt swaps only), so only the main route needs the machine to itself. The margin of about 6 GB to the machine stays open.
      - ``build/flow/reports/7_droute_summary.txt`` of runs 06, 08 and 09; records of runs 06, 08 and 09
+
+5 Release 1.1 findings
+======================
+
+Release 1.0 was signed off, but its hand-off and its ECO had the faults below, each
+with the case that shows it. Release 1.1 fixes them on the same netlist, placement
+and routing: the RTL, the outline, the macro placement, the pins and the testbench
+are as released.
+
+.. list-table:: Release 1.1 findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The Liberty models hold one clock-to-output arc per edge, from the latest path, so the earliest output arrives up to 21.2 ps (SS, ``scan_out[6]``) and 11.7 ps (FF) sooner than the model says, which is optimistic for hold at the top.
+     - high
+     - An early model per corner holds the earliest clock-to-output, and the top reads the pair with ``read_liberty -min`` and ``-max`` (Integration notes section 11).
+     - ``make liberty-check`` (earliest and latest clock-to-output of every output at SS and FF)
+   * - H2
+     - The models hold no derate, and the notes told the top to derate their arcs by 5%, which moves a setup arc by about 5 ps where the block's own 5% on its capture tree and input path moves it by 25 to 30 ps.
+     - high
+     - The models are written with the block's own derates inside (5% on cells and nets, 10% on the SRAMs), and the top applies none to them (Integration notes section 11).
+     - ``make liberty-check``, which times the block with the same derates
+   * - H3
+     - The slow model's ``smp_valid`` setup (-142.4 ps rise, -139.6 ps fall) disagreed with the notes (-99.6 ps).
+     - medium
+     - See Integration notes section 11 for the cause and the figure that the block needs.
+     - ``make liberty-check`` (setup and hold of every input)
+   * - H4
+     - ``make liberty-check`` failed on release 1.0 and was not among the checks of ``make signoff``, so a release could pass with it failing.
+     - medium
+     - ``make signoff`` runs it among the project's own checks; it compares every port's setup, hold and earliest and latest clock-to-output at SS and FF within 5 ps or 2%.
+     - ``make signoff``; ``tests/liberty_check_bad_lib.sh``
+   * - H5
+     - The abstract's obstruction on M4 and M5 was the whole die, so every signal pin lay under an obstruction on its own layer, where a top's router may find no access point (DRT-0073).
+     - high
+     - Each signal pin is cut out of the obstruction on its layer with a clearance around it, and M9 holds only the supply pins (Integration notes sections 2.3 and 10).
+     - ``scripts/views_check.py`` with ``tests/views_check_bad_lef.sh``; ``make trial-top`` with ``tests/trial_top_bad_lef.sh``
+   * - H6
+     - ``make eco`` could make Vt swaps only, because its detailed route over the whole die stopped with DRT-1231 on scan-enable pins of flops that it had not touched.
+     - high
+     - The ECO inserts and sizes cells in place and routes only the nets that it changed, with every other net held as fixed wiring, on a pin access catalog computed afresh. Sign-off's frozen check judges what it kept.
+     - sign-off ``frozen``; ``build/flow/reports/9_eco_*`` of run 10
+   * - H7
+     - The smallest hold slack was +1.7 ps at FF, at an SRAM read address, on an SRAM view that is typical only.
+     - medium
+     - Every SRAM input keeps at least +10 ps of hold beyond the 8 ps uncertainty at FF and TT (Specification section 9.1); the ECO repairs to it.
+     - ``make margins``; ``tests/margin_check_bad_input.sh``
+   * - H8
+     - The worst slew was 319.1 ps against the 320 ps limit, at SS, on an SRAM address register's D pin.
+     - medium
+     - Every pin stays at or under 304 ps, 5% under the limit (Specification section 9.1); the ECO repairs to it.
+     - ``make margins``
+   * - H9
+     - The README called release 1.0 tagged, while a clone of the main branch carries no tags, and the layout picture's macro labels printed over each other.
+     - low
+     - Releases are named by their commit. The picture labels each macro once, inside its outline.
+     - ``runs/msd_layout.png``, written by ``make picture``

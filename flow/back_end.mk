@@ -19,7 +19,7 @@ VIEWS_DIR   ?= $(FLOW_BUILD)/views
 KLAYOUT     ?= klayout
 SIGNOFF     ?= signoff
 # Make targets of the project's own checks, run after the sign-off run
-SIGNOFF_PROJECT_CHECKS ?= own-checks loops
+SIGNOFF_PROJECT_CHECKS ?= own-checks loops margins liberty-check trial-top
 # Sign-off's parasitics for the ECO (its parasitics/CORNER.spef); default: the finish stage's
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=

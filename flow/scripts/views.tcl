@@ -142,12 +142,13 @@ if {$corner eq "slow"} {
         error "views: no OBS section in $lef_file"
     }
 
-    # The bloated obstruction covers every pin on its own layer, and a top
-    # router then finds no access point (DRT-0073). Each signal pin is cut
-    # out of its layer's obstruction with a clearance around it of one track
-    # pitch, or of the layer's spacing to wide metal where that is larger
-    # (72 nm on M4 and M5), because the router spaces its wires from an
-    # obstruction as from wide metal.
+    # The bloated obstruction covers every pin on its own layer, so a top's
+    # router reaches a pin only where it sets the obstruction aside. Each
+    # signal pin is cut out of its layer's obstruction with a clearance of
+    # one track pitch, or of the layer's spacing to wide metal where that is
+    # larger (72 nm on M4 and M5), because the router spaces its wires from
+    # an obstruction as from wide metal: with a cut of one pitch (48 nm) the
+    # trial top found no access point on clk (DRT-0073).
     set die_width [[[ord::get_db_block] getDieArea] dx]
     set obs_lines {}
     dict for {layer rects} $obs_rects {
