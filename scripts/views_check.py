@@ -216,7 +216,12 @@ def main():
     check_lef(views / "msd.lef", die_from_def(args.odb_def), failures)
     check_gds(views / "msd.gds", failures)
     for corner in ("slow", "fast"):
-        check_liberty(views / f"msd_{corner}.lib", failures)
+        for suffix in ("", "_early"):
+            lib_file = views / f"msd_{corner}{suffix}.lib"
+            if lib_file.exists():
+                check_liberty(lib_file, failures)
+            else:
+                failures.append(f"{lib_file.name} is missing")
     for sdc_file in (views / "msd_model_slow.sdc", views / "msd_model_fast.sdc"):
         if not sdc_file.exists() or "set_driving_cell" in sdc_file.read_text():
             failures.append(f"{sdc_file.name} is missing or holds set_driving_cell")

@@ -88,10 +88,101 @@ source $model_sdc
 # ------------------------------------------------------------------------------
 # Source latency is the top's to add; the tree's own latency is in the arcs.
 set_clock_latency -source 0 [all_clocks]
-set lib_file $views_dir/${design_top}_$corner.lib
+set arcs_dir $build_dir/liberty_arcs
+file mkdir $arcs_dir
+set raw_file $arcs_dir/${design_top}_${corner}_raw.lib
 write_timing_model -scene $corner -library_name ${design_top}_$corner \
-    -cell_name $design_top $lib_file
-prepend_header $lib_file $header "/*" "*/"
+    -cell_name $design_top $raw_file
+
+# ------------------------------------------------------------------------------
+# Derated arcs
+# ------------------------------------------------------------------------------
+# write_timing_model sets the SDC's derates aside while it times the model,
+# so its arcs hold none. Every arc is timed again here with them, as the
+# model states it: from the clock pin, without uncertainty or port delay.
+set_clock_uncertainty 0 [all_clocks]
+set arcs [split [exec python3 scripts/liberty_arcs.py list --lib $raw_file] \n]
+
+foreach arc $arcs {
+    lassign $arc name clock kind rise_fall
+    if {$kind eq "clock_to_output"} {
+        set_output_delay 0 -clock $clock [get_ports $name]
+    } else {
+        set_input_delay 0 -clock $clock [get_ports $name]
+    }
+}
+
+# A reset's bound is a set_max_delay, whose group also ends on pins without
+# a check: every endpoint is searched for those that are checks of the clock.
+proc check_margin {name rise_fall min_max clock} {
+    set worst ""
+    set port [get_ports $name]
+    foreach path_end [find_timing_paths -${rise_fall}_from $port -path_delay $min_max \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+        set target [$path_end target_clk]
+        if {$target eq "NULL" || [sta::get_name $target] ne $clock} continue
+        set data  [$path_end data_arrival_time]
+        set tree  [$path_end target_clk_delay]
+        set check [$path_end margin]
+        set margin [expr {$min_max eq "max" ? $data - $tree + $check : $tree + $check - $data}]
+        if {$worst eq "" || $margin > $worst} { set worst $margin }
+    }
+    if {$worst eq ""} { error "views: no $min_max path from $rise_fall $name to $clock" }
+    return [format %.5f [sta::time_sta_ui $worst]]
+}
+
+proc output_arrival {name rise_fall min_max} {
+    set path_end [lindex [find_timing_paths -${rise_fall}_to [get_ports $name] -path_delay $min_max -group_path_count 1] 0]
+    if {$path_end eq ""} { error "views: no $min_max path to $rise_fall $name" }
+    return [format %.5f [sta::time_sta_ui [$path_end data_arrival_time]]]
+}
+
+set figures {}
+set arrivals {}
+foreach arc $arcs {
+    lassign $arc name clock kind rise_fall
+    switch $kind {
+        setup { lappend figures "setup $name $clock $rise_fall [check_margin $name $rise_fall max $clock]" }
+        hold  { lappend figures "hold $name $clock $rise_fall [check_margin $name $rise_fall min $clock]" }
+        clock_to_output {
+            dict set arrivals $name $rise_fall [list [output_arrival $name $rise_fall max] \
+                                                     [output_arrival $name $rise_fall min]]
+        }
+    }
+}
+
+# The clock-to-output tables keep the driver's load slope, derated like its
+# cell, and pass through the derated arrival at the SDC's own output load.
+foreach side {late early} {
+    if {![regexp -line "^\\s*set_timing_derate\\s+-$side\\s+(\\S+)\\s+-cell_delay\\s*$" $sdc_text -> slope]} {
+        error "views: no $side cell derate in $::env(FLOW_SDC)"
+    }
+    lappend figures "slope $side $slope"
+}
+unset_timing_derate
+dict for {name edges} $arrivals {
+    set clock [lindex [lsearch -inline -exact -index 0 $arcs $name] 1]
+    dict for {rise_fall times} $edges {
+        set underated [output_arrival $name $rise_fall max]
+        lappend figures "clock_to_output $name $clock $rise_fall [join $times] $underated"
+    }
+}
+
+set figures_file $arcs_dir/${design_top}_${corner}_figures.txt
+set file [open $figures_file w]
+puts $file [join $figures \n]
+close $file
+
+set lib_file   $views_dir/${design_top}_$corner.lib
+set early_file $views_dir/${design_top}_${corner}_early.lib
+exec python3 scripts/liberty_arcs.py apply --lib $raw_file --figures $figures_file \
+    --late $lib_file --early $early_file
+prepend_header $lib_file [concat $header {
+    "Latest clock-to-output, with the SDC's derates (scripts/liberty_arcs.py): read with -max."
+}] "/*" "*/"
+prepend_header $early_file [concat $header {
+    "Earliest clock-to-output, with the SDC's derates (scripts/liberty_arcs.py): read with -min."
+}] "/*" "*/"
 
 # ------------------------------------------------------------------------------
 # Abstract LEF and netlists
