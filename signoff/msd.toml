@@ -109,3 +109,11 @@ built     = "build/flow/views/msd_slow.lib"
 [[rebuilt]]
 committed = "views/msd_fast.lib"
 built     = "build/flow/views/msd_fast.lib"
+
+[[rebuilt]]
+committed = "views/msd_slow_early.lib"
+built     = "build/flow/views/msd_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/msd_fast_early.lib"
+built     = "build/flow/views/msd_fast_early.lib"
