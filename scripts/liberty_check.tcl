@@ -23,8 +23,10 @@ if {$side eq "block"} {
     read_db $build_dir/$final.odb
     read_spef -corner $corner $build_dir/${final}_$corner.spef
 } else {
+    # The pair as the top reads it: earliest arcs for min, latest for max
     set lib_file $::env(CHECK_LIB)
-    read_liberty $lib_file
+    read_liberty -min $::env(CHECK_LIB_EARLY)
+    read_liberty -max $lib_file
 
     # Wrapper with the model's ports, bus by bus
     set file [open $lib_file]
@@ -61,7 +63,8 @@ if {$side eq "block"} {
 # ------------------------------------------------------------------------------
 # Bare constraints
 # ------------------------------------------------------------------------------
-# No derates and no uncertainty: the top adds its own to the model's arcs.
+# No uncertainty and no port delay. The block carries the SDC's own derates,
+# which the model holds in its arcs, so the model side gets none.
 set periods {clk 889 rp_clk 5000}
 foreach {clock period} $periods {
     create_clock -name $clock -period $period [get_ports $clock]
@@ -70,21 +73,33 @@ set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group rp_clk
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_load 5 [all_outputs]
+# The resets have no hold relation, as in the SDC.
+set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
+
+if {$side eq "block"} {
+    set file [open $::env(FLOW_SDC)]
+    set derates 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*set\s+\w+\s+\[get_lib_cells\M} $line]} { eval $line }
+        if {[regexp {^\s*set_timing_derate\M} $line]} { eval $line; incr derates }
+    }
+    close $file
+    if {$derates < 4} { error "liberty_check: $::env(FLOW_SDC) sets $derates derates, not early and late on cells and nets" }
+}
 
 proc port_clock {name} {
     if {[string match rp_* $name] || $name in {scan_in[15] scan_out[15]}} { return rp_clk }
     return clk
 }
 
-set interfaces {smp_* dl_* pt_* rp_* scan_in* scan_out*}
-set skip {clk rp_clk rst_n rp_rst_n scan_en test_mode}
+# Every port is listed; all but the clocks are timed.
 set ports {}
+set directions {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in $skip} continue
-    set matched 0
-    foreach pattern $interfaces { if {[string match $pattern $name]} { set matched 1 } }
-    if {!$matched} continue
+    set direction [get_property $port direction]
+    lappend directions "$name direction $direction"
+    if {$name in [dict keys $periods] || $direction ni {input output}} continue
     lappend ports $port
     set clock [port_clock $name]
     if {[get_property $port direction] eq "input"} {
@@ -124,6 +139,7 @@ proc worst_slack {port min_max direction} {
 }
 
 set file [open $check_dir/${side}_$corner.txt w]
+puts $file [join $directions \n]
 foreach port $ports {
     set name      [get_full_name $port]
     set direction [get_property $port direction]

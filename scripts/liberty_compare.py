@@ -8,23 +8,67 @@ from pathlib import Path
 
 INTERFACES = [("samples", "smp_"), ("defect list", "dl_"), ("pass-through", "pt_"),
               ("register port", "rp_"), ("scan", "scan_")]
+RESETS = {"rst_n", "rp_rst_n"}
+QUANTITIES = {"input": ("setup", "hold"), "output": ("clock_to_output_max", "clock_to_output_min")}
+DIRECTIONS = ("input", "output", "inout", "power", "ground")
 # Earliest output arrival is a hold figure: the smaller value is the worse.
 EARLIEST = {"clock_to_output_min"}
 
 
+class FigureError(Exception):
+    pass
+
+
 def read_figures(path):
+    if not path.exists():
+        raise FigureError(f"{path} is missing")
     figures = {}
-    for line in path.read_text().splitlines():
-        port, quantity, value = line.split()
-        figures[(port, quantity)] = None if value == "none" else float(value)
-    return figures
+    directions = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) == 3 and fields[1] == "direction" and fields[2] in DIRECTIONS:
+            directions[fields[0]] = fields[2]
+            continue
+        try:
+            if len(fields) != 3 or fields[1] not in QUANTITIES["input"] + QUANTITIES["output"]:
+                raise ValueError
+            figures[(fields[0], fields[1])] = None if fields[2] == "none" else float(fields[2])
+        except ValueError:
+            raise FigureError(f"{path.name}, line {number}: unparsed line: {line}")
+    if not directions:
+        raise FigureError(f"{path.name} lists no port")
+    return figures, directions
 
 
 def interface_of(port):
+    if port in RESETS:
+        return "resets"
     for name, prefix in INTERFACES:
         if port.startswith(prefix):
             return name
-    return None
+    return "other"
+
+
+def missing(corner, block, block_ports, model, model_ports):
+    """Ports and figures that one side has and the other lacks."""
+    found = []
+    for port in sorted(set(block_ports) - set(model_ports)):
+        found.append(f"{corner}: port {port} is missing from the model")
+    for port in sorted(set(model_ports) - set(block_ports)):
+        found.append(f"{corner}: port {port} of the model is not the block's")
+    # write_timing_model declares the supply pins as inputs.
+    for port, direction in sorted(block_ports.items()):
+        if direction in ("power", "ground"):
+            continue
+        if port in model_ports and model_ports[port] != direction:
+            found.append(f"{corner}: port {port} is an {direction} of the block but not of the model")
+    timed = {port for port, _ in block}
+    for port in sorted(timed):
+        for quantity in QUANTITIES.get(block_ports.get(port), ()):
+            for side, figures in (("block", block), ("model", model)):
+                if (port, quantity) not in figures:
+                    found.append(f"{corner}: {side} gives no {quantity} line for {port}")
+    return found
 
 
 def worst(values, quantity):
@@ -63,12 +107,17 @@ def main():
     header = f"{'interface':<14} {'corner':<6} {'quantity':<20} {'liberty_ps':>10} {'block_ps':>10} {'diff_ps':>8}  worst port"
     lines.append(header)
     for corner in args.corners.split(","):
-        block = read_figures(folder / f"block_{corner}.txt")
-        model = read_figures(folder / f"model_{corner}.txt")
+        try:
+            block, block_ports = read_figures(folder / f"block_{corner}.txt")
+            model, model_ports = read_figures(folder / f"model_{corner}.txt")
+        except FigureError as error:
+            failures.append(str(error))
+            continue
+        failures.extend(missing(corner, block, block_ports, model, model_ports))
         groups = {}
         for (port, quantity), value in block.items():
             groups.setdefault((interface_of(port), quantity), []).append(port)
-        for name, _ in INTERFACES:
+        for name in [name for name, _ in INTERFACES] + ["resets", "other"]:
             for quantity in ("setup", "hold", "clock_to_output_max", "clock_to_output_min"):
                 ports = groups.get((name, quantity))
                 if not ports:
@@ -98,6 +147,8 @@ def main():
                                     f" over the tolerance, worst {port} ({text})")
                 model_worst = worst(model_values, quantity)
                 block_worst = worst(block_values, quantity)
+                if model_worst is None and block_worst is None:
+                    continue
                 text = [f"{value:10.1f}" if value is not None else f"{'none':>10}"
                         for value in (model_worst, block_worst)]
                 lines.append(f"{name:<14} {corner:<6} {quantity:<20} {text[0]} {text[1]} {diff:8.1f}  {diff_port}")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# liberty_check_bad_lib.sh    liberty-check must fail on an edited arc
+# liberty_check_bad_lib.sh    liberty-check must fail on a bad model pair
 # ==============================================================================
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -10,42 +10,86 @@ views=${VIEWS_DIR:-$flow_build/views}
 check_dir=${LIBERTY_CHECK_DIR:-$flow_build/liberty_check}
 work=$flow_build/liberty_check_bad
 mkdir -p "$work"
-for file in "$views/msd_slow.lib" "$check_dir/block_slow.txt"; do
+for file in "$views/msd_slow.lib" "$views/msd_slow_early.lib" "$check_dir/block_slow.txt"; do
     [ -f "$file" ] || { echo "missing input: $file"; exit 1; }
 done
 
 # ------------------------------------------------------------------------------
-# Model with the setup arc of smp_valid 40 ps longer
+# Bad models
 # ------------------------------------------------------------------------------
-python3 - "$views/msd_slow.lib" "$work/msd_slow.lib" <<'PY'
+# Each case: a name, the model file to edit (late or early), the edit, and
+# the failure line that the comparison must print.
+edit() {
+    python3 - "$@" <<'PY'
 import re
 import sys
 
-text = open(sys.argv[1]).read()
-pin = text.index('pin("smp_valid")')
-setup = text.index("timing_type : setup_rising", pin)
-end = text.index("}\n      }", setup)
-values = re.compile(r'values\("(-?[\d.]+)"\)')
-arc = values.sub(lambda match: f'values("{float(match.group(1)) + 40.0:.5f}")', text[setup:end])
-text = text[:setup] + arc + text[end:]
-open(sys.argv[2], "w").write(text)
+source, target, action, pin = sys.argv[1:5]
+text = open(source).read()
+start = text.rindex("\n", 0, text.index(f'pin("{pin}")')) + 1
+end = text.index("\n    }\n", start) + len("\n    }\n")
+if action == "drop_pin":
+    text = text[:start] + text[end:]
+else:
+    timing_type, shift = action.split(":")
+    arc = text.index(f"timing_type : {timing_type};", start, end)
+    arc_end = text.index("\n      }\n", arc)
+    if shift == "drop":
+        arc_start = text.rindex("      timing() {", start, arc)
+        text = text[:arc_start] + text[arc_end + len("\n      }\n"):]
+    else:
+        tables = re.compile(r'((?:cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\) \{[^}]*?values\(")([^"]+)')
+        edited = tables.sub(lambda match: match.group(1) + ",".join(
+            f"{float(value) + float(shift):.5f}" for value in match.group(2).split(",")), text[arc:arc_end])
+        text = text[:arc] + edited + text[arc_end:]
+open(target, "w").write(text)
 PY
+}
 
-cp "$check_dir/block_slow.txt" "$work/"
-CHECK_SIDE=model CHECK_CORNER=slow CHECK_DIR=$work CHECK_LIB=$work/msd_slow.lib \
-    sta -no_init -no_splash -exit scripts/liberty_check.tcl > "$work/model_slow.log" 2>&1
+run_case() {
+    local name=$1 file=$2 action=$3 pin=$4 expected=$5
+    local case_dir=$work/$name
+    mkdir -p "$case_dir"
+    cp "$views/msd_slow.lib" "$views/msd_slow_early.lib" "$check_dir/block_slow.txt" "$case_dir/"
+    edit "$views/$file" "$case_dir/$file" "$action" "$pin"
+    CHECK_SIDE=model CHECK_CORNER=slow CHECK_DIR=$case_dir \
+        CHECK_LIB=$case_dir/msd_slow.lib CHECK_LIB_EARLY=$case_dir/msd_slow_early.lib \
+        sta -no_init -no_splash -exit scripts/liberty_check.tcl > "$case_dir/model_slow.log" 2>&1
+    if python3 scripts/liberty_compare.py --dir "$case_dir" --corners slow > "$case_dir/compare.txt"; then
+        echo "FAIL liberty_check passed a model with $name"
+        exit 1
+    fi
+    if ! grep -q "^FAIL $expected" "$case_dir/compare.txt"; then
+        echo "FAIL liberty_check failed on $name without the line: FAIL $expected"
+        cat "$case_dir/compare.txt"
+        exit 1
+    fi
+    echo "caught $name: $(grep -m 1 "^FAIL $expected" "$case_dir/compare.txt")"
+}
+
+run_case "setup_40ps_long" msd_slow.lib "setup_rising:40" smp_valid \
+    "samples setup slow: .*worst smp_valid"
+run_case "early_output_20ps_late" msd_slow_early.lib "rising_edge:20" "scan_out[6]" \
+    "scan clock_to_output_min slow: .*worst scan_out\[6\]"
+run_case "late_output_20ps_early" msd_slow.lib "rising_edge:-20" "dl_valid" \
+    "defect list clock_to_output_max slow: .*worst dl_valid"
+run_case "no_hold_arc" msd_slow_early.lib "hold_rising:drop" smp_sync \
+    "samples hold slow: .*worst smp_sync (only one side"
+run_case "no_port" msd_slow.lib "drop_pin" dl_ready \
+    "slow: port dl_ready is missing from the model"
 
 # ------------------------------------------------------------------------------
-# Comparison must fail and name the port
+# Unparsed figure line
 # ------------------------------------------------------------------------------
-if python3 scripts/liberty_compare.py --dir "$work" --corners slow > "$work/compare.txt"; then
-    echo "FAIL liberty_check passed an edited arc"
+case_dir=$work/unparsed_line
+mkdir -p "$case_dir"
+cp "$check_dir/block_slow.txt" "$work/setup_40ps_long/model_slow.txt" "$case_dir/"
+echo "smp_valid setup 12.5 ps" >> "$case_dir/model_slow.txt"
+if python3 scripts/liberty_compare.py --dir "$case_dir" --corners slow > "$case_dir/compare.txt"; then
+    echo "FAIL liberty_check passed an unparsed line"
     exit 1
 fi
-if ! grep -q "^FAIL samples setup slow: .*worst smp_valid" "$work/compare.txt"; then
-    echo "FAIL liberty_check failed without naming smp_valid"
-    cat "$work/compare.txt"
-    exit 1
-fi
-grep "^FAIL samples" "$work/compare.txt"
-echo "PASS liberty_check fails on an edited arc"
+grep -q "^FAIL model_slow.txt, line [0-9]*: unparsed line" "$case_dir/compare.txt" \
+    || { echo "FAIL liberty_check failed on an unparsed line without saying so"; cat "$case_dir/compare.txt"; exit 1; }
+echo "caught unparsed_line: $(grep -m 1 "^FAIL model_slow" "$case_dir/compare.txt")"
+echo "PASS liberty_check fails on each bad model"
