@@ -106,11 +106,13 @@ inside the block use M2 to M7, and M8 and M9 carry power only.
 ``clk`` and ``rp_clk`` are asynchronous. Each has its own tree inside the block,
 from its pin to every register and SRAM clock pin. The insertion delay below is
 the Liberty model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at the rising
-edge (no derate, no input driver). The mean is the mean arrival at the registers
+edge (no input driver). These two attributes are the only figures in the models
+that carry no derate, because OpenSTA writes them apart from the arcs. The arcs
+hold the derated tree (section 11). The mean is the mean arrival at the registers
 from the project's clock report (``build/flow/reports/STAGE_clocks.txt``), which
 the port budgets count from. That report times the clock as sign-off does, with the
 5% derate (late at SS, early at FF) and the SDC's input driver ahead of the pin, so
-at SS its mean lies above the model's largest arc.
+at SS its mean lies above the model's largest tree path.
 
 .. table:: Clock insertion delay (run 09)
 
@@ -164,9 +166,9 @@ output drives 5 fF.
 In the shift mode every data port has 5 ns of its 10 ns clock. The resets are
 bounded to 889 ps from the pin to every flop and have no hold check. ``dl_ready`` is
 the only input with logic behind it (the select of the 65 defect list output flops),
-so its 485 ps must hold at the top. The top must time the block by its Liberty model
-with its own uncertainty and derates applied to the model's arcs, because the model
-holds none (section 11).
+so its 485 ps must hold at the top. The top times the block by its pair of Liberty
+models with its own clock uncertainty, and applies no derate to the models' arcs,
+because they already hold the block's own derates (section 11).
 
 7 Resets
 ========
@@ -242,30 +244,36 @@ take their test enable from ``scan_en``.
 ========
 
 ``make views`` writes every view from the final database into ``build/flow/views``.
-The LEF and the two Liberty models are committed under ``views/`` by ``make
+The LEF and the four Liberty models are committed under ``views/`` by ``make
 views-commit``, a plain copy, and the sign-off run checks that the committed files
 equal the built ones. Each committed file begins with a comment naming the command
 that writes it.
 
 .. table:: Views
 
-   ==================  ======  ================================================  ==============
-   File                Corner  Content                                           Written by
-   ==================  ======  ================================================  ==============
-   ``msd.gds``         -       layout, with the SRAMs referenced by the kit's    ``make gds``,
-                               names (``fakeram7_64x256`` and so on) and left    linked by
-                               undefined for the top's merge                     ``make views``
-   ``msd.lef``         -       abstract with die, pins, M9 supply pins and       ``make views``
-                               obstructions on M1 to M8 (committed)
-   ``msd.v``           -       final netlist without fill, tap and decap cells   ``make views``
-   ``msd_physical.v``  -       final netlist with every cell                     ``make views``
-   ``msd_slow.lib``    SS      timing model at 0.63 V, 100 C (committed)         ``make views``
-   ``msd_fast.lib``    FF      timing model at 0.77 V, 0 C (committed)           ``make views``
-   ``msd_slow.spef``   SS      extracted parasitics                              ``make views``
-   ``msd_fast.spef``   FF      extracted parasitics                              ``make views``
-   ``msd_func.sdc``    -       functional constraints as sign-off reads them     ``make views``
-   ``msd_shift.sdc``   -       shift constraints as sign-off reads them          ``make views``
-   ==================  ======  ================================================  ==============
+   ======================  ======  ===============================================  ==============
+   File                    Corner  Content                                          Written by
+   ======================  ======  ===============================================  ==============
+   ``msd.gds``             -       layout, with the SRAMs referenced by the kit's   ``make gds``,
+                                   names (``fakeram7_64x256`` and so on) and left   linked by
+                                   undefined for the top's merge                    ``make views``
+   ``msd.lef``             -       abstract with die, pins, M9 supply pins and      ``make views``
+                                   obstructions on M1 to M8 (committed)
+   ``msd.v``               -       final netlist without fill, tap and decap cells  ``make views``
+   ``msd_physical.v``      -       final netlist with every cell                    ``make views``
+   ``msd_slow.lib``        SS      timing model at 0.63 V, 100 C, latest            ``make views``
+                                   clock-to-output, read with ``-max`` (committed)
+   ``msd_slow_early.lib``  SS      the same with the earliest clock-to-output,      ``make views``
+                                   read with ``-min`` (committed)
+   ``msd_fast.lib``        FF      timing model at 0.77 V, 0 C, latest              ``make views``
+                                   clock-to-output, read with ``-max`` (committed)
+   ``msd_fast_early.lib``  FF      the same with the earliest clock-to-output,      ``make views``
+                                   read with ``-min`` (committed)
+   ``msd_slow.spef``       SS      extracted parasitics                             ``make views``
+   ``msd_fast.spef``       FF      extracted parasitics                             ``make views``
+   ``msd_func.sdc``        -       functional constraints as sign-off reads them    ``make views``
+   ``msd_shift.sdc``       -       shift constraints as sign-off reads them         ``make views``
+   ======================  ======  ===============================================  ==============
 
 ASAP7 has one set of extraction rules, so the two SPEF files hold the same
 parasitics. The SDC files are written by ``write_sdc`` after the mode's SDC was read
@@ -274,72 +282,164 @@ on the extracted layout with propagated clocks. The port delays in them keep a
 for timing the block's own netlist with its SPEF. At the top, the Liberty model
 carries the same budgets in its arcs.
 
-11 Liberty model and its check
-==============================
+11 Liberty models and their check
+=================================
 
-Each model is written in a session that holds only its own corner, from the
-functional SDC with no ``set_driving_cell`` (``msd_model_CORNER.sdc`` beside the
-views), with propagated clocks and no source latency. Input arcs are setup and hold
-checks against the clock pin, and output arcs are clock-to-output delays over the
-output load, both with the block's tree inside. The model holds no derate, no
-uncertainty and no port delay, and its clock-to-output has one value, the latest
-path, at each corner.
+11.1 Models
+-----------
 
-``make liberty-check`` reads each model alone as the top would (``sta``, a one-cell
-top), and times the same ports of the extracted block at the same corner. Both sides
-read the same bare constraints, with zero port delays, no derate and no uncertainty.
+Each corner has a pair of models of the cell ``msd``, written in a session that holds
+only that corner, from the functional SDC with no ``set_driving_cell``
+(``msd_model_CORNER.sdc`` beside the views), with propagated clocks and no source
+latency. Input arcs are setup and hold checks against the clock pin, and output arcs
+are clock-to-output delays over the output load, both with the block's tree inside.
+The two files of a pair hold the same checks. ``msd_CORNER.lib`` has the latest
+clock-to-output and ``msd_CORNER_early.lib`` the earliest.
+
+OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it times the
+block, so the arcs that it writes carry none (as in release 1.0). ``make views``
+therefore times every arc again in the same session with the derates in place, 5%
+early and late on cells and nets and 10% on the SRAM macros, and writes the values
+into both files (``scripts/liberty_arcs.py``). A setup arc takes the late data path
+against the early capture tree, a hold arc the reverse. Each clock-to-output table
+keeps the output driver's load slope, scaled by the cell derate, and passes through
+the derated arrival at the SDC's load of 5 fF. The models hold no uncertainty and no
+port delay.
+
+Against release 1.0's models, which held no derate, the worst setup and hold arcs of
+each interface at SS grow by 9 to 28 ps, the most on the ports of ``clk`` with its
+capture tree of about 340 ps. A 5% derate on the old arcs at the top, as release
+1.0's notes advised, moves such an arc by about 5 ps only.
+
+11.2 Reading the models at the top
+----------------------------------
+
+The top reads each corner's pair with the early file for the min analysis and the
+late file for the max analysis, as the table below gives.
+
+.. table:: Model files by analysis
+
+   ======  ============================  ======================
+   Corner  ``read_liberty -min``         ``read_liberty -max``
+   ======  ============================  ======================
+   SS      ``msd_slow_early.lib``        ``msd_slow.lib``
+   FF      ``msd_fast_early.lib``        ``msd_fast.lib``
+   ======  ============================  ======================
+
+For a top corner named ``slow`` in OpenSTA this reads::
+
+    read_liberty -corner slow -min views/msd_slow_early.lib
+    read_liberty -corner slow -max views/msd_slow.lib
+
+A top that reads one file for both analyses times its hold checks against the latest
+clock-to-output, which is up to 73.2 ps later than the earliest at SS
+(``scan_out[4]``, run 09's database).
+
+The top adds its own clock uncertainty and applies no derate to the models' arcs,
+because they already hold the block's. A global ``set_timing_derate`` at the top
+also reaches the block's instance, so it must be set back to 1.0 there (here for an
+instance named ``u_msd``)::
+
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_msd]
+    set_timing_derate -late  1.0 -cell_delay [get_cells u_msd]
+
+The top's own nets and clock tree up to the block's pins keep the top's derates.
+
+11.3 Setup of ``smp_valid``
+---------------------------
+
+Release 1.0's notes gave the setup arc of ``smp_valid`` at SS as 40 ps on the safe
+side, with -99.6 ps in the model against -139.6 ps in the block. The model was right.
+Its arc of -139.6 ps (falling input, -142.4 ps rising) equals the block's own timing
+without derate in run 09's database, and the -99.6 ps is the arc that the bad-model
+test of ``make liberty-check`` lengthens by 40 ps on purpose, whose failure line the
+check prints.
+
+``smp_valid`` differs from the other sample inputs because its path is the shortest.
+It passes two hold buffers, the input buffer and the AND2 of the synchronous reset
+of ``u_sample_in.beat_valid_q``, where ``smp_sync`` passes six buffers. It may
+therefore change latest after the clock edge and must hold longest. The table below
+compares three sample inputs at SS in run 09's database, with the arcs of the new
+models.
+
+.. table:: Sample inputs at SS (run 09's database)
+
+   ===============  ===================  ==============  =============
+   Port             Data path, no        Setup arc (ps)  Hold arc (ps)
+                    derate (ps)
+   ===============  ===================  ==============  =============
+   ``smp_valid``    128.5                -118.8          197.1
+   ``smp_sync``     154.9                -96.5           184.6
+   ``smp_data[0]``  178.0                -74.2           168.2
+   ===============  ===================  ==============  =============
+
+The largest sample setup arc is that of ``smp_wedge[0]``, -69.0 ps, and
+``smp_valid`` has the largest sample hold arc.
+
+11.4 Check
+----------
+
+``make liberty-check`` reads each corner's pair alone as the top would (``sta``, a
+one-cell top, ``-min`` and ``-max``), and times the same ports of the extracted block
+at the same corner with the SDC's derates. Both sides otherwise read the same bare
+constraints, with zero port delays and no uncertainty, and the resets have no hold
+check, as in the SDC. Every port of the block must be a port of the model with the
+same direction, except the supply pins, which the model declares as inputs. Every
+setup, hold, earliest and latest clock-to-output figure that one side has, the other
+must have too. The check fails when a difference exceeds 5 ps or 2% of the block's
+figure, when a port or a figure is missing and when a line can't be read.
+``tests/liberty_check_bad_lib.sh`` shows it failing on six bad inputs: a setup arc
+40 ps long, an earliest clock-to-output 20 ps late, a latest one 20 ps early, a
+dropped hold arc, a dropped port and an unreadable line.
+
 The table below gives the worst port of each interface, and the difference is the
-largest one over the interface's ports. The check fails when a difference exceeds
-5 ps or 2% of the block's figure, and ``tests/liberty_check_bad_lib.sh`` shows that it
-fails on a model with one arc 40 ps longer. Setup, hold and the latest
-clock-to-output agree within 0.3 ps at both corners for the worst port of each
-interface (run 09). The earliest clock-to-output misses by up to 21.2 ps
-(``scan_out[6]`` at SS, section 12), and the setup of ``smp_valid`` at SS by 40 ps on
-the safe side (the model asks -99.6 ps where the block needs -139.6 ps), so the
-check fails. ``make liberty-check``
-prints the table below again into ``build/flow/reports/liberty_check.rst``.
+largest one over the interface's ports. Every figure agrees within 0.4 ps at both
+corners (run 09's database). ``make liberty-check`` prints the table again into
+``build/flow/reports/liberty_check.rst``.
 
-.. table:: Liberty check (run 09)
+.. table:: Liberty check (run 09's database)
 
    =============  ======  ===================  ============  ==========  =========
    Interface      Corner  Quantity             Liberty (ps)  Block (ps)  Diff (ps)
    =============  ======  ===================  ============  ==========  =========
-   samples        slow    setup                -92.8         -92.8       0.0
-   samples        slow    hold                 175.8         175.8       0.0
-   defect list    slow    setup                -13.8         -13.8       0.0
-   defect list    slow    hold                 173.2         173.2       0.0
-   defect list    slow    clock to output max  476.5         476.7       -0.2
-   defect list    slow    clock to output min  428.5         410.8       19.4
-   pass-through   slow    setup                -65.5         -65.5       0.0
-   pass-through   slow    hold                 147.4         147.4       0.0
-   pass-through   slow    clock to output max  429.3         429.5       -0.3
-   pass-through   slow    clock to output min  406.6         391.1       16.1
-   register port  slow    setup                76.2          76.2        0.0
-   register port  slow    hold                 -18.6         -18.6       0.0
-   register port  slow    clock to output max  271.3         271.4       -0.2
-   register port  slow    clock to output min  198.6         188.8       12.3
-   scan           slow    setup                87.6          87.6        0.0
-   scan           slow    hold                 217.1         217.1       0.0
-   scan           slow    clock to output max  548.1         548.4       -0.2
-   scan           slow    clock to output min  247.5         240.7       21.2
-   samples        fast    setup                -93.3         -93.3       0.0
-   samples        fast    hold                 132.7         132.7       0.0
-   defect list    fast    setup                -38.1         -38.1       0.0
-   defect list    fast    hold                 128.8         128.8       0.0
-   defect list    fast    clock to output max  287.1         287.3       -0.2
-   defect list    fast    clock to output min  261.6         251.7       10.8
-   pass-through   fast    setup                -85.0         -85.0       0.0
-   pass-through   fast    hold                 124.6         124.6       0.0
-   pass-through   fast    clock to output max  257.9         258.1       -0.3
-   pass-through   fast    clock to output min  246.8         238.5       8.8
-   register port  fast    setup                26.2          26.2        0.0
-   register port  fast    hold                 5.9           5.9         0.0
-   register port  fast    clock to output max  141.8         142.0       -0.2
-   register port  fast    clock to output min  109.8         105.4       5.8
-   scan           fast    setup                52.6          52.6        0.0
-   scan           fast    hold                 144.7         144.7       0.0
-   scan           fast    clock to output max  324.9         325.1       -0.2
-   scan           fast    clock to output min  137.9         134.5       11.7
+   samples        slow    setup                -69.0         -69.0       0.0
+   samples        slow    hold                 197.1         197.1       0.0
+   defect list    slow    setup                14.0          14.0        0.0
+   defect list    slow    hold                 195.1         195.1       0.0
+   defect list    slow    clock to output max  500.4         500.5       -0.2
+   defect list    slow    clock to output min  390.1         390.2       -0.2
+   pass-through   slow    setup                -40.1         -40.1       -0.0
+   pass-through   slow    hold                 170.2         170.2       0.0
+   pass-through   slow    clock to output max  450.8         451.0       -0.4
+   pass-through   slow    clock to output min  371.4         371.6       -0.3
+   register port  slow    setup                86.9          86.9        0.0
+   register port  slow    hold                 -9.2          -9.2        0.0
+   register port  slow    clock to output max  284.8         285.0       -0.2
+   register port  slow    clock to output min  179.2         179.4       -0.2
+   scan           slow    setup                98.5          98.5        0.0
+   scan           slow    hold                 236.2         236.2       0.0
+   scan           slow    clock to output max  575.5         575.8       -0.2
+   scan           slow    clock to output min  228.5         228.6       -0.2
+   resets         slow    setup                -69.0         -69.0       0.0
+   samples        fast    setup                -79.7         -79.7       0.0
+   samples        fast    hold                 145.2         145.2       0.0
+   defect list    fast    setup                -21.3         -21.3       0.0
+   defect list    fast    hold                 142.7         142.7       0.0
+   defect list    fast    clock to output max  301.5         301.6       -0.2
+   defect list    fast    clock to output min  238.9         239.1       -0.2
+   pass-through   fast    setup                -70.5         -70.5       0.0
+   pass-through   fast    hold                 138.7         138.7       0.0
+   pass-through   fast    clock to output max  270.8         271.0       -0.3
+   pass-through   fast    clock to output min  226.3         226.6       -0.3
+   register port  fast    setup                31.7          31.7        -0.0
+   register port  fast    hold                 11.0          11.0        0.0
+   register port  fast    clock to output max  148.9         149.1       -0.2
+   register port  fast    clock to output min  100.0         100.2       -0.2
+   scan           fast    setup                59.5          59.5        0.0
+   scan           fast    hold                 156.8         156.8       0.0
+   scan           fast    clock to output max  341.2         341.4       -0.2
+   scan           fast    clock to output min  127.5         127.7       -0.2
+   resets         fast    setup                -43.7         -43.7       0.0
    =============  ======  ===================  ============  ==========  =========
 
 12 Weak points and open items
@@ -347,17 +447,15 @@ prints the table below again into ``build/flow/reports/liberty_check.rst``.
 
 The items below are known and open at hand-off.
 
-* The model's clock-to-output has one value for each edge, from the latest path.
-  The block's own early analysis takes the cells' smaller pin capacitances, and its
-  earliest output comes up to 21.2 ps sooner at SS and 11.7 ps at FF (run 09), so
-  ``make liberty-check`` fails on the earliest clock-to-output of every output
-  interface. A hold check at the top against a block output must keep 22 ps
-  of margin, or time the block's netlist with its SPEF and ``msd_func.sdc``.
 * The mode SDC files keep a ``-reference_pin`` on a register clock pin inside the
   block. They serve the block's netlist and SPEF, not a top that sees the abstract.
-* The model holds no on-chip variation. The top must derate its arcs by its own 5%,
-  and the SRAM paths inside carry a 10% derate that the model can't hold, so paths
-  through the SRAMs to a port are estimates.
+* The clock-to-output tables equal the block's derated arrival at the SDC's 5 fF
+  load only. At other loads they follow the output driver's own slope scaled by the
+  cell derate, and the early file keeps the late file's output transitions.
+* Each reset's bound in the SDC is a ``set_max_delay`` of 889 ps that ignores the
+  clock latency. The model can't hold such a bound and has a setup arc from the
+  recovery check of the reset synchronizer instead (``rst_n`` -173.3 ps and
+  ``rp_rst_n`` -69.0 ps at SS, run 09's database), which counts the capture tree.
 * The SRAM macros have typical-only timing views and a power figure from the
   specification. Every SS and FF figure of a path through an SRAM, the histogram
   loop below and the static drop in section 3 rest on them and are estimates.
