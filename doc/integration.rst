@@ -107,8 +107,8 @@ inside the block use M2 to M7, and M8 and M9 carry power only.
 from its pin to every register and SRAM clock pin. The insertion delay below is
 the Liberty model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at the rising
 edge (no input driver). These two attributes are the only figures in the models
-that carry no derate, because OpenSTA writes them apart from the arcs. The arcs
-hold the derated tree (section 11). The mean is the mean arrival at the registers
+without derate, because ``make views`` rewrites the arcs only. The arcs hold the
+derated tree (section 11). The mean is the mean arrival at the registers
 from the project's clock report (``build/flow/reports/STAGE_clocks.txt``), which
 the port budgets count from. That report times the clock as sign-off does, with the
 5% derate (late at SS, early at FF) and the SDC's input driver ahead of the pin, so
