@@ -305,24 +305,6 @@ that writes it.
 
 .. table:: Views
 
-   File                Corner  Content                                           Written by
-   ==================  ======  ================================================  ==============
-   ``msd.gds``         -       layout, with the SRAMs referenced by the kit's    ``make gds``,
-                               names (``fakeram7_64x256`` and so on) and left    linked by
-                               undefined for the top's merge                     ``make views``
-   ``msd.lef``         -       abstract with die, pins, M9 supply pins and       ``make views``
-                               obstructions on M1 to M8, with each signal pin
-                               cut out of M4 or M5 (committed)
-   ``msd.v``           -       final netlist without fill, tap and decap cells   ``make views``
-   ``msd_physical.v``  -       final netlist with every cell                     ``make views``
-   ``msd_slow.lib``    SS      timing model at 0.63 V, 100 C (committed)         ``make views``
-   ``msd_fast.lib``    FF      timing model at 0.77 V, 0 C (committed)           ``make views``
-   ``msd_slow.spef``   SS      extracted parasitics                              ``make views``
-   ``msd_fast.spef``   FF      extracted parasitics                              ``make views``
-   ``msd_func.sdc``    -       functional constraints as sign-off reads them     ``make views``
-   ``msd_shift.sdc``   -       shift constraints as sign-off reads them          ``make views``
-   ==================  ======  ================================================  ==============
-=======
    ======================  ======  ===============================================  ==============
    File                    Corner  Content                                          Written by
    ======================  ======  ===============================================  ==============
