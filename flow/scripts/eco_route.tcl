@@ -27,9 +27,10 @@ close $file
 # untouched scan-enable pins without an access point (DRT-1231). Each net
 # that the ECO did not change is therefore held as a special net for the
 # route: its shapes are copied into special wiring, which the router keeps
-# as fixed obstructions, and its own wire is left as it is. Afterwards the
-# copies go and the net is an ordinary one again, so its wiring is exactly
-# the routed layout's. The router would read a held net's global route
+# as fixed obstructions. Its own wire is detached for the route, because
+# special nets came out of the router without their wires. Afterwards the
+# copies go, the wire is attached again and the net is an ordinary one, so
+# its wiring is exactly the routed layout's. The router would read a held net's global route
 # guides too and stop on them (DRT-0218), so they are cleared; the held
 # wires need them no more.
 
@@ -127,9 +128,11 @@ foreach net [$block getNets] {
     }
     hold_net $net $records
     incr held_shapes [llength $records]
+    set wire [$net getWire]
+    $wire detach
     $net clearGuides
     $net setSpecial
-    lappend held $net
+    lappend held [list $net $wire]
 }
 puts "eco_route: [llength $held] nets held with $held_shapes shapes, [dict size $rerouted] nets to route\
     ([llength $uncovered] of them for wires over ECO cells)"
@@ -172,9 +175,11 @@ if {[dict size $rerouted] > 0} {
 # ------------------------------------------------------------------------------
 # Release held nets
 # ------------------------------------------------------------------------------
-foreach net $held {
+foreach entry $held {
+    lassign $entry net wire
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     $net clearSpecial
+    $wire attach $net
 }
 
 set markers 0
