@@ -99,11 +99,12 @@ reason = "no register has a writable bit above bit 25 (the paddings are the wide
 # ------------------------------------------------------------------------------
 # The ECO inserts and sizes cells on the routed layout, before fill, and
 # routes only the nets that it changed. Every other cell keeps its place.
+# Its own cells (eco_*) are buffers that logic allows and no start cell, so
+# the check finds no change in them to except, and fails an except that
+# names them; cells_added counts them.
 [frozen]
-start  = "build/flow/7_droute.odb"
-keep   = ["logic", "placement", "pins", "pin_order", "outline"]
-except = ["eco_*"]
-reason = "the ECO's own hold and slew buffers, named eco_* when they are placed"
+start = "build/flow/7_droute.odb"
+keep  = ["logic", "placement", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
 # Hand-off views
