@@ -201,7 +201,7 @@ are as released.
    * - H3
      - The slow model's ``smp_valid`` setup (-142.4 ps rise, -139.6 ps fall) disagreed with the notes (-99.6 ps).
      - medium
-     - See Integration notes section 11 for the cause and the figure that the block needs.
+     - The model was right: its arcs equal the block's own timing of ``smp_valid`` without derate, and the -99.6 ps in the notes was the bad-model test's lengthened arc. ``smp_valid`` has the shortest input path of the sample inputs (two hold buffers, the input buffer and the reset's AND2), so it may change latest and must hold longest. The notes now give the model's figures (Integration notes section 11.3).
      - ``make liberty-check`` (setup and hold of every input)
    * - H4
      - ``make liberty-check`` failed on release 1.0 and was not among the checks of ``make signoff``, so a release could pass with it failing.

@@ -89,7 +89,7 @@ $(FLOW_BUILD)/9_eco_placed.odb: $(STAMPS)/9_eco_placed
 	@cat $(FLOW_BUILD)/reports/9_eco_placed_summary.txt
 
 $(STAMPS)/9_eco: $(FLOW_BUILD)/9_eco_placed.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_BUILD)/9_eco_placed_nets.txt $(COMMON) $(SCRIPTS)/eco_route.tcl -- $(ROUTE_THREADS)
+	@$(STAMP) $@ $< $(FLOW_BUILD)/9_eco_placed_nets.txt flow/eco_route_nets.txt $(COMMON) $(SCRIPTS)/eco_route.tcl -- $(ROUTE_THREADS)
 $(FLOW_BUILD)/9_eco.odb: $(STAMPS)/9_eco
 	THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(LOGS)/9_eco_time.txt \
 	    $(RUN_OR) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco.log > /dev/null
