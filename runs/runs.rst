@@ -66,6 +66,21 @@ decided something.
    09   finish, extracted        -3.0       -0.003      -5.6       -         -      -        09
    09   ECO, Vt swap, extracted  +19.3      0           -5.6       -         -      123,826  09
    09   release sign-off         +19.3      0           +1.7       -         0      123,826  09
+   10   finish, extracted        -3.0       -0.003      -5.6       -         -      -        10
+   10   ECO, inserting           +19.3      0           -5.6       -         0      123,875  10
+   10   release sign-off         stopped    -           -          -         -      -        10
+   11a  synthesis                -          -           -          -         -      111,371  11
+   11a  clock tree               +0.2       0           +0.5       -         -      -        11
+   11a  global route             -1.0       -0.001      +1.0       0         -      -        11
+   11a  detailed route           -          -           -          -         0      -        11
+   11a  finish, extracted        -3.0       -0.003      -5.6       -         -      -        11
+   11a  ECO, inserting           +19.3      0           -5.6       -         0      123,875  11
+   11a  release sign-off         +19.3      0           +3.6       -         34     123,875  11
+   11b  ECO route, passes        +19.3      0           -5.6       -         2      123,875  11
+   11b  release sign-off         killed     -           -          -         -      -        11
+   11c  ECO route                +19.3      0           -5.6       -         1      123,875  11
+   11d  ECO route                +19.3      0           -5.6       -         0      123,875  11
+   11d  release sign-off         running    -           -          -         -      -        11
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
@@ -82,5 +97,13 @@ folder was lost. Run 08 repeats run 07 from a clean clone; its ECO stage was rem
 six times with changed ECO scripts before it made one Vt swap without a route. Run
 09 is the release run of 1.0, ``make signoff`` in a clean clone of ``be8e3a0`` with an
 empty build folder, then ``signoff run --release`` on its build; every report
-equals run 08's. The
+equals run 08's. Run 10
+is the first build of 1.1 with the inserting ECO; its machine was shut down during
+its release sign-off. Run 11a is ``make signoff`` with the release flag from an empty
+build folder at ``b0e394b``, on a new machine; its sign-off's DRC column counts the
+routing check's markers. Run 11b is the ECO route in passes on run 11a's ECO
+placement; its sign-off was killed (its DRC column counts the record run's DRC
+markers). Runs 11c and 11d route the pairs of the markers that the router's rule
+checker found (their DRC column counts its markers), and run 11d is the release
+sign-off. The
 hold figures of the flow's stages time inputs 20 ps ahead of sign-off's budget.

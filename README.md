@@ -9,49 +9,62 @@ near-failures per wedge, joins defective spans on adjacent tracks into regions, 
 emits the regions sorted by severity. Nine SRAM macros hold the sample store, the
 histogram banks, the region tables and the bucket store.
 
-![Routed layout of msd, release 1.0 (run 09)](runs/msd_layout.png)
+![Routed layout of msd, release 1.1 (run 11d)](runs/msd_layout.png)
 
-The picture shows the routed layout of release 1.0 (run 09) after its ECO (255.312 x
+The picture shows the routed layout of release 1.1 (run 11d) after its ECO (255.312 x
 159.570 um), written by `make picture` (`flow/scripts/gds_picture.py`): the sample
 RAMs on the west edge, the histogram macros at the north-east, the region tables
-and the bucket store at the south-east.
+and the bucket store at the south-east, each labelled once.
+
+## Release 1.1
+
+Release 1.1 is commit `edd8ecd`. It keeps release 1.0's RTL, netlist, outline,
+macro and pin placement, placement and routing up to the finish stage, and changes
+the ECO, the hand-off views and the project's own checks. Run 11 (record
+`runs/11_release.rst`) built it on a new machine:
+
+* Run 11a, `make signoff THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of
+  `b0e394b` with an empty build folder, built every stage from synthesis through the
+  ECO to the GDS and the views in 2 h 38 min. Its sign-off failed on routing and DRC:
+  34 corner-spacing and end-of-line markers, 32 of them between wires that the ECO
+  routed and wires that it held, which its router does not check, and two from the
+  main route. Every own check passed.
+* Run 11b routed again, on run 11a's ECO placement, the ECO's nets together with the
+  nets that the sign-off had named (`152b686`). The sign-off's DRC deck still found
+  two corner-to-corner markers, and the router's rule checker, run apart, four.
+* Run 11c routed those four pairs as well (`230fff6`); the checker then found one
+  marker, and run 11d routed its pair too (`4b63e7f`), rebuilt the final database,
+  GDS, picture and views (committed as `edd8ecd`), and ran `make signoff THREADS=14
+  SIGNOFF_ARGS=--release` at `edd8ecd` on that build. That sign-off was still running when this page was written, so
+  release 1.1 is not yet signed off here; its record gives the verdict once known.
+
+The table compares the two releases. Release 1.0's margins come from `make margins`
+on run 11a's finish database, release 1.0's routed layout without its one Vt swap.
+
+| Item | Release 1.0 (run 09, `be8e3a0`) | Release 1.1 (run 11d, `edd8ecd`) |
+|---|---|---|
+| ECO | one Vt swap; a route over the whole die stopped on pins without an access point (DRT-1231) | 49 cells inserted (47 hold, 2 slew buffers), 0 resized, 1 Vt swap; run 11d: 202 nets routed (98 changed, 52 named by a rule check, 52 over ECO cells), 122,846 held, 0 router violations; placement 3 min 32 s at 5.17 GB (run 11a), route 7 min 35 s at 19.48 GB |
+| Hold at SRAM inputs, FF | +1.7 ps worst, 21 of 1,034 timed pins under +10 ps | +12.0 ps worst, 0 pins under +10 ps (run 11a) |
+| Hold at SRAM inputs, TT | +28.2 ps | +34.8 ps (run 11a) |
+| Worst slew, SS | 319.1 ps, 4 pins over 304 ps | 291.3 ps, 0 pins over 304 ps (run 11a) |
+| Setup, worst over corners and modes | +19.3 ps | +19.3 ps (run 11a sign-off; run 11d final stage +19.3 ps) |
+| Hold, worst over corners and modes | +1.7 ps (FF) | +3.6 ps (FF, run 11a sign-off), on a path that ends at no SRAM |
+| Lane metric loops, SS | +36.7, +27.3, +37.1 ps | +36.7, +27.3, +37.1 ps (run 11a) |
+| Histogram loop, SS | +34.4 ps | +34.0 ps (run 11a), above its bar of 33.7 ps |
+| Liberty models | latest clock-to-output only, no derate; `make liberty-check` failed (earliest output up to 21.2 ps sooner than the model) | early and late model per corner with the block's derates inside; `make liberty-check` passes within 0.3 ps at SS and FF (run 11a) |
+| Abstract LEF | M4 and M5 obstructed over the whole die, every signal pin under it | each signal pin cut out with 72 nm around it; M9 holds only the supply pins; trial top: 487 nets routed with 0 violations, 24 of 24 supply pin shapes under a top strap |
 
 ## Release 1.0
 
-Release 1.0 is commit `be8e3a0`, tagged `v1.0`, and is **signed off**: run 09, from a
-clean checkout of that commit with an empty build folder, built every stage from
-synthesis through the ECO to the GDS and the hand-off views in one `make signoff`,
-and `signoff run signoff/msd.toml --release` on that build gave
-
-    SIGNOFF PASS msd: 30 passed; not applicable: frozen, antenna, levels, faults
-
-in the modes `func` and `shift` at SS, TT and FF, with the lock and the record
-checks passing and nothing open (record `runs/09_release.rst`). The project's own
-checks passed in the same target: scan shift through all 16 chains, the X check
-(netlist only), the project checks (placed cells, die aspect, SLVT share,
-utilization, stream rate) with their bad-input tests, and the loop report, where
-every lane and the histogram loop meet the core clock at SS and FF.
-
-The target was started with `SIGNOFF_ARGS="--release --record"`, which the command
-refuses ("CI and releases compare figures with the record; write it in a run of
-your own"), so its first pass ended with an error at its sign-off line after the own
-checks had passed. The release and the record were then run as two sign-off runs of
-their own on the same build; the record run wrote `runs/signoff.csv`, equal byte for
-byte to run 08's. A second pass of the target, `make signoff THREADS=14
-SIGNOFF_ARGS=--release` on that build, remade nothing, gave the same verdict and
-passed its own checks, and ended without an error. Every report of run 09, from synthesis to the final database,
-the picture and the three committed views equal run 08's, so the figures of runs 08
-and 09 are the same. The tag `v1.0` is on `be8e3a0`; the commits after it add run 09's
-record and these documents, and change no file that the build reads.
+Release 1.0 is commit `be8e3a0`, signed off by run 09 (record `runs/09_release.rst`):
+`signoff run signoff/msd.toml --release` gave SIGNOFF PASS (30 passed) in a clean
+clone of that commit with an empty build folder, and the project's own checks
+passed. Its hand-off had the faults that release 1.1 removes (Design review record
+section 5).
 
 Open items, none of them a sign-off miss: the interface's 3 samples a cycle is not
 sustained (2.8232, because every block carries a 64-sample overlap; the plan is
-2.8182); the Liberty models' earliest clock-to-output comes up to 21.2 ps later
-than the block's own (`make liberty-check` fails; the top keeps 22 ps of hold margin
-at block outputs); the ECO makes Vt swaps only, since its route over the whole die
-stopped on pins without an access point; the smallest hold slack is +1.7 ps at an
-SRAM address, on the SRAMs' typical-only views. The integration notes (section 12)
-list each with its figure.
+2.8182); release 1.1 adds: the ECO's rule check inside its own session found none of the markers that a check in a session of its own found, so the nets of those markers were listed by hand (`flow/eco_route_nets.txt`); the figures' record `runs/signoff.csv` is still run 08's, since no record run was made on the release build; the SRAMs' timing views are typical only, and the SRAM inputs' hold margin stands in for the missing corners. The integration notes (section 12) list each with its figure.
 
 ## Outline
 
@@ -66,20 +79,23 @@ change (Specification section 10).
 
 Each figure names the run that gave it. Run 09 is the release run of 1.0 at commit
 `be8e3a0` (record `runs/09_release.rst`); its figures equal those of run 08, the
-closure run (record `runs/08_closure.rst`).
+closure run (record `runs/08_closure.rst`). Release 1.1 changes only the ECO, so the
+rows that it changes name run 11 (record `runs/11_release.rst`), and the others stand
+for both releases.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS | 889 ps, setup slack not negative in both modes | +19.3 ps worst over SS, TT and FF, both modes (SS, into `u_stitch.record[6]`) | run 09 sign-off (extracted, SS/TT/FF) |
-| Hold | slack not negative in both modes at every corner | +1.7 ps worst (FF, a histogram macro address); +7.6 ps at TT, +15.6 ps at SS | run 09 sign-off |
+| Hold | slack not negative in both modes at every corner | +3.6 ps worst (FF), on a path that ends at no SRAM; release 1.0: +1.7 ps at a histogram macro address | run 11a sign-off; run 09 sign-off |
 | Lane metric loops at SS | met | +36.7, +27.3, +37.1 ps (lanes 0, 1, 2) | run 09, `make loops` |
 | Lane metric loops at FF | met | +411.3, +414.7, +428.5 ps; hold +8.4 ps or more | run 09, `make loops` |
-| Histogram loop | met | +34.4 ps at SS, +263.8 ps at FF; hold +1.7 ps at FF | run 09, `make loops` |
+| Histogram loop | met | +34.0 ps at SS, +263.8 ps at FF; hold +9.3 ps at FF (release 1.0: +34.4 ps and +1.7 ps) | run 11a, `make loops` |
 | Port register skew | within 5% of the period (44.45 ps) of the mean | 15.3 ps worst (SS), every port register of both clocks within | run 09 sign-off (clocks) |
-| Slew | at most 320 ps | 319.1 ps worst (SS), no pin over | run 09 sign-off (electrical) |
+| Slew | at most 320 ps | 291.3 ps worst (SS), no pin over 304 ps; release 1.0: 319.1 ps | run 11a, `make margins`; run 09 sign-off |
+| Block margins (Specification section 9.1) | SRAM input hold +10 ps at FF and TT, slew 304 ps, setup and loops not below release 1.0's less 2% | SRAM hold +12.0 ps (FF) and +34.8 ps (TT); slew 291.3 ps; setup +19.3 ps; loops +36.7, +27.3, +37.1 and +34.0 ps | run 11a, `make margins` |
 | Register comparison with the RTL | every register has its partner | 7 of 7 items pass; 19 of 20,343 registers rest on 20,000 random cycles, not a proof | run 09 sign-off (rtl) |
 | DRC, LVS | clean | pass (258 rules on 84 of 416 windows), pass (metal traced, no devices: the kit has no LVS deck) | run 09 sign-off |
-| Detailed route | no marker | 0 router violations, 107 min, 42.04 GB peak at 12 threads | run 09 |
+| Detailed route | no marker | 0 router violations, 37 min, 41.44 GB peak at 12 threads (107 min in run 09, on a slower machine); ECO route 0 router violations | run 11a; run 11d |
 | Global route overflow | none | 0 | run 09 |
 | Static IR drop | 2% per rail | VDD 0.89%, VSS 0.75% (estimates: typical-only SRAM views) | run 09 sign-off |
 | Gate simulation | every run passes | 24 of 24 | run 09 sign-off |
@@ -95,7 +111,7 @@ closure run (record `runs/08_closure.rst`).
 | Coverage | 90% lines and branches | 98.4% and 96.2% | run 09 sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; two survivors that no output can show | run 09 sign-off |
 | Power | estimate | 67.27 mW at TT on the workload run (estimate: SRAM power from the specification) | run 09 sign-off |
-| Liberty models against the block's own timing | within 5 ps or 2% | setup, hold and latest clock-to-output within 0.3 ps at the worst port of each interface; earliest clock-to-output up to 21.2 ps later in the model, `smp_valid` setup 40 ps pessimistic (open) | run 09, `make liberty-check` |
+| Liberty models against the block's own timing | within 5 ps or 2% | every port's setup, hold and earliest and latest clock-to-output within 0.3 ps at SS and FF, with the block's derates in the models (release 1.0 failed on the earliest clock-to-output) | run 11a, `make liberty-check` |
 
 ## Tools
 
@@ -112,26 +128,36 @@ The test command, which CI runs, is
 
 It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage`
 and `--only mutants`, the flow through global placement with its checks, and
-`signoff run --early` on the placed database. CI took 24 minutes alone on a clean
-clone of `9f69d71`, and 25 minutes on `be8e3a0`, the release commit, beside the first
-stages of run 09. The whole flow to GDS, the hand-off views, the sign-off run and
+`signoff run --early` on the placed database. CI took 7 min 39 s on a clean clone of
+`b0e394b` beside the first stages of run 11a, on the machine of run 11, and 24 to 33
+minutes on the slower machine of runs 09 and 10. The whole flow to GDS, the hand-off views, the sign-off run and
 the project's own checks are
 
     make signoff THREADS=14
 
-which takes about four and a half hours: 3 h 00 min to the finish stage in run 09,
-about 35 minutes for the ECO, GDS, picture and views, about 60 for the sign-off run
-alone and 25 for the own checks. A release takes `SIGNOFF_ARGS=--release`, and the
-figures' record (`runs/signoff.csv`) a run of its own with `SIGNOFF_ARGS=--record`,
-since the command refuses both in one run. Detailed routing runs at 12 threads
-(`ROUTE_THREADS`) and peaks near 42 GB, so nothing large should run beside it.
-`make eco` runs the scripted ECO on the routed database. By default it makes only
-Vt swaps, which keep every wire, and fails if its repairs need more; `ECO_ROUTE=1`
-lets it insert cells and route them, a route over the whole die that stopped on
-pins without an access point in run 08 (record `runs/08_closure.rst`). `make views`
-writes the hand-off views, `make loops` the loop report and `make liberty-check`
-the comparison of the Liberty models with the block's own timing, all from the
-final database.
+which took 2 h 38 min in run 11a on this machine: 1 h 04 min to the finish stage,
+11 minutes for the ECO (8 for its route in passes in run 11b), 4 for the GDS, picture
+and views, 39 for the sign-off run and 15 for the own checks. A
+release takes `SIGNOFF_ARGS=--release`, and the figures' record (`runs/signoff.csv`)
+a run of its own with `SIGNOFF_ARGS=--record`, since the command refuses both in
+one run. Detailed routing runs at 12 threads (`ROUTE_THREADS`) and peaks near 42 GB,
+so nothing large should run beside it.
+
+`make eco` runs the scripted ECO on the routed database in two stages. The first
+(`flow/scripts/eco.tcl`) repairs slew, setup and hold on the extracted parasitics,
+with the SRAM inputs held to 10 ps of extra hold, lets an existing cell change size
+only where the larger cell fits in place, and places the new cells (named
+`eco_*`) while every other cell stays locked. The second
+(`flow/scripts/eco_route.tcl`) routes only the nets that the first changed, the
+nets whose wires cross a new cell and the nets that sign-off's routing check named
+(`flow/eco_route_nets.txt`), while every other net is held as fixed wiring and
+keeps its wires exactly. The router does not check every rule against held wiring,
+so after each pass the routed nets' regions are checked with its rule checker on
+ordinary nets, and both nets of each marker are routed again, up to three passes. `make margins` checks the block margins of the
+specification's timing section, `make views` writes the hand-off views, `make loops`
+the loop report, `make liberty-check` compares the Liberty models with the block's
+own timing and `make trial-top` routes a top of one abstract, all from the final
+database.
 
 ## Contents
 
