@@ -218,3 +218,14 @@ them. The four Liberty models and the picture that run 11d wrote were committed 
 SIGNOFF_ARGS=--release`` at ``edd8ecd`` started at 20:35 on that build, alone on the
 machine, since two sign-off runs side by side had lost one to the kernel in run 11b.
 No record run was made on this build, so ``runs/signoff.csv`` stays run 08's.
+
+The sign-off line, ``signoff run signoff/msd.toml -D final=9_eco_final --release``,
+gave after 1,642 s::
+
+    SIGNOFF PASS msd: 31 passed; not applicable: antenna, levels, faults
+
+with rebuilt (5 of 5), frozen (5 of 5), routing (6 of 6), DRC (3 of 3), slack (42 of
+42), electrical, clocks, gate simulation (24 of 24), rtl, equivalence, LVS, bench,
+coverage, mutants, power, IR, goals and the record (25 of 25) passing. The target
+then ran the own checks; they were still running when this record was written, and
+their figures above are run 11a's.

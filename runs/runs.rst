@@ -80,7 +80,7 @@ decided something.
    11b  release sign-off         killed     -           -          -         -      -        11
    11c  ECO route                +19.3      0           -5.6       -         1      123,875  11
    11d  ECO route                +19.3      0           -5.6       -         0      123,875  11
-   11d  release sign-off         running    -           -          -         -      -        11
+   11d  release sign-off         pass       -           -          -         0      123,875  11
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the

@@ -18,7 +18,7 @@ and the bucket store at the south-east, each labelled once.
 
 ## Release 1.1
 
-Release 1.1 is commit `edd8ecd`. It keeps release 1.0's RTL, netlist, outline,
+Release 1.1 is commit `edd8ecd` and is **signed off** (run 11d). It keeps release 1.0's RTL, netlist, outline,
 macro and pin placement, placement and routing up to the finish stage, and changes
 the ECO, the hand-off views and the project's own checks. Run 11 (record
 `runs/11_release.rst`) built it on a new machine:
@@ -35,8 +35,14 @@ the ECO, the hand-off views and the project's own checks. Run 11 (record
 * Run 11c routed those four pairs as well (`230fff6`); the checker then found one
   marker, and run 11d routed its pair too (`4b63e7f`), rebuilt the final database,
   GDS, picture and views (committed as `edd8ecd`), and ran `make signoff THREADS=14
-  SIGNOFF_ARGS=--release` at `edd8ecd` on that build. That sign-off was still running when this page was written, so
-  release 1.1 is not yet signed off here; its record gives the verdict once known.
+  SIGNOFF_ARGS=--release` at `edd8ecd` on that build, alone on the machine, which gave
+
+      SIGNOFF PASS msd: 31 passed; not applicable: antenna, levels, faults
+
+  with the frozen check (5 of 5 against `7_droute.odb`), routing (6 of 6), DRC and
+  the record check (25 of 25 against run 08's figures) passing. The target's own
+  checks were still running when this page was written; run 11a's passed on the
+  layout before the last routing changes.
 
 The table compares the two releases. Release 1.0's margins come from `make margins`
 on run 11a's finish database, release 1.0's routed layout without its one Vt swap.
