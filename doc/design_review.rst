@@ -217,7 +217,7 @@ are as released.
      - ``make eco`` could make Vt swaps only, because its detailed route over the whole die stopped with DRT-1231 on scan-enable pins of flops that it had not touched.
      - high
      - The ECO inserts and sizes cells in place and routes only the nets that it changed, with every other net held as fixed wiring, on a pin access catalog computed afresh. Sign-off's frozen check judges what it kept.
-     - sign-off ``frozen``; ``build/flow/reports/9_eco_placed_summary.txt`` and ``9_eco_route.txt`` of runs 11a and 11b
+     - sign-off ``frozen`` of run 12 (5 of 5); ``build/flow/reports/9_eco_placed_summary.txt`` and ``9_eco_route.txt`` of runs 11a, 11b and 12
    * - H7
      - The smallest hold slack was +1.7 ps at FF, at an SRAM read address, on an SRAM view that is typical only.
      - medium
@@ -236,5 +236,5 @@ are as released.
    * - H10
      - The inserting ECO's route kept the held wiring as fixed special shapes, against which the router checks no corner spacing or end-of-line rule: its route was clean, and the sign-off found 32 such markers between routed and held nets, with two more from the main route (run 11a).
      - high
-     - The ECO routes in passes; after each, the routed nets' regions are checked with the router's rule checker on ordinary nets, and both nets of each marker are routed again. The nets that the sign-off's routing check named are routed too (``flow/eco_route_nets.txt``).
-     - sign-off ``routing`` and ``drc`` of run 11b; ``build/flow/reports/9_eco_route.txt``
+     - The ECO routes in passes; after each, the routed nets' regions are checked with the router's rule checker on ordinary nets, and both nets of each marker are routed again. The nets that the sign-off's routing check named are routed too (``flow/eco_route_nets.txt``). Open: the check inside the ECO's session found none of the markers that the same checker found in a session of its own (runs 11b and 11c), so the nets of those markers were added to the list by hand, and the list fits this layout only.
+     - sign-off ``routing`` and ``drc`` of runs 11a, 11b and 11d (failing, failing, passing) and of run 12, from an empty build folder (passing); ``build/flow/reports/9_eco_route.txt``

@@ -21,7 +21,7 @@ run of 1.0 (the ECO's final stage, ``build/flow/9_eco_final.odb``), unless a tab
 or an item names another run. Release 1.1 keeps run 09's layout up to the finish
 stage and changes only the ECO, so the figures of the clock tree, the pins and the
 supplies stand for it too; the figures that the ECO changes (the models' comparison,
-the loops, the margins and the open items) name run 11, the release run of 1.1. The
+the loops, the margins and the open items) name run 12, the release run of 1.1. The
 make targets named in each table print them again from the final database.
 
 2 Outline and pins
@@ -92,7 +92,7 @@ The target fails on a routing violation, an open or unrouted net, a supply pin
 shape that is not covered by a strap of its own net, a failed ``check_power_grid``
 or a missing report, and writes ``build/flow/reports/trial_top.txt``.
 
-The trial on the abstract from run 09's database gave the figures below; the abstract of release 1.1 is the same file, and run 11a's trial gave the same figures.
+The trial on the abstract from run 09's database gave the figures below; the abstract of release 1.1 is the same file, and the trials of runs 11a and 12 gave the same figures.
 
 .. table:: Trial top on the abstract from run 09's database
 
@@ -458,22 +458,22 @@ dropped hold arc, a dropped port and an unreadable line.
 
 The table below gives the worst port of each interface, and the difference is the
 largest one over the interface's ports. Every figure agrees within 0.3 ps at both
-corners (run 11a's database; 0.4 ps on run 09's). ``make liberty-check`` prints the table again into
+corners (run 12's database, as on run 11a's; 0.4 ps on run 09's). ``make liberty-check`` prints the table again into
 ``build/flow/reports/liberty_check.rst``.
 
-.. table:: Liberty check (run 11a's database)
+.. table:: Liberty check (run 12's database)
 
    =============  ======  ===================  ============  ==========  =========
    Interface      Corner  Quantity             Liberty (ps)  Block (ps)  Diff (ps)
    =============  ======  ===================  ============  ==========  =========
-   samples        slow    setup                -69.3         -69.3       0.0
-   samples        slow    hold                 197.4         197.4       0.0
+   samples        slow    setup                -69.1         -69.1       0.0
+   samples        slow    hold                 197.2         197.2       0.0
    defect list    slow    setup                13.9          13.9        0.0
    defect list    slow    hold                 195.2         195.2       0.0
    defect list    slow    clock to output max  500.8         500.9       -0.2
    defect list    slow    clock to output min  390.5         390.6       -0.2
    pass-through   slow    setup                -40.3         -40.3       0.0
-   pass-through   slow    hold                 170.3         170.3       0.0
+   pass-through   slow    hold                 170.3         170.3       -0.0
    pass-through   slow    clock to output max  450.9         451.1       -0.3
    pass-through   slow    clock to output min  371.5         371.7       -0.3
    register port  slow    setup                86.9          86.9        0.0
@@ -481,20 +481,20 @@ corners (run 11a's database; 0.4 ps on run 09's). ``make liberty-check`` prints 
    register port  slow    clock to output max  284.8         285.0       -0.2
    register port  slow    clock to output min  179.2         179.4       -0.2
    scan           slow    setup                98.5          98.5        0.0
-   scan           slow    hold                 236.4         236.4       0.0
-   scan           slow    clock to output max  575.8         576.0       -0.2
+   scan           slow    hold                 236.3         236.3       0.0
+   scan           slow    clock to output max  575.7         575.9       -0.2
    scan           slow    clock to output min  228.5         228.6       -0.2
    resets         slow    setup                -69.0         -69.0       0.0
-   samples        fast    setup                -80.0         -80.0       0.0
-   samples        fast    hold                 145.4         145.4       0.0
+   samples        fast    setup                -79.8         -79.8       0.0
+   samples        fast    hold                 145.3         145.3       0.0
    defect list    fast    setup                -21.4         -21.4       0.0
    defect list    fast    hold                 142.9         142.9       0.0
-   defect list    fast    clock to output max  301.8         301.9       -0.2
+   defect list    fast    clock to output max  301.7         301.9       -0.2
    defect list    fast    clock to output min  239.2         239.3       -0.2
-   pass-through   fast    setup                -70.6         -70.6       0.0
+   pass-through   fast    setup                -70.6         -70.6       -0.0
    pass-through   fast    hold                 138.8         138.8       0.0
    pass-through   fast    clock to output max  270.9         271.1       -0.3
-   pass-through   fast    clock to output min  226.5         226.7       -0.3
+   pass-through   fast    clock to output min  226.4         226.7       -0.3
    register port  fast    setup                31.7          31.7        -0.0
    register port  fast    hold                 11.0          11.0        0.0
    register port  fast    clock to output max  148.9         149.1       -0.2
@@ -525,7 +525,7 @@ The items below are known and open at hand-off.
   loop below and the static drop in section 3 rest on them and are estimates.
 * The histogram read-modify-write loop and the lane metric loops hold the block's
   feedback paths, at the slack below; the block's worst setup path (+19.3 ps, runs 09
-  and 11a)
+  and 12)
   is elsewhere. ``make loops`` times the histogram loop and the metric loops of lanes 0 to 2 in one
   session a corner, in the functional mode, and writes the worst path of each to
   ``build/flow/reports/STAGE_loops.txt``. In run 09 the worst setup path of the
@@ -535,33 +535,34 @@ The items below are known and open at hand-off.
   06's +53.5 to +68.2 ps; lane 1's +27.3 ps is the smallest setup margin of a loop.
 * The ECO on the routed database inserts and sizes cells and routes only the nets
   that it changed, those over its cells and those that a rule check named, with every
-  other net held as fixed wiring (run 11a: 49 cells inserted, 0 resized, 1 Vt swap,
-  98 nets changed, 165 routed, 122,881 held, placement 3 min 32 s at 5.17 GB, route
-  4 min 58 s at 12.93 GB). The router does not check corner spacing and end-of-line
+  other net held as fixed wiring (run 12: 49 cells inserted, 0 resized, 1 Vt swap,
+  98 nets changed, 202 routed, 122,846 held, placement 8 min 25 s at 5.17 GB, route
+  15 min 29 s at 19.40 GB). The router does not check corner spacing and end-of-line
   rules against held wiring, and the check inside its session after each pass found
   no marker where a check in a session of its own found them (runs 11b and 11c). The
   nets of those markers are listed in ``flow/eco_route_nets.txt`` by hand; a new ECO
   must be checked in a session of its own and the list extended until no marker is
-  left. A resized cell must fit where it stands, so a repair that needs a larger
+  left. With the list as committed, run 12 routed release 1.1's ECO from an empty
+  build folder to a sign-off with no routing or DRC marker. A resized cell must fit where it stands, so a repair that needs a larger
   cell beside a full row is set back and left to buffering.
 * The SRAM macros' timing views are typical only. Every SRAM input keeps at least
   +10 ps of hold beyond the 8 ps uncertainty at FF and TT (Specification section
-  9.1; run 11a: +12.0 ps at FF, ``u_sample_ram0`` ``wd_in[227]``, and +34.8 ps at
+  9.1; run 12: +12.0 ps at FF, ``u_sample_ram0`` ``wd_in[241]``, and +34.8 ps at
   TT, against +1.7 ps and +28.2 ps before the ECO), which stands in for the missing
   corners.
 * The GDS holds no SRAM layout. The top must merge the kit's SRAM layouts under the
   referenced names before streaming out.
 
-The slack of each loop on the final database of run 11a is given below; the ECO
-changed only the histogram loop's setup at SS (+34.4 ps in run 09) and its hold at
-FF (+1.7 ps in run 09).
+The slack of each loop on the final database of run 12 is given below; the ECO
+changed only the histogram loop's setup at SS (+34.4 ps in run 09, +34.0 ps in run
+11a) and its hold at FF (+1.7 ps in run 09).
 
-.. table:: Loop slack (run 11a)
+.. table:: Loop slack (run 12)
 
    ==========  ======  ==========  =========  ======
    Loop        Corner  Setup (ps)  Hold (ps)  Stages
    ==========  ======  ==========  =========  ======
-   hist rmw    SS      34.0        29.2       17
+   hist rmw    SS      34.3        29.2       17
    lane0 acs   SS      36.7        31.1       20
    lane1 acs   SS      27.3        32.2       20
    lane2 acs   SS      37.1        33.4       19

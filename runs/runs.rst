@@ -81,6 +81,14 @@ decided something.
    11c  ECO route                +19.3      0           -5.6       -         1      123,875  11
    11d  ECO route                +19.3      0           -5.6       -         0      123,875  11
    11d  release sign-off         pass       -           -          -         0      123,875  11
+   12   synthesis                -          -           -          -         -      111,371  12
+   12   clock tree               +0.2       0           +0.5       -         -      -        12
+   12   global route             -1.0       -0.001      +1.0       0         -      -        12
+   12   detailed route           -          -           -          -         0      -        12
+   12   finish, extracted        -3.0       -0.003      -5.6       -         -      -        12
+   12   ECO, inserting           +19.3      0           -5.6       -         0      123,875  12
+   12   release sign-off         +19.3      0           +3.6       -         0      123,875  12
+   12   record run               +19.3      0           +3.6       -         0      123,875  12
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
@@ -105,5 +113,6 @@ routing check's markers. Run 11b is the ECO route in passes on run 11a's ECO
 placement; its sign-off was killed (its DRC column counts the record run's DRC
 markers). Runs 11c and 11d route the pairs of the markers that the router's rule
 checker found (their DRC column counts its markers), and run 11d is the release
-sign-off. The
+sign-off. Run 12 is ``make signoff`` with the release flag from an empty build folder
+at ``ec11190``, the release commit of 1.1, and a record run of its own on its build. The
 hold figures of the flow's stages time inputs 20 ps ahead of sign-off's budget.

@@ -9,56 +9,62 @@ near-failures per wedge, joins defective spans on adjacent tracks into regions, 
 emits the regions sorted by severity. Nine SRAM macros hold the sample store, the
 histogram banks, the region tables and the bucket store.
 
-![Routed layout of msd, release 1.1 (run 11d)](runs/msd_layout.png)
+![Routed layout of msd, release 1.1 (run 12)](runs/msd_layout.png)
 
-The picture shows the routed layout of release 1.1 (run 11d) after its ECO (255.312 x
+The picture shows the routed layout of release 1.1 (run 12) after its ECO (255.312 x
 159.570 um), written by `make picture` (`flow/scripts/gds_picture.py`): the sample
 RAMs on the west edge, the histogram macros at the north-east, the region tables
 and the bucket store at the south-east, each labelled once.
 
 ## Release 1.1
 
-Release 1.1 is commit `edd8ecd` and is **signed off** (run 11d). It keeps release 1.0's RTL, netlist, outline,
+Release 1.1 is commit `ec11190` and is **signed off** by run 12 (record
+`runs/12_release.rst`). `ec11190` differs from `edd8ecd`, the commit that run 11
+signed off, only in documents. Release 1.1 keeps release 1.0's RTL, netlist, outline,
 macro and pin placement, placement and routing up to the finish stage, and changes
-the ECO, the hand-off views and the project's own checks. Run 11 (record
-`runs/11_release.rst`) built it on a new machine:
+the ECO, the hand-off views and the project's own checks.
 
-* Run 11a, `make signoff THREADS=14 SIGNOFF_ARGS=--release` in a clean clone of
-  `b0e394b` with an empty build folder, built every stage from synthesis through the
-  ECO to the GDS and the views in 2 h 38 min. Its sign-off failed on routing and DRC:
-  34 corner-spacing and end-of-line markers, 32 of them between wires that the ECO
-  routed and wires that it held, which its router does not check, and two from the
-  main route. Every own check passed.
-* Run 11b routed again, on run 11a's ECO placement, the ECO's nets together with the
-  nets that the sign-off had named (`152b686`). The sign-off's DRC deck still found
-  two corner-to-corner markers, and the router's rule checker, run apart, four.
-* Run 11c routed those four pairs as well (`230fff6`); the checker then found one
-  marker, and run 11d routed its pair too (`4b63e7f`), rebuilt the final database,
-  GDS, picture and views (committed as `edd8ecd`), and ran `make signoff THREADS=14
-  SIGNOFF_ARGS=--release` at `edd8ecd` on that build, alone on the machine, which gave
+Run 12 is `make signoff THREADS=14 SIGNOFF_ARGS=--release` in a checkout of
+`ec11190` with an empty build folder. It built every stage from synthesis through the
+ECO to the GDS, the picture and the views in 3 h 08 min, and its sign-off line gave
 
-      SIGNOFF PASS msd: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS msd: 31 passed; not applicable: antenna, levels, faults
 
-  with the frozen check (5 of 5 against `7_droute.odb`), routing (6 of 6), DRC and
-  the record check (25 of 25 against run 08's figures) passing. The target's own
-  checks were still running when this page was written; run 11a's passed on the
-  layout before the last routing changes.
+with the frozen check (5 of 5 against `7_droute.odb`), routing (6 of 6), DRC (3 of 3)
+and the record check (25 of 25 against run 08's figures) passing. Every own check
+then passed: scan shift, the X check, the project checks, the loop report, the
+margins, the Liberty check and the trial top, each with its bad-input test caught.
+The views and the picture that it wrote equal the committed ones byte for byte. A
+record run of its own on the same build (`SIGNOFF PASS msd: 30 passed`, the record
+not applicable) wrote `runs/signoff.csv`.
 
-The table compares the two releases. Release 1.0's margins come from `make margins`
-on run 11a's finish database, release 1.0's routed layout without its one Vt swap.
+Run 11 (record `runs/11_release.rst`) came before on another machine of the same
+kind. Its first build (run 11a, at `b0e394b`) failed the sign-off's routing and DRC
+checks on 34 corner-spacing and end-of-line markers, 32 of them between wires that
+the ECO routed and wires that it held, which its router does not check. Runs 11b to
+11d routed the ECO again on that build with the nets that the sign-off and the
+router's rule checker had named (`flow/eco_route_nets.txt`), and run 11d's sign-off
+passed at `edd8ecd`. Run 12 shows that the committed flow reaches that layout
+from nothing.
 
-| Item | Release 1.0 (run 09, `be8e3a0`) | Release 1.1 (run 11d, `edd8ecd`) |
+The table compares the two releases. Release 1.1's figures are run 12's: the sign-off's
+and those of the own checks (`make margins`, `make loops`, `make liberty-check`,
+`make trial-top`) that `make signoff` ran. Release 1.0's margins come from `make
+margins` on run 11a's finish database, release 1.0's routed layout without its one Vt
+swap; run 12's finish database is the same layout.
+
+| Item | Release 1.0 (run 09, `be8e3a0`) | Release 1.1 (run 12, `ec11190`) |
 |---|---|---|
-| ECO | one Vt swap; a route over the whole die stopped on pins without an access point (DRT-1231) | 49 cells inserted (47 hold, 2 slew buffers), 0 resized, 1 Vt swap; run 11d: 202 nets routed (98 changed, 52 named by a rule check, 52 over ECO cells), 122,846 held, 0 router violations; placement 3 min 32 s at 5.17 GB (run 11a), route 7 min 35 s at 19.48 GB |
-| Hold at SRAM inputs, FF | +1.7 ps worst, 21 of 1,034 timed pins under +10 ps | +12.0 ps worst, 0 pins under +10 ps (run 11a) |
-| Hold at SRAM inputs, TT | +28.2 ps | +34.8 ps (run 11a) |
-| Worst slew, SS | 319.1 ps, 4 pins over 304 ps | 291.3 ps, 0 pins over 304 ps (run 11a) |
-| Setup, worst over corners and modes | +19.3 ps | +19.3 ps (run 11a sign-off; run 11d final stage +19.3 ps) |
-| Hold, worst over corners and modes | +1.7 ps (FF) | +3.6 ps (FF, run 11a sign-off), on a path that ends at no SRAM |
-| Lane metric loops, SS | +36.7, +27.3, +37.1 ps | +36.7, +27.3, +37.1 ps (run 11a) |
-| Histogram loop, SS | +34.4 ps | +34.0 ps (run 11a), above its bar of 33.7 ps |
-| Liberty models | latest clock-to-output only, no derate; `make liberty-check` failed (earliest output up to 21.2 ps sooner than the model) | early and late model per corner with the block's derates inside; `make liberty-check` passes within 0.3 ps at SS and FF (run 11a) |
-| Abstract LEF | M4 and M5 obstructed over the whole die, every signal pin under it | each signal pin cut out with 72 nm around it; M9 holds only the supply pins; trial top: 487 nets routed with 0 violations, 24 of 24 supply pin shapes under a top strap |
+| ECO | one Vt swap; a route over the whole die stopped on pins without an access point (DRT-1231) | 49 cells inserted (47 hold, 2 slew buffers), 0 resized, 1 Vt swap; 202 nets routed (98 changed, 52 from `flow/eco_route_nets.txt`, 52 over ECO cells), 122,846 held, 0 router violations in one pass; placement 8 min 25 s at 5.17 GB, route 15 min 29 s at 19.40 GB (on run 11's machine 3 min 32 s and 7 min 35 s) |
+| Hold at SRAM inputs, FF | +1.7 ps worst, 21 of 1,034 timed pins under +10 ps | +12.0 ps worst, 0 pins under +10 ps |
+| Hold at SRAM inputs, TT | +28.2 ps | +34.8 ps |
+| Worst slew, SS | 319.1 ps, 4 pins over 304 ps | 291.3 ps, 0 pins over 304 ps |
+| Setup, worst over corners and modes | +19.3 ps | +19.3 ps (sign-off) |
+| Hold, worst over corners and modes | +1.7 ps (FF) | +3.6 ps (FF, sign-off), on a path that ends at no SRAM |
+| Lane metric loops, SS | +36.7, +27.3, +37.1 ps | +36.7, +27.3, +37.1 ps |
+| Histogram loop, SS | +34.4 ps | +34.3 ps, above its bar of 33.7 ps (run 11a, before the last ECO routes: +34.0 ps) |
+| Liberty models | latest clock-to-output only, no derate; `make liberty-check` failed (earliest output up to 21.2 ps sooner than the model) | early and late model per corner with the block's derates inside; `make liberty-check` passes within 0.3 ps at SS and FF |
+| Abstract LEF | M4 and M5 obstructed over the whole die, every signal pin under it | each signal pin cut out with 72 nm around it; M9 holds only the supply pins; trial top (`make trial-top`): 487 nets routed with 0 violations, 24 of 24 supply pin shapes under a top strap |
 
 ## Release 1.0
 
@@ -70,7 +76,7 @@ section 5).
 
 Open items, none of them a sign-off miss: the interface's 3 samples a cycle is not
 sustained (2.8232, because every block carries a 64-sample overlap; the plan is
-2.8182); release 1.1 adds: the ECO's rule check inside its own session found none of the markers that a check in a session of its own found, so the nets of those markers were listed by hand (`flow/eco_route_nets.txt`); the figures' record `runs/signoff.csv` is still run 08's, since no record run was made on the release build; the SRAMs' timing views are typical only, and the SRAM inputs' hold margin stands in for the missing corners. The integration notes (section 12) list each with its figure.
+2.8182); release 1.1 adds: the ECO's rule check inside its own session found none of the markers that a check in a session of its own found, so the nets of those markers were listed by hand (`flow/eco_route_nets.txt`), and the ECO route is clean for this layout only; the SRAMs' timing views are typical only, and the SRAM inputs' hold margin stands in for the missing corners. The integration notes (section 12) list each with its figure.
 
 ## Outline
 
@@ -83,41 +89,43 @@ change (Specification section 10).
 
 ## Targets and results
 
-Each figure names the run that gave it. Run 09 is the release run of 1.0 at commit
-`be8e3a0` (record `runs/09_release.rst`); its figures equal those of run 08, the
-closure run (record `runs/08_closure.rst`). Release 1.1 changes only the ECO, so the
-rows that it changes name run 11 (record `runs/11_release.rst`), and the others stand
-for both releases.
+Each figure names the run that gave it. Run 12 is the release run of 1.1 at commit
+`ec11190` (record `runs/12_release.rst`): `make signoff THREADS=14
+SIGNOFF_ARGS=--release` from an empty build folder, whose sign-off report
+(`build/signoff/msd/report.json`) and own checks give the figures below. Rows that
+name run 09, the release run of 1.0 at `be8e3a0` (record `runs/09_release.rst`), come
+from stages that release 1.1 did not change; run 12's stages up to the finish stage
+gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 889 ps, setup slack not negative in both modes | +19.3 ps worst over SS, TT and FF, both modes (SS, into `u_stitch.record[6]`) | run 09 sign-off (extracted, SS/TT/FF) |
-| Hold | slack not negative in both modes at every corner | +3.6 ps worst (FF), on a path that ends at no SRAM; release 1.0: +1.7 ps at a histogram macro address | run 11a sign-off; run 09 sign-off |
-| Lane metric loops at SS | met | +36.7, +27.3, +37.1 ps (lanes 0, 1, 2) | run 09, `make loops` |
-| Lane metric loops at FF | met | +411.3, +414.7, +428.5 ps; hold +8.4 ps or more | run 09, `make loops` |
-| Histogram loop | met | +34.0 ps at SS, +263.8 ps at FF; hold +9.3 ps at FF (release 1.0: +34.4 ps and +1.7 ps) | run 11a, `make loops` |
-| Port register skew | within 5% of the period (44.45 ps) of the mean | 15.3 ps worst (SS), every port register of both clocks within | run 09 sign-off (clocks) |
-| Slew | at most 320 ps | 291.3 ps worst (SS), no pin over 304 ps; release 1.0: 319.1 ps | run 11a, `make margins`; run 09 sign-off |
-| Block margins (Specification section 9.1) | SRAM input hold +10 ps at FF and TT, slew 304 ps, setup and loops not below release 1.0's less 2% | SRAM hold +12.0 ps (FF) and +34.8 ps (TT); slew 291.3 ps; setup +19.3 ps; loops +36.7, +27.3, +37.1 and +34.0 ps | run 11a, `make margins` |
-| Register comparison with the RTL | every register has its partner | 7 of 7 items pass; 19 of 20,343 registers rest on 20,000 random cycles, not a proof | run 09 sign-off (rtl) |
-| DRC, LVS | clean | pass (258 rules on 84 of 416 windows), pass (metal traced, no devices: the kit has no LVS deck) | run 09 sign-off |
-| Detailed route | no marker | 0 router violations, 37 min, 41.44 GB peak at 12 threads (107 min in run 09, on a slower machine); ECO route 0 router violations | run 11a; run 11d |
-| Global route overflow | none | 0 | run 09 |
-| Static IR drop | 2% per rail | VDD 0.89%, VSS 0.75% (estimates: typical-only SRAM views) | run 09 sign-off |
-| Gate simulation | every run passes | 24 of 24 | run 09 sign-off |
-| Die | aspect 1.6, at most 40,741 um2 | 255.312 x 159.570 um, 1.6000, 40,740 um2 | run 09 |
-| Lane rate (workload) | at least 0.995 samples per lane per cycle | 1.0000 | run 09 sign-off (bench) |
-| Sustained stream rate | interface 3 samples per cycle; plan 2.8182 less 1% | 2.8232 (plan 2.8182); the interface's 3 is not reached, because every block carries a 64-sample overlap | run 09 sign-off (bench `+test=stream`), `scripts/project_checks.py` |
+| Core clock at SS | 889 ps, setup slack not negative in both modes | +19.3 ps worst over SS, TT and FF, both modes (SS, into `u_stitch.record[6]`) | run 12 sign-off (extracted, SS/TT/FF) |
+| Hold | slack not negative in both modes at every corner | +3.6 ps worst (FF), into a scan input of `u_passthru`, at no SRAM; release 1.0: +1.7 ps at a histogram macro address | run 12 sign-off; run 09 sign-off |
+| Lane metric loops at SS | met | +36.7, +27.3, +37.1 ps (lanes 0, 1, 2) | run 12, `make loops` |
+| Lane metric loops at FF | met | +411.3, +414.7, +428.5 ps; hold +8.4 ps or more | run 12, `make loops` |
+| Histogram loop | met | +34.3 ps at SS, +263.8 ps at FF; hold +9.3 ps at FF (release 1.0: +34.4 ps and +1.7 ps) | run 12, `make loops` |
+| Port register skew | within 5% of the period (44.45 ps) of the mean | 15.0 ps worst (SS), every port register of both clocks within | run 12 sign-off (clocks) |
+| Slew | at most 320 ps | 291.3 ps worst (SS), no pin over 304 ps; release 1.0: 319.1 ps | run 12 sign-off and `make margins`; run 09 sign-off |
+| Block margins (Specification section 9.1) | SRAM input hold +10 ps at FF and TT, slew 304 ps, setup and loops not below release 1.0's less 2% | SRAM hold +12.0 ps (FF) and +34.8 ps (TT); slew 291.3 ps; setup +19.3 ps; loops +36.7, +27.3, +37.1 and +34.3 ps | run 12, `make margins` |
+| Register comparison with the RTL | every register has its partner | 7 of 7 items pass; 19 of 20,343 registers rest on 20,000 random cycles, not a proof | run 12 sign-off (rtl) |
+| DRC, LVS | clean | pass (258 rules on 84 of 416 windows), pass (metal traced, no devices: the kit has no LVS deck) | run 12 sign-off |
+| Detailed route | no marker | 0 router violations, 1 h 13 min, 41.57 GB peak at 12 threads (37 min in run 11a on a faster machine); ECO route 0 router violations, sign-off's routing check 0 violations | run 12 |
+| Global route overflow | none | 0 | run 12 |
+| Static IR drop | 2% per rail | VDD 0.89%, VSS 0.75% (estimates: typical-only SRAM views) | run 12 sign-off |
+| Gate simulation | every run passes | 24 of 24 | run 12 sign-off |
+| Die | aspect 1.6, at most 40,741 um2 | 255.312 x 159.570 um, 1.6000, 40,740 um2 | run 12 |
+| Lane rate (workload) | at least 0.995 samples per lane per cycle | 1.0000 | run 12 sign-off (bench) |
+| Sustained stream rate | interface 3 samples per cycle; plan 2.8182 less 1% | 2.8232 (plan 2.8182); the interface's 3 is not reached, because every block carries a 64-sample overlap | run 12 sign-off (bench `+test=stream`), `scripts/project_checks.py` |
 | Lanes | 3 to 6 | 3 | run 01 |
-| Placed cells | planned 123,350 within 10% | 123,826 = 1.004 x plan | run 09, `scripts/project_checks.py` |
-| Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,371 | run 09 |
-| SLVT share | at most 35% of cells | 5.3% | run 09, `scripts/project_checks.py` |
+| Placed cells | planned 123,350 within 10% | 123,875 = 1.004 x plan | run 12, `scripts/project_checks.py` |
+| Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,371 | run 12 |
+| SLVT share | at most 35% of cells | 5.3% | run 12, `scripts/project_checks.py` |
 | Utilization at the first netlist | 54% | 54.0% | `make floorplan` on the first netlist |
-| Bench | every run passes | 12 of 12 runs (16 of 16 items) | run 09 sign-off |
-| Coverage | 90% lines and branches | 98.4% and 96.2% | run 09 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; two survivors that no output can show | run 09 sign-off |
-| Power | estimate | 67.27 mW at TT on the workload run (estimate: SRAM power from the specification) | run 09 sign-off |
-| Liberty models against the block's own timing | within 5 ps or 2% | every port's setup, hold and earliest and latest clock-to-output within 0.3 ps at SS and FF, with the block's derates in the models (release 1.0 failed on the earliest clock-to-output) | run 11a, `make liberty-check` |
+| Bench | every run passes | 12 of 12 runs (16 of 16 items) | run 12 sign-off |
+| Coverage | 90% lines and branches | 98.4% and 96.2% | run 12 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; two survivors that no output can show | run 12 sign-off |
+| Power | estimate | 67.27 mW at TT on the workload run (estimate: SRAM power from the specification) | run 12 sign-off |
+| Liberty models against the block's own timing | within 5 ps or 2% | every port's setup, hold and earliest and latest clock-to-output within 0.3 ps at SS and FF, with the block's derates in the models (release 1.0 failed on the earliest clock-to-output) | run 12, `make liberty-check` |
 
 ## Tools
 
@@ -134,16 +142,17 @@ The test command, which CI runs, is
 
 It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage`
 and `--only mutants`, the flow through global placement with its checks, and
-`signoff run --early` on the placed database. CI took 7 min 39 s on a clean clone of
-`b0e394b` beside the first stages of run 11a, on the machine of run 11, and 24 to 33
-minutes on the slower machine of runs 09 and 10. The whole flow to GDS, the hand-off views, the sign-off run and
+`signoff run --early` on the placed database. CI took 9 min 27 s on `ec11190` and
+7 min 39 s on a clean clone of `b0e394b` beside the first stages of run 11a, and 24 to
+33 minutes on the slower machine of runs 09 and 10. The whole flow to GDS, the hand-off views, the sign-off run and
 the project's own checks are
 
     make signoff THREADS=14
 
-which took 2 h 38 min in run 11a on this machine: 1 h 04 min to the finish stage,
-11 minutes for the ECO (8 for its route in passes in run 11b), 4 for the GDS, picture
-and views, 39 for the sign-off run and 15 for the own checks. A
+which took 5 h 04 min in run 12: 2 h 22 min to the finish stage (1 h 13 min of it in
+detailed routing), 29 minutes for the ECO (placement, route and extraction), 16 for the
+GDS, picture and views, 49 for the sign-off run and 67 for the own checks, which
+ran beside the record run. Run 11a took 2 h 38 min on a faster machine of the same kind. A
 release takes `SIGNOFF_ARGS=--release`, and the figures' record (`runs/signoff.csv`)
 a run of its own with `SIGNOFF_ARGS=--record`, since the command refuses both in
 one run. Detailed routing runs at 12 threads (`ROUTE_THREADS`) and peaks near 42 GB,
