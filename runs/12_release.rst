@@ -188,3 +188,11 @@ record. Against run 08's figures, four changed: cell area 16,896.1 to 16,899.6 u
 ECO's 49 cells), hold slack +1.7 to +3.6 ps, power 67.2671 to 67.267 mW and wire
 length 661,878 to 661,904 um; setup slack (+19.3 ps), the bench's figures, the
 synthesized cell count and the die and core areas did not.
+
+5 CI
+----
+
+CI passed on ``ec11190`` in 567 s. After ``aa4551c`` (this record and the rewritten
+``runs/signoff.csv``) was committed, ``.ci/run`` in a clean clone of it, with an empty
+HOME and an otherwise empty environment, ran alone on run 12's machine and passed in
+17 min 45 s: ``ci: 5 passed, 0 failed``.

@@ -142,8 +142,9 @@ The test command, which CI runs, is
 
 It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage`
 and `--only mutants`, the flow through global placement with its checks, and
-`signoff run --early` on the placed database. CI took 9 min 27 s on `ec11190` and
-7 min 39 s on a clean clone of `b0e394b` beside the first stages of run 11a, and 24 to
+`signoff run --early` on the placed database. `.ci/run` with an empty HOME took 17 min
+45 s on a clean clone of `aa4551c` on run 12's machine, alone on it; CI took 9 min
+27 s on `ec11190`, 7 min 39 s on `b0e394b` beside the first stages of run 11a, and 24 to
 33 minutes on the slower machine of runs 09 and 10. The whole flow to GDS, the hand-off views, the sign-off run and
 the project's own checks are
 
