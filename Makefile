@@ -12,26 +12,36 @@ help:
 	@echo "  ci-flow                         synthesis to global placement with the flow checks"
 	@echo "  outline                         derive flow/outline.tcl from the netlist (freezes the outline)"
 	@echo "  signoff-early                   signoff --early on the placed database"
-	@echo "  THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) FLOW_BUILD=$(FLOW_BUILD)"
+	@echo "  GRADE=$(GRADE) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) FLOW_BUILD=$(FLOW_BUILD)"
 
 # ==============================================================================
 # Implementation flow
 # ==============================================================================
 THREADS     ?= 8
 DESIGN_JSON ?= design.json
-FLOW_BUILD  ?= build/flow
+# Speed grade: the core clock period in ps. 889 is release 1.1's grade and the
+# default; 833 (1.2 GHz) is release 1.2's. A grade builds in a folder of its
+# own from its own constraints and sign-off configuration; both grades share
+# every script, the RTL, the outline and the pins.
+GRADE       ?= 889
+ifeq ($(filter $(GRADE),889 833),)
+$(error GRADE=$(GRADE): the speed grades are 889 and 833)
+endif
+GRADE_TAG   := $(if $(filter 889,$(GRADE)),,_$(GRADE))
+FLOW_BUILD  ?= build/flow$(GRADE_TAG)
 OUTLINE     ?= flow/outline.tcl
 SETTINGS    ?= flow/settings.tcl
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
 
 RTL_FILES = $(shell python3 flow/scripts/design_files.py $(DESIGN_JSON))
-SDC_FILES = constraints/msd.sdc constraints/msd_func.sdc constraints/msd_shift.sdc
+SDC_FILES = constraints/msd.sdc constraints/msd_func.sdc constraints/msd_shift.sdc \
+            $(if $(GRADE_TAG),constraints/msd$(GRADE_TAG).sdc constraints/msd$(GRADE_TAG)_func.sdc constraints/msd$(GRADE_TAG)_shift.sdc)
 
 export FLOW_DIR   := flow
 export BUILD_DIR  := $(FLOW_BUILD)
-export FLOW_SDC   := constraints/msd.sdc
-export THREADS OUTLINE SETTINGS
+export FLOW_SDC   := constraints/msd$(GRADE_TAG).sdc
+export THREADS OUTLINE SETTINGS GRADE
 export TMPDIR     := /tmp
 
 STAMPS   = $(FLOW_BUILD)/stamps
@@ -53,7 +63,7 @@ place:     $(FLOW_BUILD)/4_place.odb
 
 $(STAMPS)/1_synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(DESIGN_JSON) $(SETTINGS) $(SCRIPTS)/1_synth.tcl $(SCRIPTS)/abc_delay.script \
-	    -- "$$($(YOSYS) -V)"
+	    -- "$$($(YOSYS) -V)" $(GRADE)
 $(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
 	@mkdir -p $(LOGS)
 	RTL_FILES="$(RTL_FILES)" $(YOSYS) -c $(SCRIPTS)/1_synth.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
@@ -115,7 +125,7 @@ ci-flow: $(FLOW_BUILD)/reports/ci_checks.txt
 
 .PHONY: signoff-early
 signoff-early: $(FLOW_BUILD)/4_place.odb
-	signoff run signoff/msd.toml --early $< --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early$(GRADE_TAG)
 
 # Model, bench, sign-off and CI targets
 include mk/project.mk

@@ -10,7 +10,10 @@ set shift_mode [expr {$sdc_mode eq "shift"}]
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-set clk_period    [expr {$shift_mode ? 10000 : 889}]
+# The core period of the speed grade: 889 ps (release 1.1) unless a grade's
+# own constraints set it first (msd_833.sdc for release 1.2).
+if {![info exists core_period]} { set core_period 889 }
+set clk_period    [expr {$shift_mode ? 10000 : $core_period}]
 set rp_clk_period [expr {$shift_mode ? 10000 : 5000}]
 
 create_clock -name clk    -period $clk_period    [get_ports clk]
@@ -121,7 +124,7 @@ if {$sdc_mode eq "flow"} {
 # ------------------------------------------------------------------------------
 # The resets assert asynchronously and are released through msd_reset_sync;
 # bound them to one core period and drop the meaningless hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
 
@@ -131,8 +134,8 @@ set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
 # clk and rp_clk are asynchronous. The register port crosses them only by a
 # four-phase handshake with two-flop synchronisers, and its address and data
 # are held meanwhile, so each crossing is bounded to one core period.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk]    -to [get_clocks rp_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]    -to [get_clocks rp_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
 # The crossings have no hold relation: the handshake keeps data stable.
 set_false_path -hold -from [get_clocks clk]    -to [get_clocks rp_clk]
 set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]

@@ -678,3 +678,106 @@ that the macros are clocked with their registers.
 Signals use M2 to M7. The power grid has M1 and M2 rails and straps on M5 to M9, with
 the power pins on M9, and M8 and M9 carry power only. Static IR drop is at most 2% of
 the supply on each rail at 2 mW per SRAM macro.
+
+11 Speed grade of 1.2 GHz
+=========================
+
+Release 1.2 is a faster grade of the same block: ``clk`` at 833 ps (1.2 GHz) at SS,
+0.63 V, 100 C. It is built from release 1.1's RTL and testbench, in release 1.1's
+outline with the same pins and M9 supply pins, so that a top can place either grade
+in the same floorplan. Every other figure of sections 8 and 9 stays as it is: 27 ps
+of setup and 8 ps of hold uncertainty, 5% OCV and 10% on the SRAMs, the port budgets
+as absolute times from the top, scan shift at 100 MHz, SLVT on at most 35% of cells,
+2% static IR drop per rail and signals on M2 to M7.
+
+11.1 What the period changes
+----------------------------
+
+The table gives the figures that follow from the period. The samples per cycle are
+those of the workload (2.8232, section 4.4), so the rates scale with the clock. The
+port budgets count from the top, so each port path inside the block loses the
+whole 56 ps.
+
+.. table:: Figures of the two grades
+
+   ================================  ============  ============
+   Item                              889 ps        833 ps
+   ================================  ============  ============
+   Core clock                        1.125 GHz     1.200 GHz
+   Lane rate                         1.125 GS/s    1.200 GS/s
+   Sustained stream (2.8232/cycle)   3.176 GS/s    3.389 GS/s
+   Interface (3 samples a cycle)     3.375 GS/s    3.600 GS/s
+   Sample inputs, left after 400 ps  489 ps        433 ps
+   Defect list, left after 485 ps    404 ps        348 ps
+   Pass-through, left after 445 ps   444 ps        388 ps
+   Register port (``rp_clk``)        5 ns          5 ns
+   Reset and crossing bound          889 ps        833 ps
+   ================================  ============  ============
+
+Dynamic power grows with the clock at the same activity per cycle, by 889/833 =
+1.067, so the 67.3 mW of release 1.1 at TT on the workload becomes about 71.7 mW
+before the leakage of the cells that the grade moves to SLVT. The integration notes
+give the measured breakdown of both grades.
+
+11.2 Closure plan
+-----------------
+
+The plan is derived from release 1.1's final layout (run 12) timed at 833 ps at SS
+with its extracted parasitics, by ``scripts/grade_plan.tcl``. At 833 ps that layout
+misses on 1,210 endpoints. The table gives each class of endpoint with its worst
+path. The data path is split into cell and wire delay, and the rest of the period
+goes to the clock (skew and derates), the uncertainty and the setup time.
+
+.. table:: Release 1.1's layout at 833 ps, SS, by class of endpoint
+
+   ===============  =========  ==========  ======  ========  ========  ========
+   Class            Endpoints  Worst (ps)  Stages  Cell      Wire      Rest
+   ===============  =========  ==========  ======  ========  ========  ========
+   Lane 0 ACS loop  20         -19.3       20      679.5     10.6      162.1
+   Lane 1 ACS loop  24         -28.7       20      691.0     16.4      154.3
+   Lane 2 ACS loop  5          -18.9       19      663.6     21.8      166.6
+   Lanes, other     296        -35.4       16-17   494-693   18-28     141-355
+   Histogram loop   40         -21.7       17      690.3     37.2      127.3
+   Stitch           274        -36.7       13      636.2     42.1      191.4
+   Bucket sort      289        -29.1       31      681.3     49.3      131.4
+   Region builder   98         -26.6       21      665.6     61.6      132.5
+   Sample input     91         -30.4       17      649.8     54.2      159.4
+   Dispatcher       20         -34.9       22      719.0     19.7      129.2
+   Register file    52         -14.1       27      666.9     21.0      159.2
+   Sample store     1          -10.1       17      623.5     19.5      200.0
+   ===============  =========  ==========  ======  ========  ========  ========
+
+Wire is at most 62 ps of any worst path, so placement has little to give, and the
+cells carry the miss. Of the cells on the worst paths, a third or more are RVT or
+LVT (the lane 1 loop has 13 SLVT, 1 LVT and 6 RVT stages), so Vt is the first
+means. Moving every RVT and LVT cell of each missing path to SLVT, in three rounds
+on the same layout, leaves no endpoint missing, as the next table shows. It takes
+2,569 cells, and SLVT grows from 5.3% to 7.4% of cells, far under 35%.
+
+.. table:: Worst slack at 833 ps, before and after the Vt change (ps)
+
+   ===============  ======  =====  ====================================
+   Class            Before  After  Gain from
+   ===============  ======  =====  ====================================
+   Lane 0 ACS loop  -19.3   +40.3  Vt on the loop's cells
+   Lane 1 ACS loop  -28.7   +61.1  Vt on the loop's cells
+   Lane 2 ACS loop  -18.9   +62.7  Vt on the loop's cells
+   Histogram loop   -21.7   +69.4  Vt on the loop's cells
+   Stitch           -36.7   +72.4  Vt
+   Bucket sort      -29.1   +1.8   Vt, three rounds (new paths in 2)
+   Lanes, other     -35.4   +5.3   Vt; clock-gate enable of lane 2
+   ===============  ======  =====  ====================================
+
+The flow reaches that state by its own repair, which swaps Vt before it sizes or
+buffers. Sizing and buffering cover what the Vt change leaves, such as the lane
+clock-gate enable, whose gate is clocked about 200 ps ahead of the lane's flops. The
+synthesized netlist is release 1.1's: the mapping script maps for least delay with
+no delay target, so the grade's target leaves the netlist unchanged.
+
+11.3 Margins of the grade
+-------------------------
+
+The grade keeps the block margins of section 9.1 where they do not depend on
+release 1.0. SRAM input hold is at least +10 ps at FF and TT, slew at most 304 ps
+at SS, TT and FF, and setup not negative in both modes at SS, TT and FF. Every lane
+loop and the histogram loop meets 833 ps at SS and FF.

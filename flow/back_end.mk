@@ -4,7 +4,7 @@
 # Included by the Makefile, whose variables (FLOW_BUILD, STAMPS, LOGS, STAMP,
 # SCRIPTS, COMMON, RUN_OR, THREADS) it uses.
 
-.PHONY: cts groute route finish gds picture views eco eco-place signoff
+.PHONY: cts groute route finish gds picture views eco eco-place eco-check signoff
 
 # Stage whose database goes to GDS, views and sign-off: the ECO's, extracted
 # again by the finish script
@@ -19,7 +19,7 @@ VIEWS_DIR   ?= $(FLOW_BUILD)/views
 KLAYOUT     ?= klayout
 SIGNOFF     ?= signoff
 # Make targets of the project's own checks, run after the sign-off run
-SIGNOFF_PROJECT_CHECKS ?= own-checks loops margins liberty-check trial-top
+SIGNOFF_PROJECT_CHECKS ?= own-checks loops margins liberty-check trial-top pin-compare leakage
 # Sign-off's parasitics for the ECO (its parasitics/CORNER.spef); default: the finish stage's
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
@@ -76,7 +76,14 @@ $(FLOW_BUILD)/8_finish.odb: $(STAMPS)/8_finish
 # ------------------------------------------------------------------------------
 # The ECO repairs and places on the routed database in one session, and
 # routes only the nets that it changed in a second, with the rest of the
-# wiring held (eco_route.tcl says why).
+# wiring held (eco_route.tcl says why). A check in a session of its own then
+# finds the markers that the route left against held wires, and their nets
+# are routed again, at most ECO_CHECK_ROUNDS times.
+ECO_CHECK_ROUNDS ?= 3
+# Release 1.1's layout was routed with a hand list of the nets that its
+# sign-off's routing check named, and keeps it. The 833 ps grade has none.
+ECO_EXTRA_NETS ?= $(if $(GRADE_TAG),,flow/eco_route_nets.txt)
+
 $(STAMPS)/9_eco_placed: $(FLOW_BUILD)/8_finish.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
 	    -- "$(ECO_SPEF_SLOW)" "$(ECO_SPEF_FAST)" "$(ECO_HOLD_MARGIN_PS)"
@@ -89,17 +96,32 @@ $(FLOW_BUILD)/9_eco_placed.odb: $(STAMPS)/9_eco_placed
 	@cat $(FLOW_BUILD)/reports/9_eco_placed_summary.txt
 
 $(STAMPS)/9_eco: $(FLOW_BUILD)/9_eco_placed.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_BUILD)/9_eco_placed_nets.txt flow/eco_route_nets.txt $(COMMON) $(SCRIPTS)/eco_route.tcl -- $(ROUTE_THREADS)
+	@$(STAMP) $@ $< $(FLOW_BUILD)/9_eco_placed_nets.txt $(ECO_EXTRA_NETS) $(COMMON) $(SCRIPTS)/eco_util.tcl $(SCRIPTS)/eco_route.tcl \
+	    -- $(ROUTE_THREADS) "$(ECO_EXTRA_NETS)"
 $(FLOW_BUILD)/9_eco.odb: $(STAMPS)/9_eco
-	THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(LOGS)/9_eco_time.txt \
+	THREADS=$(ROUTE_THREADS) ECO_EXTRA_NETS="$(ECO_EXTRA_NETS)" /usr/bin/time -v -o $(LOGS)/9_eco_time.txt \
 	    $(RUN_OR) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco.log > /dev/null
 	@grep -E "Maximum resident|Elapsed" $(LOGS)/9_eco_time.txt | tee -a $(FLOW_BUILD)/reports/9_eco_route.txt
 	@cat $(FLOW_BUILD)/reports/9_eco_route.txt
 
-$(STAMPS)/9_eco_final: $(FLOW_BUILD)/9_eco.odb FORCE
+# The check runs on THREADS, a route again on ROUTE_THREADS.
+$(STAMPS)/9_eco_checked: $(FLOW_BUILD)/9_eco.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_BUILD)/9_eco_routed_nets.txt $(COMMON) $(SCRIPTS)/eco_util.tcl $(SCRIPTS)/eco_check.tcl \
+	    $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_converge.sh -- $(ROUTE_THREADS) $(ECO_CHECK_ROUNDS)
+$(FLOW_BUILD)/9_eco_checked.odb: $(STAMPS)/9_eco_checked
+	ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS) ROUTE_THREADS=$(ROUTE_THREADS) OPENROAD="$(RUN_OR)" \
+	    bash $(SCRIPTS)/eco_converge.sh 2>&1 | tee $(LOGS)/9_eco_checked.log > /dev/null \
+	    || { tail -n 3 $(LOGS)/9_eco_checked.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/9_eco_checked.txt
+
+# The stage, then the check on a planted fault
+eco-check: $(FLOW_BUILD)/9_eco_checked.odb
+	bash tests/eco_check_bad_route.sh $(FLOW_BUILD)
+
+$(STAMPS)/9_eco_final: $(FLOW_BUILD)/9_eco_checked.odb FORCE
 	@$(STAMP) $@ $< $(BACK_COMMON) $(SCRIPTS)/8_finish.tcl
 $(FLOW_BUILD)/9_eco_final.odb: $(STAMPS)/9_eco_final
-	FINISH_INPUT=9_eco FINISH_OUTPUT=9_eco_final \
+	FINISH_INPUT=9_eco_checked FINISH_OUTPUT=9_eco_final \
 	    $(RUN_OR) $(SCRIPTS)/8_finish.tcl 2>&1 | tee $(LOGS)/9_eco_final.log > /dev/null
 	@cat $(FLOW_BUILD)/reports/9_eco_final_timing.txt
 
@@ -140,14 +162,14 @@ include flow/views.mk
 # Sign-off
 # ------------------------------------------------------------------------------
 # From a clean checkout: the whole flow to GDS, then sign-off into
-# build/signoff/msd and the project's own checks. Every part runs; the
-# target fails if any of them failed. The sign-off line holds no $(MAKE), so
-# that make -n only prints it.
+# build/signoff/msd (build/signoff/msd_833 for GRADE=833) and the project's
+# own checks. Every part runs; the target fails if any of them failed. The
+# sign-off line holds no $(MAKE), so that make -n only prints it.
 SIGNOFF_FAILED = $(FLOW_BUILD)/signoff_failed
 
 # The views come first: sign-off compares the committed ones with them.
 signoff: $(FLOW_BUILD)/$(FINAL_STAGE).gds $(FLOW_BUILD)/$(FINAL_STAGE).png views
 	@rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/msd.toml -D final=$(FINAL_STAGE) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D final=$(FINAL_STAGE) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	$(if $(SIGNOFF_PROJECT_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_PROJECT_CHECKS) || touch $(SIGNOFF_FAILED))
 	@test ! -f $(SIGNOFF_FAILED)

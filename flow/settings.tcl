@@ -3,6 +3,39 @@
 # ==============================================================================
 
 set design_top   msd
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# The core clock period in ps, from make's GRADE. 889 is release 1.1's grade
+# and the default; 833 (1.2 GHz) is release 1.2's (Specification section 11).
+# A grade other than 889 has its own constraints (constraints/msd_GRADE*.sdc)
+# and its own build folder; the RTL, outline and pins are the same.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 889}]
+if {$grade ni {889 833}} { error "settings: no speed grade $grade (889 or 833)" }
+set grade_tag [expr {$grade == 889 ? "" : "_$grade"}]
+
+# The constraints of one sign-off mode (func or shift) of this grade
+proc mode_sdc {mode} {
+    return constraints/msd${::grade_tag}_$mode.sdc
+}
+
+# The lines of an SDC with the files that it sources beside it in their place,
+# for scripts that copy or scan the constraints
+proc sdc_lines {file_name} {
+    set file [open $file_name]
+    set lines [split [read $file] \n]
+    close $file
+    set found {}
+    foreach line $lines {
+        if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]} $line -> name]} {
+            lappend found {*}[sdc_lines [file join [file dirname $file_name] $name]]
+        } else {
+            lappend found $line
+        }
+    }
+    return $found
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
@@ -44,7 +77,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-set synth_period_ps 889
+set synth_period_ps $grade
 set synth_tie_high  {TIEHIx1_ASAP7_75t_L H}
 set synth_tie_low   {TIELOx1_ASAP7_75t_L L}
 set synth_buffer    {BUFx2_ASAP7_75t_L A Y}
@@ -143,7 +176,10 @@ set pdn_extra_rc {M8 8.4e-3 M9 8.9e-3}
 # Placement
 # ------------------------------------------------------------------------------
 set place_density    0.65
-set place_td_overflow {40}
+# One timing reweight keeps release 1.1's placement within the CI budget. At
+# 833 ps the placed design misses on twice the endpoints, so the grade
+# reweights the critical nets five times as the placement spreads.
+set place_td_overflow [expr {$grade == 889 ? {40} : {79 64 49 29 21}}]
 # Fanout bound for repair: scan_en and the resets then get buffer trees
 # rather than chains.
 set place_max_fanout  24
@@ -152,6 +188,14 @@ set place_pad_detail 0
 set tap_distance     25
 # Tie cells sit this far (um) from the pin that they drive.
 set place_tie_separation 0.5
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree clocks the lane clock gates about 200 ps ahead of the flops that
+# start their enable paths. The 833 ps grade gives the gates their SLVT twin,
+# whose setup at SS is 44 ps against the LVT gate's 58 ps.
+set clock_gate_vt [expr {$grade == 889 ? "" : "SL"}]
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -3,9 +3,9 @@
 # ==============================================================================
 # Included by the Makefile, whose flow variables (FLOW_BUILD, THREADS) it uses.
 
-.PHONY: model-test cases bench function mutants coverage early ci own-checks loops margins
+.PHONY: model-test cases bench function mutants coverage early ci own-checks loops margins leakage grade-plan
 
-SIGNOFF_CONFIG ?= signoff/msd.toml
+SIGNOFF_CONFIG ?= signoff/msd$(GRADE_TAG).toml
 CI_BUILD       ?= build/ci
 LANES_BUILT    := $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/msd.sv | head -n 1)
 
@@ -32,7 +32,7 @@ mutants:
 
 # Constraints and taps on the globally placed database
 early: $(FLOW_BUILD)/4_1_gpl.odb
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early$(GRADE_TAG)
 
 # ------------------------------------------------------------------------------
 # Loop report and the project's own checks
@@ -68,17 +68,48 @@ margins: $(FLOW_BUILD)/$(FINAL_STAGE).odb
 	[ $$status -eq 0 ]
 	FINAL_STAGE=$(FINAL_STAGE) bash tests/margin_check_bad_input.sh $(FLOW_BUILD)
 
+# Leakage by group at SS and TT, one session a corner; the power at TT on the
+# workload comes from the sign-off report.
+leakage: $(FLOW_BUILD)/$(FINAL_STAGE).odb
+	@mkdir -p $(LOGS)
+	@status=0; for corner in slow typ; do \
+	    LEAKAGE_CORNER=$$corner FINAL_STAGE=$(FINAL_STAGE) THREADS=1 $(RUN_OR) scripts/leakage.tcl \
+	        > $(LOGS)/$(FINAL_STAGE)_leakage_$$corner.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status -eq 0 ] || { tail -n 5 $(LOGS)/$(FINAL_STAGE)_leakage_*.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/$(FINAL_STAGE)_leakage_slow.txt $(FLOW_BUILD)/reports/$(FINAL_STAGE)_leakage_typ.txt
+
+# Release 1.1's final layout timed at another grade's period (PLAN_GRADE),
+# with the Vt change that would close it: the closure plan of a grade.
+PLAN_GRADE ?= 833
+# It reads release 1.1's build as it stands and rebuilds none of it.
+grade-plan:
+	@test -f build/flow/$(FINAL_STAGE).odb || { echo "grade-plan: no build/flow/$(FINAL_STAGE).odb"; exit 1; }
+	@mkdir -p build/flow/logs
+	GRADE=$(PLAN_GRADE) BUILD_DIR=build/flow FLOW_SDC=constraints/msd_$(PLAN_GRADE).sdc FINAL_STAGE=$(FINAL_STAGE) THREADS=2 \
+	    $(RUN_OR) scripts/grade_plan.tcl > build/flow/logs/$(FINAL_STAGE)_plan_$(PLAN_GRADE).log 2>&1 \
+	    || { tail -n 5 build/flow/logs/$(FINAL_STAGE)_plan_$(PLAN_GRADE).log; exit 1; }
+	cat build/flow/reports/$(FINAL_STAGE)_plan_$(PLAN_GRADE).txt
+
 # The X check simulates the synthesized netlist. Icarus 12 does not read the
 # RTL (a struct assignment pattern, an enum from a conditional, variable
 # indices into arrays of packed vectors), and without --skip-rtl the check
 # fails on that.
+# Each grade checks the files that its configuration names, reads its
+# sign-off report and works in a separate folder.
+SIGNOFF_REPORT_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+OWNCHECK_DIR       ?= build/owncheck$(GRADE_TAG)
+OWN_INPUTS          = --signoff-config $(SIGNOFF_CONFIG) --flow-build $(FLOW_BUILD)
+OWN_TEST_ENV        = SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) FLOW_BUILD=$(FLOW_BUILD) \
+                      SIGNOFF_REPORT_DIR=$(SIGNOFF_REPORT_DIR) OWNCHECK_DIR=$(OWNCHECK_DIR)
 own-checks:
-	python3 scripts/scan_shift.py
-	python3 scripts/xcheck.py --skip-rtl
-	python3 scripts/project_checks.py
-	bash tests/scan_shift_bad_chain.sh
-	bash tests/xcheck_bad_reset.sh
-	bash tests/project_checks_bad_input.sh
+	python3 scripts/scan_shift.py $(OWN_INPUTS) --work $(OWNCHECK_DIR)/scan_shift
+	python3 scripts/xcheck.py --skip-rtl $(OWN_INPUTS) --work $(OWNCHECK_DIR)/xcheck
+	python3 scripts/project_checks.py $(OWN_INPUTS) --signoff-report $(SIGNOFF_REPORT_DIR) --work $(OWNCHECK_DIR)/project_checks
+	$(OWN_TEST_ENV) bash tests/scan_shift_bad_chain.sh
+	$(OWN_TEST_ENV) bash tests/xcheck_bad_reset.sh
+	$(OWN_TEST_ENV) bash tests/project_checks_bad_input.sh
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -23,6 +23,8 @@ if {$side eq "block"} {
     read_db $build_dir/$final.odb
     read_spef -corner $corner $build_dir/${final}_$corner.spef
 } else {
+    source $::env(SETTINGS)
+
     # The pair as the top reads it: earliest arcs for min, latest for max
     set lib_file $::env(CHECK_LIB)
     read_liberty -min $::env(CHECK_LIB_EARLY)
@@ -65,7 +67,7 @@ if {$side eq "block"} {
 # ------------------------------------------------------------------------------
 # No uncertainty and no port delay. The block carries the SDC's own derates,
 # which the model holds in its arcs, so the model side gets none.
-set periods {clk 889 rp_clk 5000}
+set periods [list clk $grade rp_clk 5000]
 foreach {clock period} $periods {
     create_clock -name $clock -period $period [get_ports $clock]
 }
@@ -76,14 +78,13 @@ set_load 5 [all_outputs]
 # The resets have no hold relation, as in the SDC.
 set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
 
+# A grade's SDC sets its period and sources msd.sdc, which holds the derates.
 if {$side eq "block"} {
-    set file [open $::env(FLOW_SDC)]
     set derates 0
-    foreach line [split [read $file] \n] {
+    foreach line [sdc_lines $::env(FLOW_SDC)] {
         if {[regexp {^\s*set\s+\w+\s+\[get_lib_cells\M} $line]} { eval $line }
         if {[regexp {^\s*set_timing_derate\M} $line]} { eval $line; incr derates }
     }
-    close $file
     if {$derates < 4} { error "liberty_check: $::env(FLOW_SDC) sets $derates derates, not early and late on cells and nets" }
 }
 

@@ -12,13 +12,20 @@ set mode   $::env(MARGIN_MODE)
 # Margins
 # ------------------------------------------------------------------------------
 # Specification, timing section: hold at every SRAM input 10 ps beyond the
-# 8 ps uncertainty at FF and TT, and slew 5% under the 320 ps limit. Release
-# 1.0's setup slack and loop slacks stand as floors, less the record's 2%.
+# 8 ps uncertainty at FF and TT, and slew 5% under the 320 ps limit. At
+# 889 ps, release 1.0's setup slack and loop slacks stand as floors, less the
+# record's 2%; the 833 ps grade holds setup and every loop to zero.
 set sram_hold_ps [expr {[info exists ::env(MARGIN_SRAM_HOLD_PS)] ? $::env(MARGIN_SRAM_HOLD_PS) : 10.0}]
 set slew_limit_ps [expr {[info exists ::env(MARGIN_SLEW_PS)] ? $::env(MARGIN_SLEW_PS) : 304.0}]
-set setup_floor_ps [expr {19.3 * 0.98}]
-set lane_floor_ps  [expr {27.3 * 0.98}]
-set hist_floor_ps  [expr {34.4 * 0.98}]
+if {$grade == 889} {
+    set setup_floor_ps [expr {19.3 * 0.98}]
+    set lane_floor_ps  [expr {27.3 * 0.98}]
+    set hist_floor_ps  [expr {34.4 * 0.98}]
+} else {
+    set setup_floor_ps 0.0
+    set lane_floor_ps  0.0
+    set hist_floor_ps  0.0
+}
 
 # ------------------------------------------------------------------------------
 # Design at one corner, extracted
@@ -35,7 +42,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_db $build_dir/$final.odb
 read_spef -corner $corner $build_dir/${final}_$spef_corner.spef
 set ::clock_tree_built 1
-source constraints/msd_$mode.sdc
+source [mode_sdc $mode]
 
 set failures {}
 set report [open $report_dir/${final}_margins_${corner}_$mode.txt w]
@@ -104,7 +111,7 @@ set hold  [sta::worst_slack -min]
 puts $report [format "%-22s %8.1f ps" setup_worst $setup]
 puts $report [format "%-22s %8.1f ps" hold_worst $hold]
 if {$corner eq "slow" && $mode eq "func" && $setup < $setup_floor_ps} {
-    lappend failures "setup slack [format %.1f $setup] ps under release 1.0's [format %.1f $setup_floor_ps] ps"
+    lappend failures "setup slack [format %.1f $setup] ps under the floor of [format %.1f $setup_floor_ps] ps"
 }
 
 if {$corner eq "slow" && $mode eq "func"} {
@@ -120,7 +127,7 @@ if {$corner eq "slow" && $mode eq "func"} {
         set slack [loop_slack $registers max $corner]
         puts $report [format "%-22s %8s ps  floor %.1f ps" loop_$name $slack $floor]
         if {$slack eq "none" || $slack < $floor} {
-            lappend failures "loop $name setup slack $slack ps under release 1.0's [format %.1f $floor] ps"
+            lappend failures "loop $name setup slack $slack ps under the floor of [format %.1f $floor] ps"
         }
     }
 }

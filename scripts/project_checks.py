@@ -11,12 +11,10 @@ import time
 from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import CheckError, Netlist, flow_output, require_files  # noqa: E402
+from scan_shift_netlist import CheckError, Netlist, add_input_options, flow_output, require_files  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT_DIR = os.path.dirname(os.path.abspath(__file__))
-DEFAULT_ODB = flow_output("odb")
-DEFAULT_SYNTH = flow_output("synth")
 
 # Planned size: the placed count of the first full run at three lanes
 # (specification section on size), held within the band there.
@@ -28,20 +26,29 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 PLAN_UTILIZATION = 0.54
 MACRO_COUNT = 9
-# Sustained stream rate: at least the plan's LANES * L / (L + 64) less 1%
-STREAM_LOG = "build/signoff/msd/bench/run.test=stream*.log"
+# Sustained stream rate: at least the plan's LANES * L / (L + 64) less 1%.
+# Both are counted in samples a core cycle and do not depend on the grade.
+SIGNOFF_REPORT_DIR = "build/signoff/msd"
+STREAM_LOG = "bench/run.test=stream*.log"
 STREAM_TOLERANCE = 0.01
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Check the project targets that sign-off does not measure.")
-    parser.add_argument("odb", nargs="?", default=DEFAULT_ODB, help="final database")
-    parser.add_argument("--synth", default=DEFAULT_SYNTH, help="synthesized netlist")
+    parser.add_argument("odb", nargs="?", help="final database; default: the configuration's")
+    parser.add_argument("--synth", help="synthesized netlist; default: the configuration's")
+    add_input_options(parser)
     parser.add_argument("--plan", type=int, default=CELL_PLAN, help="planned placed cells")
-    parser.add_argument("--stream-log", default=STREAM_LOG,
-                        help="sign-off bench log of the stream run (glob)")
+    parser.add_argument("--signoff-report", default=SIGNOFF_REPORT_DIR,
+                        help="folder of the configuration's sign-off report")
+    parser.add_argument("--stream-log", help=f"sign-off bench log of the stream run (glob); default: {STREAM_LOG}"
+                                             " in the sign-off report")
     parser.add_argument("--work", default="build/owncheck/project_checks")
-    return parser.parse_args()
+    args = parser.parse_args()
+    args.odb = args.odb or flow_output("odb", args.signoff_config, args.flow_build)
+    args.synth = args.synth or flow_output("synth", args.signoff_config, args.flow_build)
+    args.stream_log = args.stream_log or os.path.join(args.signoff_report, STREAM_LOG)
+    return args
 
 
 # ------------------------------------------------------------------------------

@@ -10,11 +10,10 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import (CheckError, Graph, Library, Netlist, flow_output, netlist_from_database,
-                                require_files, run_with_limit)  # noqa: E402
+from scan_shift_netlist import (CheckError, Graph, Library, Netlist, add_input_options, flow_output,
+                                netlist_from_database, require_files, run_with_limit)  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_NETLIST = flow_output("odb")
 DEFAULT_WORK = "build/owncheck/scan_shift"
 DEFAULT_MODELS = "rtl/macros/*.sv"
 DEFAULT_DOMAINS = "0-14:clk,15:rp_clk"
@@ -31,14 +30,18 @@ RESET_SYNC_MARK = "u_rst_"
 # ------------------------------------------------------------------------------
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Trace every scan chain of the netlist and shift through it.")
-    parser.add_argument("netlist", nargs="?", default=DEFAULT_NETLIST,
-                        help="scan-stitched netlist (.v) or database (.odb)")
+    parser.add_argument("netlist", nargs="?",
+                        help="scan-stitched netlist (.v) or database (.odb); default: the configuration's database")
+    add_input_options(parser)
     parser.add_argument("--models", nargs="+", default=[DEFAULT_MODELS], help="macro models (globs)")
     parser.add_argument("--work", default=DEFAULT_WORK, help="folder for the testbench and logs")
     parser.add_argument("--domains", default=DEFAULT_DOMAINS, help="clock of each chain, as FIRST-LAST:PORT,...")
     parser.add_argument("--margin", type=int, default=16, help="cycles shifted beyond the chain length")
     parser.add_argument("--top", default="msd")
-    return parser.parse_args()
+    args = parser.parse_args()
+    if args.netlist is None:
+        args.netlist = flow_output("odb", args.signoff_config, args.flow_build)
+    return args
 
 
 def expected_domains(text, chains):

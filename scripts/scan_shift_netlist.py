@@ -1,6 +1,7 @@
 # ==============================================================================
 # scan_shift_netlist.py    Gate netlist reader and ASAP7 simulation models
 # ==============================================================================
+import argparse
 import glob
 import os
 import re
@@ -20,25 +21,40 @@ FLOP_OUTPUT_DELAY_NS = 0.05
 
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SIGNOFF_CONFIG = os.path.join(ROOT, "signoff/msd.toml")
-FLOW_OUTPUTS = {"synth": "build/flow/1_synth.v", "odb": "build/flow/8_finish.odb"}
+SIGNOFF_CONFIG = "signoff/msd.toml"
+FLOW_BUILD = "build/flow"
+FLOW_OUTPUTS = {"synth": "1_synth.v", "odb": "8_finish.odb"}
 
 
 class CheckError(Exception):
     pass
 
 
-def flow_output(kind):
+def flow_output(kind, signoff_config=SIGNOFF_CONFIG, flow_build=FLOW_BUILD):
     """Default input: the file that the sign-off configuration names, else the flow's."""
-    if os.path.isfile(SIGNOFF_CONFIG):
-        with open(SIGNOFF_CONFIG, "rb") as file:
+    config_path = os.path.join(ROOT, signoff_config)
+    if os.path.isfile(config_path):
+        with open(config_path, "rb") as file:
             config = tomllib.load(file)
         path = config.get("files", {}).get(kind)
         if path:
             for name, value in config.get("vars", {}).items():
                 path = path.replace(f"${name}", str(value))
             return path
-    return FLOW_OUTPUTS[kind]
+    return os.path.join(flow_build, FLOW_OUTPUTS[kind])
+
+
+def existing_config(path):
+    if not os.path.isfile(os.path.join(ROOT, path)):
+        raise argparse.ArgumentTypeError(f"no sign-off configuration {path}")
+    return path
+
+
+def add_input_options(parser):
+    parser.add_argument("--signoff-config", default=SIGNOFF_CONFIG, type=existing_config,
+                        help="sign-off configuration whose [files] name the default inputs")
+    parser.add_argument("--flow-build", default=FLOW_BUILD,
+                        help="flow build folder, for an input that the configuration does not name")
 
 
 def netlist_from_database(database, work):
@@ -515,4 +531,8 @@ class Graph:
 
 
 if __name__ == "__main__":
-    print(flow_output(sys.argv[1]))
+    parser = argparse.ArgumentParser(description="Print the default input of the own checks.")
+    parser.add_argument("kind", choices=sorted(FLOW_OUTPUTS))
+    add_input_options(parser)
+    args = parser.parse_args()
+    print(flow_output(args.kind, args.signoff_config, args.flow_build))

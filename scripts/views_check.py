@@ -276,20 +276,21 @@ def check_liberty(lib_file, failures):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
+    parser.add_argument("--name", default="msd", help="file name of the views (msd_833 for the 833 ps grade)")
     parser.add_argument("--odb-def", required=True)
     args = parser.parse_args()
     views = Path(args.views)
     failures = []
-    check_lef(views / "msd.lef", die_from_def(args.odb_def), failures)
-    check_gds(views / "msd.gds", failures)
+    check_lef(views / f"{args.name}.lef", die_from_def(args.odb_def), failures)
+    check_gds(views / f"{args.name}.gds", failures)
     for corner in ("slow", "fast"):
         for suffix in ("", "_early"):
-            lib_file = views / f"msd_{corner}{suffix}.lib"
+            lib_file = views / f"{args.name}_{corner}{suffix}.lib"
             if lib_file.exists():
                 check_liberty(lib_file, failures)
             else:
                 failures.append(f"{lib_file.name} is missing")
-    for sdc_file in (views / "msd_model_slow.sdc", views / "msd_model_fast.sdc"):
+    for sdc_file in (views / f"{args.name}_model_slow.sdc", views / f"{args.name}_model_fast.sdc"):
         if not sdc_file.exists() or "set_driving_cell" in sdc_file.read_text():
             failures.append(f"{sdc_file.name} is missing or holds set_driving_cell")
     for failure in failures:

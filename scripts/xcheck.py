@@ -11,11 +11,10 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import (CheckError, Graph, Library, Netlist, flow_output, netlist_from_database,
-                                require_files, run_with_limit)  # noqa: E402
+from scan_shift_netlist import (CheckError, Graph, Library, Netlist, add_input_options, flow_output,
+                                netlist_from_database, require_files, run_with_limit)  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_NETLIST = flow_output("synth")
 DEFAULT_DESIGN = "design.json"
 DEFAULT_WORK = "build/owncheck/xcheck"
 DEFAULT_MODELS = "rtl/macros/*.sv"
@@ -40,13 +39,18 @@ PORT_CHAINS = (15,)
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
-    parser.add_argument("netlist", nargs="?", default=DEFAULT_NETLIST, help="gate netlist (.v) or database (.odb)")
+    parser.add_argument("netlist", nargs="?",
+                        help="gate netlist (.v) or database (.odb); default: the configuration's synthesized netlist")
+    add_input_options(parser)
     parser.add_argument("--design", default=DEFAULT_DESIGN, help="design.json that lists the RTL")
     parser.add_argument("--models", nargs="+", default=[DEFAULT_MODELS], help="macro models (globs)")
     parser.add_argument("--work", default=DEFAULT_WORK)
     parser.add_argument("--top", default="msd")
     parser.add_argument("--skip-rtl", action="store_true", help="simulate the netlist alone")
-    return parser.parse_args()
+    args = parser.parse_args()
+    if args.netlist is None:
+        args.netlist = flow_output("synth", args.signoff_config, args.flow_build)
+    return args
 
 
 # ------------------------------------------------------------------------------

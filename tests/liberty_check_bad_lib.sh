@@ -7,17 +7,18 @@ cd "$(dirname "$0")/.."
 
 flow_build=${1:-build/flow}
 views=${VIEWS_DIR:-$flow_build/views}
+view=${VIEW_NAME:-msd}
 check_dir=${LIBERTY_CHECK_DIR:-$flow_build/liberty_check}
 work=$flow_build/liberty_check_bad
 mkdir -p "$work"
-for file in "$views/msd_slow.lib" "$views/msd_slow_early.lib" "$check_dir/block_slow.txt"; do
+for file in "$views/${view}_slow.lib" "$views/${view}_slow_early.lib" "$check_dir/block_slow.txt"; do
     [ -f "$file" ] || { echo "missing input: $file"; exit 1; }
 done
 
 # ------------------------------------------------------------------------------
 # Bad models
 # ------------------------------------------------------------------------------
-# Each case: a name, the model file to edit (late or early), the edit, and
+# Each case: a name, the model to edit (slow or slow_early), the edit, and
 # the failure line that the comparison must print.
 edit() {
     python3 - "$@" <<'PY'
@@ -50,10 +51,10 @@ run_case() {
     local name=$1 file=$2 action=$3 pin=$4 expected=$5
     local case_dir=$work/$name
     mkdir -p "$case_dir"
-    cp "$views/msd_slow.lib" "$views/msd_slow_early.lib" "$check_dir/block_slow.txt" "$case_dir/"
-    edit "$views/$file" "$case_dir/$file" "$action" "$pin"
-    CHECK_SIDE=model CHECK_CORNER=slow CHECK_DIR=$case_dir \
-        CHECK_LIB=$case_dir/msd_slow.lib CHECK_LIB_EARLY=$case_dir/msd_slow_early.lib \
+    cp "$views/${view}_slow.lib" "$views/${view}_slow_early.lib" "$check_dir/block_slow.txt" "$case_dir/"
+    edit "$views/${view}_$file.lib" "$case_dir/${view}_$file.lib" "$action" "$pin"
+    CHECK_SIDE=model CHECK_CORNER=slow CHECK_DIR=$case_dir SETTINGS=${SETTINGS:-flow/settings.tcl} \
+        CHECK_LIB=$case_dir/${view}_slow.lib CHECK_LIB_EARLY=$case_dir/${view}_slow_early.lib \
         sta -no_init -no_splash -exit scripts/liberty_check.tcl > "$case_dir/model_slow.log" 2>&1
     if python3 scripts/liberty_compare.py --dir "$case_dir" --corners slow > "$case_dir/compare.txt"; then
         echo "FAIL liberty_check passed a model with $name"
@@ -67,15 +68,15 @@ run_case() {
     echo "caught $name: $(grep -m 1 "^FAIL $expected" "$case_dir/compare.txt")"
 }
 
-run_case "setup_40ps_long" msd_slow.lib "setup_rising:40" smp_valid \
+run_case "setup_40ps_long" slow "setup_rising:40" smp_valid \
     "samples setup slow: .*worst smp_valid"
-run_case "early_output_20ps_late" msd_slow_early.lib "rising_edge:20" "scan_out[6]" \
+run_case "early_output_20ps_late" slow_early "rising_edge:20" "scan_out[6]" \
     "scan clock_to_output_min slow: .*worst scan_out\[6\]"
-run_case "late_output_20ps_early" msd_slow.lib "rising_edge:-20" "dl_valid" \
+run_case "late_output_20ps_early" slow "rising_edge:-20" "dl_valid" \
     "defect list clock_to_output_max slow: .*worst dl_valid"
-run_case "no_hold_arc" msd_slow_early.lib "hold_rising:drop" smp_sync \
+run_case "no_hold_arc" slow_early "hold_rising:drop" smp_sync \
     "samples hold slow: .*worst smp_sync (only one side"
-run_case "no_port" msd_slow.lib "drop_pin" dl_ready \
+run_case "no_port" slow "drop_pin" dl_ready \
     "slow: port dl_ready is missing from the model"
 
 # ------------------------------------------------------------------------------

@@ -5,9 +5,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-odb=${1:-$(python3 scripts/scan_shift_netlist.py odb)}
-synth=${2:-$(python3 scripts/scan_shift_netlist.py synth)}
-work=build/owncheck/project_checks_bad
+inputs=(--signoff-config "${SIGNOFF_CONFIG:-signoff/msd.toml}" --flow-build "${FLOW_BUILD:-build/flow}")
+odb=${1:-$(python3 scripts/scan_shift_netlist.py odb "${inputs[@]}")}
+synth=${2:-$(python3 scripts/scan_shift_netlist.py synth "${inputs[@]}")}
+report=${SIGNOFF_REPORT_DIR:-build/signoff/msd}
+work=${OWNCHECK_DIR:-build/owncheck}/project_checks_bad
 mkdir -p "$work"
 [ -f "$odb" ] || { echo "missing input: $odb"; exit 1; }
 
@@ -48,7 +50,7 @@ status=0
 expect_failure() {
     local name=$1 pattern=$2
     shift 2
-    if python3 scripts/project_checks.py "$@" --work "$work/$name" >"$work/$name.log" 2>&1; then
+    if python3 scripts/project_checks.py "$@" --signoff-report "$report" --work "$work/$name" >"$work/$name.log" 2>&1; then
         echo "NOT DETECTED: $name passed"
         status=1
     elif grep -Eq "$pattern" "$work/$name.log" && grep -q "PROJECT CHECKS FAIL" "$work/$name.log"; then

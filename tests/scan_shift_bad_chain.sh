@@ -5,8 +5,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${1:-$(python3 scripts/scan_shift_netlist.py odb)}
-work=build/owncheck/scan_shift_bad
+inputs=(--signoff-config "${SIGNOFF_CONFIG:-signoff/msd.toml}" --flow-build "${FLOW_BUILD:-build/flow}")
+netlist=${1:-$(python3 scripts/scan_shift_netlist.py odb "${inputs[@]}")}
+work=${OWNCHECK_DIR:-build/owncheck}/scan_shift_bad
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------

@@ -6,7 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 flow_build=${1:-build/flow}
-abstract=${TRIAL_LEF:-$flow_build/views/msd.lef}
+abstract=${TRIAL_LEF:-$flow_build/views/${VIEW_NAME:-msd}.lef}
 work=$flow_build/trial_top_bad
 rm -rf "$work"
 mkdir -p "$work"

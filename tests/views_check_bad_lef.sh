@@ -7,19 +7,20 @@ cd "$(dirname "$0")/.."
 
 flow_build=${1:-build/flow}
 views=${VIEWS_DIR:-$flow_build/views}
+view=${VIEW_NAME:-msd}
 final=${FINAL_STAGE:-9_eco_final}
 work=$flow_build/views_check_bad
 rm -rf "$work"
 mkdir -p "$work"
-for file in msd.lef msd.gds msd_slow.lib msd_fast.lib msd_model_slow.sdc msd_model_fast.sdc; do
+for file in $view.lef $view.gds ${view}_slow.lib ${view}_fast.lib ${view}_model_slow.sdc ${view}_model_fast.sdc; do
     [ -f "$views/$file" ] || { echo "missing input: $views/$file"; exit 1; }
-    [ "$file" = msd.lef ] || ln -s "$(realpath "$views/$file")" "$work/$file"
+    [ "$file" = $view.lef ] || ln -s "$(realpath "$views/$file")" "$work/$file"
 done
 
 # ------------------------------------------------------------------------------
 # Abstract with the whole die obstructed on M4 again
 # ------------------------------------------------------------------------------
-python3 - "$views/msd.lef" "$work/msd.lef" <<'PY'
+python3 - "$views/$view.lef" "$work/$view.lef" <<'PY'
 import re
 import sys
 
@@ -34,7 +35,7 @@ PY
 # ------------------------------------------------------------------------------
 # Check must fail and name the first west pin
 # ------------------------------------------------------------------------------
-if python3 scripts/views_check.py --views "$work" --odb-def "$flow_build/$final.def" > "$work/check.txt"; then
+if python3 scripts/views_check.py --views "$work" --name "$view" --odb-def "$flow_build/$final.def" > "$work/check.txt"; then
     echo "FAIL views_check passed a pin under an obstruction"
     exit 1
 fi

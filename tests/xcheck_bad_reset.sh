@@ -5,9 +5,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${1:-$(python3 scripts/scan_shift_netlist.py synth)}
+inputs=(--signoff-config "${SIGNOFF_CONFIG:-signoff/msd.toml}" --flow-build "${FLOW_BUILD:-build/flow}")
+netlist=${1:-$(python3 scripts/scan_shift_netlist.py synth "${inputs[@]}")}
 design=${2:-design.json}
-work=build/owncheck/xcheck_bad
+work=${OWNCHECK_DIR:-build/owncheck}/xcheck_bad
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------

@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-set sdc [dict get {flow constraints/msd.sdc func constraints/msd_func.sdc shift constraints/msd_shift.sdc} $mode]
+set sdc [expr {$mode eq "flow" ? $::env(FLOW_SDC) : [mode_sdc $mode]}]
 set ::sdc_mode $mode
 set warnings [capture_messages { source $sdc } $report_dir/ci_sdc_$mode.log]
 check "sdc-$mode" [expr {$warnings eq ""}] [expr {$warnings eq "" ? "read without warnings" : $warnings}]

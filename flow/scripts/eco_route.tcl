@@ -2,41 +2,45 @@
 # eco_route.tcl    Routes only the nets that the ECO changed
 # ==============================================================================
 source $::env(FLOW_DIR)/scripts/flow_util.tcl
+source $::env(FLOW_DIR)/scripts/eco_util.tcl
 
-set input  [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "9_eco_placed"}]
-set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
+proc env_or {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set input  [env_or ECO_INPUT 9_eco_placed]
+set output [env_or ECO_OUTPUT 9_eco]
+set routed_list $build_dir/${output}_routed_nets.txt
+file delete $routed_list
 
 read_views notiming
 read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 
+# ------------------------------------------------------------------------------
+# Nets to route
+# ------------------------------------------------------------------------------
+# The ECO's own list first, or the nets of the markers that the check found
+# on an earlier round's database (ECO_NETS).
 set rerouted [dict create]
-set file [open $build_dir/${input}_nets.txt]
-foreach line [split [read $file] \n] {
-    set line [string trim $line]
-    if {$line eq "" || [string match "#*" $line]} continue
-    dict set rerouted $line 1
-}
-close $file
+foreach name [read_net_list [env_or ECO_NETS $build_dir/${input}_nets.txt]] { dict set rerouted $name 1 }
 
-# Nets that the sign-off's routing check named on an earlier round of this
-# ECO are routed again as well (committed list, ECO_EXTRA_NETS).
-set extra_file [expr {[info exists ::env(ECO_EXTRA_NETS)] ? $::env(ECO_EXTRA_NETS) : "flow/eco_route_nets.txt"}]
+# Release 1.1 also routes the nets that the sign-off's routing check named on
+# an earlier round of this ECO (committed hand list). An empty ECO_EXTRA_NETS
+# means no list.
+set extra_file [env_or ECO_EXTRA_NETS flow/eco_route_nets.txt]
 set extra_nets 0
-if {[file exists $extra_file]} {
-    set file [open $extra_file]
-    foreach line [split [read $file] \n] {
-        set line [string trim $line]
-        if {$line eq "" || [string match "#*" $line]} continue
-        # The database escapes bus brackets in flat net names.
-        if {[$block findNet $line] eq "NULL" && [string first "\\" $line] < 0} {
-            set line [string map {\[ \\\[ \] \\\]} $line]
-        }
-        if {[$block findNet $line] eq "NULL"} { error "eco_route: $extra_file names $line, which is no net" }
-        if {![dict exists $rerouted $line]} { incr extra_nets }
-        dict set rerouted $line 1
+if {$extra_file ne ""} {
+    foreach name [read_net_list $extra_file] {
+        if {![dict exists $rerouted $name]} { incr extra_nets }
+        dict set rerouted $name 1
     }
-    close $file
+}
+
+# Nets that an earlier round of the ECO routed (ECO_ROUTED)
+set routed_before [dict create]
+set routed_file [env_or ECO_ROUTED ""]
+if {$routed_file ne ""} {
+    foreach name [read_net_list $routed_file] { dict set routed_before $name 1 }
 }
 
 # ------------------------------------------------------------------------------
@@ -57,7 +61,13 @@ if {[file exists $extra_file]} {
 # A held wire on M1 or M2 over a cell that the ECO placed can cover every
 # access point of its pins, and the router cannot move it (two M2 shorts
 # in the first trial). Nets with such a shape within one site of an ECO
-# cell are routed again as well, on their own global route guides.
+# cell are routed again as well, on their own global route guides. A net
+# that an earlier round routed already has its wires clear of the ECO cells'
+# access points, so it is held unless it has a marker.
+
+# The router also routes every ordinary net without a wire, listed or not.
+# Such nets join the routed nets so that they are counted and checked (the
+# Vt swap of run 12 left two unlisted nets without a wire).
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set bin_size 2000
 set eco_boxes [dict create]
@@ -86,32 +96,6 @@ proc over_eco_cell {record} {
         }
     }
     return 0
-}
-
-# The path iterator reuses one shape, so each is copied out as it comes:
-# kind, via or layer, layer name, box.
-proc net_shapes {net} {
-    set records {}
-    set path_iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $path_iterator begin [$net getWire]
-    while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                set layer_name [[$via getBottomLayer] getName]
-                if {$layer_name eq "M1"} { set layer_name V1 }
-                lappend records [list via $via $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            } else {
-                set layer [$shape getTechLayer]
-                lappend records [list wire $layer [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-    }
-    return $records
 }
 
 proc hold_net {net records} {
@@ -179,106 +163,12 @@ proc clear_pin_access {} {
     puts "eco_route: pin access cleared in $slots slots on $pins pins of [dict size $masters] masters"
 }
 
-# Boxes around the routed nets' wires, 2 um larger on each side, merged
-# where they overlap, so that the checker reads a few regions and not the
-# whole die (a check of the whole die ran out of the machine's memory).
-proc check_boxes {names} {
-    global block
-    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set die [$block getDieArea]
-    set boxes {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-        set records [net_shapes $net]
-        if {[llength $records] == 0} continue
-        set x1 [lindex $records 0 3]
-        set y1 [lindex $records 0 4]
-        set x2 [lindex $records 0 5]
-        set y2 [lindex $records 0 6]
-        foreach record $records {
-            lassign $record kind object layer_name a1 b1 a2 b2
-            set x1 [expr {min($x1, $a1)}]
-            set y1 [expr {min($y1, $b1)}]
-            set x2 [expr {max($x2, $a2)}]
-            set y2 [expr {max($y2, $b2)}]
-        }
-        lappend boxes [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
-            [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
-    }
-    set merged 1
-    while {$merged} {
-        set merged 0
-        set out {}
-        foreach box $boxes {
-            lassign $box x1 y1 x2 y2
-            set joined 0
-            for {set i 0} {$i < [llength $out]} {incr i} {
-                lassign [lindex $out $i] a1 b1 a2 b2
-                if {$x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
-                    lset out $i [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
-                    set joined 1
-                    set merged 1
-                    break
-                }
-            }
-            if {!$joined} { lappend out $box }
-        }
-        set boxes $out
-    }
-    # A box over a third of the die is halved along its longer side.
-    set limit [expr {([$die xMax] - [$die xMin]) * double([$die yMax] - [$die yMin]) / 3.0}]
-    set out {}
-    while {[llength $boxes] > 0} {
-        set box [lindex $boxes 0]
-        set boxes [lrange $boxes 1 end]
-        lassign $box x1 y1 x2 y2
-        if {($x2 - $x1) * double($y2 - $y1) <= $limit} {
-            lappend out $box
-        } elseif {$x2 - $x1 >= $y2 - $y1} {
-            set xm [expr {($x1 + $x2) / 2}]
-            lappend boxes [list $x1 $y1 $xm $y2] [list $xm $y1 $x2 $y2]
-        } else {
-            set ym [expr {($y1 + $y2) / 2}]
-            lappend boxes [list $x1 $y1 $x2 $ym] [list $x1 $ym $x2 $y2]
-        }
-    }
-    return $out
-}
-
-# Markers of the checker that name a net in routed, with every signal net
-# that each names
-proc check_markers {report routed} {
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set markers 0
-    set nets [dict create]
-    foreach chunk [regexp -all -inline -line {^\s*srcs:.*$} $text] {
-        set names {}
-        foreach {all name} [regexp -all -inline {net:(\S+)} $chunk] {
-            if {$name in {VDD VSS}} continue
-            lappend names $name
-        }
-        # Spacing between two nets only: the checker also marks single nets
-        # and pairs at the supply straps that the sign-off check does not
-        # count, and that no route of these nets changes.
-        set names [lsort -unique $names]
-        if {[llength $names] < 2} continue
-        set touches 0
-        foreach name $names { if {[dict exists $routed $name]} { set touches 1 } }
-        if {!$touches} continue
-        incr markers
-        foreach name $names { dict set nets $name 1 }
-    }
-    return [list $markers $nets]
-}
-
 set saved_guides [dict create]
-set max_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 3}]
+set max_passes [env_or ECO_ROUTE_PASSES 3]
 set route_set $rerouted
 set routed_any [dict create]
 set uncovered {}
+set unwired {}
 set pass_lines {}
 set check_left -1
 set router_markers 0
@@ -294,9 +184,15 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
             restore_guides $net
             continue
         }
-        if {[$net getWire] eq "NULL"} continue
+        if {[$net getWire] eq "NULL"} {
+            if {$pass == 1 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                dict set route_set $name 1
+                lappend unwired $name
+            }
+            continue
+        }
         set records [net_shapes $net]
-        if {$pass == 1} {
+        if {$pass == 1 && ![dict exists $routed_before $name]} {
             set covers 0
             foreach record $records {
                 if {[over_eco_cell $record]} {
@@ -321,7 +217,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
         lappend held [list $net $wire]
     }
     puts "eco_route: pass $pass: [llength $held] nets held with $held_shapes shapes, [dict size $route_set] nets to route\
-        ([llength $uncovered] of them for wires over ECO cells)"
+        ([llength $uncovered] of them for wires over ECO cells, [llength $unwired] unlisted without a wire)"
     if {$pass == 1} { set nets_held_first [llength $held] }
 
     clear_pin_access
@@ -343,27 +239,20 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     dict for {name value} $route_set { dict set routed_any $name 1 }
 
     # Check the routed nets' surroundings with every net ordinary
-    set found 0
-    set next [dict create]
-    set boxes [check_boxes [dict keys $route_set]]
-    set index 0
-    foreach box $boxes {
-        incr index
-        set report $report_dir/${output}_check_${pass}_$index.rpt
-        file delete $report
-        drt::check_drc -output_file $report -box $box
-        if {![file exists $report]} { error "eco_route: the checker wrote no $report" }
-        lassign [check_markers $report $route_set] markers nets
-        incr found $markers
-        dict for {name value} $nets { dict set next $name 1 }
-    }
+    lassign [check_routed [dict keys $route_set] $route_set $report_dir/${output}_check_$pass] regions found_markers
+    set found [llength $found_markers]
     lappend pass_lines [format "pass %d: %d nets routed, %d held, router markers %d, checked in %d regions, markers on routed nets %d" \
-        $pass [dict size $route_set] [llength $held] $pass_markers [llength $boxes] $found]
+        $pass [dict size $route_set] [llength $held] $pass_markers $regions $found]
     puts "eco_route: [lindex $pass_lines end]"
     set check_left $found
     if {$found == 0 || $pass_markers > 0} break
-    set route_set $next
+    set route_set [dict create]
+    foreach name [marker_nets $found_markers] { dict set route_set $name 1 }
 }
+# Every net takes its guides back, so that a later round can route a net
+# that this one held.
+dict for {name guides} $saved_guides { restore_guides [$block findNet $name] }
+
 set markers $router_markers
 puts "eco_route: $markers router violations"
 set file [open $report_dir/${output}_route.txt w]
@@ -372,6 +261,7 @@ puts $file [format "%-18s %6d" nets_rerouted [dict size $routed_any]]
 puts $file [format "%-18s %6d" nets_changed [expr {[dict size $rerouted] - $extra_nets}]]
 puts $file [format "%-18s %6d" nets_from_signoff $extra_nets]
 puts $file [format "%-18s %6d" nets_over_eco_cells [llength $uncovered]]
+puts $file [format "%-18s %6d" nets_without_wire [llength $unwired]]
 puts $file [format "%-18s %6d" router_violations $markers]
 puts $file [format "%-18s %6d" check_markers_left $check_left]
 foreach line $pass_lines { puts $file $line }
@@ -379,8 +269,8 @@ close $file
 if {$markers > 0} {
     error "eco_route: $markers router violations (see ${output}_drc_*.rpt)"
 }
-# Markers that the checker still finds are reported and left to the
-# sign-off's routing check, which judges the layout.
+# This check misses markers against held wires, so the check in a session of
+# its own (eco_check.tcl) decides whether the nets are routed again.
 if {$check_left != 0} {
     puts "eco_route: $check_left checker markers on routed nets after $max_passes passes (see ${output}_check_*.rpt)"
 }
@@ -392,3 +282,4 @@ global_connect_supplies
 check_placement -verbose
 check_supply_pins
 save_stage $output
+write_net_list $routed_list "Nets that eco_route.tcl routed into $output.odb (written by eco_route.tcl)" [dict keys $routed_any]

@@ -18,7 +18,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_db $build_dir/$final.odb
 read_spef -corner $corner $build_dir/${final}_$corner.spef
 set ::clock_tree_built 1
-source constraints/msd_func.sdc
+source [mode_sdc func]
 
 # ------------------------------------------------------------------------------
 # Worst path of each loop
