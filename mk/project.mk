@@ -114,6 +114,23 @@ own-checks:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
+# The 833 ps grade's constraints, in its three modes, on release 1.1's globally
+# placed database, which holds the same netlist, and its early sign-off there.
+# CI does not place the grade.
+CI_GRADE_BUILD ?= build/ci_833
+.PHONY: ci-grade
+ci-grade: build/flow/4_1_gpl.odb
+	@mkdir -p $(CI_GRADE_BUILD)/reports $(CI_GRADE_BUILD)/logs
+	@status=0; for mode in flow func shift; do \
+	    GRADE=833 FLOW_SDC=constraints/msd_833.sdc BUILD_DIR=$(CI_GRADE_BUILD) CHECK_MODE=$$mode \
+	        CHECK_DB=build/flow/4_1_gpl.odb THREADS=2 $(RUN_OR) $(SCRIPTS)/ci_checks.tcl \
+	        > $(CI_GRADE_BUILD)/logs/ci_checks_$$mode.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -hE "^(PASS|FAIL|SKIP)|^Error" $(CI_GRADE_BUILD)/logs/ci_checks_*.log; \
+	exit $$status
+	signoff run signoff/msd_833.toml --early build/flow/4_1_gpl.odb --out build/signoff_early_833
+
 # The sign-off function checks run beside the flow; each step's verdict is
 # collected so that the summary names every failure.
 ci:
@@ -123,10 +140,11 @@ ci:
 	( $(MAKE) --no-print-directory function > $(CI_BUILD)/function.log 2>&1; echo $$? > $(CI_BUILD)/function.status ) & \
 	( $(MAKE) --no-print-directory mutants > $(CI_BUILD)/mutants.log 2>&1; echo $$? > $(CI_BUILD)/mutants.status ) & \
 	( $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS) > $(CI_BUILD)/ci-flow.log 2>&1; echo $$? > $(CI_BUILD)/ci-flow.status; \
-	  $(MAKE) --no-print-directory early > $(CI_BUILD)/early.log 2>&1; echo $$? > $(CI_BUILD)/early.status ) & \
+	  $(MAKE) --no-print-directory early > $(CI_BUILD)/early.log 2>&1; echo $$? > $(CI_BUILD)/early.status; \
+	  $(MAKE) --no-print-directory ci-grade > $(CI_BUILD)/ci-grade.log 2>&1; echo $$? > $(CI_BUILD)/ci-grade.status ) & \
 	wait
 	@passed=0; failed=0; \
-	for step in model-test function mutants ci-flow early; do \
+	for step in model-test function mutants ci-flow early ci-grade; do \
 	    status=$$(cat $(CI_BUILD)/$$step.status 2>/dev/null || echo 1); \
 	    echo "==== $$step (exit $$status)"; \
 	    tail -n 25 $(CI_BUILD)/$$step.log; \
