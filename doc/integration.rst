@@ -301,6 +301,9 @@ take their test enable from ``scan_en``.
 ========
 
 ``make views`` writes every view from the final database into ``build/flow/views``.
+The 833 ps grade's views (``make views GRADE=833``) go to ``build/flow_833/views``
+under the names below with ``msd_833`` in place of ``msd`` (``msd_833.lef``,
+``msd_833_slow.lib`` and so on); the cell in both is ``msd``.
 The LEF and the four Liberty models are committed under ``views/`` by ``make
 views-commit``, a plain copy, and the sign-off run checks that the committed files
 equal the built ones. Each committed file begins with a comment naming the command
@@ -516,8 +519,8 @@ The items below are known and open at hand-off.
 * The clock-to-output tables equal the block's derated arrival at the SDC's 5 fF
   load only. At other loads they follow the output driver's own slope scaled by the
   cell derate, and the early file keeps the late file's output transitions.
-* Each reset's bound in the SDC is a ``set_max_delay`` of 889 ps that ignores the
-  clock latency. The model can't hold such a bound and has a setup arc from the
+* Each reset's bound in the SDC is a ``set_max_delay`` of one core period (889 ps,
+  833 ps in the 833 ps grade) that ignores the clock latency. The model can't hold such a bound and has a setup arc from the
   recovery check of the reset synchronizer instead (``rst_n`` -173.3 ps and
   ``rp_rst_n`` -69.0 ps at SS, run 09's database), which counts the capture tree.
 * The SRAM macros have typical-only timing views and a power figure from the
@@ -538,13 +541,27 @@ The items below are known and open at hand-off.
   other net held as fixed wiring (run 12: 49 cells inserted, 0 resized, 1 Vt swap,
   98 nets changed, 202 routed, 122,846 held, placement 8 min 25 s at 5.17 GB, route
   15 min 29 s at 19.40 GB). The router does not check corner spacing and end-of-line
-  rules against held wiring, and the check inside its session after each pass found
-  no marker where a check in a session of its own found them (runs 11b and 11c). The
-  nets of those markers are listed in ``flow/eco_route_nets.txt`` by hand; a new ECO
-  must be checked in a session of its own and the list extended until no marker is
-  left. With the list as committed, run 12 routed release 1.1's ECO from an empty
-  build folder to a sign-off with no routing or DRC marker. A resized cell must fit where it stands, so a repair that needs a larger
-  cell beside a full row is set back and left to buffering.
+  rules against held wiring, and its rule checker inside the route's session found
+  no marker, because it reads the router's own copy of the design, in which the held
+  nets are still special. Release 1.1's layout was routed with the nets of the
+  markers that a check in a session of its own found in runs 11b and 11c, listed by
+  hand in ``flow/eco_route_nets.txt``, and keeps that list. The ECO stage now checks
+  its route in a session of its own (``flow/scripts/eco_check.tcl``) and routes the
+  nets of each marker again, at most ``ECO_CHECK_ROUNDS`` (3) times, and fails when
+  markers are left; on run 12's ECO database that check found 0 markers in 4 min at
+  5.0 GB. The 833 ps grade has no hand list. The router's patches are not copied into
+  the held wiring, so the router does not see the held nets' patches, which is a
+  likely cause of those markers; release 1.1's layout was routed without them. A
+  resized cell must fit where it stands, so a repair that needs a larger cell beside
+  a full row is set back and left to buffering.
+* Run 12's ECO routed 204 nets, the 202 that its report counts and two nets whose
+  wires the Vt swap had removed, which the route took up as well. Against
+  ``7_droute.odb``, 49 of them are new nets of the inserted cells, 102 have changed
+  wiring, 7 only gained patches and 46 came out exactly as before (42 of the 52 hand
+  listed nets, which keep their wires in the first pass, and 4 over ECO cells). The
+  frozen check counts every net whose wires, vias or patches differ on any layer,
+  new nets included, which gives 49 + 102 + 7 = 158; no net outside the routed set
+  differs (``scripts/eco_wire_diff.py``).
 * The SRAM macros' timing views are typical only. Every SRAM input keeps at least
   +10 ps of hold beyond the 8 ps uncertainty at FF and TT (Specification section
   9.1; run 12: +12.0 ps at FF, ``u_sample_ram0`` ``wd_in[241]``, and +34.8 ps at
@@ -571,3 +588,50 @@ changed only the histogram loop's setup at SS (+34.4 ps in run 09, +34.0 ps in r
    lane1 acs   FF      414.7       10.4       20
    lane2 acs   FF      428.5       11.4       20
    ==========  ======  ==========  =========  ======
+
+13 Speed grades
+===============
+
+The block has two grades, built by one set of scripts from the same RTL, outline and
+pins (Specification section 11). A top takes either with the same floorplan. Only
+release 1.1 is signed off.
+
+.. table:: The grades
+
+   ======================  ==========================  ==========================
+   Item                    889 ps (release 1.1)        833 ps (release 1.2)
+   ======================  ==========================  ==========================
+   Build                   ``make signoff``            ``make signoff GRADE=833``
+   Constraints             ``msd_func.sdc``,           ``msd_833_func.sdc``,
+                           ``msd_shift.sdc``           ``msd_833_shift.sdc``
+   Sign-off                ``signoff/msd.toml``        ``signoff/msd_833.toml``
+   Views                   ``views/msd*``              ``views/msd_833*``
+   Clock tree and gates    LVT                         SLVT
+   SLVT share              5.3% (run 12)               not yet signed off
+   State                   signed off (run 12)         in closure (run 13)
+   ======================  ==========================  ==========================
+
+The grades differ only in the core clock and the bounds of one core period (resets
+and crossings) in their SDC, and in the Liberty models that follow from them. The
+port budgets are times from the top and the same in both. ``make pin-compare``
+holds each grade's abstract to release 1.1's committed one (size, every pin's
+shapes and layers, the M9 supply pins), and ``tests/lef_compare_moved_pin.sh``
+shows it failing on a pin moved by one track.
+
+Release 1.1's power at TT on the workload, from run 12's sign-off, and its leakage
+at SS and TT (``make leakage``, the same build) are given below. The SRAMs have
+typical-only views and a power figure from the specification, so their rows are
+estimates. The 833 ps grade's figures follow once it is signed off.
+
+.. table:: Power of release 1.1 (mW)
+
+   ======================  ===========  ============  ============
+   Group                   TT workload  Leakage, TT   Leakage, SS
+   ======================  ===========  ============  ============
+   Clock network           17.95        0.011         0.098
+   Registers               19.61        0.052         0.506
+   Combinational logic     4.30         0.069         0.516
+   SRAM macros             25.41        1.160         1.160
+   Total                   67.27        1.290         2.280
+   ======================  ===========  ============  ============
+

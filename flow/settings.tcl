@@ -43,7 +43,7 @@ set lef_dir      $platform_dir/lef
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
-# The first flavour gives the flops, ties and clock buffers.
+# The first flavour gives the flops and ties; the clock tree has its own below.
 set vt_flavours {L R SL}
 set macro_masters {fakeram7_64x256 fakeregfile_128x64 fakeram7_128x64 fakeram7_256x32}
 
@@ -192,10 +192,12 @@ set place_tie_separation 0.5
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The tree clocks the lane clock gates about 200 ps ahead of the flops that
-# start their enable paths. The 833 ps grade gives the gates their SLVT twin,
-# whose setup at SS is 44 ps against the LVT gate's 58 ps.
-set clock_gate_vt [expr {$grade == 889 ? "" : "SL"}]
+# Clock buffers and clock gates take this flavour. A lane's clock gate is
+# clocked ahead of the flops that start its enable paths by the gate's own
+# delay and the latency of the tree below it (about 205 ps at SS in LVT), so
+# those paths lose it whole. The 833 ps grade builds its tree and gates in
+# SLVT, which shortens that latency and the gate's setup (44 ps against 58).
+set clock_vt [expr {$grade == 889 ? "L" : "SL"}]
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -106,7 +106,7 @@ proc iterm_centre {iterm} {
 # pins (25 fF each) slowed that leaf by over 100 ps. One buffer stage ahead of
 # its registers, the macro gets part of its 50 ps input hold from the tree;
 # the register-to-macro paths have no logic and lose nothing that matters.
-set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_$clock_vt
 set macro_clock_levels 2
 
 proc hang_macro_clocks {detached} {

@@ -17,17 +17,16 @@ set macro_clocks [detach_macro_clocks]
 
 repair_clock_inverters
 
-# Clock gates of the grade
-if {$clock_gate_vt ne ""} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(ICGx\d+)_ASAP7_75t_} [[$inst getMaster] getName] -> gate]} {
-            replace_cell [$inst getName] [lindex [get_lib_cells */${gate}_ASAP7_75t_$clock_gate_vt] 0]
-        }
+# Clock gates in the tree's flavour
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_(\w+)$} $master -> gate vt] && $vt ne $clock_vt} {
+        replace_cell [$inst getName] [lindex [get_lib_cells */${gate}_ASAP7_75t_$clock_vt] 0]
     }
 }
 
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+set clock_buffers [lmap size {4 8 12} { string cat BUFx${size}_ASAP7_75t_ $clock_vt }]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_$clock_vt \
     -sink_clustering_enable -repair_clock_nets
 
 hang_macro_clocks $macro_clocks

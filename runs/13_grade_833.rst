@@ -1,0 +1,111 @@
+.. ============================================================================
+.. 13_grade_833.rst    First builds of the 833 ps grade
+.. ============================================================================
+
+Run 13: the 833 ps grade, plan and first builds
+===============================================
+
+Run 13 starts release 1.2, the 833 ps (1.2 GHz) grade of msd (Specification section
+11). Every build of the grade uses release 1.1's RTL, outline, pins and scripts with
+``GRADE=833``, at 12 threads, on the machine of run 12. Runs 13a and 13b are
+exploratory builds in their own folders, restarted from the stage that changed, so
+they are not release runs.
+
+1 Plan from release 1.1's layout
+--------------------------------
+
+``make grade-plan`` (``scripts/grade_plan.tcl``) timed run 12's final database at 833
+ps at SS with its extracted parasitics in mode ``func``. It misses on 1,210
+endpoints. Moving the RVT and LVT cells of every missing path to their SLVT twins in
+that session closed all of them in three rounds, with 2,569 cells moved and SLVT
+rising from 5.3% to 7.4% of cells:
+
+.. code-block:: text
+
+   class          endpoints     tns_ps   worst_ps  stages  cell_ps  wire_ps other_ps   SL   L   R
+   lane1 acs             24     -235.9      -28.7      20    691.0     16.4    154.3   13   1   6
+   lane2 other          185    -1112.0      -33.6      16    493.8     17.9    354.8    9   1   6
+       u_stitch.g_queue[1].u_queue.count[4]$_SDFFE_PP0P_/QN -> g_lane[2].u_lane.u_clock_gate.u_icg/ENA
+   u_stitch             274    -2986.0      -36.7      13    636.2     42.1    191.4    0   5   8
+   Round 3: 2569 cells swapped in all, SLVT 7.4% of cells, 0 endpoints still missing
+
+The plan is Specification section 11.2. One class stands apart: the lane clock-gate
+enables have 355 ps of their period outside the data path, against 130 to 200 ps
+for the other classes, because the gate is clocked ahead of the flops that start
+the path.
+
+2 Run 13a: the period alone
+---------------------------
+
+Run 13a built the grade with nothing changed but the constraints, in
+``build/flow_833``. Synthesis gave release 1.1's netlist exactly (``1_synth.v`` equal
+byte for byte): ``abc_delay.script`` maps for least delay with no delay target, so
+the grade's synthesis period changes nothing.
+
+.. table:: Stages of run 13a against run 12 (SS setup, estimated parasitics)
+
+   ================  ============  ============  ==============  ==============
+   Stage             WNS 889 (ps)  WNS 833 (ps)  TNS 889 (ns)    TNS 833 (ns)
+   ================  ============  ============  ==============  ==============
+   global placement  -116.8        -155.3        -15.8           -49.7
+   placement         -90.1         -131.7        -21.5           -56.3
+   clock tree        +0.2          -41.0         0               -2.43
+   global route      -1.0          -46.8         -0.001          -0.48
+   ================  ============  ============  ==============  ==============
+
+Global routing had no overflow, and the grade's placed area was 22,287 um2 (56%).
+The clock-tree repair moved 681 cells to another Vt and upsized 188, and SLVT rose to
+6.1% of cells at global route. The worst endpoints at global route are the three
+lane clock gates and the defect-list queue:
+
+.. code-block:: text
+
+   Endpoint: g_lane[2].u_lane.u_clock_gate.u_icg      -46.76   slack (VIOLATED)
+   Endpoint: g_lane[1].u_lane.u_clock_gate.u_icg      -42.80   slack (VIOLATED)
+   Endpoint: g_lane[0].u_lane.u_clock_gate.u_icg      -29.49   slack (VIOLATED)
+   Endpoint: u_bucket.u_dl.queue_count[2]$_SDFF_PP0_  -24.29   slack (VIOLATED)
+
+At the clock tree the enable path of lane 2 was SLVT in every one of its 17 stages,
+so Vt had nothing left to give it. The gate's clock pin is reached at 156 ps, two
+buffers below the root, and the flop that starts the path at 373 ps. The 217 ps
+between them are the gate's own delay and the LVT tree below it, so the enable path
+has that much less than a flop-to-flop path. The repair could not close it
+(``RSZ-0062``), and run 13a was not routed in detail. The defect-list paths start
+at ``dl_ready``, 485 ps after the mean clock arrival, and end at registers clocked
+37 ps before that mean.
+
+3 Run 13b: placement reweights, clock tree and gates in SLVT
+------------------------------------------------------------
+
+Run 13b, in ``build/flow_833b``, took run 13a's synthesis, floorplan and power grid
+and changed two things, each for a cause that run 13a showed:
+
+* Global placement reweights the critical nets at overflows of 79, 64, 49, 29 and
+  21% instead of once at 40%. At 833 ps the placed design misses on over twice run
+  12's endpoints, and one reweight left most of them to repair.
+* The clock tree and the clock gates are SLVT (``clock_vt``). The enable paths of the
+  lane clock gates lose the gate's delay and the latency of the tree below it, and
+  the SLVT gate's setup is 44 ps against 58 at SS. A trial tree on run 13a's
+  placement with only the gates in SLVT gave the lane 1 gate 14 ps (setup time 43.7
+  ps against 57.8), and ``-balance_levels`` moved no gate in the tree.
+
+.. table:: Placement of runs 13a and 13b (SS)
+
+   ================  ============  ============  ==============  ==============
+   Stage             WNS 13a (ps)  WNS 13b (ps)  TNS 13a (ns)    TNS 13b (ns)
+   ================  ============  ============  ==============  ==============
+   global placement  -155.3        -41.5         -49.7           -2.81
+   placement         -131.7        -45.1         -56.3           -6.30
+   ================  ============  ============  ==============  ==============
+
+.. table:: Loop slack at placement, SS (ps)
+
+   ==========  ======  ======  ======
+   Loop        Run 12  13a     13b
+               889 ps  833 ps  833 ps
+   ==========  ======  ======  ======
+   Lane 0      +66.2   +30.3   +33.9
+   Lane 1      +30.0   +10.5   +19.1
+   Lane 2      +70.5   +14.2   +25.6
+   Histogram   +29.8   -27.5   -23.4
+   ==========  ======  ======  ======

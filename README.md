@@ -16,6 +16,32 @@ The picture shows the routed layout of release 1.1 (run 12) after its ECO (255.3
 RAMs on the west edge, the histogram macros at the north-east, the region tables
 and the bucket store at the south-east, each labelled once.
 
+## Release 1.2 (833 ps grade, in closure)
+
+Release 1.2 is a 1.2 GHz grade of the same block: `msd` at 833 ps at SS, 0.63 V,
+100 C, from release 1.1's RTL and testbench, in release 1.1's outline with the same
+pins and M9 supply pins (Specification section 11). It is **not signed off**, and
+nothing of it is handed off; release 1.1 stays the release. `make ... GRADE=833`
+builds it in `build/flow_833` from its own constraints (`constraints/msd_833*.sdc`)
+and sign-off configuration (`signoff/msd_833.toml`, with a goal that holds the
+period to 0.833 ns), and `GRADE=889`, the default, builds release 1.1 as before.
+
+Its closure plan comes from release 1.1's layout timed at 833 ps (`make
+grade-plan`): 1,210 endpoints miss, by up to 36.7 ps, and moving the RVT and LVT
+cells of the missing paths to SLVT closes all of them with SLVT at 7.4% of cells.
+Run 13 (record `runs/13_grade_833.rst`) built the grade to global route twice.
+With the period alone (run 13a) the lane clock-gate enables stayed at -46.8 ps,
+because each gate is clocked about 217 ps ahead of the flops that start its enable
+path. Run 13b reweights the critical nets five times in placement and builds the
+clock tree and gates in SLVT.
+
+Closed so far: the grade's constraints, sign-off configuration, views under the
+grade's names, own checks and pin comparison (`make pin-compare`, with its bad-input
+test); the ECO stage that checks its own route in a session of its own and routes
+the markers' nets again with no hand list; CI checks of the grade's constraints.
+Open: timing closure at 833 ps, its routed build, ECO and sign-off, release 1.1's
+rebuild with the changed scripts (section Use), and the grade's power figures.
+
 ## Release 1.1
 
 Release 1.1 is commit `ec11190` and is **signed off** by run 12 (record
@@ -141,8 +167,10 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage`
-and `--only mutants`, the flow through global placement with its checks, and
-`signoff run --early` on the placed database. `.ci/run` with an empty HOME took 17 min
+and `--only mutants`, the flow through global placement with its checks,
+`signoff run --early` on the placed database, and the 833 ps grade's constraint
+checks and early sign-off on that same database (`make ci-grade`), which holds the
+grade's netlist. CI does not place the 833 ps grade. `.ci/run` with an empty HOME took 17 min
 45 s on a clean clone of `aa4551c` on run 12's machine, alone on it; CI took 9 min
 27 s on `ec11190`, 7 min 39 s on `b0e394b` beside the first stages of run 11a, and 24 to
 33 minutes on the slower machine of runs 09 and 10. The whole flow to GDS, the hand-off views, the sign-off run and
@@ -159,6 +187,13 @@ a run of its own with `SIGNOFF_ARGS=--record`, since the command refuses both in
 one run. Detailed routing runs at 12 threads (`ROUTE_THREADS`) and peaks near 42 GB,
 so nothing large should run beside it.
 
+The 833 ps grade changed files that every stage of release 1.1 reads
+(`constraints/msd.sdc` takes the period as `core_period`, `flow/settings.tcl` and
+several scripts take the grade), with release 1.1's values unchanged, so `make
+signoff` rebuilds release 1.1 from synthesis. That rebuild has not been run yet:
+release 1.1's figures are run 12's at `ec11190`, and its views and sign-off are
+still to be shown unchanged on the current scripts.
+
 `make eco` runs the scripted ECO on the routed database in two stages. The first
 (`flow/scripts/eco.tcl`) repairs slew, setup and hold on the extracted parasitics,
 with the SRAM inputs held to 10 ps of extra hold, lets an existing cell change size
@@ -168,8 +203,10 @@ only where the larger cell fits in place, and places the new cells (named
 nets whose wires cross a new cell and the nets that sign-off's routing check named
 (`flow/eco_route_nets.txt`), while every other net is held as fixed wiring and
 keeps its wires exactly. The router does not check every rule against held wiring,
-so after each pass the routed nets' regions are checked with its rule checker on
-ordinary nets, and both nets of each marker are routed again, up to three passes. `make margins` checks the block margins of the
+and its rule checker sees no marker inside the route's session, so a third stage
+(`flow/scripts/eco_converge.sh`) checks the routed nets' regions in a session of
+its own and routes both nets of each marker again, at most `ECO_CHECK_ROUNDS` (3)
+times, and fails if markers are left. The 833 ps grade routes no hand list. `make margins` checks the block margins of the
 specification's timing section, `make views` writes the hand-off views, `make loops`
 the loop report, `make liberty-check` compares the Liberty models with the block's
 own timing and `make trial-top` routes a top of one abstract, all from the final
