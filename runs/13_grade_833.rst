@@ -109,3 +109,68 @@ and changed two things, each for a cause that run 13a showed:
    Lane 2      +70.5   +14.2   +25.6
    Histogram   +29.8   -27.5   -23.4
    ==========  ======  ======  ======
+
+The clock-tree stage of run 13b met setup (+0.1 ps, TNS 0) on estimated parasitics
+before its hold repair, against -41.0 ps in run 13a. With the SLVT tree the flops'
+leaves are reached at about 335 ps and the lane gates at 155 ps, so the enable
+paths lose 180 ps instead of 217, and the SLVT gate's setup (43.9 ps) gives back
+another 14 ps. Hold repair then inserted 4,416 buffers (2.1% of the area) to +6.3
+ps at FF. Global routing read the routes' parasitics and dropped setup to -71.5 ps
+(TNS -62.5 ns) before its repair, worst into ``u_bucket.list_head`` (run 12: -53.6
+ps and -17.0 ns at the same point). Its repair resized 890 cells (637 of them to
+another Vt) and inserted 331 buffers, and the stage ended at -3.4 ps (TNS -26 ps)
+with no overflow, worst into ``u_region.open_item[21]``:
+
+.. table:: Global route of runs 12, 13a and 13b (SS setup, FF hold)
+
+   ==============  =========  =========  =========  ========  =======  =====
+   Run             WNS (ps)   TNS (ns)   Hold (ps)  Overflow  Cells    SLVT
+   ==============  =========  =========  =========  ========  =======  =====
+   12 (889 ps)     -1.0       -0.001     +1.0       0         123,826  5.3%
+   13a (833 ps)    -46.8      -0.480     +7.9       0         125,023  6.1%
+   13b (833 ps)    -3.4       -0.026     +9.9       0         121,116  9.1%
+   ==============  =========  =========  =========  ========  =======  =====
+
+With no overflow and setup within 3.4 ps, run 13b went on to detailed routing and
+the ECO (``make eco GRADE=833``) from its global route.
+
+4 Release 1.1 on the changed scripts
+------------------------------------
+
+The grade changed files that every stage of release 1.1 reads, with release 1.1's
+values kept. A partial rebuild of release 1.1 in a scratch folder (run 13r) gave a
+``1_synth.v`` equal to run 12's byte for byte. Its floorplan and power grid (two
+threads) and its placement (14 threads, as in run 12) wrote a DEF equal to that of
+run 12's ``3_pdn.odb`` and ``4_place.odb`` line for line, and the same placement
+timing and loop reports; the ``.odb`` files themselves differ. Its clock-tree stage
+was stopped to free the memory for run 13b's detailed route, so the clock tree,
+routing, ECO, views and sign-off of release 1.1 were not rebuilt on the current
+scripts.
+
+5 ECO check in a session of its own
+-----------------------------------
+
+The ECO stage now ends with ``flow/scripts/eco_converge.sh``: a rule check around
+the routed nets in a session of its own, then a route of the markers' nets with
+every other net held, at most three rounds, and a failure when markers are left.
+Its runs on run 12's ECO database, each by hand at three threads:
+
+.. table:: ECO check on run 12's ECO database
+
+   ==============================================  =====================  =======  ======
+   Run                                             Result                 Time     Peak
+   ==============================================  =====================  =======  ======
+   ``eco_check.tcl``, 202 nets in 5 regions        0 markers              4:01     5.05 GB
+   ``eco_converge.sh``                             0 rounds, output       3:59     4.98 GB
+                                                   equal to ``9_eco.odb``
+   ``tests/eco_check_bad_route.sh`` (an M3 stub    ``Metal Spacing M3``   0:45     2.75 GB
+   12 nm from a neighbour)                         on both nets
+   ``eco_converge.sh`` with no round allowed, on   fails, 1 marker left   0:41     2.6 GB
+   the planted database
+   ==============================================  =====================  =======  ======
+
+On the database's own global-routing grid the checker works in 4 um tiles: a box of
+51 by 117 um then took over 12 GB, and each two-net marker that it found lay on a
+tile edge and was gone on 17 um tiles. The check therefore sets its own grid in
+memory, runs on 17 um tiles and keeps a marker only when a check on 13.1 um tiles
+finds it again. A route of a later round was not run on a real marker.

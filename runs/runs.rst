@@ -89,6 +89,14 @@ decided something.
    12   ECO, inserting           +19.3      0           -5.6       -         0      123,875  12
    12   release sign-off         +19.3      0           +3.6       -         0      123,875  12
    12   record run               +19.3      0           +3.6       -         0      123,875  12
+   13p  run 12 timed at 833 ps   -36.7      -12.7       -          -         -      123,875  13
+   13a  synthesis, 833 ps        -          -           -          -         -      111,371  13
+   13a  placement                -131.7     -56.3       -20.7      -         -      -        13
+   13a  clock tree               -41.0      -2.428      +4.6       -         -      -        13
+   13a  global route             -46.8      -0.480      +7.9       0         -      125,023  13
+   13b  placement                -45.1      -6.302      -20.7      -         -      -        13
+   13b  clock tree               +0.1       0           +6.3       -         -      -        13
+   13b  global route             -3.4       -0.026      +9.9       0         -      121,116  13
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
@@ -114,5 +122,8 @@ placement; its sign-off was killed (its DRC column counts the record run's DRC
 markers). Runs 11c and 11d route the pairs of the markers that the router's rule
 checker found (their DRC column counts its markers), and run 11d is the release
 sign-off. Run 12 is ``make signoff`` with the release flag from an empty build folder
-at ``ec11190``, the release commit of 1.1, and a record run of its own on its build. The
+at ``ec11190``, the release commit of 1.1, and a record run of its own on its build. Run 13p times run 12's
+final database at 833 ps with extracted parasitics (``make grade-plan``). Runs 13a
+and 13b are the first builds of the 833 ps grade, 13b with five placement reweights
+and the clock tree in SLVT; its later stages were built from its placement. The
 hold figures of the flow's stages time inputs 20 ps ahead of sign-off's budget.
