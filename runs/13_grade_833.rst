@@ -174,3 +174,35 @@ On the database's own global-routing grid the checker works in 4 um tiles: a box
 tile edge and was gone on 17 um tiles. The check therefore sets its own grid in
 memory, runs on 17 um tiles and keeps a marker only when a check on 13.1 um tiles
 finds it again. A route of a later round was not run on a real marker.
+
+6 Run 13b: detailed route and ECO
+---------------------------------
+
+Detailed routing of run 13b at 12 threads reached 0 router violations in 1 h 24
+min and peaked at 41.29 GB (run 12: 1 h 13 min, 41.57 GB), with 30,849 violations
+after the first pass against run 12's 30,328. The finish stage's extraction gave
+-4.6 ps of setup (TNS -5.1 ps) on two endpoints, both into the sample RAM's write
+data register ``u_sample_store.u_sample_ram1.wdata_q``, and +3.3 ps of hold at FF on
+the flow's SDC.
+
+The ECO's placement (7 min 57 s, 5.13 GB) inserted 46 cells, resized none and
+swapped the Vt of two, which took setup to +0.9 ps and left FF hold at +2.1 ps on
+the flow's SDC; it changed 92 nets.
+
+The ECO's route (15 min 25 s, 25.19 GB) routed 157 nets: the 92 that the ECO
+changed, 60 with wires over an ECO cell and 5 whose wires the Vt swaps had removed,
+with 120,193 nets held and no hand list. The router reported 0 violations and its
+rule check inside the session 0 markers. The check in a session of its own (4 min
+34 s, 6.05 GB) then found 18 markers between routed and held wires on 28 nets, of
+the kinds that failed run 11a's sign-off:
+
+.. code-block:: text
+
+   eco_check: marker Lef58SpacingEndOfLine M5 {_018813_ net41176} 170.4480 157.8110 170.4720 157.8430
+   eco_check: marker {Corner Spacing} M2 {_002297_ _071725_} 40.4330 23.0760 40.4500 23.0940
+   eco_check: marker {Corner Spacing} M3 {_045497_ net34116} 231.4620 47.0690 231.4800 47.0690
+   round session database       nets markers  elapsed    peak_gb
+   0     check   9_eco           157      18  4:34.48       6.05
+
+So the flow, not a hand list, found this layout's markers; the next round routes
+their 28 nets again with the rest held.

@@ -89,6 +89,7 @@ decided something.
    12   ECO, inserting           +19.3      0           -5.6       -         0      123,875  12
    12   release sign-off         +19.3      0           +3.6       -         0      123,875  12
    12   record run               +19.3      0           +3.6       -         0      123,875  12
+   13r  placement, 889 ps        -90.1      -21.5       -20.7      -         -      -        13
    13p  run 12 timed at 833 ps   -36.7      -12.7       -          -         -      123,875  13
    13a  synthesis, 833 ps        -          -           -          -         -      111,371  13
    13a  placement                -131.7     -56.3       -20.7      -         -      -        13
@@ -123,7 +124,8 @@ markers). Runs 11c and 11d route the pairs of the markers that the router's rule
 checker found (their DRC column counts its markers), and run 11d is the release
 sign-off. Run 12 is ``make signoff`` with the release flag from an empty build folder
 at ``ec11190``, the release commit of 1.1, and a record run of its own on its build. Run 13p times run 12's
-final database at 833 ps with extracted parasitics (``make grade-plan``). Runs 13a
-and 13b are the first builds of the 833 ps grade, 13b with five placement reweights
+final database at 833 ps with extracted parasitics (``make grade-plan``). Run 13r
+rebuilt release 1.1 to placement on the changed scripts; its DEF equals run 12's.
+Runs 13a and 13b are the first builds of the 833 ps grade, 13b with five placement reweights
 and the clock tree in SLVT; its later stages were built from its placement. The
 hold figures of the flow's stages time inputs 20 ps ahead of sign-off's budget.
