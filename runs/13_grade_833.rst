@@ -204,5 +204,41 @@ the kinds that failed run 11a's sign-off:
    round session database       nets markers  elapsed    peak_gb
    0     check   9_eco           157      18  4:34.48       6.05
 
-So the flow, not a hand list, found this layout's markers; the next round routes
-their 28 nets again with the rest held.
+So the flow, not a hand list, found this layout's markers. Round 1 routed their 28
+nets again with the rest held, and the check of that round found none:
+
+.. table:: ECO check and rounds of run 13b (``reports/9_eco_checked.txt``)
+
+   =====  =======  ===========  ====  =======  =======  =======
+   Round  Session  Database     Nets  Markers  Time     Peak
+   =====  =======  ===========  ====  =======  =======  =======
+   0      check    9_eco        157   18       4:34     6.05 GB
+   1      route    9_eco_r1     28    -        8:56     10.52 GB
+   1      check    9_eco_r1     172   0        2:11     5.86 GB
+   =====  =======  ===========  ====  =======  =======  =======
+
+The ECO's final database, extracted again, has +0.9 ps of setup at SS with TNS 0,
++3.3 ps of hold at FF on the flow's SDC, 121,160 cells, SLVT on 9.13% of them and
+22,026 um2 of cells and macros (55%).
+
+.. table:: ECO of runs 12 and 13b
+
+   ===========================  =====================  =====================
+   Quantity                     Run 12 (889 ps)        Run 13b (833 ps)
+   ===========================  =====================  =====================
+   cells inserted               49                     46
+   cells resized                0                      0
+   Vt swaps                     1                      2
+   nets changed by the ECO      98                     92
+   nets routed                  202 (52 hand listed)   157, then 28 in round 1
+                                                       (no hand list)
+   nets held                    122,846                120,193
+   ECO placement                8 min 25 s, 5.17 GB    7 min 57 s, 5.13 GB
+   ECO route                    15 min 29 s, 19.40 GB  15 min 25 s, 25.19 GB
+                                                       and 8 min 56 s,
+                                                       10.52 GB
+   setup after the ECO (flow)   +19.3 ps               +0.9 ps
+   ===========================  =====================  =====================
+
+The grade's frozen check against its own ``7_droute.odb``, and the split of its
+routed nets by ``scripts/eco_wire_diff.py``, come with its sign-off run.

@@ -98,6 +98,9 @@ decided something.
    13b  placement                -45.1      -6.302      -20.7      -         -      -        13
    13b  clock tree               +0.1       0           +6.3       -         -      -        13
    13b  global route             -3.4       -0.026      +9.9       0         -      121,116  13
+   13b  detailed route           -          -           -          -         0      -        13
+   13b  finish, extracted        -4.6       -0.005      +3.3       -         -      -        13
+   13b  ECO, checked, 1 round    +0.9       0           +3.3       -         0      121,160  13
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
