@@ -29,18 +29,34 @@ period to 0.833 ns), and `GRADE=889`, the default, builds release 1.1 as before.
 Its closure plan comes from release 1.1's layout timed at 833 ps (`make
 grade-plan`): 1,210 endpoints miss, by up to 36.7 ps, and moving the RVT and LVT
 cells of the missing paths to SLVT closes all of them with SLVT at 7.4% of cells.
-Run 13 (record `runs/13_grade_833.rst`) built the grade to global route twice.
-With the period alone (run 13a) the lane clock-gate enables stayed at -46.8 ps,
+Run 13 (record `runs/13_grade_833.rst`) built the grade twice. With the period
+alone (run 13a) the lane clock-gate enables stayed at -46.8 ps at global route,
 because each gate is clocked about 217 ps ahead of the flops that start its enable
 path. Run 13b reweights the critical nets five times in placement and builds the
-clock tree and gates in SLVT.
+clock tree and gates in SLVT. It reached global route at -3.4 ps with no overflow,
+routed to 0 violations, and its ECO (46 cells, 2 Vt swaps) ended at +0.9 ps of
+setup on the flow's own extraction, with SLVT on 9.13% of 121,160 cells. The ECO's
+check in a session of its own found 18 markers against held wiring that the route
+had not seen, and one more round routed their 28 nets clean, with no hand list.
+Run 13b is an exploratory build restarted from its placement, not a release run,
+and its sign-off had not ended when this was written.
+
+| Item | Release 1.1 (run 12, 889 ps) | Run 13b (833 ps) |
+|---|---|---|
+| Setup at global route, SS | -1.0 ps | -3.4 ps |
+| Setup after the ECO, flow's extraction, SS | +19.3 ps | +0.9 ps |
+| Hold after the ECO, flow's SDC, FF | -5.6 ps | +3.3 ps |
+| Placed cells, SLVT share | 123,875, 5.3% | 121,160, 9.13% |
+| Detailed route | 1 h 13 min, 41.57 GB | 1 h 24 min, 41.29 GB |
+| ECO route | 202 nets (52 hand listed), 15 min 29 s, 19.40 GB | 157 nets, 15 min 25 s, 25.19 GB; 18 markers found, 28 nets in one more round, 8 min 56 s, 10.52 GB |
 
 Closed so far: the grade's constraints, sign-off configuration, views under the
 grade's names, own checks and pin comparison (`make pin-compare`, with its bad-input
 test); the ECO stage that checks its own route in a session of its own and routes
 the markers' nets again with no hand list; CI checks of the grade's constraints.
-Open: timing closure at 833 ps, its routed build, ECO and sign-off, release 1.1's
-rebuild with the changed scripts (section Use), and the grade's power figures.
+Open: the grade's sign-off and own checks on run 13b, then a release run of the
+grade from an empty build folder with its record run; release 1.1's rebuild past
+placement on the changed scripts (section Use); the grade's power figures.
 
 ## Release 1.1
 
@@ -170,7 +186,9 @@ It runs the reference model's unit tests, `signoff run --only lock,design,bench,
 and `--only mutants`, the flow through global placement with its checks,
 `signoff run --early` on the placed database, and the 833 ps grade's constraint
 checks and early sign-off on that same database (`make ci-grade`), which holds the
-grade's netlist. CI does not place the 833 ps grade. `.ci/run` with an empty HOME took 17 min
+grade's netlist. CI does not place the 833 ps grade. `.ci/run` with an empty HOME
+passed on a clean clone of `4814d28` in 23 min 16 s (6 passed), beside run 13b's
+views on the same machine. `.ci/run` with an empty HOME took 17 min
 45 s on a clean clone of `aa4551c` on run 12's machine, alone on it; CI took 9 min
 27 s on `ec11190`, 7 min 39 s on `b0e394b` beside the first stages of run 11a, and 24 to
 33 minutes on the slower machine of runs 09 and 10. The whole flow to GDS, the hand-off views, the sign-off run and
