@@ -242,3 +242,7 @@ The ECO's final database, extracted again, has +0.9 ps of setup at SS with TNS 0
 
 The grade's frozen check against its own ``7_droute.odb``, and the split of its
 routed nets by ``scripts/eco_wire_diff.py``, come with its sign-off run.
+
+``runs/msd_833_layout.png`` is run 13b's routed layout after its ECO, written by
+``make picture GRADE=833`` (``flow/scripts/gds_picture.py``): the same die, macro
+places and pins as release 1.1's picture.
