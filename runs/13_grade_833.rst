@@ -246,3 +246,25 @@ routed nets by ``scripts/eco_wire_diff.py``, come with its sign-off run.
 ``runs/msd_833_layout.png`` is run 13b's routed layout after its ECO, written by
 ``make picture GRADE=833`` (``flow/scripts/gds_picture.py``): the same die, macro
 places and pins as release 1.1's picture.
+
+7 Run 13b: loops, views and sign-off
+------------------------------------
+
+``make loops GRADE=833`` on run 13b's final database, extracted, one session a
+corner: every lane loop and the histogram loop meet 833 ps at SS and FF.
+
+.. table:: Loop slack of run 13b at 833 ps (ps)
+
+   ==========  ========  ========  =======  =======  ======
+   Loop        Setup SS  Setup FF  Hold SS  Hold FF  Stages
+   ==========  ========  ========  =======  =======  ======
+   Lane 0      +25.4     +381.9    +31.5    +9.0     18
+   Lane 1      +21.8     +372.9    +36.6    +10.5    21
+   Lane 2      +25.2     +376.6    +34.9    +10.3    20
+   Histogram   +4.3      +221.9    +32.6    +8.3     16
+   ==========  ========  ========  =======  =======  ======
+
+The histogram loop's worst path now starts at the SRAM's read data
+(``u_hist.u_hist_ram1a.u_macro/rdata_out[1]``), whose typical-only view makes the
+figure an estimate. ``make views GRADE=833`` wrote the grade's views, and ``make
+views-commit GRADE=833`` copied its abstract and four Liberty models into ``views/``.
