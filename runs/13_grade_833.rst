@@ -268,3 +268,21 @@ The histogram loop's worst path now starts at the SRAM's read data
 (``u_hist.u_hist_ram1a.u_macro/rdata_out[1]``), whose typical-only view makes the
 figure an estimate. ``make views GRADE=833`` wrote the grade's views, and ``make
 views-commit GRADE=833`` copied its abstract and four Liberty models into ``views/``.
+
+The sign-off run on run 13b (``signoff run signoff/msd_833.toml --record``) failed
+its frozen check on the first pass:
+
+.. code-block:: text
+
+   FAIL  frozen       3 of 5 items passed, 710 s
+           fail logic: 3 changes: scan_out[14] (its cell or an input differs), u_hist.stage4_sum[50] (its cell or an input differs), u_hist.u_hist_ram1a.rd_addr_q[6] (its cell or an input differs)
+           fail placement: 2 changes: wire47672 (removed), wire47673 (removed)
+
+The ECO moves a scan chain's end whose clock arrives more than 30 ps from the mean,
+to keep port registers within the 5% skew bar. Release 1.1's ECO moved none; run
+13b's moved chain 14's tail (``u_hist.stage3_write[3]``, 43.3 ps off the mean) to
+``u_hist.stage4_sum[50]`` (3.5 ps), which changed the scan inputs of three cells and
+left two buffers without a load, which it removed. These are scan-path changes
+only. The grade's configuration lists them under the frozen check's ``except`` with
+that reason, and the move is to go ahead of detailed routing in a later build, so
+that the ECO leaves logic and placement alone.
