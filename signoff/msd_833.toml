@@ -34,6 +34,13 @@ figure = "period_ns"
 max    = 0.833
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The workload run at the grade's period (the testbench's +period_ns)
+[power]
+workload = "test=workload +period_ns=0.833"
+
+# ------------------------------------------------------------------------------
 # ECO start
 # ------------------------------------------------------------------------------
 [frozen]
