@@ -286,3 +286,13 @@ left two buffers without a load, which it removed. These are scan-path changes
 only. The grade's configuration lists them under the frozen check's ``except`` with
 that reason, and the move is to go ahead of detailed routing in a later build, so
 that the ECO leaves logic and placement alone.
+
+With the workload at the grade's period and the frozen exceptions in place, power
+(73.81 mW at TT) and IR passed in a run of their own with ``--record``, and the
+release run on run 13b's build, ``signoff run signoff/msd_833.toml --release``,
+gave ``SIGNOFF PASS msd_833: 31 passed; not applicable: antenna, levels, faults``
+(record 25 of 25). ``make own-checks GRADE=833`` passed, and so did loops, margins
+(SRAM hold, slew 297.7 ps at SS), the Liberty check, the trial top, the pin
+comparison and the leakage report (2.73 mW at SS, 1.37 mW at TT). Run 13b is an
+exploratory build restarted from its placement, so a release run from an empty
+build folder is still to come.

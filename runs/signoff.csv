@@ -40,6 +40,7 @@ msd_833,exceptions,10
 msd_833,hold_slack_ns,0.003298
 msd_833,max_delays_ns,0.833
 msd_833,period_ns,0.833
+msd_833,power_mw,73.8134
 msd_833,setup_slack_ns,0.000917
 msd_833,synth_cells,111371
 msd_833,timed_endpoints,82998
