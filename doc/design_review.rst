@@ -236,5 +236,5 @@ are as released.
    * - H10
      - The inserting ECO's route kept the held wiring as fixed special shapes, against which the router checks no corner spacing or end-of-line rule: its route was clean, and the sign-off found 32 such markers between routed and held nets, with two more from the main route (run 11a).
      - high
-     - The ECO routes in passes; after each, the routed nets' regions are checked with the router's rule checker on ordinary nets, and both nets of each marker are routed again. The nets that the sign-off's routing check named are routed too (``flow/eco_route_nets.txt``). The check inside the ECO's session found none of the markers that the same checker found in a session of its own (runs 11b and 11c), because it reads the router's own copy of the design, so release 1.1 keeps the hand list that its layout was routed with. The ECO stage now checks its route in a session of its own and routes the markers' nets again, at most three rounds, and fails when markers are left (``flow/scripts/eco_converge.sh``, ``tests/eco_check_bad_route.sh``); the 833 ps grade has no hand list. Open: no later round has routed a real marker yet.
-     - sign-off ``routing`` and ``drc`` of runs 11a, 11b and 11d (failing, failing, passing) and of run 12, from an empty build folder (passing); ``build/flow/reports/9_eco_route.txt``; the check on run 12's ECO database (0 markers) and its bad-input test (run 13)
+     - The ECO routes in passes; after each, the routed nets' regions are checked with the router's rule checker on ordinary nets, and both nets of each marker are routed again. The nets that the sign-off's routing check named are routed too (``flow/eco_route_nets.txt``). The check inside the ECO's session found none of the markers that the same checker found in a session of its own (runs 11b and 11c), because it reads the router's own copy of the design, so release 1.1 keeps the hand list that its layout was routed with. The ECO stage now checks its route in a session of its own and routes the markers' nets again, at most three rounds, and fails when markers are left (``flow/scripts/eco_converge.sh``, ``tests/eco_check_bad_route.sh``); the 833 ps grade has no hand list. In runs 13b and 14 the check found 18 markers on 28 nets of the grade's ECO route, one round routed them again, and the sign-off's routing and DRC checks passed.
+     - sign-off ``routing`` and ``drc`` of runs 11a, 11b and 11d (failing, failing, passing) and of run 12, from an empty build folder (passing); ``build/flow/reports/9_eco_route.txt``; the check on run 12's ECO database (0 markers) and its bad-input test (run 13); the grade's ECO, check and release sign-off (runs 13b and 14, passing)

@@ -562,6 +562,12 @@ The items below are known and open at hand-off.
   frozen check counts every net whose wires, vias or patches differ on any layer,
   new nets included, which gives 49 + 102 + 7 = 158; no net outside the routed set
   differs (``scripts/eco_wire_diff.py``).
+* The 833 ps grade's ECO (run 14, the same layout as run 13b) routed 157 nets in its
+  first pass and 28 again in one more round after its check, 172 nets in all. Against
+  ``7_droute.odb``, 46 are new nets of the inserted cells, 110 have changed wiring, 9
+  only gained patches and 7 came out as before. Two more nets differ without being
+  routed: the ECO removed them with the two buffers that the scan chain-end move left
+  without a load. The frozen check's 167 nets are 46 + 110 + 9 + 2.
 * The SRAM macros' timing views are typical only. Every SRAM input keeps at least
   +10 ps of hold beyond the 8 ps uncertainty at FF and TT (Specification section
   9.1; run 12: +12.0 ps at FF, ``u_sample_ram0`` ``wd_in[241]``, and +34.8 ps at
@@ -593,8 +599,7 @@ changed only the histogram loop's setup at SS (+34.4 ps in run 09, +34.0 ps in r
 ===============
 
 The block has two grades, built by one set of scripts from the same RTL, outline and
-pins (Specification section 11). A top takes either with the same floorplan. Only
-release 1.1 is signed off.
+pins (Specification section 11). A top takes either with the same floorplan.
 
 .. table:: The grades
 
@@ -607,8 +612,11 @@ release 1.1 is signed off.
    Sign-off                ``signoff/msd.toml``        ``signoff/msd_833.toml``
    Views                   ``views/msd*``              ``views/msd_833*``
    Clock tree and gates    LVT                         SLVT
-   SLVT share              5.3% (run 12)               not yet signed off
-   State                   signed off (run 12)         in closure (run 13)
+   SLVT share              5.3% (run 12)               9.13% (run 14)
+   Placed cells            123,875                     121,160
+   Core clock latency, SS  334.0 ps                    291.9 ps
+   Port skew, SS           15.0 ps                     10.7 ps
+   State                   signed off (run 12)         signed off (run 14)
    ======================  ==========================  ==========================
 
 The grades differ only in the core clock and the bounds of one core period (resets
@@ -618,20 +626,43 @@ holds each grade's abstract to release 1.1's committed one (size, every pin's
 shapes and layers, the M9 supply pins), and ``tests/lef_compare_moved_pin.sh``
 shows it failing on a pin moved by one track.
 
-Release 1.1's power at TT on the workload, from run 12's sign-off, and its leakage
-at SS and TT (``make leakage``, the same build) are given below. The SRAMs have
-typical-only views and a power figure from the specification, so their rows are
-estimates. The 833 ps grade's figures follow once it is signed off.
+What a top sees differ between the grades:
 
-.. table:: Power of release 1.1 (mW)
+* Models. Each grade has its own early and late Liberty model at SS and FF, each
+  written in a session with one corner loaded. The 833 ps grade's clock arrives
+  about 42 ps sooner at SS (its tree is SLVT), so its clock-to-output arcs are
+  shorter and its input setup and hold arcs move with the clock. A top built for
+  one grade re-times with the other grade's models; the pins and the outline stay.
+* SDC. ``msd_833_func.sdc`` and ``msd_833_shift.sdc`` source the same constraints
+  with ``core_period`` at 833 ps; scan shift stays at 100 MHz and the register port
+  at 200 MHz.
+* SLVT share. 9.13% of cells in the 833 ps grade against 5.3%, both far under the
+  specification's 35%; the clock tree, the clock gates and the macro clock buffers
+  are SLVT in the grade.
+* Power. About 10% more at TT on the workload, most of it in the clock network
+  (faster clock and SLVT tree), and a quarter more leakage at SS.
 
-   ======================  ===========  ============  ============
-   Group                   TT workload  Leakage, TT   Leakage, SS
-   ======================  ===========  ============  ============
-   Clock network           17.95        0.011         0.098
-   Registers               19.61        0.052         0.506
-   Combinational logic     4.30         0.069         0.516
-   SRAM macros             25.41        1.160         1.160
-   Total                   67.27        1.290         2.280
-   ======================  ===========  ============  ============
+Power at TT on the workload comes from each grade's sign-off run (the workload run
+at the grade's period), and the leakage at SS and TT from ``make leakage`` on the
+same build. The SRAMs have typical-only views and a power figure from the
+specification, so their rows, and the totals that hold them, are estimates.
 
+.. table:: Power of the two grades (mW)
+
+   ======================  =======  =======  =======  =======  =======  =======
+   Group                   TT workload       Leakage, TT       Leakage, SS
+   ----------------------  ----------------  ----------------  ----------------
+   Grade                   889 ps   833 ps   889 ps   833 ps   889 ps   833 ps
+   ======================  =======  =======  =======  =======  =======  =======
+   Clock network           17.95    22.91    0.011    0.093    0.098    0.559
+   Registers               19.61    20.67    0.052    0.052    0.506    0.506
+   Combinational logic     4.30     4.42     0.069    0.070    0.516    0.501
+   SRAM macros             25.41    25.82    1.160    1.160    1.160    1.160
+   Total                   67.27    73.81    1.290    1.370    2.280    2.730
+   ======================  =======  =======  =======  =======  =======  =======
+
+Release 1.1's figures are run 12's (sign-off and ``make leakage``); the 833 ps
+grade's are run 14's (``make signoff GRADE=833 SIGNOFF_ARGS=--release``, whose
+sign-off and leakage report equal run 13b's). The sign-off's TT groups hold their own leakage (1.33 mW and
+1.43 mW in all). The SRAM leakage is the same at both corners because their
+typical-only views give one figure.

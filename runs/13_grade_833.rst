@@ -142,10 +142,10 @@ values kept. A partial rebuild of release 1.1 in a scratch folder (run 13r) gave
 ``1_synth.v`` equal to run 12's byte for byte. Its floorplan and power grid (two
 threads) and its placement (14 threads, as in run 12) wrote a DEF equal to that of
 run 12's ``3_pdn.odb`` and ``4_place.odb`` line for line, and the same placement
-timing and loop reports; the ``.odb`` files themselves differ. Its clock-tree stage
-was stopped to free the memory for run 13b's detailed route, so the clock tree,
-routing, ECO, views and sign-off of release 1.1 were not rebuilt on the current
-scripts.
+timing and loop reports. This record first said that the ``.odb`` files differ;
+``cmp`` in run 14r found each of them equal to run 12's byte for byte. Its
+clock-tree stage was stopped to free the memory for run 13b's detailed route; run
+14r (record ``14_release_1_2.rst``) carried release 1.1 on.
 
 5 ECO check in a session of its own
 -----------------------------------
@@ -157,17 +157,17 @@ Its runs on run 12's ECO database, each by hand at three threads:
 
 .. table:: ECO check on run 12's ECO database
 
-   ==============================================  =====================  =======  ======
-   Run                                             Result                 Time     Peak
-   ==============================================  =====================  =======  ======
-   ``eco_check.tcl``, 202 nets in 5 regions        0 markers              4:01     5.05 GB
-   ``eco_converge.sh``                             0 rounds, output       3:59     4.98 GB
+   ==============================================  =======================  =======  ======
+   Run                                             Result                   Time     Peak
+   ==============================================  =======================  =======  ======
+   ``eco_check.tcl``, 202 nets in 5 regions        0 markers                4:01     5.05 GB
+   ``eco_converge.sh``                             0 rounds, output         3:59     4.98 GB
                                                    equal to ``9_eco.odb``
-   ``tests/eco_check_bad_route.sh`` (an M3 stub    ``Metal Spacing M3``   0:45     2.75 GB
+   ``tests/eco_check_bad_route.sh`` (an M3 stub    ``Metal Spacing M3``     0:45     2.75 GB
    12 nm from a neighbour)                         on both nets
-   ``eco_converge.sh`` with no round allowed, on   fails, 1 marker left   0:41     2.6 GB
+   ``eco_converge.sh`` with no round allowed, on   fails, 1 marker left     0:41     2.6 GB
    the planted database
-   ==============================================  =====================  =======  ======
+   ==============================================  =======================  =======  ======
 
 On the database's own global-routing grid the checker works in 4 um tiles: a box of
 51 by 117 um then took over 12 GB, and each two-net marker that it found lay on a
