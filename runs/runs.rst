@@ -101,6 +101,18 @@ decided something.
    13b  detailed route           -          -           -          -         0      -        13
    13b  finish, extracted        -4.6       -0.005      +3.3       -         -      -        13
    13b  ECO, checked, 1 round    +0.9       0           +3.3       -         0      121,160  13
+   14   synthesis, 833 ps        -          -           -          -         -      111,371  14
+   14   placement                -45.1      -6.302      -20.7      -         -      -        14
+   14   clock tree               +0.1       0           +6.3       -         -      -        14
+   14   global route             -3.4       -0.026      +9.9       0         -      121,116  14
+   14   detailed route           -          -           -          -         0      -        14
+   14   finish, extracted        -4.6       -0.005      +3.3       -         -      -        14
+   14   ECO, checked, 1 round    +0.9       0           +3.3       -         0      121,160  14
+   14   sign-off (release)       +0.9       0           +3.3       -         0      121,160  14
+   14r  clock tree, 889 ps       +0.2       0           +0.5       -         -      -        14
+   14r  global route             -1.0       -0.001      +1.0       0         -      -        14
+   14r  ECO on run 12's finish   +19.3      0           -5.6       -         0      123,875  14
+   14r  sign-off (release)       +19.3      0           +3.6       -         0      123,875  14
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
@@ -130,5 +142,9 @@ at ``ec11190``, the release commit of 1.1, and a record run of its own on its bu
 final database at 833 ps with extracted parasitics (``make grade-plan``). Run 13r
 rebuilt release 1.1 to placement on the changed scripts; its DEF equals run 12's.
 Runs 13a and 13b are the first builds of the 833 ps grade, 13b with five placement reweights
-and the clock tree in SLVT; its later stages were built from its placement. The
+and the clock tree in SLVT; its later stages were built from its placement. Run 14
+is the release run of the 833 ps grade, ``make signoff GRADE=833`` with the release
+flag from an empty build folder at ``a9e08fe``; its layout equals run 13b's. Run
+14r carries release 1.1 on the current scripts through global route, and runs the
+ECO, the views and the release sign-off on run 12's finish database. The
 hold figures of the flow's stages time inputs 20 ps ahead of sign-off's budget.

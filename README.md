@@ -16,15 +16,40 @@ The picture shows the routed layout of release 1.1 (run 12) after its ECO (255.3
 RAMs on the west edge, the histogram macros at the north-east, the region tables
 and the bucket store at the south-east, each labelled once.
 
-## Release 1.2 (833 ps grade, in closure)
+## Release 1.2 (833 ps grade)
 
 Release 1.2 is a 1.2 GHz grade of the same block: `msd` at 833 ps at SS, 0.63 V,
 100 C, from release 1.1's RTL and testbench, in release 1.1's outline with the same
-pins and M9 supply pins (Specification section 11). It is **not signed off**, and
-nothing of it is handed off; release 1.1 stays the release. `make ... GRADE=833`
-builds it in `build/flow_833` from its own constraints (`constraints/msd_833*.sdc`)
-and sign-off configuration (`signoff/msd_833.toml`, with a goal that holds the
-period to 0.833 ns), and `GRADE=889`, the default, builds release 1.1 as before.
+pins and M9 supply pins (Specification section 11). `make signoff GRADE=833` builds
+it in `build/flow_833` from its own constraints (`constraints/msd_833*.sdc`) and
+sign-off configuration (`signoff/msd_833.toml`, with a goal that holds the period to
+0.833 ns); `make signoff`, with the default `GRADE=889`, builds release 1.1 as
+before. Its views are `views/msd_833*` (abstract LEF and early and late Liberty at
+SS and FF); the GDS, netlist, SPEF and SDC are written to
+`build/flow_833/views/` by `make views GRADE=833`. The integration notes (section
+13) say what differs for a top.
+
+![Routed layout of msd, release 1.2 (833 ps grade, runs 13b and 14)](runs/msd_833_layout.png)
+
+The picture is the grade's routed layout after its ECO, written by `make picture
+GRADE=833`; run 14 wrote the same file byte for byte. The macros stand where
+release 1.1 has them.
+
+Release 1.2 is **signed off** by run 14 (record `runs/14_release_1_2.rst`): `make
+signoff GRADE=833 THREADS=12 SIGNOFF_ARGS=--release` in a clean clone of `a9e08fe`
+with an empty build folder built every stage from synthesis to the views in 3 h 52
+min, and its sign-off line gave
+
+    SIGNOFF PASS msd_833: 31 passed; not applicable: antenna, levels, faults
+
+with the goal `period_ns` at most 0.833, the frozen check against the grade's own
+routed database, the rebuilt views and the record check (25 of 25 against run 13b's
+figures, which the record run of run 13b wrote to `runs/signoff.csv`) passing. Run
+14 repeats run 13b's routed and final layout line for line. Its own checks then passed, each with its bad-input test
+caught: scan shift, the X check, the project checks, the loop report at SS and FF,
+the margins, the Liberty check, the trial top, the pin comparison against release
+1.1's abstract (`make pin-compare`) and the leakage report. Release 1.1 stays
+signed off by run 12 and was shown unchanged on the current scripts (section Use).
 
 Its closure plan comes from release 1.1's layout timed at 833 ps (`make
 grade-plan`): 1,210 endpoints miss, by up to 36.7 ps, and moving the RVT and LVT
@@ -35,28 +60,46 @@ because each gate is clocked about 217 ps ahead of the flops that start its enab
 path. Run 13b reweights the critical nets five times in placement and builds the
 clock tree and gates in SLVT. It reached global route at -3.4 ps with no overflow,
 routed to 0 violations, and its ECO (46 cells, 2 Vt swaps) ended at +0.9 ps of
-setup on the flow's own extraction, with SLVT on 9.13% of 121,160 cells. The ECO's
-check in a session of its own found 18 markers against held wiring that the route
-had not seen, and one more round routed their 28 nets clean, with no hand list.
-Run 13b is an exploratory build restarted from its placement, not a release run,
-and its sign-off had not ended when this was written.
+setup, with SLVT on 9.13% of 121,160 cells. The ECO's check in a session of its own
+found 18 markers against held wiring that the route had not seen, and one more
+round routed their 28 nets clean, with no hand list.
 
-| Item | Release 1.1 (run 12, 889 ps) | Run 13b (833 ps) |
+| Item | Release 1.1 (run 12, 889 ps) | Release 1.2 (run 14, 833 ps) |
 |---|---|---|
-| Setup at global route, SS | -1.0 ps | -3.4 ps |
-| Setup after the ECO, flow's extraction, SS | +19.3 ps | +0.9 ps |
-| Hold after the ECO, flow's SDC, FF | -5.6 ps | +3.3 ps |
-| Placed cells, SLVT share | 123,875, 5.3% | 121,160, 9.13% |
-| Detailed route | 1 h 13 min, 41.57 GB | 1 h 24 min, 41.29 GB |
-| ECO route | 202 nets (52 hand listed), 15 min 29 s, 19.40 GB | 157 nets, 15 min 25 s, 25.19 GB; 18 markers found, 28 nets in one more round, 8 min 56 s, 10.52 GB |
+| Setup, worst over SS, TT, FF and both modes (sign-off) | +19.3 ps (SS) | +0.9 ps (SS) |
+| Hold, worst over corners and modes (sign-off) | +3.6 ps (FF) | +3.3 ps (FF) |
+| Lane loops, setup at SS | +36.7, +27.3, +37.1 ps | +25.4, +21.8, +25.2 ps |
+| Histogram loop, setup at SS | +34.3 ps | +4.3 ps (estimate: typical-only SRAM view) |
+| Lane loops, setup at FF | +411.3, +414.7, +428.5 ps | +381.9, +372.9, +376.6 ps |
+| Histogram loop, setup at FF | +263.8 ps | +221.9 ps |
+| Loops, hold at FF | +8.4 ps or more | +8.3 ps or more |
+| SRAM input hold, FF and TT | +12.0 and +34.8 ps | +12.3 and +33.7 ps |
+| Worst slew at SS (limit 304 ps) | 291.3 ps | 297.7 ps |
+| Clock latency and port skew at SS | 334.0 ps, 15.0 ps | 291.9 ps, 10.7 ps |
+| SLVT share (limit 35%) | 5.3% | 9.13% |
+| Placed cells | 123,875 | 121,160 |
+| Cell area, utilization | 16,900 um2, 56.0% | 16,600 um2, 55.3% |
+| Power at TT on the workload (estimate) | 67.27 mW at 0.889 ns | 73.81 mW at 0.833 ns |
+| Leakage at TT and SS (`make leakage`) | 1.29 and 2.28 mW | 1.37 and 2.73 mW |
+| Static IR drop, VDD and VSS (estimate) | 0.89%, 0.75% | 0.93%, 0.81% |
+| Global route | -1.0 ps, overflow 0 | -3.4 ps, overflow 0 |
+| Detailed route | 1 h 13 min, 41.57 GB, 0 violations | 1 h 16 min, 41.27 GB, 0 violations (run 13b: 1 h 24 min, 41.29 GB) |
+| ECO | 49 cells, 1 Vt swap; 202 nets routed (52 hand listed), 15 min 29 s, 19.40 GB; frozen: 158 nets changed | 46 cells, 2 Vt swaps; 157 nets routed, 15 min 25 s, 25.19 GB; check: 18 markers on 28 nets, routed in one more round (8 min 56 s, 10.52 GB); frozen: 167 nets, 46 cells added, 2 removed, 2 resized (the Vt swaps) |
+| Sign-off | SIGNOFF PASS msd: 31 passed (run 12) | SIGNOFF PASS msd_833: 31 passed (run 14) |
 
-Closed so far: the grade's constraints, sign-off configuration, views under the
-grade's names, own checks and pin comparison (`make pin-compare`, with its bad-input
-test); the ECO stage that checks its own route in a session of its own and routes
-the markers' nets again with no hand list; CI checks of the grade's constraints.
-Open: the grade's sign-off and own checks on run 13b, then a release run of the
-grade from an empty build folder with its record run; release 1.1's rebuild past
-placement on the changed scripts (section Use); the grade's power figures.
+Power, IR drop and the SRAM-bounded loop figures rest on typical-only SRAM views and
+are estimates. Release 1.1's column is run 12's sign-off and own checks; the
+grade's is run 14's sign-off and own checks, equal to run 13b's (runs 13b and 14 are the same layout).
+
+Closed: the grade's constraints, sign-off configuration with its period goal, views
+under the grade's names, the ECO stage that checks its own route in a session of its
+own with no hand list, the pin comparison, CI checks of the grade's constraints, the
+release run from an empty build folder and its own checks, and the record of the
+grade's figures. Open: release 1.1's detailed route and finish were not run again on
+the current scripts (their input was shown equal to run 12's); the clock-tree
+stage's `optimize_mirroring` does not repeat exactly, which the global-route stage
+hides but does not cure; the held nets' router patches are not copied into the held
+wiring during the ECO route (integration notes, section 12).
 
 ## Release 1.1
 
@@ -205,12 +248,28 @@ a run of its own with `SIGNOFF_ARGS=--record`, since the command refuses both in
 one run. Detailed routing runs at 12 threads (`ROUTE_THREADS`) and peaks near 42 GB,
 so nothing large should run beside it.
 
+Each grade is built by the same command with one variable: `make signoff
+THREADS=14 SIGNOFF_ARGS=--release` builds release 1.1 (889 ps) in `build/flow`, and
+`make signoff GRADE=833 THREADS=12 SIGNOFF_ARGS=--release` builds release 1.2 in
+`build/flow_833`, with `signoff/msd_833.toml`, `constraints/msd_833*.sdc` and views
+named `msd_833*`. Run 14 built the grade that way in 4 h 45 min to its sign-off
+line; the own checks then ran as `make -k -j4 GRADE=833 own-checks loops margins
+liberty-check trial-top pin-compare leakage`, the same targets that `make signoff`
+runs one after another.
+
 The 833 ps grade changed files that every stage of release 1.1 reads
 (`constraints/msd.sdc` takes the period as `core_period`, `flow/settings.tcl` and
 several scripts take the grade), with release 1.1's values unchanged, so `make
-signoff` rebuilds release 1.1 from synthesis. That rebuild has not been run yet:
-release 1.1's figures are run 12's at `ec11190`, and its views and sign-off are
-still to be shown unchanged on the current scripts.
+signoff` rebuilds release 1.1 from synthesis. Runs 13r and 14r (record
+`runs/14_release_1_2.rst`) rebuilt release 1.1 on the current scripts: synthesis,
+floorplan and placement equal run 12's byte for byte, the global route's DEF and
+guides equal run 12's, and the ECO stages, with the new check, on run 12's finish
+database give a final DEF equal to run 12's, views equal to the committed ones, and
+`SIGNOFF PASS msd: 31 passed` with `--release`. Its detailed route was not run again
+(its input is equal to run 12's). The clock-tree stage's `optimize_mirroring` does
+not repeat exactly (a few hold buffers on the core's edge flip one way or the other
+from run to run); the global-route stage legalizes them back, so the routed layout
+repeats.
 
 `make eco` runs the scripted ECO on the routed database in two stages. The first
 (`flow/scripts/eco.tcl`) repairs slew, setup and hold on the extracted parasitics,
