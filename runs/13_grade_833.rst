@@ -294,5 +294,5 @@ gave ``SIGNOFF PASS msd_833: 31 passed; not applicable: antenna, levels, faults`
 (record 25 of 25). ``make own-checks GRADE=833`` passed, and so did loops, margins
 (SRAM hold, slew 297.7 ps at SS), the Liberty check, the trial top, the pin
 comparison and the leakage report (2.73 mW at SS, 1.37 mW at TT). Run 13b is an
-exploratory build restarted from its placement, so a release run from an empty
-build folder is still to come.
+exploratory build restarted from its placement; the release run from an empty
+build folder is run 14 (record ``14_release_1_2.rst``), which repeats its layout.
