@@ -238,3 +238,77 @@ are as released.
      - high
      - The ECO routes in passes; after each, the routed nets' regions are checked with the router's rule checker on ordinary nets, and both nets of each marker are routed again. The nets that the sign-off's routing check named are routed too (``flow/eco_route_nets.txt``). The check inside the ECO's session found none of the markers that the same checker found in a session of its own (runs 11b and 11c), because it reads the router's own copy of the design, so release 1.1 keeps the hand list that its layout was routed with. The ECO stage now checks its route in a session of its own and routes the markers' nets again, at most three rounds, and fails when markers are left (``flow/scripts/eco_converge.sh``, ``tests/eco_check_bad_route.sh``); the 833 ps grade has no hand list. In runs 13b and 14 the check found 18 markers on 28 nets of the grade's ECO route, one round routed them again, and the sign-off's routing and DRC checks passed.
      - sign-off ``routing`` and ``drc`` of runs 11a, 11b and 11d (failing, failing, passing) and of run 12, from an empty build folder (passing); ``build/flow/reports/9_eco_route.txt``; the check on run 12's ECO database (0 markers) and its bad-input test (run 13); the grade's ECO, check and release sign-off (runs 13b and 14, passing)
+
+6 Release 1.2 findings
+======================
+
+Release 1.1's landed record (run 12, README, sign-off configuration, integration
+notes, layout picture) was reviewed for release 1.2 without running a flow. Release
+1.2 fixes the findings below.
+
+.. list-table:: Release 1.2 findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The ECO route passed the sign-off's routing and DRC checks only because ``flow/eco_route_nets.txt`` listed 52 nets that earlier sign-off runs had named. The router's check inside its own session misses corner-spacing and end-of-line markers against held wiring, so an ECO of another layout would have no list and fail sign-off after a clean route.
+     - high
+     - The ECO stage checks its route in a session of its own, routes the nets of every marker again, at most three rounds, and fails when markers are left (``flow/scripts/eco_converge.sh``, ``flow/scripts/eco_check.tcl``). Release 1.1 keeps its hand list; the 833 ps grade has none (row H10).
+     - the grade's ECO from an empty build folder with no list (run 14): 18 markers found, one round, sign-off ``routing`` and ``drc`` passing; ``tests/eco_check_bad_route.sh``
+   * - J2
+     - Run 12's ECO routed 202 nets while the frozen check counted 158 nets with changed wiring, and the difference was not accounted for.
+     - low
+     - The difference is accounted for net by net in the grade's ECO: 172 routed nets are 46 new, 110 changed, 9 router patches and 7 routed back exactly, and the frozen check's 167 are those plus 2 removed nets (Integration notes section 12).
+     - ``scripts/eco_wire_diff.py`` on run 13b's ECO; run 13 record
+   * - J3
+     - The hand-off gave one power figure (67.27 mW at TT on the workload) with no split into clock network, registers, logic, macros and leakage, and no leakage at the hot corner.
+     - medium
+     - The integration notes give the breakdown at TT on the workload and the leakage at TT and SS by group for each grade (Integration notes section 13).
+     - sign-off ``power`` of runs 12 and 14; ``make leakage``
+
+7 Release 1.3 findings
+======================
+
+Release 1.2's landed record (runs 13 and 14, README, the grade's sign-off
+configuration and constraints, integration notes, layout picture) was reviewed for
+release 1.3 without running a flow.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The grade's ECO moved chain 14's tail after routing, because its end flop was clocked 43.3 ps off the mean arrival, and the frozen check passed only with an except list of five hand-written names, two of them nets that the tool named.
+     - medium
+     - The chain ends are chosen in the clock-tree stage, once the arrivals are known and before repair and routing (``flow/scripts/5_cts.tcl``). The ECO changes no scan connection and only reports an end that has drifted (``flow/scripts/eco.tcl``).
+     - sign-off ``frozen`` of release 1.3's layout with no except list (open until that run)
+   * - K2
+     - Two runs of the clock-tree stage from one database flipped 11 to 12 hold buffers differently (``optimize_mirroring``); the routed layout repeated only because global routing legalizes again.
+     - medium
+     - The clock-tree stage no longer calls ``optimize_mirroring``.
+     - two runs of the clock-tree stage from one input with equal DEF (release 1.3 record)
+   * - K3
+     - The grade's histogram loop has +4.3 ps at SS through an SRAM read whose SS timing is the typical view plus 10%, and the integration notes did not name it as the grade's first risk.
+     - medium
+     - The integration notes state the loop's slack, what it rests on and how much SRAM clock-to-output the grade absorbs (Integration notes section 13).
+     - ``make loops GRADE=833`` (run 14)
+   * - K4
+     - At TT on the workload the clock network and the registers take 37.6 of 67.3 mW, while the unit gates stop the lanes only when idle, which they never are on the workload, and the stitch's record queues, the register file and the other enable registers are clocked on every cycle.
+     - medium
+     - Clock gates per register bank where the workload shows the bank idle, each enable covering every load, clear and synchronous reset of its bank (Specification section 12).
+     - sign-off ``power`` with a goal of 60.5 mW; the power table by unit and group before and after (``scripts/power_table.py``); the differential simulation (``tb/diff/diff_run.sh``)
+   * - K5
+     - The grade's ECO route left 18 markers on 28 nets that only the check in a session of its own found, and their stated cause, held nets' router patches missing from the held wiring, was not confirmed.
+     - low
+     - Open until confirmed on the next ECO: the cause, its fix and the separate check kept as the guard.
+     - the marker count of the next ECO's first check

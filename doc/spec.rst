@@ -781,3 +781,168 @@ The grade keeps the block margins of section 9.1 where they do not depend on
 release 1.0. SRAM input hold is at least +10 ps at FF and TT, slew at most 304 ps
 at SS, TT and FF, and setup not negative in both modes at SS, TT and FF. Every lane
 loop and the histogram loop meets 833 ps at SS and FF.
+
+12 Clock gating per register bank
+=================================
+
+Release 1.3 is ``msd`` at 889 ps with the clock of each register bank gated while
+the bank does not load. At TT on the workload release 1.1 draws 67.27 mW (run 12),
+and the clock network and the registers take 37.56 mW of it, although the average
+flop loads in only 14.2% of the workload's cycles. The unit gates of section 8 stop
+the histogram merge, the region builder and the bucket sort for all but a fraction
+of a percent of the cycles, but the lanes run half the time, and the stitch, the
+dispatcher, the sample input and store and the register file are clocked on every
+cycle. Release 1.3 must draw at most 60.5 mW, 10% less, with the outline, pins,
+timing, margins and function of release 1.1 unchanged.
+
+12.1 Where the power goes
+-------------------------
+
+The table gives sign-off's power of release 1.1 by group. The split by unit is
+summed from sign-off's power of each instance by ``scripts/power_table.py`` and is
+given in the integration notes (section 13).
+
+.. table:: Power of release 1.1 at TT on the workload, 0.889 ns (run 12)
+
+   ======================  =========
+   Group                   mW
+   ======================  =========
+   Clock network           17.95
+   Registers               19.61
+   Combinational logic     4.30
+   SRAM macros             25.41
+   Total                   67.27
+   ======================  =========
+
+Of the SRAM figure, 18.0 mW is the fixed 2 mW a macro of section 10.3, which no
+change of the logic recovers.
+
+12.2 Load share of the register banks
+-------------------------------------
+
+The load share of a bank is the share of the workload's core cycles in which any
+of its flops is assigned, counting every load, clear and synchronous reset. It is
+measured on release 1.1's RTL by ``tb/power/bank_activity.sh``, which binds a
+counter to each of the 512 banks (20,413 flops) and runs the workload of the
+testbench. A bank that changes in a cycle in which its counted condition is false
+fails the run, so a condition that misses a case is caught. The workload has no
+defects, so the stitch, region and bucket paths are near idle in it.
+
+.. table:: Flops by unit and load share on the workload (release 1.1)
+
+   ============  ======  ==========  ======  ======  ==========  ==========
+   Unit          Flops   No enable   Mean    < 1%    Gated now   Gate open
+   ============  ======  ==========  ======  ======  ==========  ==========
+   Stitch        4,863   9           0.002   4,850   0           
+   Each lane     2,641   379         0.20    1,471   2,641       49 to 51%
+   Bucket sort   1,752   60          0.005   1,744   1,417       0.03%
+   Sample store  1,194   153         0.148   0       0           
+   Region        1,083   156         0.002   1,081   1,080       0.07%
+   Histogram     1,003   368         0.021   984     938         0.4%
+   Register file 899     568         0.645   129     0           
+   Dispatcher    824     76          0.118   664     0           
+   Sample input  596     33          0.250   35      0           
+   Pass-through  272     272         1.000   0       0           
+   Total         20,413  2,836       0.142   13,900  11,358      
+   ============  ======  ==========  ======  ======  ==========  ==========
+
+A flop receives a clock edge without loading in 49.4% of the flop-cycles, about
+10,080 flops' worth on every cycle. Half of that is the stitch's three record
+queues (3,744 flops, 32 entries of 39 bits each), whose entries load only on a
+push.
+
+12.3 Gated banks
+----------------
+
+Every bank below gets a gate of its own when it has at least 16 flops and loads in
+under a quarter of the cycles. A queue gets one gate per entry, because an entry
+loads only when the write pointer is on it. A bank that is already behind a unit
+gate gets a second gate below it where it is large and near idle, so that a scan
+with defects, in which those units run, still saves. The enable of every gate is
+the OR of every condition that assigns a flop of its bank: its load, each clear and
+``start``, and the synchronous reset. Where that enable equals the bank's load
+condition, the flops take their data without a hold multiplexer.
+
+.. table:: Clock gates of release 1.3
+
+   =============  ====================================  =====  ===============  ==========
+   Unit           Bank                                  Gates  Flops each       Load share
+   =============  ====================================  =====  ===============  ==========
+   Stitch         Record queue entries (3 queues)       96     39               0.0000
+   Stitch         Order FIFO entries                    8      26               0.0002
+   Stitch         Pipeline and state registers          17     26 to 118        0.0002
+   Lanes          Feed buffer entries (3 lanes)         6      200              0.008
+   Lanes          Info, tag and count FIFO entries      36     22, 37, 53       0.004
+   Dispatcher     Queue entries                         16     35               0.0001
+   Dispatcher     Open, wait and issue registers        4      21 to 40         0.002
+   Sample store   SRAM write data and read data         4      256              0.022
+   Sample input   Event word, tag and track             3      20 to 256        0.043
+   Register file  Event counters, configuration,        15     32 to 126        0.0001
+                  access, read data, accepted count
+   Bucket sort    Defect-list queue entries             4      65               0.0001
+   Bucket sort    Next slots, list heads, tails, valid  21     16 to 56         0.0000
+   Histogram      Entry valid bits, bank tracks         18     20, 32           0.0002
+   Region         Prefetch entries                      4      101              0.0000
+   =============  ====================================  =====  ===============  ==========
+
+The table adds 252 gates to the 6 unit gates. Left clocked on every cycle are the
+pass-through (it loads every cycle), the lanes' datapath (it loads on every edge of
+the lane gate), the lane sample counters, the reset and clock-domain synchronizers,
+every flop on ``rp_clk`` and every port register. The defect list's output flops
+keep their hold multiplexer on the free clock, because a gate would move their
+clock arrival away from the mean of the registers, to which the port budgets and
+the port skew limit refer.
+
+12.4 Clock tree and enable timing
+---------------------------------
+
+Each gate is a sink of the main tree, and the tree builder builds a subtree below
+it for its bank. Banks of up to about 40 flops are driven by the gate and at most
+one buffer, the 256-flop banks by two levels of ``BUFx4`` to ``BUFx8``. Since the
+gate and its flops share one net, the placer puts the gate beside its bank. A gate
+is therefore clocked about 50 to 80 ps ahead of its flops at SS, less than the
+200 ps of the lane gates, which sit above whole lanes (section 11.2). Each enable
+is decoded from registered state (a write pointer and a push, or a state and a
+valid bit), so the enable path has most of the period. The synchronous reset
+reaches every gate, which adds about 250 loads to its buffered tree.
+
+12.5 Expected power
+-------------------
+
+Sign-off's registers and clock network figures divide into about 12,970 clocked
+flop-cycles a cycle, 1.51 uW of register power and 1.38 uW of clock network power
+for each flop clocked on every cycle. The gates of section 12.3 take about 9,860 of
+those flop-cycles away. With the register power and the leaf part of the clock
+network (about 60% of it, the rest being the trunk, which still runs) falling in
+proportion, and about 3 uW for each of the 250 gates, the estimate is below.
+
+.. table:: Estimated power of release 1.3 at TT on the workload
+
+   ======================  ========  ===============
+   Group                   mW        Change
+   ======================  ========  ===============
+   Clock network           10.5      -7.5 (with gates)
+   Registers               4.7       -14.9
+   Combinational logic     4.0       -0.3 (hold multiplexers)
+   SRAM macros             25.4      0
+   Total                   44.6      -22.7
+   ======================  ========  ===============
+
+The estimate rests on power proportional to clocked flops, which overstates the
+saving where a flop's data also switches and understates it where the tree above
+the gates shrinks. It leaves 16 mW under the bar of 60.5 mW. No other change is
+planned. The combinational logic draws 4.3 mW, and the SRAMs' dynamic part about
+7.4 mW, of which holding the macros' address and data still between accesses
+could save a part; neither is needed for the bar.
+
+12.6 Function and test
+----------------------
+
+The gates change no cycle of any output. A differential simulation
+(``tb/diff/diff_run.sh``) runs release 1.1's RTL beside the new RTL from one
+stimulus and compares every output on every edge: the bench cases, random register
+port traffic, and each reset alone in mid-traffic. It fails when one gate's enable
+loses its clear. The test enable of every gate is ``scan_en``, so every flop shifts
+in shift mode whatever its enable, and scan capture sees the gates as in function.
+A register port write reaches a configuration register through the gate of the
+configuration registers, whose enable is any write.

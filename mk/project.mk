@@ -3,7 +3,8 @@
 # ==============================================================================
 # Included by the Makefile, whose flow variables (FLOW_BUILD, THREADS) it uses.
 
-.PHONY: model-test cases bench function mutants coverage early ci own-checks loops margins leakage grade-plan
+.PHONY: model-test cases bench function mutants coverage early ci own-checks loops margins leakage grade-plan \
+        bank-activity power-table
 
 SIGNOFF_CONFIG ?= signoff/msd$(GRADE_TAG).toml
 CI_BUILD       ?= build/ci
@@ -79,6 +80,20 @@ leakage: $(FLOW_BUILD)/$(FINAL_STAGE).odb
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	[ $$status -eq 0 ] || { tail -n 5 $(LOGS)/$(FINAL_STAGE)_leakage_*.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/$(FINAL_STAGE)_leakage_slow.txt $(FLOW_BUILD)/reports/$(FINAL_STAGE)_leakage_typ.txt
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Load share of each register bank of release 1.1 on the workload
+bank-activity:
+	sh tb/power/bank_activity.sh --validate
+	sh tb/power/bank_activity_bad_input.sh
+
+# The sign-off's power of each instance, by unit and group
+POWER_SIGNOFF ?= build/signoff/msd$(GRADE_TAG)
+power-table:
+	@mkdir -p build/power
+	python3 scripts/power_table.py $(POWER_SIGNOFF) --out build/power/power_table$(GRADE_TAG).rst
 
 # Release 1.1's final layout timed at another grade's period (PLAN_GRADE),
 # with the Vt change that would close it: the closure plan of a grade.
