@@ -43,7 +43,7 @@ eco-place: $(FLOW_BUILD)/9_eco_placed.odb
 # Stages
 # ------------------------------------------------------------------------------
 $(STAMPS)/5_cts: $(FLOW_BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(BACK_COMMON) $(SCRIPTS)/5_cts.tcl
+	@$(STAMP) $@ $< $(BACK_COMMON) $(SCRIPTS)/5_cts.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts
 	@mkdir -p $(LOGS)
 	$(RUN_OR) $(SCRIPTS)/5_cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null

@@ -3,6 +3,8 @@
 # ==============================================================================
 source $::env(FLOW_DIR)/scripts/flow_util.tcl
 source $::env(FLOW_DIR)/scripts/5_clock_util.tcl
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 
 load_stage $build_dir/4_place.odb
 set_dont_use $dont_use_cells
@@ -41,6 +43,15 @@ estimate_parasitics -placement
 report_stage 5_cts_tree
 report_clocks 5_cts_tree
 
+# ------------------------------------------------------------------------------
+# Scan chain ends
+# ------------------------------------------------------------------------------
+# Chain ends are port registers: with the clock arrivals now known, an end
+# further than 30 ps from its clock's mean arrival (two thirds of the 5% port
+# skew limit at 889 ps) swaps with a member among the next 40. Done here,
+# ahead of repair and routing, so that the ECO never changes a scan connection.
+reorder_chain_ends 30 40 $report_dir/5_cts_scan_ends.txt
+
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
 
@@ -51,8 +62,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
+# No optimize_mirroring: in the installed OpenROAD it flips a few hold
+# buffers differently from run to run, so the stage would not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect_supplies
 

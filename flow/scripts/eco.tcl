@@ -134,9 +134,9 @@ proc repair_round {} {
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-# A chain end further than 30 ps from its clock's mean arrival (two thirds of
-# sign-off's 5% of the period) swaps with a member among the next 40.
-reorder_chain_ends 30 40 $report_dir/${output}_scan_ends.txt
+# The chain ends were chosen in the clock-tree stage. The ECO changes no scan
+# connection, and only reports an end that has drifted past 30 ps since.
+reorder_chain_ends 30 40 $report_dir/${output}_scan_ends.txt 0
 
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne "" \
     ? $::env(ECO_HOLD_MARGIN_PS) : $eco_hold_margin_ps}]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# scan_reorder.tcl    Moves late or early scan chain ends after routing
+# scan_reorder.tcl    Moves late or early scan chain ends
 # ==============================================================================
 # The ends of a chain are port registers, whose clock arrival must stay near
 # the mean of their clock's registers. Where the built tree leaves an end too
@@ -114,7 +114,7 @@ proc register_offsets {} {
     return $offsets
 }
 
-proc reorder_chain_ends {limit_ps window file_name} {
+proc reorder_chain_ends {limit_ps window file_name {apply 1}} {
     global scan_chains scan_no_tail scan_no_end
     set offsets [register_offsets]
     set file [open $file_name w]
@@ -151,6 +151,12 @@ proc reorder_chain_ends {limit_ps window file_name} {
             }
             lassign $best position other_off
             set moved [lindex $flops $position]
+            if {!$apply} {
+                incr moves
+                puts $file [format "chain %2d %s %s %.1f ps off the mean, %s at %.1f ps would replace it" \
+                    $index [expr {$end ? "tail" : "head"}] $name $off [$moved getName] $other_off]
+                continue
+            }
             set before [[$moved findITerm SI] getNet]
             set after_pin [[lindex $flops [expr {$position + 1}]] findITerm SI]
             set after_old [$after_pin getNet]
@@ -177,7 +183,11 @@ proc reorder_chain_ends {limit_ps window file_name} {
                 $index [expr {$end ? "tail" : "head"}] $name $off [$moved getName] $other_off]
         }
     }
-    puts $file "$moves chain ends moved, $dropped unloaded buffers removed"
+    if {$apply} {
+        puts $file "$moves chain ends moved, $dropped unloaded buffers removed"
+    } else {
+        puts $file "$moves chain ends would move, none moved"
+    }
     close $file
     puts [exec cat $file_name]
     return $moves
