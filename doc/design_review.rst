@@ -310,5 +310,5 @@ release 1.3 without running a flow.
    * - K5
      - The grade's ECO route left 18 markers on 28 nets that only the check in a session of its own found, and their stated cause, held nets' router patches missing from the held wiring, was not confirmed.
      - low
-     - Open until confirmed on the next ECO: the cause, its fix and the separate check kept as the guard.
-     - the marker count of the next ECO's first check
+     - Cause confirmed on release 1.1's routed layout rebuilt at its commit: the path iterator that copies a held net's wiring skips the router's patches (``RECT`` in the DEF), and that layout has 195,698 of them on 76,217 nets, mostly M2 end extensions beside vias, so none of them was held. The ECO now reads the patches from the wire's own codes and holds them with the rest (``flow/scripts/eco_util.tcl``); the check in a session of its own stays as the guard.
+     - the decoded patches equal the DEF's on that layout (count and boxes); the marker count of release 1.3's first ECO check (open until that run)

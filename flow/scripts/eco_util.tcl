@@ -40,7 +40,7 @@ proc write_net_list {path title names} {
 # ------------------------------------------------------------------------------
 # The path iterator reuses one shape, so each is copied out as it comes:
 # kind, via or layer, layer name, box. It leaves out the router's patches
-# (RECT in the DEF), so a held net's patches are not held.
+# (RECT in the DEF), which are read from the wire's own codes below.
 proc net_shapes {net} {
     set records {}
     set path_iterator [odb::dbWirePathItr]
@@ -62,7 +62,50 @@ proc net_shapes {net} {
             }
         }
     }
-    return $records
+    return [concat $records [wire_patches [$net getWire]]]
+}
+
+# Router patches of a wire. Each is written as a path of its own: a path
+# code with the layer, the point's x and y, then the patch code with the
+# box's four offsets from that point.
+set wire_codes {path 0 x 4 y 5 patch 14 operand 11}
+proc wire_patches {wire} {
+    global wire_codes
+    set tech [[[$wire getNet] getBlock] getTech]
+    set patches {}
+    set layer ""
+    set x ""
+    set y ""
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        set code [expr {[$wire getOpcode $index] & 31}]
+        set data [$wire getData $index]
+        if {$code == [dict get $wire_codes path]} {
+            set layer [odb::dbTechLayer_getTechLayer $tech $data]
+            set x ""
+            set y ""
+        } elseif {$code == [dict get $wire_codes x]} {
+            set x $data
+        } elseif {$code == [dict get $wire_codes y]} {
+            set y $data
+        } elseif {$code == [dict get $wire_codes patch]} {
+            set offsets [list $data]
+            for {set operand 1} {$operand <= 3} {incr operand} {
+                if {[expr {[$wire getOpcode [expr {$index + $operand}]] & 31}] != [dict get $wire_codes operand]} {
+                    error "eco: patch of [[$wire getNet] getName] without its four offsets"
+                }
+                lappend offsets [$wire getData [expr {$index + $operand}]]
+            }
+            if {$layer eq "" || $layer eq "NULL" || $x eq "" || $y eq ""} {
+                error "eco: patch of [[$wire getNet] getName] without a path point"
+            }
+            lassign $offsets x1 y1 x2 y2
+            lappend patches [list wire $layer [$layer getName] \
+                [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+            incr index 3
+        }
+    }
+    return $patches
 }
 
 # ------------------------------------------------------------------------------
