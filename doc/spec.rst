@@ -800,7 +800,7 @@ timing, margins and function of release 1.1 unchanged.
 
 The table gives sign-off's power of release 1.1 by group. The split by unit is
 summed from sign-off's power of each instance by ``scripts/power_table.py`` and is
-given in the integration notes (section 13).
+given in the integration notes (section 14).
 
 .. table:: Power of release 1.1 at TT on the workload, 0.889 ns (run 12)
 
@@ -854,14 +854,13 @@ push.
 12.3 Gated banks
 ----------------
 
-Every bank below gets a gate of its own when it has at least 16 flops and loads in
-under a quarter of the cycles. A queue gets one gate per entry, because an entry
-loads only when the write pointer is on it. A bank that is already behind a unit
-gate gets a second gate below it where it is large and near idle, so that a scan
-with defects, in which those units run, still saves. The enable of every gate is
-the OR of every condition that assigns a flop of its bank: its load, each clear and
-``start``, and the synchronous reset. Where that enable equals the bank's load
-condition, the flops take their data without a hold multiplexer.
+Every bank below gets a gate of its own when it has at least 16 flops, loads in
+under a quarter of the cycles and is clocked by the free-running clock. A queue
+gets one gate per entry, because an entry loads only when the write pointer is on
+it. The enable of every gate is the OR of every condition that assigns a flop of
+its bank: its load, each clear and ``start``, and the synchronous reset. Where that
+enable equals the bank's load condition, the flops take their data without a hold
+multiplexer.
 
 .. table:: Clock gates of release 1.3
 
@@ -869,10 +868,7 @@ condition, the flops take their data without a hold multiplexer.
    Unit           Bank                                  Gates  Flops each       Load share
    =============  ====================================  =====  ===============  ==========
    Stitch         Record queue entries (3 queues)       96     39               0.0000
-   Stitch         Order FIFO entries                    8      26               0.0002
    Stitch         Pipeline and state registers          17     26 to 118        0.0002
-   Lanes          Feed buffer entries (3 lanes)         6      200              0.008
-   Lanes          Info, tag and count FIFO entries      36     22, 37, 53       0.004
    Dispatcher     Queue entries                         16     35               0.0001
    Dispatcher     Open, wait and issue registers        4      21 to 40         0.002
    Sample store   SRAM write data and read data         4      256              0.022
@@ -880,12 +876,10 @@ condition, the flops take their data without a hold multiplexer.
    Register file  Event counters, configuration,        15     32 to 126        0.0001
                   access, read data, accepted count
    Bucket sort    Defect-list queue entries             4      65               0.0001
-   Bucket sort    Next slots, list heads, tails, valid  21     16 to 56         0.0000
-   Histogram      Entry valid bits, bank tracks         18     20, 32           0.0002
-   Region         Prefetch entries                      4      101              0.0000
+   Histogram      Bank track numbers                    2      20               0.0002
    =============  ====================================  =====  ===============  ==========
 
-The table adds 252 gates to the 6 unit gates. Left clocked on every cycle are the
+The table adds 161 gates to the 6 unit gates. Left clocked on every cycle are the
 pass-through (it loads every cycle), the lanes' datapath (it loads on every edge of
 the lane gate), the lane sample counters, the reset and clock-domain synchronizers,
 every flop on ``rp_clk`` and every port register. The defect list's output flops
@@ -893,10 +887,21 @@ keep their hold multiplexer on the free clock, because a gate would move their
 clock arrival away from the mean of the registers, to which the port budgets and
 the port skew limit refer.
 
+No gate is placed below a unit gate. The tree builder builds the gates' clock pins
+as one tree and the free flops as another, and delays the second to match the
+deepest gated branch. A first set of 252 gates, 77 of them below the lane, bucket,
+histogram and region gates, made it insert 11 delay buffers (about 272 ps) ahead of
+the register tree. The registers' mean arrival at SS rose from 394 to 580 ps, while
+the lane gates stayed near the root, and their enables missed by up to 383 ps at the
+tree stage. The banks behind the lane gate (the feed buffers and the info, tag and
+count FIFOs, 2,544 flops) would have saved about 3.6 mW, and those behind the
+bucket, histogram and region gates nothing on the workload, since those units' gates
+are open in under 0.4% of its cycles.
+
 12.4 Clock tree and enable timing
 ---------------------------------
 
-Each gate is a sink of the main tree, and the tree builder builds a subtree below
+Each gate is a sink of the gates' tree, and the tree builder builds a subtree below
 it for its bank. Banks of up to about 40 flops are driven by the gate and at most
 one buffer, the 256-flop banks by two levels of ``BUFx4`` to ``BUFx8``. Since the
 gate and its flops share one net, the placer puts the gate beside its bank. A gate
@@ -904,36 +909,39 @@ is therefore clocked about 50 to 80 ps ahead of its flops at SS, less than the
 200 ps of the lane gates, which sit above whole lanes (section 11.2). Each enable
 is decoded from registered state (a write pointer and a push, or a state and a
 valid bit), so the enable path has most of the period. The synchronous reset
-reaches every gate, which adds about 250 loads to its buffered tree.
+reaches the enables of 18 gates.
 
 12.5 Expected power
 -------------------
 
 Sign-off's registers and clock network figures divide into about 12,970 clocked
 flop-cycles a cycle, 1.51 uW of register power and 1.38 uW of clock network power
-for each flop clocked on every cycle. The gates of section 12.3 take about 9,860 of
-those flop-cycles away. With the register power and the leaf part of the clock
-network (about 60% of it, the rest being the trunk, which still runs) falling in
-proportion, and about 3 uW for each of the 250 gates, the estimate is below.
+for each flop clocked on every cycle. The Liberty view gives an idle ``SDFHx1``
+1.27 fJ a cycle at TT, 1.43 uW at 1.125 GHz, close to the first figure. The gates
+of section 12.3 take away about 7,470 flop-cycles a cycle (the sum over their banks
+of flops times the share of cycles without a load). With the register power and the
+leaf part of the clock network (about 60% of it, the rest being the trunk, which
+still runs) falling in proportion, and about 3 uW for each of the 161 gates, the
+estimate is below.
 
 .. table:: Estimated power of release 1.3 at TT on the workload
 
-   ======================  ========  ===============
+   ======================  ========  ====================
    Group                   mW        Change
-   ======================  ========  ===============
-   Clock network           10.5      -7.5 (with gates)
-   Registers               4.7       -14.9
+   ======================  ========  ====================
+   Clock network           12.2      -5.7 (with gates)
+   Registers               8.3       -11.3
    Combinational logic     4.0       -0.3 (hold multiplexers)
    SRAM macros             25.4      0
-   Total                   44.6      -22.7
-   ======================  ========  ===============
+   Total                   49.9      -17.4
+   ======================  ========  ====================
 
 The estimate rests on power proportional to clocked flops, which overstates the
 saving where a flop's data also switches and understates it where the tree above
-the gates shrinks. It leaves 16 mW under the bar of 60.5 mW. No other change is
-planned. The combinational logic draws 4.3 mW, and the SRAMs' dynamic part about
-7.4 mW, of which holding the macros' address and data still between accesses
-could save a part; neither is needed for the bar.
+the gates shrinks. It leaves about 10 mW under the bar of 60.5 mW. No other change
+is planned. The combinational logic draws 4.3 mW, and the SRAMs' dynamic part about
+7.4 mW, of which holding the macros' address and data still between accesses could
+save a part. Neither is needed for the bar.
 
 12.6 Function and test
 ----------------------

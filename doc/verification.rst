@@ -165,11 +165,68 @@ not part of CI.
 
 The design is flat, so there is no hierarchy to time across.
 
-6 Not verified
+6 Clock gating of release 1.3
+=============================
+
+Release 1.3 adds 161 clock gates to release 1.1's RTL (Specification section 12)
+and must not change any output in any cycle. The locked bench passes every run
+with the gates (``make function``: lock, design, bench and coverage, 98.4% of lines
+and 95.6% of branches; lane rate 1.0 and stream rate 2.8232, as before), and the
+mutants check passes (28 of 30 and 19 of 20 caught).
+
+A differential simulation (``tb/diff/diff_run.sh``, ``make diff-sim``) builds
+release 1.1's RTL from its commit with every module renamed, runs it beside the
+current RTL from one stimulus, and compares every output on every edge of its
+clock. Its 33 runs cover each bench case from zero and from random flop and memory
+contents, random register port traffic over every address (writes in every scan
+state, reads of every counter while scanning), each reset alone in mid-traffic with
+an access in the first cycle after it, a counter driven into saturation and flushes
+with bank releases. On the gated RTL 31 runs pass with no output difference.
+
+.. table:: Function checks of release 1.3
+
+   ================================  ========================================  ==========================
+   Check                             Result                                    Shown failing on
+   ================================  ========================================  ==========================
+   Locked bench (12 runs)            pass, 16 of 16 items                      (locked)
+   Coverage                          98.4% lines, 95.6% branches               (sign-off)
+   Mutants                           28 of 30, 19 of 20 in control logic       (sign-off)
+   Differential simulation           31 of 33 runs pass, 0 output differences the class counters' gate
+                                                                               enable without ``start``
+                                                                               (``tests/diff_sim_bad_rtl.sh``)
+   ================================  ========================================  ==========================
+
+The two runs that fail do so in both revisions, with equal outputs: the block stays
+in FLUSHING when a CONTROL write is carried out in the same core cycle as the
+defect list's end-of-list transfer. The register file leaves FLUSHING only in a
+cycle with no pending command, and the bucket sort's ``flush_done`` lasts one
+cycle, so a command in that cycle loses it. This is a fault of release 1.1 that
+breaks the Specification's section 7.1, kept in release 1.3 so that the function
+is unchanged, and listed in section 7. ``flush_release`` meets it at 1 of 48
+offsets, and register traffic with seed 26 from a random start meets it too.
+
+The three mutants that survive cannot change an output within a bench run. Two are
+release 1.1's (section 3). The third holds bit 25 of the DISCARDED_BLOCKS counter at
+0, which needs 2^25 discarded blocks to show. The counters' saturation was checked
+by the register file's unit test, which no longer builds (below).
+
+The unit testbenches of the register file, the front end and the stitch no longer
+build, because their locked file lists lack ``rtl/msd_clock_gate.sv`` and a model
+of the gate cell and they leave the new ``scan_en`` inputs open. They stay as they
+are and are listed misses. The lane, histogram, region and bucket testbenches pass.
+Each changed unit was also compared with its release 1.1 copy under random traffic
+with mid-traffic resets and clears, 200,000 to 2,000,000 cycles a unit, with no
+difference; those comparisons were run outside the repository and are not kept.
+
+7 Not verified
 ==============
 
 * Counter saturation at 0xFFFFFFFF and histogram saturation at 65535 are checked in
-  the unit tests only.
+  the unit tests only, and the register file's unit test no longer builds
+  (section 6).
+* A CONTROL write in the same core cycle as the defect list's end-of-list transfer
+  leaves the block in FLUSHING until a core reset (section 6). Release 1.1 has the
+  same fault. Software must not write CONTROL while the scan state is FLUSHING.
 * Track number and position wrap are not simulated.
 * Lane counts other than three are run in the unit tests of the front end only.
 * The reference model estimates when dispatch queue entries leave, so it is not

@@ -4,7 +4,7 @@
 # Included by the Makefile, whose flow variables (FLOW_BUILD, THREADS) it uses.
 
 .PHONY: model-test cases bench function mutants coverage early ci own-checks loops margins leakage grade-plan \
-        bank-activity power-table
+        bank-activity power-table diff-sim
 
 SIGNOFF_CONFIG ?= signoff/msd$(GRADE_TAG).toml
 CI_BUILD       ?= build/ci
@@ -84,6 +84,11 @@ leakage: $(FLOW_BUILD)/$(FINAL_STAGE).odb
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
+# Release 1.1's RTL beside the current RTL, every output compared; two runs
+# fail in both revisions (Verification report section 6)
+diff-sim:
+	bash tb/diff/diff_run.sh; status=$$?; bash tests/diff_sim_bad_rtl.sh && exit $$status
+
 # Load share of each register bank of release 1.1 on the workload
 bank-activity:
 	sh tb/power/bank_activity.sh --validate

@@ -109,6 +109,7 @@ module msd
   ) u_sample_in (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_data     (smp_data),
     .smp_wedge    (smp_wedge),
@@ -150,6 +151,7 @@ module msd
   ) u_sample_store (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .ev_word             (ev_word),
     .ev_data             (ev_data),
     .ev_end              (ev_end),
@@ -215,6 +217,7 @@ module msd
   ) u_dispatch (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .start            (start),
     .st_valid         (st_valid),
     .st_word          (st_word),
@@ -347,6 +350,7 @@ module msd
   ) u_stitch (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (start),
     .gap           (gap),
     .pad_along     (pad_along),
@@ -527,6 +531,7 @@ module msd
   ) u_regs (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .port_req         (port_req),
     .port_we          (port_we),
     .port_addr        (port_addr),

@@ -285,6 +285,7 @@ module msd_bucket (
   msd_bucket_dl u_dl (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .push_valid  (push_valid),
     .push_data   (push_last ? 64'd0 : {ram_rdata, low_word}),
     .push_last   (push_last),

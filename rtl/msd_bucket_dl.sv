@@ -5,6 +5,7 @@
 module msd_bucket_dl (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Words from the flush walk
   input  logic        push_valid,
@@ -42,10 +43,31 @@ module msd_bucket_dl (
     end else if (push_valid) begin
       write_pointer <= write_pointer + 2'd1;
     end
-    if (push_valid) begin
-      queue_data[write_pointer] <= push_data;
-      queue_last[write_pointer] <= push_last;
+  end
+
+  // Entry clock gates
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic        entry_enable;
+    logic [63:0] data;
+    logic        last;
+
+    assign entry_enable = push_valid && write_pointer == 2'(entry);
+
+    msd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= push_data;
+      last <= push_last;
     end
+
+    assign queue_data[entry] = data;
+    assign queue_last[entry] = last;
   end
 
   assign head_valid   = queue_count != 3'd0;

@@ -9,6 +9,7 @@ module msd_dispatch
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             start,
 
   // Word events from the store
@@ -200,12 +201,38 @@ module msd_dispatch
   always_ff @(posedge clk) begin
     if (event_word) begin
       last_slot_q <= st_slot;
-      if (open_full) begin
-        wait_q <= open_next;
-      end else begin
-        open_q <= open_next;
-      end
     end
+  end
+
+  // Open and waiting block clock gates
+  logic open_enable;
+  logic open_clk;
+  logic wait_enable;
+  logic wait_clk;
+
+  assign open_enable = event_word && !open_full;
+  assign wait_enable = event_word && open_full;
+
+  msd_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (open_enable),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  msd_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (wait_enable),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    open_q <= open_next;
+  end
+
+  always_ff @(posedge wait_clk) begin
+    wait_q <= open_next;
   end
 
   // ----------------------------------------------------------------------------
@@ -259,16 +286,40 @@ module msd_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_first) begin
-      queue_q[write_pointer_q] <= guarded_first;
+  // Entry clock gates
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         load_first;
+    logic         load_second;
+    logic         load_more;
+    logic         entry_enable;
+    logic         entry_clk;
+    block_entry_t entry_q;
+
+    assign load_first   = write_first && (write_pointer_q == 4'(e));
+    assign load_second  = push_second && (4'(write_pointer_q + 4'd1) == 4'(e));
+    assign load_more    = merge_tail && (tail_pointer == 4'(e));
+    assign entry_enable = load_first || load_second || load_more;
+
+    msd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (load_first) begin
+        entry_q <= guarded_first;
+      end
+      if (load_second) begin
+        entry_q <= guarded_second;
+      end
+      if (load_more) begin
+        entry_q.more_tracks <= tail_more + 4'd1;
+      end
     end
-    if (push_second) begin
-      queue_q[write_pointer_q + 4'd1] <= guarded_second;
-    end
-    if (merge_tail) begin
-      queue_q[tail_pointer].more_tracks <= tail_more + 4'd1;
-    end
+
+    assign queue_q[e] = entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -458,22 +509,52 @@ module msd_dispatch
     end
   end
 
+  // Issue clock gates
+  logic word_enable;
+  logic word_clk;
+  logic track_enable;
+  logic track_clk;
+
+  // Reset and start clear the track number and start word, so both enables carry them.
+  assign word_enable  = rst || start || issue_block || issue_discard;
+  assign track_enable = rst || start || ((issue_block || issue_discard) && head.ends_track);
+
+  msd_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  msd_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (track_enable),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
   // Track number and start word follow the issued entries.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (rst || start) begin
-      issue_track_q <= 20'd0;
-      issue_word_q  <= 21'd0;
-    end else if (issue_block || issue_discard) begin
-      if (head.ends_track) begin
-        issue_track_q <= issue_track_q + 20'd1;
-        issue_word_q  <= 21'd0;
-      end else begin
-        issue_word_q <= issue_word_q + 21'(head.new_words);
-      end
+      issue_word_q <= 21'd0;
+    end else if (head.ends_track) begin
+      issue_word_q <= 21'd0;
+    end else begin
+      issue_word_q <= issue_word_q + 21'(head.new_words);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
+    if (rst || start) begin
+      issue_track_q <= 20'd0;
+    end else begin
+      issue_track_q <= issue_track_q + 20'd1;
+    end
+  end
+
+  // The end track shares the track gate but has no reset, so it keeps its
+  // load condition and holds through a reset or start.
+  always_ff @(posedge track_clk) begin
     if ((issue_block || issue_discard) && head.ends_track) begin
       end_track_q <= issue_track_q;
     end

@@ -392,7 +392,6 @@ module msd_hist #(
   always_ff @(posedge clk) begin
     if (rst || start) begin
       bank_state  <= {BANK_FREE, BANK_FREE};
-      bank_track  <= '0;
       outstanding <= '0;
       track_done  <= '0;
     end else begin
@@ -403,7 +402,6 @@ module msd_hist #(
         retired    = block_retired && retired_bank == 1'(bank);
         if (bank_take && take_bank == 1'(bank)) begin
           bank_state[bank]  <= BANK_ACTIVE;
-          bank_track[bank]  <= take_track;
           outstanding[bank] <= {7'd0, dispatched};
           track_done[bank]  <= track_ended && ended_bank == 1'(bank);
         end else begin
@@ -420,6 +418,32 @@ module msd_hist #(
         end
       end
     end
+  end
+
+  // Track number clock gates
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_track
+    logic        track_clk;
+    logic        track_enable;
+    logic [19:0] track;
+
+    assign track_enable = rst || start || (bank_take && take_bank == 1'(bank));
+
+    msd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (track_enable),
+      .test_enable (scan_en),
+      .gated_clk   (track_clk)
+    );
+
+    always_ff @(posedge track_clk) begin
+      if (rst || start) begin
+        track <= '0;
+      end else begin
+        track <= take_track;
+      end
+    end
+
+    assign bank_track[bank] = track;
   end
 
   always_comb begin

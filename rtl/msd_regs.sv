@@ -9,6 +9,7 @@ module msd_regs
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // Register port crossing
   input  logic                  port_req,
@@ -122,13 +123,24 @@ module msd_regs
     .q   (req_sync)
   );
 
+  // Access capture clock gate
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = (access_q == ACCESS_IDLE) && req_sync;
+
+  msd_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   // Address and data are held by the port while its request is high.
-  always_ff @(posedge clk) begin
-    if ((access_q == ACCESS_IDLE) && req_sync) begin
-      access_we_q    <= port_we;
-      access_addr_q  <= port_addr;
-      access_wdata_q <= port_wdata;
-    end
+  always_ff @(posedge access_clk) begin
+    access_we_q    <= port_we;
+    access_addr_q  <= port_addr;
+    access_wdata_q <= port_wdata;
   end
 
   assign hist_window = (access_addr_q[15:10] == 6'b000100);
@@ -179,8 +191,22 @@ module msd_regs
     end
   end
 
+  // Read data clock gate
+  logic read_data_enable;
+  logic read_data_clk;
+
+  assign read_data_enable = ((access_q == ACCESS_EXEC) && !access_we_q) ||
+                            ((access_q == ACCESS_HIST_WAIT) && hrd_rvalid);
+
+  msd_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
   // Read-data hold register, without reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_data_clk) begin
     if ((access_q == ACCESS_EXEC) && !access_we_q) begin
       rdata_q <= read_value;
     end else if ((access_q == ACCESS_HIST_WAIT) && hrd_rvalid) begin
@@ -286,7 +312,20 @@ module msd_regs
   // ----------------------------------------------------------------------------
   // Configuration
   // ----------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // Configuration clock gate
+  logic config_enable;
+  logic config_clk;
+
+  assign config_enable = rst || write_exec;
+
+  msd_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       seed         <= RESET_SEED;
       nf_threshold <= RESET_NF;
@@ -431,41 +470,175 @@ module msd_regs
   logic [31:0]            bucket_drops_q;
   logic [4:0][31:0]       class_count_q;
 
-  // Rate counters wrap and only see rst_n.
+  // Rate counters (lane and accepted samples) wrap and only see rst_n.
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_samples_q     <= '0;
-      accepted_samples_q <= 32'd0;
+      lane_samples_q <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
         lane_samples_q[i] <= lane_samples_q[i] + 32'(lane_sample_q[i]);
       end
-      if (accepted_valid_q) begin
-        accepted_samples_q <= accepted_samples_q + 32'(accepted_count_q);
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Accepted samples clock gate
+  logic accepted_enable;
+  logic accepted_clk;
+
+  assign accepted_enable = rst || accepted_valid_q;
+
+  msd_clock_gate u_accepted_gate (
+    .clk         (clk),
+    .enable      (accepted_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accepted_clk)
+  );
+
+  always_ff @(posedge accepted_clk) begin
+    if (rst) begin
+      accepted_samples_q <= 32'd0;
+    end else if (accepted_valid_q) begin
+      accepted_samples_q <= accepted_samples_q + 32'(accepted_count_q);
+    end
+  end
+
+  // Event counter clock gates
+  // A scan start clears every event counter, so start is part of each enable.
+  logic lost_words_enable;
+  logic lost_words_clk;
+  logic discarded_blocks_enable;
+  logic discarded_blocks_clk;
+  logic dropped_spans_enable;
+  logic dropped_spans_clk;
+  logic dropped_regions_enable;
+  logic dropped_regions_clk;
+  logic truncated_regions_enable;
+  logic truncated_regions_clk;
+  logic bucket_drops_enable;
+  logic bucket_drops_clk;
+
+  assign lost_words_enable        = rst || start || lost_word_q;
+  assign discarded_blocks_enable  = rst || start || discarded_block_q;
+  assign dropped_spans_enable     = rst || start || (dropped_spans_q != 3'd0);
+  assign dropped_regions_enable   = rst || start || dropped_region_q;
+  assign truncated_regions_enable = rst || start || truncated_region_q;
+  assign bucket_drops_enable      = rst || start || bucket_drop_q;
+
+  msd_clock_gate u_lost_words_gate (
+    .clk         (clk),
+    .enable      (lost_words_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lost_words_clk)
+  );
+
+  msd_clock_gate u_discarded_blocks_gate (
+    .clk         (clk),
+    .enable      (discarded_blocks_enable),
+    .test_enable (scan_en),
+    .gated_clk   (discarded_blocks_clk)
+  );
+
+  msd_clock_gate u_dropped_spans_gate (
+    .clk         (clk),
+    .enable      (dropped_spans_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_spans_clk)
+  );
+
+  msd_clock_gate u_dropped_regions_gate (
+    .clk         (clk),
+    .enable      (dropped_regions_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_regions_clk)
+  );
+
+  msd_clock_gate u_truncated_regions_gate (
+    .clk         (clk),
+    .enable      (truncated_regions_enable),
+    .test_enable (scan_en),
+    .gated_clk   (truncated_regions_clk)
+  );
+
+  msd_clock_gate u_bucket_drops_gate (
+    .clk         (clk),
+    .enable      (bucket_drops_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bucket_drops_clk)
+  );
+
+  always_ff @(posedge lost_words_clk) begin
     if (rst || start) begin
-      lost_words_q          <= 32'd0;
-      discarded_blocks_q    <= 32'd0;
-      dropped_spans_count_q <= 32'd0;
-      dropped_regions_q     <= 32'd0;
-      truncated_regions_q   <= 32'd0;
-      bucket_drops_q        <= 32'd0;
-      class_count_q         <= '0;
+      lost_words_q <= 32'd0;
     end else begin
-      lost_words_q          <= saturating_add(lost_words_q, 4'(lost_word_q));
-      discarded_blocks_q    <= saturating_add(discarded_blocks_q, 4'(discarded_block_q));
+      lost_words_q <= saturating_add(lost_words_q, 4'(lost_word_q));
+    end
+  end
+
+  always_ff @(posedge discarded_blocks_clk) begin
+    if (rst || start) begin
+      discarded_blocks_q <= 32'd0;
+    end else begin
+      discarded_blocks_q <= saturating_add(discarded_blocks_q, 4'(discarded_block_q));
+    end
+  end
+
+  always_ff @(posedge dropped_spans_clk) begin
+    if (rst || start) begin
+      dropped_spans_count_q <= 32'd0;
+    end else begin
       dropped_spans_count_q <= saturating_add(dropped_spans_count_q, 4'(dropped_spans_q));
-      dropped_regions_q     <= saturating_add(dropped_regions_q, 4'(dropped_region_q));
-      truncated_regions_q   <= saturating_add(truncated_regions_q, 4'(truncated_region_q));
-      bucket_drops_q        <= saturating_add(bucket_drops_q, 4'(bucket_drop_q));
-      for (int c = 0; c < 5; c++) begin
-        class_count_q[c] <= saturating_add(class_count_q[c], 4'(class_sum_q[c]));
+    end
+  end
+
+  always_ff @(posedge dropped_regions_clk) begin
+    if (rst || start) begin
+      dropped_regions_q <= 32'd0;
+    end else begin
+      dropped_regions_q <= saturating_add(dropped_regions_q, 4'(dropped_region_q));
+    end
+  end
+
+  always_ff @(posedge truncated_regions_clk) begin
+    if (rst || start) begin
+      truncated_regions_q <= 32'd0;
+    end else begin
+      truncated_regions_q <= saturating_add(truncated_regions_q, 4'(truncated_region_q));
+    end
+  end
+
+  always_ff @(posedge bucket_drops_clk) begin
+    if (rst || start) begin
+      bucket_drops_q <= 32'd0;
+    end else begin
+      bucket_drops_q <= saturating_add(bucket_drops_q, 4'(bucket_drop_q));
+    end
+  end
+
+  // Class counter clock gates
+  logic [4:0] class_enable;
+  logic [4:0] class_clk;
+
+  for (genvar c = 0; c < 5; c++) begin : g_class
+    logic [31:0] class_counter;
+
+    assign class_enable[c] = rst || start || (class_sum_q[c] != 3'd0);
+
+    msd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (class_enable[c]),
+      .test_enable (scan_en),
+      .gated_clk   (class_clk[c])
+    );
+
+    always_ff @(posedge class_clk[c]) begin
+      if (rst || start) begin
+        class_counter <= 32'd0;
+      end else begin
+        class_counter <= saturating_add(class_counter, 4'(class_sum_q[c]));
       end
     end
+
+    assign class_count_q[c] = class_counter;
   end
 
   // ----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module msd_sample_in
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // Sample bus
   input  logic               smp_valid,
@@ -174,14 +175,31 @@ module msd_sample_in
   always_ff @(posedge clk) begin
     if (rst || start) begin
       in_track_q <= 1'b0;
-      track_q    <= 20'd0;
     end else if (new_track) begin
       in_track_q <= 1'b1;
-      if (in_track_q) begin
-        track_q <= track_q + 20'd1;
-      end
     end else if (end_scan) begin
       in_track_q <= 1'b0;
+    end
+  end
+
+  // Track number clock gate
+  logic track_enable;
+  logic track_clk;
+
+  assign track_enable = rst || start || (new_track && in_track_q);
+
+  msd_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (track_enable),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    if (rst || start) begin
+      track_q <= 20'd0;
+    end else if (new_track && in_track_q) begin
+      track_q <= track_q + 20'd1;
     end
   end
 
@@ -207,8 +225,23 @@ module msd_sample_in
     end
   end
 
+  // Tag clock gate
+  logic tag_enable;
+  logic tag_clk;
+
+  // A beat in mid-word without a recorded wedge change assigns no tag
+  // register, so it is left out of the enable.
+  assign tag_enable = new_track || (same_track_beat && (word_complete || (fill_q == 5'd0))) || record_change;
+
+  msd_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
   // Tag of the word being filled
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     if (new_track) begin
       tag_prbs_q  <= seed_state;
       tag_wedge_q <= beat_wedge_q;
@@ -268,17 +301,28 @@ module msd_sample_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_complete || close_track) begin
-      ev_data[WORD_SAMPLES_HI:WORD_SAMPLES_LO] <= word_complete ? merged_samples : word_samples_q;
-      ev_data[WORD_PRBS_HI:WORD_PRBS_LO]       <= tag_prbs_q;
-      ev_data[WORD_WEDGE_HI:WORD_WEDGE_LO]     <= tag_wedge_q;
-      ev_data[WORD_WCHG]                       <= out_wchg;
-      ev_data[WORD_WOFF_HI:WORD_WOFF_LO]       <= out_woff;
-      ev_data[WORD_WNEW_HI:WORD_WNEW_LO]       <= out_wnew;
-      ev_data[WORD_COUNT_HI:WORD_COUNT_LO]     <= out_count;
-      ev_data[WORD_INDEX_HI:WORD_INDEX_LO]     <= tag_index_q;
-    end
+  // Event data clock gate
+  logic event_data_enable;
+  logic event_data_clk;
+
+  assign event_data_enable = word_complete || close_track;
+
+  msd_clock_gate u_event_data_gate (
+    .clk         (clk),
+    .enable      (event_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (event_data_clk)
+  );
+
+  always_ff @(posedge event_data_clk) begin
+    ev_data[WORD_SAMPLES_HI:WORD_SAMPLES_LO] <= word_complete ? merged_samples : word_samples_q;
+    ev_data[WORD_PRBS_HI:WORD_PRBS_LO]       <= tag_prbs_q;
+    ev_data[WORD_WEDGE_HI:WORD_WEDGE_LO]     <= tag_wedge_q;
+    ev_data[WORD_WCHG]                       <= out_wchg;
+    ev_data[WORD_WOFF_HI:WORD_WOFF_LO]       <= out_woff;
+    ev_data[WORD_WNEW_HI:WORD_WNEW_LO]       <= out_wnew;
+    ev_data[WORD_COUNT_HI:WORD_COUNT_LO]     <= out_count;
+    ev_data[WORD_INDEX_HI:WORD_INDEX_LO]     <= tag_index_q;
   end
 
   assign track_number = track_q;

@@ -9,6 +9,7 @@ module msd_sample_store
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // Word events from the sample input
   input  logic                  ev_word,
@@ -223,21 +224,23 @@ module msd_sample_store
   end
 
   msd_sram_64x256 u_sample_ram0 (
-    .clk   (clk),
-    .ce    (ram_ce[0]),
-    .we    (ram_we[0]),
-    .addr  (ram_addr[0]),
-    .wdata (ev_data),
-    .rdata (ram_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0]),
+    .we      (ram_we[0]),
+    .addr    (ram_addr[0]),
+    .wdata   (ev_data),
+    .rdata   (ram_rdata[0])
   );
 
   msd_sram_64x256 u_sample_ram1 (
-    .clk   (clk),
-    .ce    (ram_ce[1]),
-    .we    (ram_we[1]),
-    .addr  (ram_addr[1]),
-    .wdata (ev_data),
-    .rdata (ram_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1]),
+    .we      (ram_we[1]),
+    .addr    (ram_addr[1]),
+    .wdata   (ev_data),
+    .rdata   (ram_rdata[1])
   );
 
   // ----------------------------------------------------------------------------

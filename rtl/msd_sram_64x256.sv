@@ -4,6 +4,7 @@
 
 module msd_sram_64x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -26,10 +27,21 @@ module msd_sram_64x256 (
     addr_q <= addr;
   end
 
-  always_ff @(posedge clk) begin
-    if (ce && we) begin
-      wdata_q <= wdata;
-    end
+  // Write data clock gate
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = ce && we;
+
+  msd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wdata_q <= wdata;
   end
 
   fakeram7_64x256 u_macro (
@@ -46,10 +58,21 @@ module msd_sram_64x256 (
     read_q <= ce_q && !we_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata_q <= macro_rdata;
-    end
+  // Read data clock gate
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = read_q;
+
+  msd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata_q <= macro_rdata;
   end
 
   assign rdata = rdata_q;

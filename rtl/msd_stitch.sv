@@ -9,6 +9,7 @@ module msd_stitch #(
 ) (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
   input  logic                                start,
 
   // Configuration
@@ -111,6 +112,7 @@ module msd_stitch #(
 
     msd_stitch_queue #(.WIDTH(RECORD_WIDTH), .DEPTH(QUEUE_DEPTH)) u_queue (
       .clk       (clk),
+      .scan_en   (scan_en),
       .clear     (clear),
       .push      (queue_push[lane]),
       .push_data ({rec_kind[lane], rec_first[lane], rec_last[lane], rec_errors[lane], rec_wedge[lane]}),
@@ -230,14 +232,36 @@ module msd_stitch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_push) begin
-      issue <= issue_next;
-    end
-    if (classify_take) begin
-      classify        <= issue;
-      classify_length <= issue.last - issue.first;
-    end
+  // Item clock gates
+  logic issue_enable;
+  logic issue_clk;
+  logic classify_enable;
+  logic classify_clk;
+
+  assign issue_enable    = issue_push;
+  assign classify_enable = classify_take;
+
+  msd_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  msd_clock_gate u_classify_gate (
+    .clk         (clk),
+    .enable      (classify_enable),
+    .test_enable (scan_en),
+    .gated_clk   (classify_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue <= issue_next;
+  end
+
+  always_ff @(posedge classify_clk) begin
+    classify        <= issue;
+    classify_length <= issue.last - issue.first;
   end
 
   // Classify and count
@@ -280,13 +304,24 @@ module msd_stitch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (classify_done && needs_count) begin
-      cnt_bank   <= classify.bank;
-      cnt_wedge  <= classify.wedge;
-      cnt_events <= 11'(classify.kind == ITEM_CLOSE_EVENT);
-      cnt_bursts <= 11'(classify.kind == ITEM_CLOSE_DEFECT);
-    end
+  // Count record clock gate
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = classify_done && needs_count;
+
+  msd_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    cnt_bank   <= classify.bank;
+    cnt_wedge  <= classify.wedge;
+    cnt_events <= 11'(classify.kind == ITEM_CLOSE_EVENT);
+    cnt_bursts <= 11'(classify.kind == ITEM_CLOSE_DEFECT);
   end
 
   assign cnt_bits = '0;
@@ -368,42 +403,98 @@ module msd_stitch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (classify_done && needs_merge) begin
-      merge <= classify;
+  // Merge clock gates
+  logic merge_enable;
+  logic merge_clk;
+  logic calc_enable;
+  logic calc_clk;
+  logic pending_tail_enable;
+  logic pending_tail_clk;
+  logic pending_first_enable;
+  logic pending_first_clk;
+  logic span_enable;
+  logic span_clk;
+
+  assign merge_enable         = classify_done && needs_merge;
+  assign calc_enable          = merge_valid && (merge_state == MERGE_CALC);
+  assign pending_tail_enable  = merge_valid && (merge_state == MERGE_APPLY)
+                             && (merge_join || !pending_valid || output_free);
+  assign pending_first_enable = merge_valid && (merge_state == MERGE_APPLY)
+                             && !merge_join && (!pending_valid || output_free);
+  assign span_enable          = pending_first_enable
+                             || (merge_valid && (merge_state == MERGE_MARK) && output_free);
+
+  msd_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (merge_enable),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  msd_clock_gate u_calc_gate (
+    .clk         (clk),
+    .enable      (calc_enable),
+    .test_enable (scan_en),
+    .gated_clk   (calc_clk)
+  );
+
+  msd_clock_gate u_pending_tail_gate (
+    .clk         (clk),
+    .enable      (pending_tail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pending_tail_clk)
+  );
+
+  msd_clock_gate u_pending_first_gate (
+    .clk         (clk),
+    .enable      (pending_first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pending_first_clk)
+  );
+
+  msd_clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (span_enable),
+    .test_enable (scan_en),
+    .gated_clk   (span_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge <= classify;
+  end
+
+  always_ff @(posedge calc_clk) begin
+    merge_distance <= merge.first - pending_last;
+    merge_sum      <= {1'b0, pending_errors} + {1'b0, merge.errors};
+  end
+
+  // Pending span
+  always_ff @(posedge pending_tail_clk) begin
+    pending_last <= merge.last;
+    if (merge_join) begin
+      pending_errors <= merge_sum[8] ? 8'hFF : merge_sum[7:0];
+    end else begin
+      pending_errors <= merge.errors;
     end
-    if (merge_valid && (merge_state == MERGE_CALC)) begin
-      merge_distance <= merge.first - pending_last;
-      merge_sum      <= {1'b0, pending_errors} + {1'b0, merge.errors};
-    end
-    if (merge_valid && (merge_state == MERGE_APPLY)) begin
-      if (merge_join) begin
-        pending_last   <= merge.last;
-        pending_errors <= merge_sum[8] ? 8'hFF : merge_sum[7:0];
-      end else if (!pending_valid || output_free) begin
-        pending_first  <= merge.first;
-        pending_last   <= merge.last;
-        pending_errors <= merge.errors;
-        sp_type        <= 2'd0;
-        sp_first       <= pending_first;
-        sp_last        <= pending_last;
-        sp_errors      <= pending_errors;
-        sp_track       <= merge.track;
-      end
-    end
-    if (merge_valid && (merge_state == MERGE_MARK) && output_free) begin
-      sp_track <= merge.track;
-      if (pending_valid) begin
-        sp_type   <= 2'd0;
-        sp_first  <= pending_first;
-        sp_last   <= pending_last;
-        sp_errors <= pending_errors;
-      end else begin
-        sp_type   <= (merge.kind == ITEM_FINAL) ? 2'd2 : 2'd1;
-        sp_first  <= '0;
-        sp_last   <= '0;
-        sp_errors <= '0;
-      end
+  end
+
+  always_ff @(posedge pending_first_clk) begin
+    pending_first <= merge.first;
+  end
+
+  // Span output, the pushed-out or pending span ahead of a mark
+  always_ff @(posedge span_clk) begin
+    sp_track <= merge.track;
+    if ((merge_state == MERGE_APPLY) || pending_valid) begin
+      sp_type   <= 2'd0;
+      sp_first  <= pending_first;
+      sp_last   <= pending_last;
+      sp_errors <= pending_errors;
+    end else begin
+      sp_type   <= (merge.kind == ITEM_FINAL) ? 2'd2 : 2'd1;
+      sp_first  <= '0;
+      sp_last   <= '0;
+      sp_errors <= '0;
     end
   end
 
@@ -445,6 +536,16 @@ module msd_stitch #(
   logic        lead_done_defect;
   cluster_t    open_event;
   cluster_t    open_defect;
+  logic        open_event_valid;
+  logic [25:0] open_event_first;
+  logic [25:0] open_event_last;
+  logic [7:0]  open_event_errors;
+  logic [7:0]  open_event_wedge;
+  logic        open_defect_valid;
+  logic [25:0] open_defect_first;
+  logic [25:0] open_defect_last;
+  logic [7:0]  open_defect_errors;
+  logic [7:0]  open_defect_wedge;
   logic        retire_pending;
   logic        retire_bank_pending;
 
@@ -462,6 +563,12 @@ module msd_stitch #(
   record_t     lane_record [8];
 
   assign lane_waiting = 8'(~queue_empty);
+
+  // Open clusters, their fields on separate clock gates
+  assign open_event  = {open_event_valid, open_event_first, open_event_last, open_event_errors,
+                        open_event_wedge};
+  assign open_defect = {open_defect_valid, open_defect_first, open_defect_last, open_defect_errors,
+                        open_defect_wedge};
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_head
     if (lane < LANES) begin : g_used
@@ -539,21 +646,15 @@ module msd_stitch #(
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      state              <= STATE_IDLE;
-      block_start        <= '0;
-      open_event.valid   <= 1'b0;
-      open_defect.valid  <= 1'b0;
-      retire_pending     <= 1'b0;
-      block_retired      <= 1'b0;
+      state             <= STATE_IDLE;
+      open_event_valid  <= 1'b0;
+      open_defect_valid <= 1'b0;
+      block_retired     <= 1'b0;
     end else begin
       block_retired <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (!order_empty) begin
-            current_type     <= order_type;
-            current_lane     <= order_lane;
-            current_track    <= order_track;
-            current_bank     <= order_bank;
             lead_done_event  <= 1'b0;
             lead_done_defect <= 1'b0;
             case (order_type)
@@ -573,20 +674,16 @@ module msd_stitch #(
 
         STATE_FETCH: begin
           if (lane_waiting[current_lane]) begin
-            record <= lane_record[current_lane];
-            state  <= STATE_ABSOLUTE;
+            state <= STATE_ABSOLUTE;
           end
         end
 
         STATE_ABSOLUTE: begin
-          record_first <= block_start + 26'(record.first);
-          record_last  <= block_start + 26'(record.last);
-          state        <= STATE_DISTANCE;
+          state <= STATE_DISTANCE;
         end
 
         STATE_DISTANCE: begin
-          record_distance <= record_first - open_selected.last;
-          state           <= STATE_DISPATCH;
+          state <= STATE_DISPATCH;
         end
 
         // Leading fragments decide the open cluster of their kind; any other
@@ -613,7 +710,7 @@ module msd_stitch #(
 
         STATE_CLOSE_EVENT: begin
           if (close_event_done) begin
-            open_event.valid <= 1'b0;
+            open_event_valid <= 1'b0;
             lead_done_event  <= 1'b1;
             if ((after_close == STATE_RETIRE) && !lead_done_defect) begin
               state <= STATE_CLOSE_DEFECT;
@@ -625,7 +722,7 @@ module msd_stitch #(
 
         STATE_CLOSE_DEFECT: begin
           if (close_defect_done) begin
-            open_defect.valid <= 1'b0;
+            open_defect_valid <= 1'b0;
             lead_done_defect  <= 1'b1;
             state             <= after_close;
           end
@@ -640,36 +737,18 @@ module msd_stitch #(
           end
           state <= (record_lead && !record_trail) ? STATE_LEAD_CLOSE : STATE_FETCH;
           if (record_defect) begin
-            open_defect.valid <= 1'b1;
-            open_defect.last  <= record_last;
-            open_defect.wedge <= record.wedge;
-            if (record_lead && record_join) begin
-              open_defect.errors <= (9'(open_defect.errors) + 9'(record.errors) > 9'd255) ? 8'hFF
-                                    : open_defect.errors + record.errors;
-            end else begin
-              open_defect.first  <= record_first;
-              open_defect.errors <= record.errors;
-            end
+            open_defect_valid <= 1'b1;
           end else begin
-            open_event.valid <= 1'b1;
-            open_event.last  <= record_last;
-            open_event.wedge <= record.wedge;
-            if (record_lead && record_join) begin
-              open_event.errors <= (9'(open_event.errors) + 9'(record.errors) > 9'd255) ? 8'hFF
-                                   : open_event.errors + record.errors;
-            end else begin
-              open_event.first  <= record_first;
-              open_event.errors <= record.errors;
-            end
+            open_event_valid <= 1'b1;
           end
         end
 
         STATE_LEAD_CLOSE: begin
           if (!issue_valid) begin
             if (record_defect) begin
-              open_defect.valid <= 1'b0;
+              open_defect_valid <= 1'b0;
             end else begin
-              open_event.valid <= 1'b0;
+              open_event_valid <= 1'b0;
             end
             state <= STATE_FETCH;
           end
@@ -685,18 +764,15 @@ module msd_stitch #(
         // so its bank never turns ready ahead of those counts
         STATE_RETIRE: begin
           if (pipeline_empty) begin
-            block_retired  <= retire_pending;
-            retired_bank   <= retire_bank_pending;
-            retire_pending <= (current_type == 2'd0);
+            block_retired <= retire_pending;
+            retired_bank  <= retire_bank_pending;
             if (current_type == 2'd0) begin
               retire_bank_pending <= current_bank;
             end
             if (current_type == 2'd2) begin
-              block_start <= '0;
-              state       <= STATE_MARK;
+              state <= STATE_MARK;
             end else begin
-              block_start <= block_start + 26'(BLOCK_LENGTH);
-              state       <= STATE_IDLE;
+              state <= STATE_IDLE;
             end
           end
         end
@@ -712,6 +788,171 @@ module msd_stitch #(
         end
       endcase
     end
+  end
+
+  // Order and record clock gates
+  // The state machine loads these registers only outside clear, so every
+  // enable except the retire one carries !clear.
+  logic current_enable;
+  logic current_clk;
+  logic record_enable;
+  logic record_clk;
+  logic position_enable;
+  logic position_clk;
+  logic distance_enable;
+  logic distance_clk;
+  logic retire_enable;
+  logic retire_clk;
+
+  assign current_enable  = !clear && (state == STATE_IDLE) && !order_empty;
+  assign record_enable   = !clear && (state == STATE_FETCH) && lane_waiting[current_lane];
+  assign position_enable = !clear && (state == STATE_ABSOLUTE);
+  assign distance_enable = !clear && (state == STATE_DISTANCE);
+
+  // Clear resets the block start and the retire flag, so it opens the retire gate.
+  assign retire_enable   = clear || ((state == STATE_RETIRE) && pipeline_empty);
+
+  msd_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (current_enable),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  msd_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  msd_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  msd_clock_gate u_distance_gate (
+    .clk         (clk),
+    .enable      (distance_enable),
+    .test_enable (scan_en),
+    .gated_clk   (distance_clk)
+  );
+
+  msd_clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (retire_enable),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_type  <= order_type;
+    current_lane  <= order_lane;
+    current_track <= order_track;
+    current_bank  <= order_bank;
+  end
+
+  always_ff @(posedge record_clk) begin
+    record <= lane_record[current_lane];
+  end
+
+  always_ff @(posedge position_clk) begin
+    record_first <= block_start + 26'(record.first);
+    record_last  <= block_start + 26'(record.last);
+  end
+
+  always_ff @(posedge distance_clk) begin
+    record_distance <= record_first - open_selected.last;
+  end
+
+  always_ff @(posedge retire_clk) begin
+    if (clear) begin
+      block_start    <= '0;
+      retire_pending <= 1'b0;
+    end else begin
+      retire_pending <= (current_type == 2'd0);
+      if (current_type == 2'd2) begin
+        block_start <= '0;
+      end else begin
+        block_start <= block_start + 26'(BLOCK_LENGTH);
+      end
+    end
+  end
+
+  // Open cluster clock gates
+  logic defect_tail_enable;
+  logic defect_tail_clk;
+  logic defect_first_enable;
+  logic defect_first_clk;
+  logic event_tail_enable;
+  logic event_tail_clk;
+  logic event_first_enable;
+  logic event_first_clk;
+
+  assign defect_tail_enable  = !clear && (state == STATE_APPLY) && record_defect;
+  assign defect_first_enable = defect_tail_enable && !(record_lead && record_join);
+  assign event_tail_enable   = !clear && (state == STATE_APPLY) && !record_defect;
+  assign event_first_enable  = event_tail_enable && !(record_lead && record_join);
+
+  msd_clock_gate u_defect_tail_gate (
+    .clk         (clk),
+    .enable      (defect_tail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (defect_tail_clk)
+  );
+
+  msd_clock_gate u_defect_first_gate (
+    .clk         (clk),
+    .enable      (defect_first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (defect_first_clk)
+  );
+
+  msd_clock_gate u_event_tail_gate (
+    .clk         (clk),
+    .enable      (event_tail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (event_tail_clk)
+  );
+
+  msd_clock_gate u_event_first_gate (
+    .clk         (clk),
+    .enable      (event_first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (event_first_clk)
+  );
+
+  // Joined or opened cluster fields
+  always_ff @(posedge defect_tail_clk) begin
+    open_defect_last  <= record_last;
+    open_defect_wedge <= record.wedge;
+    if (record_lead && record_join) begin
+      open_defect_errors <= (9'(open_defect.errors) + 9'(record.errors) > 9'd255) ? 8'hFF
+                            : open_defect.errors + record.errors;
+    end else begin
+      open_defect_errors <= record.errors;
+    end
+  end
+
+  always_ff @(posedge defect_first_clk) begin
+    open_defect_first <= record_first;
+  end
+
+  always_ff @(posedge event_tail_clk) begin
+    open_event_last  <= record_last;
+    open_event_wedge <= record.wedge;
+    if (record_lead && record_join) begin
+      open_event_errors <= (9'(open_event.errors) + 9'(record.errors) > 9'd255) ? 8'hFF
+                           : open_event.errors + record.errors;
+    end else begin
+      open_event_errors <= record.errors;
+    end
+  end
+
+  always_ff @(posedge event_first_clk) begin
+    open_event_first <= record_first;
   end
 
   assign stitch_idle = (state == STATE_IDLE) && order_empty && pipeline_empty && !merge_valid &&

@@ -7,6 +7,7 @@ module msd_stitch_queue #(
   parameter int DEPTH = 32
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    clear,
   input  logic                    push,
   input  logic [WIDTH-1:0]        push_data,
@@ -47,10 +48,26 @@ module msd_stitch_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  // Entry clock gates
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_enable;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
+
+    assign entry_enable = push && (write_pointer == PW'(e));
+
+    msd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= push_data;
     end
+
+    assign entry[e] = data;
   end
 
 endmodule

@@ -1,5 +1,5 @@
 # ==============================================================================
-# msd.toml    Sign-off configuration of msd, 889 ps grade (release 1.1)
+# msd.toml    Sign-off configuration of msd, 889 ps grade
 # ==============================================================================
 include = ["signoff/msd.limits.toml", "signoff/msd.common.toml"]
 
@@ -23,6 +23,15 @@ sdc  = ["constraints/msd_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/msd_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Release 1.3 draws at least 10% less than release 1.1's 67.27 mW at TT on the
+# workload (Specification section 12).
+[[goal]]
+figure = "power_mw"
+max    = 60.5
 
 # ------------------------------------------------------------------------------
 # ECO start

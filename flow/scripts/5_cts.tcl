@@ -48,9 +48,11 @@ report_clocks 5_cts_tree
 # ------------------------------------------------------------------------------
 # Chain ends are port registers: with the clock arrivals now known, an end
 # further than 30 ps from its clock's mean arrival (two thirds of the 5% port
-# skew limit at 889 ps) swaps with a member among the next 40. Done here,
+# skew limit at 889 ps) swaps with a member among the next 200. Done here,
 # ahead of repair and routing, so that the ECO never changes a scan connection.
-reorder_chain_ends 30 40 $report_dir/5_cts_scan_ends.txt
+# The window is wide because a run of flops behind one bank gate shares its
+# early arrival.
+reorder_chain_ends 30 200 $report_dir/5_cts_scan_ends.txt
 
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
