@@ -99,6 +99,7 @@ POWER_SIGNOFF ?= build/signoff/msd$(GRADE_TAG)
 power-table:
 	@mkdir -p build/power
 	python3 scripts/power_table.py $(POWER_SIGNOFF) --out build/power/power_table$(GRADE_TAG).rst
+	bash tests/power_table_bad_input.sh $(POWER_SIGNOFF)
 
 # Release 1.1's final layout timed at another grade's period (PLAN_GRADE),
 # with the Vt change that would close it: the closure plan of a grade.
