@@ -312,3 +312,58 @@ release 1.3 without running a flow.
      - low
      - Cause confirmed on release 1.1's routed layout rebuilt at its commit: the path iterator that copies a held net's wiring skips the router's patches (``RECT`` in the DEF), and that layout has 195,698 of them on 76,217 nets, mostly M2 end extensions beside vias, so none of them was held. The ECO now reads the patches from the wire's own codes and holds them with the rest (``flow/scripts/eco_util.tcl``); the check in a session of its own stays as the guard.
      - the decoded patches equal the DEF's on that layout (count and boxes); the marker count of release 1.3's first ECO check (open until that run)
+
+8 Review of the power recovery plan
+===================================
+
+The plan of release 1.3 (Specification section 12) and its first RTL were reviewed
+against the requirements by a reviewer with no part in them, who worked each case
+through the RTL, the workload's bank measurement and the first build's clock tree.
+No case was found in which a gated bank misses a load, clear, ``start`` or reset, in
+which a register port access takes effect in another cycle, or in which a gate breaks
+scan shift or capture.
+
+.. list-table:: Power recovery plan findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Removing the hold multiplexers takes two cells from each of about 9,000 flops: synthesis falls from 111,371 to 90,732 cells, and with release 1.1's growth to global route the placed count lands near 103,700, 0.84 times the planned 123,350 and under the 10% band (111,015).
+     - high
+     - None in the design: no logic is added to reach a size. The band was set to catch growth during closure; the count is reported against it and listed as open with its cause (``signoff/pending``).
+     - ``scripts/project_checks.py`` on the global-route and final databases (run 16)
+   * - P2
+     - With 77 of the first 252 gates below a unit gate, the tree builder delayed the register tree by 11 buffers (about 272 ps) to match the deepest gated branch; the registers' mean arrival at SS rose from 394 to 580 ps while the lane gates stayed near the root, and the lane gate enables missed by 320 to 383 ps at the tree stage.
+     - high
+     - No gate below a unit gate: the 77 nested gates were removed (161 remain, all on the free clock), at a cost of about 3.6 mW of the estimate (Specification section 12.3).
+     - the tree stage of run 16b: no delay buffers, register mean 460.6 ps at SS
+   * - P3
+     - Four chain tails of the first build sat on flops behind nested gates, 47 to 58 ps off the mean arrival, with no member within the reorder window of 40 nearer, and the ECO no longer moves chain ends.
+     - medium
+     - The nested gates are gone, and the clock-tree stage searches 200 members for a nearer end.
+     - ``build/flow/reports/5_cts_scan_ends.txt`` of run 16b (no end over 30 ps); the sign-off's port skew check
+   * - P4
+     - The estimate of section 12.5 counted the 2,544 flops behind the lane gates at the full clock rather than at the gate's 49%, 1,270 flop-cycles too many.
+     - low
+     - The estimate counts each bank at its own clock share; with the nested gates removed it covers 7,470 flop-cycles and gives 49.9 mW.
+     - sign-off power of release 1.3 and ``scripts/power_table.py``
+   * - P5
+     - The locked unit testbenches of the register file, the front end and the stitch no longer build, because their file lists lack the gate wrapper and the gate cell's model, and the register counters' saturation was checked only there.
+     - medium
+     - None: the testbenches are locked. They are listed misses (Verification report section 6); the differential simulation compares the counters' outputs with release 1.1's, up to one counter driven into saturation.
+     - ``tb/diff/diff_run.sh`` (``saturate``)
+   * - P6
+     - Two runs of the differential simulation fail in both revisions: a CONTROL write carried out in the same cycle as the end-of-list transfer leaves the block in FLUSHING, because the command's branch takes priority over the one-cycle ``flush_done``.
+     - low
+     - A fault of release 1.1, kept so that the function is unchanged, and listed with its workaround (Verification report sections 6 and 7).
+     - ``flush_release`` and ``regs,seed=26,random_state`` (failing in both revisions)
+   * - P7
+     - The plan said that the reset reaches about 250 gate enables (it reaches 18), and pointed to a per-unit power split that the integration notes did not hold.
+     - low
+     - Corrected in Specification section 12; the split by unit is in the run 15 record and Integration notes section 14.
+     - Specification section 12

@@ -641,6 +641,15 @@ What a top sees differ between the grades:
   are SLVT in the grade.
 * Power. About 10% more at TT on the workload, most of it in the clock network
   (faster clock and SLVT tree), and a quarter more leakage at SS.
+* The histogram loop. It is the grade's thinnest margin and its first risk: +4.3 ps
+  of setup at SS (``make loops GRADE=833``, run 14), on a path that starts at the
+  clock of a histogram SRAM and runs through its read data. The SRAMs have
+  typical-only views, and the SS figure is the typical clock-to-output with the 10%
+  derate of the specification (about 240 ps from a typical 218 ps). An SS
+  clock-to-output more than 4.3 ps above that, 1.8% more, or 12% above the typical
+  view instead of 10%, makes the loop fail at 833 ps. Release 1.1's loop has
+  +34.3 ps (run 12) and absorbs about 30 ps more. A top that takes the grade must
+  have the SRAM's SS timing confirmed within that margin.
 
 Power at TT on the workload comes from each grade's sign-off run (the workload run
 at the grade's period), and the leakage at SS and TT from ``make leakage`` on the

@@ -815,7 +815,11 @@ given in the integration notes (section 14).
    ======================  =========
 
 Of the SRAM figure, 18.0 mW is the fixed 2 mW a macro of section 10.3, which no
-change of the logic recovers.
+change of the logic recovers. By unit (run 15, release 1.1 rebuilt at its commit),
+the stitch draws 12.24 mW of clock network and registers, more than the three lanes
+together (14.51 mW in all groups), the sample store 2.82 mW beside its SRAMs, the
+dispatcher 2.06 mW and the register file 1.97 mW. The tree builder's 1,928 dummy
+loads, which balance leaf capacitance, draw 3.00 mW.
 
 12.2 Load share of the register banks
 -------------------------------------
@@ -939,9 +943,10 @@ estimate is below.
 The estimate rests on power proportional to clocked flops, which overstates the
 saving where a flop's data also switches and understates it where the tree above
 the gates shrinks. It leaves about 10 mW under the bar of 60.5 mW. No other change
-is planned. The combinational logic draws 4.3 mW, and the SRAMs' dynamic part about
-7.4 mW, of which holding the macros' address and data still between accesses could
-save a part. Neither is needed for the bar.
+is planned. In reserve are the tree's dummy loads (3.00 mW, which the tree builder
+leaves out on request at some cost in skew), the combinational logic (4.3 mW) and
+the SRAMs' dynamic part (about 7.4 mW), of which holding the macros' address and
+data still between accesses could save a part.
 
 12.6 Function and test
 ----------------------

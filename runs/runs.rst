@@ -113,6 +113,14 @@ decided something.
    14r  global route             -1.0       -0.001      +1.0       0         -      -        14
    14r  ECO on run 12's finish   +19.3      0           -5.6       -         0      123,875  14
    14r  sign-off (release)       +19.3      0           +3.6       -         0      123,875  14
+   15   synthesis                -          -           -          -         -      111,371  15
+   15   placement                -90.1      -21.5       -20.7      -         -      -        15
+   15   clock tree               +0.2       0           +0.5       -         -      -        15
+   15   global route             -1.0       -0.001      +1.0       0         -      -        15
+   15   detailed route           -          -           -          -         0      -        15
+   15   finish, extracted        -3.0       -0.003      -5.6       -         -      -        15
+   15   ECO, inserting           +19.3      0           -5.6       -         0      123,875  15
+   15   sign-off, power only     -          -           -          -         -      123,875  15
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
@@ -146,5 +154,7 @@ and the clock tree in SLVT; its later stages were built from its placement. Run 
 is the release run of the 833 ps grade, ``make signoff GRADE=833`` with the release
 flag from an empty build folder at ``a9e08fe``; its layout equals run 13b's. Run
 14r carries release 1.1 on the current scripts through global route, and runs the
-ECO, the views and the release sign-off on run 12's finish database. The
+ECO, the views and the release sign-off on run 12's finish database. Run 15
+rebuilt release 1.1 at ``ec11190`` through its ECO and ran the sign-off's power
+check on it (67.267 mW), for the power table by unit. The
 hold figures of the flow's stages time inputs 20 ps ahead of sign-off's budget.
