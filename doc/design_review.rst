@@ -335,8 +335,8 @@ scan shift or capture.
    * - P1
      - Removing the hold multiplexers takes two cells from each of about 9,000 flops: synthesis falls from 111,371 to 90,732 cells, and with release 1.1's growth to global route the placed count lands near 103,700, 0.84 times the planned 123,350 and under the 10% band (111,015).
      - high
-     - None in the design: no logic is added to reach a size. The band was set to catch growth during closure; the count is reported against it and listed as open with its cause (``signoff/pending``).
-     - ``scripts/project_checks.py`` on the global-route and final databases (run 16)
+     - None in the design: no logic is added to reach a size. The hold repair of the clock-tree stage added 10,813 buffers, most of them on scan inputs between gated and free branches, and the count stayed inside the band: 116,631 (0.946 x plan) after the clock tree and 117,403 (0.952 x plan) at global route.
+     - ``scripts/project_checks.py`` on the global-route database (run 16b, passing) and on the final database (open until that run)
    * - P2
      - With 77 of the first 252 gates below a unit gate, the tree builder delayed the register tree by 11 buffers (about 272 ps) to match the deepest gated branch; the registers' mean arrival at SS rose from 394 to 580 ps while the lane gates stayed near the root, and the lane gate enables missed by 320 to 383 ps at the tree stage.
      - high

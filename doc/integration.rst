@@ -675,3 +675,64 @@ grade's are run 14's (``make signoff GRADE=833 SIGNOFF_ARGS=--release``, whose
 sign-off and leakage report equal run 13b's). The sign-off's TT groups hold their own leakage (1.33 mW and
 1.43 mW in all). The SRAM leakage is the same at both corners because their
 typical-only views give one figure.
+
+14 Release 1.3
+==============
+
+Release 1.3 gates the clock of each register bank that the workload shows idle
+(Specification section 12). Its layout is not yet routed or signed off, and its
+views are not yet written; the committed views are release 1.1's, and a top keeps
+them until release 1.3's are signed off.
+
+14.1 Clock gates
+----------------
+
+The block holds 167 clock gates (``ICGx1``): the 6 unit gates of release 1.1 and
+161 bank gates, all of them driven by the free core clock, none below another gate.
+Every gate's test enable is ``scan_en``. What this means for a top:
+
+* Shift. With ``scan_en`` at 1 every gate is open, and every flop shifts whatever its
+  enable, as in release 1.1. The 16 chains keep their clocks (chains 0 to 14 on
+  ``clk``, chain 15 on ``rp_clk``).
+* Capture. With ``scan_en`` at 0 and ``test_mode`` at 1, each gate follows its
+  functional enable, so a pattern generator must model the gate cell (a latch open
+  while the clock is low, and an AND) and its enable logic. A bank whose gate stays
+  closed in a capture cycle holds its value, as a hold multiplexer did before.
+* Function. ``scan_en`` must stay at 0 in the functional mode. With it at 1 every
+  gated bank loads on every cycle, because the gated banks lost their hold
+  multiplexers.
+* Clock. The gated branches lengthen the tree: at global route in run 16b the
+  registers' mean arrival at SS is 481.4 ps, against 412.1 ps in release 1.1 at the
+  same stage. A top balances to the mean arrival of the signed-off views, which
+  will move by about that much.
+
+14.2 Power by unit
+------------------
+
+The table gives release 1.1's power at TT on the workload by unit and group, from
+the sign-off's power of each instance (run 15, ``make power-table``, which fails
+unless its sums equal the sign-off's figures). Logic cells and buffers without a
+unit in their name are counted with the unit that they drive. The SRAM rows are
+estimates, from the specification's 2 mW a macro and typical-only views.
+
+.. table:: Power of release 1.1 at TT on the workload by unit (run 15, mW)
+
+   ======================  =============  =========  =============  ===========  ========
+   Unit                    Clock network  Registers  Combinational  SRAM macros  Total
+   ======================  =============  =========  =============  ===========  ========
+   Lanes 0 to 2            4.67           7.00       2.83           0.00         14.51
+   Stitch                  5.42           6.80       0.02           0.00         12.24
+   Dispatcher              0.95           1.08       0.03           0.00         2.06
+   Sample input            0.69           0.88       0.26           0.00         1.82
+   Sample store            1.33           1.49       0.10           10.32        13.25
+   Histogram merge         0.13           0.10       0.03           8.67         8.94
+   Region builder          0.01           0.01       0.02           4.28         4.31
+   Bucket sort             0.51           0.48       0.02           2.14         3.15
+   Register file           0.85           1.10       0.02           0.00         1.97
+   Pass-through            0.39           0.66       0.82           0.00         1.87
+   Clock tree dummy loads  3.00           0.00       0.00           0.00         3.00
+   Other                   0.00           0.00       0.16           0.00         0.16
+   Total                   17.95          19.61      4.30           25.41        67.27
+   ======================  =============  =========  =============  ===========  ========
+
+Release 1.3's column comes with its sign-off run.

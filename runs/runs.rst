@@ -121,6 +121,13 @@ decided something.
    15   finish, extracted        -3.0       -0.003      -5.6       -         -      -        15
    15   ECO, inserting           +19.3      0           -5.6       -         0      123,875  15
    15   sign-off, power only     -          -           -          -         -      123,875  15
+   16a  synthesis, 252 gates     -          -           -          -         -      90,732   16
+   16a  placement                -151.8     -9.4        -20.7      -         -      -        16
+   16a  clock tree, stopped      -40.2      -           -          -         -      -        16
+   16b  synthesis, 161 gates     -          -           -          -         -      97,163   16
+   16b  placement                -137.8     -9.2        -20.7      -         -      -        16
+   16b  clock tree               -0.4       -0.0004     -7.3       -         -      116,631  16
+   16b  global route             -2.5       -0.004      +9.3       0         -      117,403  16
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
@@ -156,5 +163,7 @@ flag from an empty build folder at ``a9e08fe``; its layout equals run 13b's. Run
 14r carries release 1.1 on the current scripts through global route, and runs the
 ECO, the views and the release sign-off on run 12's finish database. Run 15
 rebuilt release 1.1 at ``ec11190`` through its ECO and ran the sign-off's power
-check on it (67.267 mW), for the power table by unit. The
+check on it (67.267 mW), for the power table by unit. Runs 16a and 16b are the
+first builds of release 1.3's gated RTL; 16a, with gates below the unit gates, was
+stopped in the clock tree's repair. The
 hold figures of the flow's stages time inputs 20 ps ahead of sign-off's budget.

@@ -1,0 +1,96 @@
+.. ============================================================================
+.. 16_release_1_3.rst    First builds of release 1.3, gated register banks
+.. ============================================================================
+
+Run 16: first builds of release 1.3
+===================================
+
+Run 16 builds the RTL of release 1.3 (Specification section 12) from synthesis at
+889 ps, ``make synth ... groute THREADS=8`` from an empty build folder. Run 16a had
+252 bank gates, 77 of them below a unit gate, and was stopped in the clock-tree
+stage. Run 16b has the 161 gates that remain and was built through global route.
+Neither was routed in detail.
+
+1 Run 16a: gates below the unit gates
+-------------------------------------
+
+Synthesis gave 90,732 cells against release 1.1's 111,371: the hold multiplexers of
+the gated banks went, and 257 gates stood in the netlist (6 unit gates and 251 of
+the 252 bank gates, two with equal inputs merged). The tree builder builds the gates'
+clock pins as one tree and the free flops as another, and delays the second to
+match the deepest gated branch. With gates below the lane, bucket, histogram and
+region gates, the deepest branch held two gates and two subtrees, and the builder
+put 11 delay buffers (``delaybuf_125_clk`` to ``delaybuf_135_clk``, about 272 ps)
+ahead of the register tree's root buffer:
+
+.. table:: Clock tree of run 16a against release 1.1, tree stage, SS
+
+   ==============================  ============  ============
+   Item                            Release 1.1   Run 16a
+   ==============================  ============  ============
+   Register mean arrival           393.8 ps      580.4 ps
+   Register latest arrival         428.3 ps      664.5 ps
+   Lane 2 gate enable              -236.6 ps     -383.4 ps
+   Lanes 0 and 1 gate enables                    -320 ps
+   Bucket and histogram enables                  -135.6, -133.0 ps
+   ==============================  ============  ============
+
+The lane gates sit near the root, so every picosecond added ahead of the registers
+came off their enable paths, which start at registers. Repair was still at -40.2 ps
+on 613 endpoints when the run was stopped. The nested gates would have saved about
+3.6 mW (the lanes' feed buffers and FIFOs, 2,544 flops behind a gate that is open in
+half the cycles) and nothing on the workload behind the other unit gates, which are
+open in under 0.4% of its cycles. They were removed (design review finding P2).
+
+2 Run 16b: 161 gates on the free clock
+--------------------------------------
+
+.. table:: Run 16b against release 1.1 (run 15), stage by stage
+
+   ================  ==========================================  ==========================
+   Stage             Run 16b                                     Release 1.1 (run 15)
+   ================  ==========================================  ==========================
+   Synthesis         97,163 cells, 167 gates, 17,929 um2         111,371 cells, 6 gates,
+                     (macros included)                           19,136 um2
+   Global placement  -178.5 ps at SS                             -116.8 ps
+   Placement         -137.8 ps, TNS -9.2 ns, hold -20.7 ps       -90.1 ps, TNS -21.5 ns
+   Tree, before      -206.4 ps, hold -102.1 ps; register mean    -236.6 ps, hold -80.2 ps;
+   repair            460.6 ps, 428 to 502 ps                     393.8 ps, 352 to 428 ps
+   Clock tree        -0.4 ps at SS, hold -7.3 ps at FF (TNS      +0.2 ps, hold +0.5 ps
+                     -27 ps); 10,813 hold buffers; 116,631
+                     cells (0.946 x plan), SLVT 5.8%
+   Global route      -2.5 ps at SS (TNS -3.7 ps), hold +9.3 ps    -1.0 ps (TNS -1.4 ps),
+                     at FF; overflow 0; 834,722 um of wire;      hold +1.0 ps; overflow 0;
+                     register mean 481.4 ps; 117,403 cells       853,966 um; 123,835 cells
+                     (0.952 x plan), SLVT 5.9%
+   ================  ==========================================  ==========================
+
+The worst paths of placement run from ``rst_n`` under the reset's 889 ps bound to the
+class counters of the register file (-97.8 ps), through a chain of ``BUFx2`` that
+placement's repair built, and the bucket's list updates (-49 ps); the clock-tree
+stage's repair closed both. No delay buffer was put ahead of the register tree. The
+registers' mean arrival is 67 ps later than release 1.1's, with the same spread,
+because the tree now holds 161 more gated branches. The hold repair of the clock-tree
+stage inserted 10,813 buffers, most of them on scan inputs between flops on gated
+and free branches, and left 7.3 ps at FF on a few endpoints for the later stages. The
+search for chain ends moved none: every end lies within 30 ps of its clock's mean.
+
+Two runs of the clock-tree stage from the same placement, at 8 threads
+(``build/flow/5_cts.odb`` and a copy built in ``build/flow_cts2``), gave databases
+equal byte for byte, now that the stage no longer calls ``optimize_mirroring``
+(design review finding K2).
+
+Global route ends 2.5 ps short at SS on a few endpoints (a bucket list head, the
+register file's drop counters under the reset's bound, the stitch's classify gate
+enable), against release 1.1's 1.0 ps at the same stage, with no overflow: the
+state in which release 1.1 went to detailed routing. The port registers of ``clk``
+lie up to 36.4 ps from the registers' mean at SS (release 1.1: 24.6 ps), inside the
+44.45 ps limit. The placed count stays inside the 10% band, because hold repair
+added what the removed multiplexers took away, so design review finding P1 did not
+come true at this stage.
+
+3 Not done
+----------
+
+Detailed routing, the ECO, the views, the power and sign-off of release 1.3, the
+833 ps grade on this RTL, and the pre-route power estimate of the new layout.

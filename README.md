@@ -16,6 +16,54 @@ The picture shows the routed layout of release 1.1 (run 12) after its ECO (255.3
 RAMs on the west edge, the histogram macros at the north-east, the region tables
 and the bucket store at the south-east, each labelled once.
 
+## Release 1.3 (power recovery, not signed off)
+
+Release 1.3 is `msd` at 889 ps with a clock gate on each register bank that the
+workload shows idle, to draw at most 60.5 mW at TT on the workload, 10% under
+release 1.1's 67.27 mW, with release 1.1's outline, pins, timing, margins and
+function (Specification section 12). The RTL on this branch is release 1.3's, and
+`signoff/msd.toml` holds the power to 60.5 mW with a goal. **It is not signed off:
+no detailed route, ECO or sign-off run of it exists yet.** Until one passes, `make
+signoff` on this branch builds an unsigned layout; release 1.1 (`ec11190`) and
+release 1.2 (`a9e08fe`) are the signed-off releases and are built from their
+commits (section Use).
+
+What has landed, with the run that gave each figure:
+
+* The plan. A monitor bound into release 1.1's RTL (`make bank-activity`) measured
+  the load share of all 512 register banks on the workload: the average flop loads
+  in 14.2% of the cycles, and the stitch's three record queues (3,744 flops) almost
+  never. Release 1.1, rebuilt at its commit (run 15), gave the sign-off power of
+  67.267 mW and, through `make power-table`, its split by unit: the stitch draws
+  12.24 mW, more than the three lanes, and the tree's dummy loads 3.00 mW. The plan
+  gates 161 banks and estimates 49.9 mW.
+* The RTL. 161 gates through `msd_clock_gate`, none below a unit gate. The locked
+  bench and coverage pass, the mutants check passes (28 of 30, 19 of 20), and the
+  differential simulation against release 1.1 (`make diff-sim`) compares every
+  output on every edge in 33 runs: 31 pass with no difference, and 2 hang in both
+  revisions on a fault of release 1.1 that is now listed (Verification report
+  section 6). It fails when one gate's enable loses its clear.
+* The review. The plan's review (Design review record section 8) found that 77
+  gates below the unit gates made the tree builder delay the register tree by 272
+  ps, so those gates were removed, and that the locked unit testbenches of the
+  register file, front end and stitch no longer build (listed misses).
+* The flow. The clock-tree stage no longer calls `optimize_mirroring` and now
+  repeats: two runs from one placement gave byte-equal databases (run 16b). The
+  scan chain ends are chosen in that stage, so the ECO changes no scan connection.
+  The ECO now holds the router's patches, which the held wiring had left out
+  (195,698 patches on 76,217 nets of run 15's layout).
+* Run 16b, the first build of release 1.3 (record `runs/16_release_1_3.rst`), is at
+  global route: -2.5 ps at SS (TNS -3.7 ps), hold +9.3 ps at FF, no overflow,
+  117,403 placed cells (0.952 x plan) and SLVT on 5.9% of them, against release
+  1.1's -1.0 ps and 123,835 cells at the same stage. Its registers' mean clock
+  arrival at SS is 481.4 ps (release 1.1: 412.1 ps), and its port registers lie
+  within 36.4 ps of it.
+
+Open: the detailed route, ECO, views and sign-off of release 1.3, the power figure
+that decides it, the power table after gating, and the 833 ps grade on this RTL.
+`make signoff GRADE=833` on this branch is not signed off either; release 1.2 at
+`a9e08fe` is the 833 ps release.
+
 ## Release 1.2 (833 ps grade)
 
 Release 1.2 is a 1.2 GHz grade of the same block: `msd` at 833 ps at SS, 0.63 V,
@@ -249,10 +297,16 @@ one run. Detailed routing runs at 12 threads (`ROUTE_THREADS`) and peaks near 42
 so nothing large should run beside it.
 
 Each grade is built by the same command with one variable: `make signoff
-THREADS=14 SIGNOFF_ARGS=--release` builds release 1.1 (889 ps) in `build/flow`, and
-`make signoff GRADE=833 THREADS=12 SIGNOFF_ARGS=--release` builds release 1.2 in
-`build/flow_833`, with `signoff/msd_833.toml`, `constraints/msd_833*.sdc` and views
-named `msd_833*`. Run 14 built the grade that way in 4 h 45 min to its sign-off
+THREADS=14 SIGNOFF_ARGS=--release` builds the 889 ps grade in `build/flow`, and
+`make signoff GRADE=833 THREADS=12 SIGNOFF_ARGS=--release` builds the 833 ps grade
+in `build/flow_833`, with `signoff/msd_833.toml`, `constraints/msd_833*.sdc` and
+views named `msd_833*`. On this branch both build release 1.3's RTL, which is not
+signed off. The signed-off releases are built from their commits, in a clone of
+their own with an empty build folder: `git checkout ec11190` and `make signoff
+THREADS=14 SIGNOFF_ARGS=--release` for release 1.1 (run 15 rebuilt it so through its
+ECO and its sign-off power, with run 12's figures), and `git checkout a9e08fe` and
+`make signoff GRADE=833 THREADS=12 SIGNOFF_ARGS=--release` for release 1.2 (run
+14). Run 14 built the grade that way in 4 h 45 min to its sign-off
 line; the own checks then ran as `make -k -j4 GRADE=833 own-checks loops margins
 liberty-check trial-top pin-compare leakage`, the same targets that `make signoff`
 runs one after another.
