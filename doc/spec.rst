@@ -816,8 +816,8 @@ given in the integration notes (section 14).
 
 Of the SRAM figure, 18.0 mW is the fixed 2 mW a macro of section 10.3, which no
 change of the logic recovers. By unit (run 15, release 1.1 rebuilt at its commit),
-the stitch draws 12.24 mW of clock network and registers, more than the three lanes
-together (14.51 mW in all groups), the sample store 2.82 mW beside its SRAMs, the
+the stitch draws 12.24 mW, nearly all of it in its clock network and registers,
+close to the three lanes together (14.51 mW), the sample store 2.82 mW beside its SRAMs, the
 dispatcher 2.06 mW and the register file 1.97 mW. The tree builder's 1,928 dummy
 loads, which balance leaf capacitance, draw 3.00 mW.
 
@@ -834,26 +834,26 @@ defects, so the stitch, region and bucket paths are near idle in it.
 
 .. table:: Flops by unit and load share on the workload (release 1.1)
 
-   ============  ======  ==========  ======  ======  ==========  ==========
-   Unit          Flops   No enable   Mean    < 1%    Gated now   Gate open
-   ============  ======  ==========  ======  ======  ==========  ==========
-   Stitch        4,863   9           0.002   4,850   0           
-   Each lane     2,641   379         0.20    1,471   2,641       49 to 51%
-   Bucket sort   1,752   60          0.005   1,744   1,417       0.03%
-   Sample store  1,194   153         0.148   0       0           
-   Region        1,083   156         0.002   1,081   1,080       0.07%
-   Histogram     1,003   368         0.021   984     938         0.4%
-   Register file 899     568         0.645   129     0           
-   Dispatcher    824     76          0.118   664     0           
-   Sample input  596     33          0.250   35      0           
-   Pass-through  272     272         1.000   0       0           
-   Total         20,413  2,836       0.142   13,900  11,358      
-   ============  ======  ==========  ======  ======  ==========  ==========
+   =============  ======  =========  =====  ======  =========  =========
+   Unit           Flops   No enable  Mean   < 1%    Gated now  Gate open
+   =============  ======  =========  =====  ======  =========  =========
+   Stitch         4,863   9          0.002  4,850   0
+   Each lane      2,641   379        0.20   1,471   2,641      49 to 51%
+   Bucket sort    1,752   60         0.005  1,744   1,417      0.03%
+   Sample store   1,194   153        0.148  0       0
+   Region         1,083   156        0.002  1,081   1,080      0.07%
+   Histogram      1,003   368        0.021  984     938        0.4%
+   Register file  899     568        0.645  129     0
+   Dispatcher     824     76         0.118  664     0
+   Sample input   596     33         0.250  35      0
+   Pass-through   272     272        1.000  0       0
+   Total          20,413  2,836      0.142  13,900  11,358
+   =============  ======  =========  =====  ======  =========  =========
 
 A flop receives a clock edge without loading in 49.4% of the flop-cycles, about
-10,080 flops' worth on every cycle. Half of that is the stitch's three record
-queues (3,744 flops, 32 entries of 39 bits each), whose entries load only on a
-push.
+10,080 flops' worth on every cycle. Nearly half of that is the stitch, 3,744 flops
+of it in its three record queues (32 entries of 39 bits each), whose entries load
+only on a push.
 
 12.3 Gated banks
 ----------------

@@ -185,16 +185,15 @@ with bank releases. On the gated RTL 31 runs pass with no output difference.
 
 .. table:: Function checks of release 1.3
 
-   ================================  ========================================  ==========================
-   Check                             Result                                    Shown failing on
-   ================================  ========================================  ==========================
-   Locked bench (12 runs)            pass, 16 of 16 items                      (locked)
-   Coverage                          98.4% lines, 95.6% branches               (sign-off)
-   Mutants                           28 of 30, 19 of 20 in control logic       (sign-off)
-   Differential simulation           31 of 33 runs pass, 0 output differences the class counters' gate
-                                                                               enable without ``start``
-                                                                               (``tests/diff_sim_bad_rtl.sh``)
-   ================================  ========================================  ==========================
+   ========================  ==========================================  =================================
+   Check                     Result                                      Shown failing on
+   ========================  ==========================================  =================================
+   Locked bench (12 runs)    pass, 16 of 16 items                        (locked bench)
+   Coverage                  98.4% lines, 95.6% branches                 (sign-off)
+   Mutants                   28 of 30, 19 of 20 in control logic         (sign-off)
+   Differential simulation   31 of 33 runs pass, no output difference    the class counters' gate enable
+                                                                         without ``start``
+   ========================  ==========================================  =================================
 
 The two runs that fail do so in both revisions, with equal outputs: the block stays
 in FLUSHING when a CONTROL write is carried out in the same core cycle as the

@@ -47,23 +47,23 @@ open in under 0.4% of its cycles. They were removed (design review finding P2).
 
 .. table:: Run 16b against release 1.1 (run 15), stage by stage
 
-   ================  ==========================================  ==========================
-   Stage             Run 16b                                     Release 1.1 (run 15)
-   ================  ==========================================  ==========================
-   Synthesis         97,163 cells, 167 gates, 17,929 um2         111,371 cells, 6 gates,
-                     (macros included)                           19,136 um2
-   Global placement  -178.5 ps at SS                             -116.8 ps
-   Placement         -137.8 ps, TNS -9.2 ns, hold -20.7 ps       -90.1 ps, TNS -21.5 ns
-   Tree, before      -206.4 ps, hold -102.1 ps; register mean    -236.6 ps, hold -80.2 ps;
-   repair            460.6 ps, 428 to 502 ps                     393.8 ps, 352 to 428 ps
-   Clock tree        -0.4 ps at SS, hold -7.3 ps at FF (TNS      +0.2 ps, hold +0.5 ps
+   ================  =========================================  ============================
+   Stage             Run 16b                                    Release 1.1 (run 15)
+   ================  =========================================  ============================
+   Synthesis         97,163 cells, 167 gates, 17,929 um2        111,371 cells, 6 gates,
+                     (macros included)                          19,136 um2
+   Global placement  -178.5 ps at SS                            -116.8 ps
+   Placement         -137.8 ps, TNS -9.2 ns, hold -20.7 ps      -90.1 ps, TNS -21.5 ns
+   Tree stage        before repair -206.4 ps, hold -102.1 ps;   -236.6 ps, hold -80.2 ps;
+                     register mean 460.6 ps, 428 to 502 ps      393.8 ps, 352 to 428 ps
+   Clock tree        -0.4 ps at SS, hold -7.3 ps at FF (TNS     +0.2 ps, hold +0.5 ps
                      -27 ps); 10,813 hold buffers; 116,631
                      cells (0.946 x plan), SLVT 5.8%
-   Global route      -2.5 ps at SS (TNS -3.7 ps), hold +9.3 ps    -1.0 ps (TNS -1.4 ps),
-                     at FF; overflow 0; 834,722 um of wire;      hold +1.0 ps; overflow 0;
-                     register mean 481.4 ps; 117,403 cells       853,966 um; 123,835 cells
+   Global route      -2.5 ps at SS (TNS -3.7 ps), hold +9.3     -1.0 ps (TNS -1.4 ps), hold
+                     ps at FF; overflow 0; 834,722 um of wire;  +1.0 ps; overflow 0; 853,966
+                     register mean 481.4 ps; 117,403 cells      um; 123,835 cells
                      (0.952 x plan), SLVT 5.9%
-   ================  ==========================================  ==========================
+   ================  =========================================  ============================
 
 The worst paths of placement run from ``rst_n`` under the reset's 889 ps bound to the
 class counters of the register file (-97.8 ps), through a chain of ``BUFx2`` that
@@ -71,8 +71,10 @@ placement's repair built, and the bucket's list updates (-49 ps); the clock-tree
 stage's repair closed both. No delay buffer was put ahead of the register tree. The
 registers' mean arrival is 67 ps later than release 1.1's, with the same spread,
 because the tree now holds 161 more gated branches. The hold repair of the clock-tree
-stage inserted 10,813 buffers, most of them on scan inputs between flops on gated
-and free branches, and left 7.3 ps at FF on a few endpoints for the later stages. The
+stage inserted 10,813 buffers. Of the 14,203 hold cells in its database, 7,302
+drive a scan input directly and 244 a data input, the rest drive further hold
+cells or SRAM pins: the chains sit mostly on scan paths between flops on gated and
+free branches. The repair left 7.3 ps at FF on a few endpoints for the later stages. The
 search for chain ends moved none: every end lies within 30 ps of its clock's mean.
 
 Two runs of the clock-tree stage from the same placement, at 8 threads
