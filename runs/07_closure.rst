@@ -17,22 +17,22 @@ a clean clone of the same flow and RTL.
 
 .. table:: Changes since run 06
 
-   ==========================  ======================================  =============================================
-   Miss of run 06              Cause read from the reports             Change
-   ==========================  ======================================  =============================================
-   Slew on chain tails         The chain tails of chains 0 to 2 drive  ``repair_design`` before routing (placement
-   (421 ps, nine pins)         a defect list port buffer and a scan    and global route) works 20% inside the slew
-                               output buffer 120 um apart: 296 ps on   and capacitance limits
+   ==========================  ========================================  =============================================
+   Miss of run 06              Cause read from the reports               Change
+   ==========================  ========================================  =============================================
+   Slew on chain tails         The chain tails of chains 0 to 2 drive    ``repair_design`` before routing (placement
+   (421 ps, nine pins)         a defect list port buffer and a scan      and global route) works 20% inside the slew
+                               output buffer 120 um apart: 296 ps on     and capacitance limits
                                estimated wires, 421 ps extracted
-   ECO route stopped on        191 hold buffers, most where sign-off's The ECO repairs hold with a 2 ps margin, gives
-   DRT-1231                    hold already passed (10 ps margin),     new and resized cells one free site each
-                               one of them beside a scan input that    side, reroutes the signal nets of the cells
-                               then had no access point                beside its changes, and skips the route when
-                                                                       nothing changed
-   Sustained stream rate       The store sized its blocks without a    Specification section 4.4: (LANES + 1) x W +
-   (2.8011, plan 2.8421)       spare, so a block in decode held the    3 <= 128, 31 words a block at three lanes;
-                               input back                              ``make bench`` then gave 2.8232 (plan 2.8182)
-   ==========================  ======================================  =============================================
+   ECO route stopped on        191 hold buffers, most where sign-off's   The ECO repairs hold with a 2 ps margin, gives
+   DRT-1231                    hold already passed (10 ps margin),       new and resized cells one free site each
+                               one of them beside a scan input that      side, reroutes the signal nets of the cells
+                               then had no access point                  beside its changes, and skips the route when
+                                                                         nothing changed
+   Sustained stream rate       The store sized its blocks without a      Specification section 4.4: (LANES + 1) x W +
+   (2.8011, plan 2.8421)       spare, so a block in decode held the      3 <= 128, 31 words a block at three lanes;
+                               input back                                ``make bench`` then gave 2.8232 (plan 2.8182)
+   ==========================  ========================================  =============================================
 
 2 Stages
 --------

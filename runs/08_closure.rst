@@ -58,24 +58,24 @@ against the limit of 44.45 ps.
 
 .. table:: Tries of the ECO stage
 
-   ===  =======================================  ==========================================  ===========
-   Try  ECO                                      Result                                      Change after
-   ===  =======================================  ==========================================  ===========
-   1    1 Vt swap, 2 hold buffers (2 ps margin   route stopped after 9 min: DRT-1231 on      ``45a6ba4``,
-        on the flow's constraints), 9 nets       ``u_stitch.g_queue[0]...entry[22][33]/SE``  ``dcc2c70``
-   2    as 1, plus the 4 signal nets of that     route stopped: DRT-1231 on two more         (retry)
-        pin's flop (13 nets)                     scan-enable pins, on other nets
-   3    as 2, 21 nets                            route stopped: DRT-1231 on a fourth         ``e90b1f7``
-                                                 scan-enable pin; stopped by hand
-   4    hold against sign-off's budgets with no  ``ODB-0232``: the four nets of the         ``54d26c5``
-        margin: 1 Vt swap, no hold buffer        swapped cell lost their wires
-   5    as 4, without the incremental global     signal 11 in the global router's           ``730330e``
-        route                                    callback of the Vt swap
-   6    as 4, global route opened, never ended   ``ODB-0232`` again: the swap itself takes  ``51199dd``
-                                                 the wires
-   7    the Vt swap made by odb in a session of  see below                                   -
+   ===  =========================================  ============================================  ===========
+   Try  ECO                                        Result                                        Change after
+   ===  =========================================  ============================================  ===========
+   1    1 Vt swap, 2 hold buffers (2 ps margin     route stopped after 9 min: DRT-1231 on        ``45a6ba4``,
+        on the flow's constraints), 9 nets         ``u_stitch.g_queue[0]...entry[22][33]/SE``    ``dcc2c70``
+   2    as 1, plus the 4 signal nets of that       route stopped: DRT-1231 on two more           (retry)
+        pin's flop (13 nets)                       scan-enable pins, on other nets
+   3    as 2, 21 nets                              route stopped: DRT-1231 on a fourth           ``e90b1f7``
+                                                   scan-enable pin; stopped by hand
+   4    hold against sign-off's budgets with no    ``ODB-0232``: the four nets of the         `  `54d26c5``
+        margin: 1 Vt swap, no hold buffer          swapped cell lost their wires
+   5    as 4, without the incremental global       signal 11 in the global router's           `  `730330e``
+        route                                      callback of the Vt swap
+   6    as 4, global route opened, never ended     ``ODB-0232`` again: the swap itself takes  `  `51199dd``
+                                                   the wires
+   7    the Vt swap made by odb in a session of    see below                                     -
         its own (``eco_apply.tcl``)
-   ===  =======================================  ==========================================  ===========
+   ===  =========================================  ============================================  ===========
 
 Each DRT-1231 named a scan-enable pin (``SE``) of a flop whose nets the ECO had not
 touched, at x = 31, 175 and 211 um, far from the changed cells: the route of the

@@ -124,20 +124,20 @@ swap. Worst over both modes:
 
 .. table:: Block margins before and after the ECO (run 11a)
 
-   ==========================  ===================  ===================  ==========
-   Margin (Specification       Before the ECO       After the ECO        Bar
-   section 9.1)                (``8_finish``)       (``9_eco_final``)
-   ==========================  ===================  ===================  ==========
-   SRAM input hold, FF         +1.7 ps; 21 of 1,034 +12.0 ps; 0 under    +10 ps
-                               timed pins under     (``u_sample_ram0``
-                               10 ps                ``wd_in[227]``)
-   SRAM input hold, TT         +28.2 ps             +34.8 ps             +10 ps
-   Slew, SS                    319.1 ps; 4 pins     291.3 ps; 0 over     304 ps
+   ==========================  =====================  ===================  ==========
+   Margin (Specification       Before the ECO         After the ECO        Bar
+   section 9.1)                (``8_finish``)         (``9_eco_final``)
+   ==========================  =====================  ===================  ==========
+   SRAM input hold, FF         +1.7 ps; 21 of 1,034   +12.0 ps; 0 under    +10 ps
+                               timed pins under       (``u_sample_ram0``
+                               10 ps                  ``wd_in[227]``)
+   SRAM input hold, TT         +28.2 ps               +34.8 ps             +10 ps
+   Slew, SS                    319.1 ps; 4 pins       291.3 ps; 0 over     304 ps
                                over 304 ps
-   Setup, SS                   -3.0 ps (flow SDC)   +19.3 ps             18.9 ps
-   Lane loops, SS              +36.7, +27.3, +37.1  +36.7, +27.3, +37.1  26.8 ps
-   Histogram loop, SS          +34.4 ps             +34.0 ps             33.7 ps
-   ==========================  ===================  ===================  ==========
+   Setup, SS                   -3.0 ps (flow SDC)     +19.3 ps             18.9 ps
+   Lane loops, SS              +36.7, +27.3, +37.1    +36.7, +27.3, +37.1  26.8 ps
+   Histogram loop, SS          +34.4 ps               +34.0 ps             33.7 ps
+   ==========================  =====================  ===================  ==========
 
 The bars of setup and the loops are release 1.0's figures less the record's 2%.
 The histogram loop lost 0.4 ps to the ECO and stays above its bar. The smallest hold
