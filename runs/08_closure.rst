@@ -69,9 +69,9 @@ against the limit of 44.45 ps.
                                                    scan-enable pin; stopped by hand
    4    hold against sign-off's budgets with no    ``ODB-0232``: the four nets of the            ``54d26c5``
         margin: 1 Vt swap, no hold buffer          swapped cell lost their wires
-   5    as 4, without the incremental global       signal 11 in the global router's             ``730330e``
+   5    as 4, without the incremental global       signal 11 in the global router's              ``730330e``
         route                                      callback of the Vt swap
-   6    as 4, global route opened, never ended     ``ODB-0232`` again: the swap itself takes    ``51199dd``
+   6    as 4, global route opened, never ended     ``ODB-0232`` again: the swap itself takes     ``51199dd``
                                                    the wires
    7    the Vt swap made by odb in a session of    see below                                     -
         its own (``eco_apply.tcl``)
