@@ -4,7 +4,7 @@
 # Included by the Makefile, whose flow variables (FLOW_BUILD, THREADS) it uses.
 
 .PHONY: model-test cases bench function mutants coverage early ci own-checks loops margins leakage grade-plan \
-        bank-activity power-table diff-sim
+        bank-activity power-table power-estimate diff-sim
 
 SIGNOFF_CONFIG ?= signoff/msd$(GRADE_TAG).toml
 CI_BUILD       ?= build/ci
@@ -93,6 +93,15 @@ diff-sim:
 bank-activity:
 	sh tb/power/bank_activity.sh --validate
 	sh tb/power/bank_activity_bad_input.sh
+
+# Workload power of a stage's database before sign-off (an estimate): the
+# workload simulated on its netlist, the parasitics of POWER_PARASITICS
+# (placement, groute, or spef with --spef)
+POWER_STAGE      ?= 6_groute
+POWER_PARASITICS ?= groute
+power-estimate: $(FLOW_BUILD)/$(POWER_STAGE).odb
+	python3 scripts/power_estimate.py --odb $< --parasitics $(POWER_PARASITICS) \
+	    --work build/power_estimate/$(POWER_STAGE)$(GRADE_TAG)
 
 # The sign-off's power of each instance, by unit and group
 POWER_SIGNOFF ?= build/signoff/msd$(GRADE_TAG)

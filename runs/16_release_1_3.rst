@@ -77,6 +77,22 @@ cells or SRAM pins: the chains sit mostly on scan paths between flops on gated a
 free branches. The repair left 7.3 ps at FF on a few endpoints for the later stages. The
 search for chain ends moved none: every end lies within 30 ps of its clock's mean.
 
+The loop report on the global-route database (``scripts/loop_report.tcl`` with
+estimated parasitics, one session for both corners, run for this record and for
+run 15's database alike) puts the loops where release 1.1's stood at the same
+stage, which closed at +27.3 ps or more after routing:
+
+.. table:: Loop slack at global route, setup at SS and FF, hold at FF (ps)
+
+   ==========  ================  ================  ================
+   Loop        Run 16b           Release 1.1       Hold FF, 16b
+   ==========  ================  ================  ================
+   Histogram   +1.5, +252.9      +2.4, +239.7      +10.0
+   Lane 0      +1.0, +391.5      +0.5, +401.5      +11.0
+   Lane 1      +1.0, +407.5      +2.5, +396.2      +11.0
+   Lane 2      +19.2, +418.7     +10.9, +416.2     +11.1
+   ==========  ================  ================  ================
+
 Two runs of the clock-tree stage from the same placement, at 8 threads
 (``build/flow/5_cts.odb`` and a copy built in ``build/flow_cts2``), gave databases
 equal byte for byte, now that the stage no longer calls ``optimize_mirroring``
