@@ -107,8 +107,39 @@ lie up to 36.4 ps from the registers' mean at SS (release 1.1: 24.6 ps), inside 
 added what the removed multiplexers took away, so design review finding P1 did not
 come true at this stage.
 
-3 Not done
+3 Power at global route
+-----------------------
+
+``make power-estimate`` simulates the workload run of the locked bench on the
+netlist of a stage's database (Verilator, the whole run of 8,761 cycles at
+0.889 ns, 99.5% of the pins annotated from it) and reads the activity into
+``report_power`` at TT with the parasitics of that stage. On release 1.1 (run 15)
+it gives 68.17 mW at global route and 67.08 mW on the extracted final database,
+against the sign-off's 67.27 mW, so the estimate at global route lies about 1.3%
+high. On run 16b's global route it gives 49.25 mW.
+
+.. table:: Power estimate at global route, TT, workload (mW)
+
+   ======================  ==============  ==============  ========
+   Group                   Release 1.1     Run 16b         Change
+   ======================  ==============  ==============  ========
+   Clock network           18.65           9.76            -8.90
+   Registers               19.48           9.48            -10.00
+   Combinational logic     4.63            4.62            -0.01
+   SRAM macros             25.40           25.40           0
+   Total                   68.17           49.25           -18.92
+   ======================  ==============  ==============  ========
+
+The stitch's registers fall from 6.65 to 0.40 mW, the sample store's from 1.48 to
+0.25 mW, the dispatcher's and the register file's from 1.06 to under 0.25 mW each;
+the lanes, which have no new gate, stay at about 4.3 mW each. The tree's own buffers
+fall from 12.73 to 3.67 mW. The estimate counts no glitch power, and its SRAM
+figures rest on typical-only views. With the method's 1.3% at this stage, release
+1.3 would sign off near 48.6 mW, 11.9 mW under the bar of 60.5 mW; the sign-off run
+decides it.
+
+4 Not done
 ----------
 
-Detailed routing, the ECO, the views, the power and sign-off of release 1.3, the
-833 ps grade on this RTL, and the pre-route power estimate of the new layout.
+Detailed routing, the ECO, the views, the sign-off of release 1.3 with its power
+goal, its own checks and record run, and the 833 ps grade on this RTL.

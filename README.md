@@ -57,7 +57,10 @@ What has landed, with the run that gave each figure:
   117,403 placed cells (0.952 x plan) and SLVT on 5.9% of them, against release
   1.1's -1.0 ps and 123,835 cells at the same stage. Its registers' mean clock
   arrival at SS is 481.4 ps (release 1.1: 412.1 ps), and its port registers lie
-  within 36.4 ps of it.
+  within 36.4 ps of it. Its workload power at global route is 49.25 mW by `make
+  power-estimate` (an estimate: release 1.1 gives 68.17 mW at the same stage
+  and 67.27 mW at sign-off), so the bar of 60.5 mW is in reach, but only the
+  sign-off run decides it.
 
 Open: the detailed route, ECO, views and sign-off of release 1.3, the power figure
 that decides it, the power table after gating, and the 833 ps grade on this RTL.
