@@ -290,10 +290,11 @@ length inverts what it shifts.
 
 The scan stitch of the flow (``flow/scripts/scan_stitch.tcl``) writes each chain's
 length and its first and last flop to ``build/flow/reports/scan_chains.txt``, and run
-06's final database keeps that order. The ECO stage, when it completes, may swap the
-end of a chain with a nearby member of the same chain
-(``flow/scripts/scan_reorder.tcl``), so the final order is always the one in the
-netlist ``msd.v``. No chain begins or ends on
+06's final database keeps that order. From release 1.3 on, the clock-tree stage
+swaps the end of a chain with a nearby member of the same chain where the end lies
+more than 30 ps from its clock's mean arrival (``flow/scripts/scan_reorder.tcl``),
+and the ECO changes no scan connection; releases 1.1 and 1.2 made that swap in the
+ECO. The final order is always the one in the netlist ``msd.v``. No chain begins or ends on
 an SRAM wrapper's register or ends on a synchronizer's first stage. The clock gates
 take their test enable from ``scan_en``.
 
