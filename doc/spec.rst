@@ -506,7 +506,8 @@ chains: chains 0 to 14 on ``clk`` and chain 15 on ``rp_clk``, so no chain mixes
 clocks. No chain ends on a synchronizer's first stage. In test mode the reset
 synchronizers are bypassed by the reset ports. Clock gates (``ICGx1``) cover the
 lanes, the histogram merge, the region builder and the bucket sort while they are
-idle, with their test enable on ``scan_en``.
+idle, and 161 register banks while they do not load (section 12), each with its
+test enable on ``scan_en``.
 
 9 Timing budget
 ===============
