@@ -40,19 +40,17 @@ max    = 0.833
 [power]
 workload = "test=workload +period_ns=0.833"
 
+# Release 1.3's RTL draws at least 10% less than release 1.2's 73.81 mW at
+# this grade (Specification section 12).
+[[goal]]
+figure = "power_mw"
+max    = 66.4
+
 # ------------------------------------------------------------------------------
 # ECO start
 # ------------------------------------------------------------------------------
 [frozen]
-start  = "build/flow_833/7_droute.odb"
-# The ECO moves a scan chain's end that its clock reaches more than 30 ps
-# from the mean arrival, which the port skew bar allows to 5% of the
-# period. In run 13b it moved chain 14's tail from u_hist.stage3_write[3]
-# (43.3 ps off) to u_hist.stage4_sum[50]: the scan inputs of these three
-# cells changed, and two buffers left without a load were removed. Only
-# scan paths changed; scan shift through every chain is simulated after it.
-except = ["scan_out[14]", "u_hist.stage4_sum[50]", "u_hist.u_hist_ram1a.rd_addr_q[6]", "wire47672", "wire47673"]
-reason = "the ECO's scan chain-end reorder: scan connections of three cells and two unloaded buffers (run 13b)"
+start = "build/flow_833/7_droute.odb"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
