@@ -546,7 +546,8 @@ The items below are known and open at hand-off.
   no marker, because it reads the router's own copy of the design, in which the held
   nets are still special. Release 1.1's layout was routed with the nets of the
   markers that a check in a session of its own found in runs 11b and 11c, listed by
-  hand in ``flow/eco_route_nets.txt``, and keeps that list. The ECO stage now checks
+  hand in ``flow/eco_route_nets.txt``, which stays at release 1.1's commit. Release
+  1.3 has no hand list. The ECO stage now checks
   its route in a session of its own (``flow/scripts/eco_check.tcl``) and routes the
   nets of each marker again, at most ``ECO_CHECK_ROUNDS`` (3) times, and fails when
   markers are left; on run 12's ECO database that check found 0 markers in 4 min at

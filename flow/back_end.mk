@@ -80,9 +80,10 @@ $(FLOW_BUILD)/8_finish.odb: $(STAMPS)/8_finish
 # finds the markers that the route left against held wires, and their nets
 # are routed again, at most ECO_CHECK_ROUNDS times.
 ECO_CHECK_ROUNDS ?= 3
-# Release 1.1's layout was routed with a hand list of the nets that its
-# sign-off's routing check named, and keeps it. The 833 ps grade has none.
-ECO_EXTRA_NETS ?= $(if $(GRADE_TAG),,flow/eco_route_nets.txt)
+# A file of extra nets to route, named on the command line. Release 1.1's
+# layout was routed with a hand list and builds from its own commit; this
+# release has none.
+ECO_EXTRA_NETS ?=
 
 $(STAMPS)/9_eco_placed: $(FLOW_BUILD)/8_finish.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_reorder.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \

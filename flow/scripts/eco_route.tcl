@@ -24,10 +24,8 @@ set block [ord::get_db_block]
 set rerouted [dict create]
 foreach name [read_net_list [env_or ECO_NETS $build_dir/${input}_nets.txt]] { dict set rerouted $name 1 }
 
-# Release 1.1 also routes the nets that the sign-off's routing check named on
-# an earlier round of this ECO (committed hand list). An empty ECO_EXTRA_NETS
-# means no list.
-set extra_file [env_or ECO_EXTRA_NETS flow/eco_route_nets.txt]
+# Extra nets from a file (ECO_EXTRA_NETS), none by default
+set extra_file [env_or ECO_EXTRA_NETS ""]
 set extra_nets 0
 if {$extra_file ne ""} {
     foreach name [read_net_list $extra_file] {
