@@ -335,14 +335,15 @@ with the SRAM inputs held to 10 ps of extra hold, lets an existing cell change s
 only where the larger cell fits in place, and places the new cells (named
 `eco_*`) while every other cell stays locked. The second
 (`flow/scripts/eco_route.tcl`) routes only the nets that the first changed, the
-nets whose wires cross a new cell and the nets that sign-off's routing check named
-(`flow/eco_route_nets.txt`), while every other net is held as fixed wiring and
-keeps its wires exactly. The router does not check every rule against held wiring,
+nets whose wires cross a new cell and any nets of a file named by `ECO_EXTRA_NETS`
+(none by default), while every other net is held as fixed wiring and keeps its
+wires and the router's patches exactly. The router does not check every rule against held wiring,
 and its rule checker sees no marker inside the route's session, so a third stage
 (`flow/scripts/eco_converge.sh`) checks the routed nets' regions in a session of
 its own and routes both nets of each marker again, at most `ECO_CHECK_ROUNDS` (3)
-times, and fails if markers are left. The 833 ps grade routes no hand list. `make margins` checks the block margins of the
-specification's timing section, `make views` writes the hand-off views, `make loops`
+times, and fails if markers are left. Release 1.1's layout was routed with a hand
+list of nets, which stays at its commit. `make margins` checks the block margins of
+the specification's timing section, `make views` writes the hand-off views, `make loops`
 the loop report, `make liberty-check` compares the Liberty models with the block's
 own timing and `make trial-top` routes a top of one abstract, all from the final
 database.
