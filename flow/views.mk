@@ -115,8 +115,9 @@ trial-top: $(VIEW).lef
 # Pin compatibility
 # ------------------------------------------------------------------------------
 # Every grade keeps release 1.1's size, pins and supply pins, so a top takes
-# any grade in the same place.
-PIN_REFERENCE ?= $(VIEWS_COMMITTED)/msd.lef
+# any grade in the same place. Release 1.1's abstract stays in views/ as the
+# reference, since views/msd.lef follows the current build.
+PIN_REFERENCE ?= $(VIEWS_COMMITTED)/msd_release_1_1.lef
 pin-compare: $(VIEW).lef
 	python3 scripts/lef_compare.py $(PIN_REFERENCE) $<
 	bash tests/lef_compare_moved_pin.sh $(PIN_REFERENCE)

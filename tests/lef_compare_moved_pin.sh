@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-reference=${1:-views/msd.lef}
+reference=${1:-views/msd_release_1_1.lef}
 work=build/owncheck/lef_compare_bad
 rm -rf "$work"
 mkdir -p "$work"
