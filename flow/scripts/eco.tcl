@@ -55,6 +55,30 @@ if {[llength $sram_clock_pins] == 0} {
 }
 set_clock_uncertainty -hold [expr {8 + $sram_hold_extra_ps}] $sram_clock_pins
 
+# At 889 ps the same section holds setup to release 1.0's +19.3 ps and the
+# loops to its +27.3 ps (lanes) and +34.4 ps (histogram), each less 2%. The
+# repair's margin covers the first; each loop's capture registers carry the
+# rest of their floor as setup uncertainty over the SDC's 27 ps. The 833 ps
+# grade holds them to zero.
+if {$grade == 889} {
+    set eco_setup_margin_ps 20
+    set loop_extra_ps {g_lane*.u_lane.u_acs.* 7 u_hist.* 14}
+} else {
+    set eco_setup_margin_ps $setup_margin_ps
+    set loop_extra_ps {}
+}
+foreach {pattern extra} $loop_extra_ps {
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match $pattern [get_full_name $pin]]} { lappend clock_pins $pin }
+    }
+    if {[llength $clock_pins] == 0} {
+        error "eco: no loop registers match $pattern"
+    }
+    set_clock_uncertainty -setup [expr {27 + $extra}] $clock_pins
+    puts "eco: [llength $clock_pins] clock pins of $pattern carry $extra ps of extra setup uncertainty"
+}
+
 # ------------------------------------------------------------------------------
 # Snapshot
 # ------------------------------------------------------------------------------
@@ -125,9 +149,9 @@ proc resized_out_of_place {} {
 }
 
 proc repair_round {} {
-    global setup_margin_ps eco_slew_margin_pct hold_margin
+    global eco_setup_margin_ps eco_slew_margin_pct hold_margin
     repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 \
         -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 }
