@@ -172,7 +172,9 @@ foreach round {1 2 3} {
     if {[llength $misfits] == 0} break
     foreach name $misfits {
         set old [dict get $before_masters $name]
-        replace_cell [get_cells $name] [get_lib_cells $old]
+        # Each corner's library holds the cell, so take the first match.
+        replace_cell [get_cells $name] [lindex [get_lib_cells $old] 0]
+        puts "eco: $name set back to $old"
         set_dont_touch [get_cells $name]
         lappend kept_size $name
     }
