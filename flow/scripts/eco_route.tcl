@@ -219,7 +219,10 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     if {$pass == 1} { set nets_held_first [llength $held] }
 
     clear_pin_access
-    detailed_route -output_drc $report_dir/${output}_drc_$pass.rpt -or_seed 1 -drc_report_iter_step 1 -verbose 1
+    # Markers against held wires outlast any number of iterations, and the
+    # next pass routes their nets, so the pass stops at 24.
+    detailed_route -output_drc $report_dir/${output}_drc_$pass.rpt -or_seed 1 -drc_report_iter_step 1 -verbose 1 \
+        -droute_end_iter 24
 
     foreach entry $held {
         lassign $entry net wire
@@ -243,7 +246,18 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
         $pass [dict size $route_set] [llength $held] $pass_markers $regions $found]
     puts "eco_route: [lindex $pass_lines end]"
     set check_left $found
-    if {$found == 0 || $pass_markers > 0} break
+
+    # Markers that the router left lie against held wires, which it cannot
+    # move: both nets of each are routed again in the next pass.
+    if {$pass_markers > 0} {
+        set names [router_marker_nets $report_dir/${output}_drc_$pass.rpt]
+        if {[llength $names] == 0} break
+        set route_set [dict create]
+        foreach name $names { dict set route_set $name 1 }
+        puts "eco_route: pass $pass left $pass_markers router markers on [llength $names] nets, routed again"
+        continue
+    }
+    if {$found == 0} break
     set route_set [dict create]
     foreach name [marker_nets $found_markers] { dict set route_set $name 1 }
 }

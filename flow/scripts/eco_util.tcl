@@ -254,3 +254,21 @@ proc marker_nets {markers} {
     foreach marker $markers { lappend nets {*}[lindex $marker 2] }
     return [lsort -unique $nets]
 }
+
+# Signal nets of the router's own markers, from its report
+proc router_marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            lappend nets $name
+        }
+    }
+    close $file
+    return [lsort -unique $nets]
+}
