@@ -43,9 +43,17 @@ check() {
         echo "eco_converge: the check of $database.odb failed (see $logs/${database}_markers.log)"
         exit 1
     }
-    local nets used
+    local nets used router
     markers=$(count "$build/${database}_markers.txt" markers)
     nets=$(count "$build/${database}_markers.txt" nets_checked)
+
+    # The router's own markers against held wires count too.
+    [ -f "$build/${database}_router_marker_nets.txt" ] || { echo "eco_converge: missing $build/${database}_router_marker_nets.txt"; exit 1; }
+    router=$(grep -cv '^#' "$build/${database}_router_marker_nets.txt" || true)
+    if [ "$router" -gt 0 ]; then
+        grep -v '^#' "$build/${database}_router_marker_nets.txt" >> "$build/${database}_marker_nets.txt"
+        markers=$((markers + router))
+    fi
     used=$(session_usage "$logs/${database}_markers_time.txt")
     printf '%-5s %-7s %-12s %6s %7s  %s\n' "$round" check "$database" "$nets" "$markers" "$used" >> "$summary"
 }

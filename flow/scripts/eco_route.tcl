@@ -10,7 +10,8 @@ proc env_or {name default} {
 set input  [env_or ECO_INPUT 9_eco_placed]
 set output [env_or ECO_OUTPUT 9_eco]
 set routed_list $build_dir/${output}_routed_nets.txt
-file delete $routed_list
+set router_list $build_dir/${output}_router_marker_nets.txt
+file delete $routed_list $router_list
 
 read_views notiming
 read_db $build_dir/$input.odb
@@ -247,16 +248,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     puts "eco_route: [lindex $pass_lines end]"
     set check_left $found
 
-    # Markers that the router left lie against held wires, which it cannot
-    # move: both nets of each are routed again in the next pass.
-    if {$pass_markers > 0} {
-        set names [router_marker_nets $report_dir/${output}_drc_$pass.rpt]
-        if {[llength $names] == 0} break
-        set route_set [dict create]
-        foreach name $names { dict set route_set $name 1 }
-        puts "eco_route: pass $pass left $pass_markers router markers on [llength $names] nets, routed again"
-        continue
-    }
+    if {$pass_markers > 0} break
     if {$found == 0} break
     set route_set [dict create]
     foreach name [marker_nets $found_markers] { dict set route_set $name 1 }
@@ -265,8 +257,19 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
 # that this one held.
 dict for {name guides} $saved_guides { restore_guides [$block findNet $name] }
 
+# Markers that the router leaves lie against held wires, which it cannot
+# move. Their nets go to the check rounds of eco_converge.sh, which route
+# both nets of each marker again in a session of their own.
 set markers $router_markers
-puts "eco_route: $markers router violations"
+set router_nets {}
+if {$markers > 0} {
+    set router_nets [router_marker_nets $report_dir/${output}_drc_$pass.rpt]
+    if {[llength $router_nets] == 0} {
+        error "eco_route: $markers router violations on no signal net (see ${output}_drc_$pass.rpt)"
+    }
+}
+write_net_list $router_list "Nets of the router's markers on $output.odb (written by eco_route.tcl)" $router_nets
+puts "eco_route: $markers router violations on [llength $router_nets] nets"
 set file [open $report_dir/${output}_route.txt w]
 puts $file [format "%-18s %6d" nets_held $nets_held_first]
 puts $file [format "%-18s %6d" nets_rerouted [dict size $routed_any]]
@@ -278,9 +281,6 @@ puts $file [format "%-18s %6d" router_violations $markers]
 puts $file [format "%-18s %6d" check_markers_left $check_left]
 foreach line $pass_lines { puts $file $line }
 close $file
-if {$markers > 0} {
-    error "eco_route: $markers router violations (see ${output}_drc_*.rpt)"
-}
 # This check misses markers against held wires, so the check in a session of
 # its own (eco_check.tcl) decides whether the nets are routed again.
 if {$check_left != 0} {
