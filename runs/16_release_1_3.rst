@@ -138,7 +138,89 @@ figures rest on typical-only views. With the method's 1.3% at this stage, releas
 1.3 would sign off near 48.6 mW, 11.9 mW under the bar of 60.5 mW; the sign-off run
 decides it.
 
-4 Not done
+4 Detailed route and finish
+---------------------------
+
+Run 16b went on from its global route with ``make route finish`` (8 threads, the
+route at 12). The first iterations ran beside the 833 ps grade's placement at three
+threads, which was stopped while the route's memory peaked.
+
+.. table:: Detailed route and finish of run 16b against release 1.1 (run 15)
+
+   ==========================  ==========================  ==========================
+   Item                        Run 16b                     Release 1.1 (run 15)
+   ==========================  ==========================  ==========================
+   Route time, threads         2 h 55 min, 12              1 h 24 min, 14
+   Route peak memory           44.66 GB                    41.53 GB
+   Router violations           30,554 after the first      30,328, then 3,483 and
+                               iteration, 4,351, 3,229,    2,096; 0
+                               106; 0
+   Wire length                 637,168 um                  661,878 um
+   Finish, setup at SS         +13.5 ps                    -3.0 ps
+   Finish, hold at FF          +0.9 ps                     -5.6 ps
+   Registers' mean arrival     429.7 ps (389.3 to 477.6)   356.9 ps (318.0 to 397.0)
+   at SS, extracted
+   ==========================  ==========================  ==========================
+
+The route met the memory bound of the flow's note with little to spare (44.66 GB of
+the machine's 48), so nothing large may run beside it. The margin check on the
+finish stage (``scripts/margin_check.tcl`` at SS in the functional mode) failed three
+of the block margins of Specification section 9.1, which the ECO had not repaired
+in release 1.1 because that layout met them after routing::
+
+    slew_worst                320.8 ps  limit 304.0 ps, 3 pins over it
+    setup_worst                13.5 ps
+    loop_lane1                 31.5 ps  floor 26.8 ps
+    loop_hist                  28.7 ps  floor 33.7 ps
+
+The histogram loop runs from the read data of ``u_hist_ram0b`` through the merge's
+adder to ``stage3_sum``, with a ``BUFx5`` and a ``BUFx2`` of placement's repair on a
+net of 12 loads (95 ps). Twenty endpoints had less than 20 ps of setup slack, five
+of them in the histogram loop.
+
+5 ECO
+-----
+
+The ECO now repairs setup to the margins at 889 ps: a repair margin of 20 ps for the
+setup floor of +18.9 ps, and setup uncertainty over the SDC's 27 ps on the capture
+registers of each loop, 7 ps on the 972 ACS registers and 14 ps on the 1,007
+histogram registers, so that a repair to 20 ps leaves each loop above its floor.
+It resized 8 cells (3 up, 5 Vt swaps), inserted 1 slew buffer and 38 hold buffers
+for the SRAM inputs' 10 ps, and one buffer that grew beyond its place was set back.
+Setting it back failed on the first try (``STA-0116``: with both corners loaded the
+cell's name matched two library cells) and now takes the first match.
+
+.. table:: ECO of run 16b
+
+   ==========================  ==============================================
+   Item                        Run 16b
+   ==========================  ==============================================
+   Cells                       40 inserted, 2 resized, 5 Vt swaps, 1 kept
+                               at its size
+   Setup at SS                 +13.5 ps before, +20.2 ps after placement
+   Hold at FF                  +0.9 ps before, +2.0 ps after placement
+   Placement session           13 min 14 s, 5.03 GB
+   Route session               175 nets routed (91 changed, 71 over ECO
+                               cells, 13 without a wire), 116,462 held;
+                               27 min 42 s, 35.90 GB
+   Router markers left         6, between one routed net and two held ones
+   First check (own session)   46 markers (44 found by the check, 2 nets of
+                               the router's markers) on 175 nets, 8 min 40 s,
+                               8.16 GB
+   ==========================  ==============================================
+
+The route's first pass left 6 spacing and end-of-line markers on M2 between one
+routed net (``net6392``) and two held ones, which the router cannot move, and kept
+them through 60 iterations. A second pass in the same session stopped with
+``DRT-0218`` on a held net's restored guides, so the router's markers now go to the
+check rounds, which route both nets of each marker in a session of their own, and
+a pass stops at 24 iterations. Of the 44 markers that the first check found, 40 are
+corner-spacing markers on M2 and M3 between routed and held wires, as in release
+1.1's ECO, although the held wiring now keeps the router's patches (design review
+finding K5): the patches were not the whole cause, and the check in a session of
+its own remains the guard.
+
+6 Not done
 ----------
 
 Detailed routing, the ECO, the views, the sign-off of release 1.3 with its power

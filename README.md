@@ -23,7 +23,7 @@ workload shows idle, to draw at most 60.5 mW at TT on the workload, 10% under
 release 1.1's 67.27 mW, with release 1.1's outline, pins, timing, margins and
 function (Specification section 12). The RTL on this branch is release 1.3's, and
 `signoff/msd.toml` holds the power to 60.5 mW with a goal. **It is not signed off:
-no detailed route, ECO or sign-off run of it exists yet.** Until one passes, `make
+no sign-off run of it exists yet.** Until one passes, `make
 signoff` on this branch builds an unsigned layout; release 1.1 (`ec11190`) and
 release 1.2 (`a9e08fe`) are the signed-off releases and are built from their
 commits (section Use).
@@ -62,7 +62,15 @@ What has landed, with the run that gave each figure:
   and 67.27 mW at sign-off), so the bar of 60.5 mW is in reach, but only the
   sign-off run decides it.
 
-Open: the detailed route, ECO, views and sign-off of release 1.3, the power figure
+* Run 16b's detailed route reached 0 router violations in 2 h 55 min at 12 threads
+  (44.66 GB), and its finish stage stood at +13.5 ps at SS and +0.9 ps of hold at FF.
+  Three block margins of Specification section 9.1 were short there (setup +13.5
+  against +18.9 ps, the histogram loop +28.7 against +33.7 ps, 3 pins at 320.8 ps
+  of slew), so the ECO now repairs setup to those floors; after its placement setup
+  stood at +20.2 ps. Its route left markers against held wires, which its check
+  rounds route again (run record section 5).
+
+Open: the ECO's check rounds, views and sign-off of release 1.3, the power figure
 that decides it, the power table after gating, and the 833 ps grade on this RTL.
 `make signoff GRADE=833` on this branch is not signed off either; release 1.2 at
 `a9e08fe` is the 833 ps release.
