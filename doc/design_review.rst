@@ -311,7 +311,7 @@ release 1.3 without running a flow.
      - The grade's ECO route left 18 markers on 28 nets that only the check in a session of its own found, and their stated cause, held nets' router patches missing from the held wiring, was not confirmed.
      - low
      - Cause confirmed on release 1.1's routed layout rebuilt at its commit: the path iterator that copies a held net's wiring skips the router's patches (``RECT`` in the DEF), and that layout has 195,698 of them on 76,217 nets, mostly M2 end extensions beside vias, so none of them was held. The ECO now reads the patches from the wire's own codes and holds them with the rest (``flow/scripts/eco_util.tcl``); the check in a session of its own stays as the guard.
-     - the decoded patches equal the DEF's on that layout (count and boxes); the marker count of release 1.3's first ECO check (open until that run)
+     - the decoded patches equal the DEF's on that layout (count and boxes). Release 1.3's first ECO check (run 16b) still found 44 markers, 40 of them corner spacing on M2 and M3 between routed and held wires, so the patches were not the whole cause; one check round routed their 70 nets again and the next check found none. The cause of the corner-spacing markers stays open.
 
 8 Review of the power recovery plan
 ===================================

@@ -682,9 +682,11 @@ typical-only views give one figure.
 ==============
 
 Release 1.3 gates the clock of each register bank that the workload shows idle
-(Specification section 12). Its layout is not yet routed or signed off, and its
-views are not yet written; the committed views are release 1.1's, and a top keeps
-them until release 1.3's are signed off.
+(Specification section 12). Its first layout (run 16b) is routed, repaired by the
+ECO and extracted, but no full sign-off run of it exists yet. The committed views
+in ``views/`` are still release 1.1's, and a top keeps them until release 1.3's
+are signed off. Release 1.1's abstract also stays as ``views/msd_release_1_1.lef``,
+the reference of ``make pin-compare``.
 
 14.1 Clock gates
 ----------------
@@ -703,10 +705,15 @@ Every gate's test enable is ``scan_en``. What this means for a top:
 * Function. ``scan_en`` must stay at 0 in the functional mode. With it at 1 every
   gated bank loads on every cycle, because the gated banks lost their hold
   multiplexers.
-* Clock. The gated branches lengthen the tree: at global route in run 16b the
-  registers' mean arrival at SS is 481.4 ps, against 412.1 ps in release 1.1 at the
-  same stage. A top balances to the mean arrival of the signed-off views, which
-  will move by about that much.
+* Clock. The gated branches lengthen the tree. On run 16b's extracted final
+  database the registers' mean arrival at SS is 430.3 ps (389.8 to 478.1 ps), against
+  357.5 ps (318.3 to 402.4 ps) for release 1.1's, and 226.0 ps against 190.6 ps at FF. A top balances to the mean arrival of the signed-off views, which
+  will move by about 73 ps at SS. The port registers of ``clk`` lie up to 32.5 ps
+  from the registers' mean (release 1.1: 19.1 ps), inside the 44.45 ps limit.
+
+The netlist and the layout hold 166 gate cells against the 167 gate instances of
+the RTL, so synthesis merged one pair (in run 16a two gates with equal inputs were
+merged). Which pair it is in run 16b was not traced.
 
 14.2 Power by unit
 ------------------
@@ -737,4 +744,33 @@ estimates, from the specification's 2 mW a macro and typical-only views.
    Total                   17.95          19.61      4.30           25.41        67.27
    ======================  =============  =========  =============  ===========  ========
 
-Release 1.3's column comes with its sign-off run.
+The next table gives run 16b's power by the same method, from ``signoff run --only
+power`` on its final database (not a full sign-off run). The workload draws 48.50 mW
+against release 1.1's 67.27 mW, 27.9% less: the clock network falls from 17.95 to
+9.35 mW and the registers from 19.61 to 9.46 mW, while the combinational logic
+(4.29 mW), the SRAM macros (25.41 mW) and leakage (1.33 mW) stay as they were. The
+stitch falls from 12.24 to 1.37 mW and the tree's dummy loads from 3.00 to 1.41 mW.
+The lanes have no new gate and draw 14.47 mW as before.
+
+.. table:: Power of release 1.3 at TT on the workload by unit (run 16b, mW)
+
+   ======================  =============  =========  =============  ===========  ========
+   Unit                    Clock network  Registers  Combinational  SRAM macros  Total
+   ======================  =============  =========  =============  ===========  ========
+   Lanes 0 to 2            4.75           6.99       2.73           0.00         14.47
+   Stitch                  0.94           0.42       0.02           0.00         1.37
+   Dispatcher              0.36           0.18       0.05           0.00         0.60
+   Sample input            0.42           0.45       0.24           0.00         1.12
+   Sample store            0.26           0.25       0.06           10.32        10.88
+   Histogram merge         0.11           0.05       0.03           8.67         8.86
+   Region builder          0.01           0.01       0.01           4.28         4.32
+   Bucket sort             0.32           0.12       0.02           2.14         2.59
+   Register file           0.36           0.28       0.02           0.00         0.67
+   Pass-through            0.40           0.70       0.94           0.00         2.04
+   Clock tree dummy loads  1.41           0.00       0.00           0.00         1.41
+   Other                   0.00           0.00       0.18           0.00         0.18
+   Total                   9.35           9.46       4.29           25.41        48.50
+   ======================  =============  =========  =============  ===========  ========
+
+Leakage at TT is 1.33 mW in both revisions, inside the totals above. Leakage at SS
+for release 1.3 comes with ``make leakage`` on the signed-off database.

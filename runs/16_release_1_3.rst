@@ -8,8 +8,8 @@ Run 16: first builds of release 1.3
 Run 16 builds the RTL of release 1.3 (Specification section 12) from synthesis at
 889 ps, ``make synth ... groute THREADS=8`` from an empty build folder. Run 16a had
 252 bank gates, 77 of them below a unit gate, and was stopped in the clock-tree
-stage. Run 16b has the 161 gates that remain and was built through global route.
-Neither was routed in detail.
+stage. Run 16b has the 161 gates that remain and was built through global route
+in one session, and through detailed route, finish, ECO and views in the next.
 
 1 Run 16a: gates below the unit gates
 -------------------------------------
@@ -220,8 +220,58 @@ corner-spacing markers on M2 and M3 between routed and held wires, as in release
 finding K5): the patches were not the whole cause, and the check in a session of
 its own remains the guard.
 
-6 Not done
+The ECO converged in one check round: the route of the 70 marker nets took 46 min
+49 s at 15.44 GB (three passes in its session, each with 6 minutes of pin access),
+and the next check found no marker on 216 nets (4 min 26 s, 5.87 GB). The final
+database stands at +20.2 ps at SS and +2.2 ps of hold at FF by the flow's own
+report, with 117,452 placed cells (0.952 x plan) and SLVT on 5.9% of them.
+
+6 Power and first sign-off checks
+---------------------------------
+
+The full sign-off run (about 80 minutes) did not fit in the time left, so single
+groups were run on the final database, each with its own ``--out``::
+
+    signoff run signoff/msd.toml --only power,goals               power_mw=48.504
+    signoff run signoff/msd.toml --only frozen,routing,size,macros
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  frozen       5 of 5 items passed, 287 s
+    PASS  macros       19 of 19 items passed, 347 s
+    signoff run signoff/msd.toml --only ir,grid,routing,antenna,placement,rebuilt
+    PASS  rebuilt      5 of 5 items passed, 1 s
+
+The goals group failed in the power run only because that run measured no die
+area, which another goal needs. The frozen check passed against the routed database
+with no except list (design review finding K1). ``make power-table`` on the power
+run's instances gives the table of Integration notes section 14.2.
+
+.. table:: Power at TT on the workload by group (mW)
+
+   ======================  ==============  ==============  ========
+   Group                   Release 1.1     Run 16b         Change
+   ======================  ==============  ==============  ========
+   Clock network           17.95           9.35            -8.60
+   Registers               19.61           9.46            -10.15
+   Combinational logic     4.30            4.29            -0.01
+   SRAM macros             25.41           25.41           0
+   Total                   67.27           48.50           -18.77
+   ======================  ==============  ==============  ========
+
+The estimate at global route (49.25 mW) lay 1.5% above the sign-off's figure, as it
+did for release 1.1. Leakage (1.33 mW) is inside the totals.
+
+7 The 833 ps grade at global route (run 16c)
+--------------------------------------------
+
+The 833 ps grade of the same RTL was built beside run 16b with ``make groute
+GRADE=833 THREADS=3`` (paused while run 16b's route peaked). Synthesis gave the same
+97,163 cells. Placement stood at -114.0 ps at SS, the clock-tree stage at -1.8 ps,
+and global route at -6.2 ps (TNS -146.8 ps) at SS with hold -1.7 ps (TNS -5.5 ps)
+at FF. It was not routed.
+
+8 Not done
 ----------
 
-Detailed routing, the ECO, the views, the sign-off of release 1.3 with its power
-goal, its own checks and record run, and the 833 ps grade on this RTL.
+The full sign-off run of run 16b with its record run and own checks, the release
+run from a clean checkout with an empty build folder, and the detailed route, ECO
+and sign-off of the 833 ps grade (power goal 66.4 mW).

@@ -128,6 +128,11 @@ decided something.
    16b  placement                -137.8     -9.2        -20.7      -         -      -        16
    16b  clock tree               -0.4       -0.0004     -7.3       -         -      116,631  16
    16b  global route             -2.5       -0.004      +9.3       0         -      117,403  16
+   16b  detailed route           -          -           -          -         0      -        16
+   16b  finish, extracted        +13.5      0           +0.9       -         -      -        16
+   16b  ECO, checked, 1 round    +20.2      0           +2.2       -         0      117,452  16
+   16b  sign-off, some groups    -          -           -          -         -      117,452  16
+   16c  global route, 833 ps     -6.2       -0.147      -1.7       0         -      -        16
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the

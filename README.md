@@ -23,10 +23,33 @@ workload shows idle, to draw at most 60.5 mW at TT on the workload, 10% under
 release 1.1's 67.27 mW, with release 1.1's outline, pins, timing, margins and
 function (Specification section 12). The RTL on this branch is release 1.3's, and
 `signoff/msd.toml` holds the power to 60.5 mW with a goal. **It is not signed off:
-no sign-off run of it exists yet.** Until one passes, `make
-signoff` on this branch builds an unsigned layout; release 1.1 (`ec11190`) and
-release 1.2 (`a9e08fe`) are the signed-off releases and are built from their
-commits (section Use).
+its first layout (run 16b) is routed, repaired and extracted, but no full sign-off
+run of it exists yet.** Until one passes, release 1.1 (`ec11190`) and release 1.2
+(`a9e08fe`) are the signed-off releases and are built from their commits (section
+Use). The Liberty views in `views/` are run 16b's (the abstract is byte-equal to
+release 1.1's), and `views/msd_release_1_1.lef` keeps release 1.1's abstract as the
+pin reference.
+
+![Routed layout of release 1.3, run 16b](runs/msd_layout_release_1_3.png)
+
+The table compares run 16b's final database with release 1.1's (run 15, rebuilt at
+`ec11190`). Power comes from `signoff run --only power` on run 16b, the rest from the
+flow's reports on the extracted final databases; the record of run 16 gives the
+stages.
+
+| Item | Release 1.1 (run 15) | Release 1.3 (run 16b) |
+|---|---|---|
+| Power at TT, workload | 67.27 mW | 48.50 mW (-27.9%) |
+| Clock network, registers | 17.95, 19.61 mW | 9.35, 9.46 mW |
+| Combinational, SRAM macros, leakage | 4.30, 25.41, 1.33 mW | 4.29, 25.41, 1.33 mW |
+| Stitch, lanes, tree dummy loads | 12.24, 14.51, 3.00 mW | 1.37, 14.47, 1.41 mW |
+| Clock gate cells | 6 | 166 |
+| Registers' mean clock arrival, SS | 357.5 ps | 430.3 ps |
+| Port registers from that mean, SS | 19.1 ps | 32.5 ps (limit 44.45) |
+| Setup at SS, hold at FF (flow) | +19.3, -5.6 ps | +20.2, +2.2 ps |
+| Placed cells, SLVT | 123,884 (1.004 x plan), 5.3% | 117,452 (0.952 x plan), 5.9% |
+| Detailed route | 1 h 24 min at 14 threads, 41.53 GB | 2 h 55 min at 12 threads, 44.66 GB |
+| ECO | 49 cells, 1 Vt swap, 202 nets | 40 cells, 2 resized, 5 Vt swaps; 175 nets, then 70 in one check round |
 
 What has landed, with the run that gave each figure:
 
@@ -34,9 +57,8 @@ What has landed, with the run that gave each figure:
   the load share of all 512 register banks on the workload: the average flop loads
   in 14.2% of the cycles, and the stitch's three record queues (3,744 flops) almost
   never. Release 1.1, rebuilt at its commit (run 15), gave the sign-off power of
-  67.267 mW and, through `make power-table`, its split by unit: the stitch draws
-  12.24 mW, more than the three lanes, and the tree's dummy loads 3.00 mW. The plan
-  gates 161 banks and estimates 49.9 mW.
+  67.267 mW and, through `make power-table`, its split by unit. The plan gates 161
+  banks and estimates 49.9 mW.
 * The RTL. 161 gates through `msd_clock_gate`, none below a unit gate. The locked
   bench and coverage pass, the mutants check passes (28 of 30, 19 of 20), and the
   differential simulation against release 1.1 (`make diff-sim`) compares every
@@ -47,33 +69,25 @@ What has landed, with the run that gave each figure:
   gates below the unit gates made the tree builder delay the register tree by 272
   ps, so those gates were removed, and that the locked unit testbenches of the
   register file, front end and stitch no longer build (listed misses).
-* The flow. The clock-tree stage no longer calls `optimize_mirroring` and now
-  repeats: two runs from one placement gave byte-equal databases (run 16b). The
-  scan chain ends are chosen in that stage, so the ECO changes no scan connection.
-  The ECO now holds the router's patches, which the held wiring had left out
-  (195,698 patches on 76,217 nets of run 15's layout).
-* Run 16b, the first build of release 1.3 (record `runs/16_release_1_3.rst`), is at
-  global route: -2.5 ps at SS (TNS -3.7 ps), hold +9.3 ps at FF, no overflow,
-  117,403 placed cells (0.952 x plan) and SLVT on 5.9% of them, against release
-  1.1's -1.0 ps and 123,835 cells at the same stage. Its registers' mean clock
-  arrival at SS is 481.4 ps (release 1.1: 412.1 ps), and its port registers lie
-  within 36.4 ps of it. Its workload power at global route is 49.25 mW by `make
-  power-estimate` (an estimate: release 1.1 gives 68.17 mW at the same stage
-  and 67.27 mW at sign-off), so the bar of 60.5 mW is in reach, but only the
-  sign-off run decides it.
+* The flow. The clock-tree stage no longer calls `optimize_mirroring` and repeats
+  exactly (two runs from one placement gave byte-equal databases). The scan chain
+  ends are chosen in that stage, so the ECO changes no scan connection, and
+  `signoff run --only frozen` passed 5 of 5 on run 16b against its routed database
+  with no except list. The ECO repairs setup to the block margins of Specification
+  section 9.1 at 889 ps, which run 16b's finish stage missed (+13.5 ps against
+  +18.9 ps, the histogram loop +28.7 against +33.7 ps), and converged from the flow
+  alone: its route's 46 markers against held wires went in one check round. The
+  held wiring now keeps the router's patches, but 40 corner-spacing markers still
+  came, so the patches were not the whole cause (design review finding K5).
+* Run 16b (record `runs/16_release_1_3.rst`): `signoff run --only` on its final
+  database passed power at 48.504 mW, frozen, size, macros and rebuilt; `make
+  power-table` gives the table of Integration notes section 14.2.
 
-* Run 16b's detailed route reached 0 router violations in 2 h 55 min at 12 threads
-  (44.66 GB), and its finish stage stood at +13.5 ps at SS and +0.9 ps of hold at FF.
-  Three block margins of Specification section 9.1 were short there (setup +13.5
-  against +18.9 ps, the histogram loop +28.7 against +33.7 ps, 3 pins at 320.8 ps
-  of slew), so the ECO now repairs setup to those floors; after its placement setup
-  stood at +20.2 ps. Its route left markers against held wires, which its check
-  rounds route again (run record section 5).
-
-Open: the ECO's check rounds, views and sign-off of release 1.3, the power figure
-that decides it, the power table after gating, and the 833 ps grade on this RTL.
-`make signoff GRADE=833` on this branch is not signed off either; release 1.2 at
-`a9e08fe` is the 833 ps release.
+Open: the full sign-off run of release 1.3 with its record run and own checks, then
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout with an empty build folder,
+and the 833 ps grade on this RTL, which is at global route (-6.2 ps at SS, hold -1.7
+ps at FF, run 16c). `make signoff GRADE=833` on this branch is not signed off;
+release 1.2 at `a9e08fe` is the 833 ps release.
 
 ## Release 1.2 (833 ps grade)
 
