@@ -239,9 +239,43 @@ groups were run on the final database, each with its own ``--out``::
     PASS  macros       19 of 19 items passed, 347 s
     signoff run signoff/msd.toml --only ir,grid,routing,antenna,placement,rebuilt
     PASS  rebuilt      5 of 5 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 85 s
+    PASS  grid         7 of 7 items passed, 281 s
+    signoff run signoff/msd.toml --only slack,clocks,electrical,parasitics,corners
+    PASS  electrical   13 of 13 items passed, 666 s
+    PASS  parasitics   3 of 3 items passed, 672 s
+    PASS  slack        42 of 42 items passed, 675 s
+    PASS  corners      11 of 11 items passed, 675 s
+    signoff run signoff/msd.toml --only drc,lvs                  2 passed
+    (routing, in the frozen run)
+    PASS  routing      6 of 6 items passed, 1551 s
 
 The goals group failed in the power run only because that run measured no die
-area, which another goal needs. The frozen check passed against the routed database
+area, which another goal needs. The groups still running at the end of the
+session (ir, clocks) and every check not named above (lock, function, equivalence,
+crossings, sdc, record among them) have no result for this layout yet.
+
+The project's margin and loop checks ran on the final database (``make margins
+loops``) and passed at every corner and mode:
+
+.. table:: Block margins and loops of run 16b at SS, functional mode (ps)
+
+   =====================  ==========  ========  ===================
+   Item                   Run 16b     Floor     Release 1.1 (11a)   
+   =====================  ==========  ========  ===================
+   Setup                  +20.2       +18.9     +19.3
+   Lane 0, 1, 2 loops     +42.2,      +26.8     +36.7, +27.3,
+                          +31.5,                +37.1
+                          +49.9
+   Histogram loop         +38.1       +33.7     +34.0
+   Worst slew             298.6       304.0     291.3
+   SRAM input hold, FF    +12.0       +10.0     +12.0
+   =====================  ==========  ========  ===================
+
+At FF the loops hold +277.6 ps (histogram) and +408.2 ps or more (lanes) of setup,
+and at least +7.2 ps of hold. The pin comparison against release 1.1's abstract
+passed (the abstract is byte-equal to it). The frozen check passed against the routed database
 with no except list (design review finding K1). ``make power-table`` on the power
 run's instances gives the table of Integration notes section 14.2.
 

@@ -47,6 +47,8 @@ stages.
 | Registers' mean clock arrival, SS | 357.5 ps | 430.3 ps |
 | Port registers from that mean, SS | 19.1 ps | 32.5 ps (limit 44.45) |
 | Setup at SS, hold at FF (flow) | +19.3, -5.6 ps | +20.2, +2.2 ps |
+| Loops at SS: lanes, histogram | +36.7, +27.3, +37.1; +34.0 ps | +42.2, +31.5, +49.9; +38.1 ps |
+| Worst slew at SS | 291.3 ps | 298.6 ps |
 | Placed cells, SLVT | 123,884 (1.004 x plan), 5.3% | 117,452 (0.952 x plan), 5.9% |
 | Detailed route | 1 h 24 min at 14 threads, 41.53 GB | 2 h 55 min at 12 threads, 44.66 GB |
 | ECO | 49 cells, 1 Vt swap, 202 nets | 40 cells, 2 resized, 5 Vt swaps; 175 nets, then 70 in one check round |
@@ -80,8 +82,14 @@ What has landed, with the run that gave each figure:
   held wiring now keeps the router's patches, but 40 corner-spacing markers still
   came, so the patches were not the whole cause (design review finding K5).
 * Run 16b (record `runs/16_release_1_3.rst`): `signoff run --only` on its final
-  database passed power at 48.504 mW, frozen, size, macros and rebuilt; `make
-  power-table` gives the table of Integration notes section 14.2.
+  database, group by group, passed power at 48.504 mW, frozen, size, macros,
+  rebuilt, placement, grid, routing, drc, lvs, slack, electrical, parasitics and
+  corners; `make margins loops pin-compare` passed (setup +20.2 ps, lanes +42.2,
+  +31.5 and +49.9 ps, histogram +38.1 ps at SS, slew 298.6 ps, SRAM input hold
+  +12.0 ps at FF). `make power-table` gives the table of Integration notes section
+  14.2. These partial runs are not a sign-off: ir, clocks, lock, the function
+  checks, equivalence, crossings, sdc, goals and record have no result for this
+  layout yet.
 
 Open: the full sign-off run of release 1.3 with its record run and own checks, then
 `make signoff SIGNOFF_ARGS=--release` in a clean checkout with an empty build folder,
