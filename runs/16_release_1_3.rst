@@ -250,11 +250,16 @@ groups were run on the final database, each with its own ``--out``::
     signoff run signoff/msd.toml --only drc,lvs                  2 passed
     (routing, in the frozen run)
     PASS  routing      6 of 6 items passed, 1551 s
+    (the same run as electrical)
+    PASS  clocks       16 of 16 items passed, 1936 s
+    figures: period_ns=0.889 setup_slack_ns=0.020183 hold_slack_ns=0.002247
+    (the same run as grid)
+    PASS  ir           2 of 2 items passed, 1537 s                 ir_drop_pct=0.681
 
 The goals group failed in the power run only because that run measured no die
-area, which another goal needs. The groups still running at the end of the
-session (ir, clocks) and every check not named above (lock, function, equivalence,
-crossings, sdc, record among them) have no result for this layout yet.
+area, which another goal needs. Every check not named above (lock, the function
+checks, equivalence, crossings, sdc, goals and record among them) has no result for
+this layout yet.
 
 The project's margin and loop checks ran on the final database (``make margins
 loops``) and passed at every corner and mode:
@@ -275,7 +280,10 @@ loops``) and passed at every corner and mode:
 
 At FF the loops hold +277.6 ps (histogram) and +408.2 ps or more (lanes) of setup,
 and at least +7.2 ps of hold. The pin comparison against release 1.1's abstract
-passed (the abstract is byte-equal to it). The frozen check passed against the routed database
+passed (the abstract is byte-equal to it), and so did ``make liberty-check``,
+``make trial-top`` and ``make leakage`` (1.30 mW at TT and 2.33 mW at SS, 117,443
+cells counted there). The scan shift, X check and project checks of ``make
+own-checks`` read a full sign-off report and were not run. The frozen check passed against the routed database
 with no except list (design review finding K1). ``make power-table`` on the power
 run's instances gives the table of Integration notes section 14.2.
 

@@ -83,13 +83,14 @@ What has landed, with the run that gave each figure:
   came, so the patches were not the whole cause (design review finding K5).
 * Run 16b (record `runs/16_release_1_3.rst`): `signoff run --only` on its final
   database, group by group, passed power at 48.504 mW, frozen, size, macros,
-  rebuilt, placement, grid, routing, drc, lvs, slack, electrical, parasitics and
-  corners; `make margins loops pin-compare` passed (setup +20.2 ps, lanes +42.2,
+  rebuilt, placement, grid, ir (0.68%), routing, drc, lvs, slack (+20.2 ps setup,
+  +2.2 ps hold), clocks, electrical, parasitics and corners; `make margins loops
+  pin-compare liberty-check trial-top leakage` passed (setup +20.2 ps, lanes +42.2,
   +31.5 and +49.9 ps, histogram +38.1 ps at SS, slew 298.6 ps, SRAM input hold
   +12.0 ps at FF). `make power-table` gives the table of Integration notes section
-  14.2. These partial runs are not a sign-off: ir, clocks, lock, the function
-  checks, equivalence, crossings, sdc, goals and record have no result for this
-  layout yet.
+  14.2. These partial runs are not a sign-off: lock, the function checks,
+  equivalence, crossings, sdc, goals and record, and the scan shift, X check and
+  project checks of `make own-checks`, have no result for this layout yet.
 
 Open: the full sign-off run of release 1.3 with its record run and own checks, then
 `make signoff SIGNOFF_ARGS=--release` in a clean checkout with an empty build folder,
