@@ -312,7 +312,8 @@ and `--only mutants`, the flow through global placement with its checks,
 `signoff run --early` on the placed database, and the 833 ps grade's constraint
 checks and early sign-off on that same database (`make ci-grade`), which holds the
 grade's netlist. CI does not place the 833 ps grade. `.ci/run` with an empty HOME
-passed on a clean clone of `df66950` (release 1.3's gated RTL) in 21 min 45 s (6
+passed on a clean clone of `cec83f5` (run 16b's views) in 33 min 4 s, beside
+sign-off groups of run 16b, and on a clean clone of `df66950` (release 1.3's gated RTL) in 21 min 45 s (6
 passed), beside simulation jobs, and on a clean clone of `4814d28` in 23 min 16 s,
 beside run 13b's views on the same machine. `.ci/run` with an empty HOME took 17 min
 45 s on a clean clone of `aa4551c` on run 12's machine, alone on it; CI took 9 min
