@@ -94,10 +94,30 @@ The register port uses a four-phase handshake on ``rp_clk``.
    cycle on.
 
 Addresses are word addresses. Each access reads or writes one 32-bit register.
-Unmapped addresses read 0 and ignore writes. Bits not listed read 0. A complete
-access takes about six ``rp_clk`` cycles plus four ``clk`` cycles. Accesses are
+Unmapped addresses read 0 and ignore writes. Bits not listed read 0. Accesses are
 carried out one at a time in the order that the host issues them, so two accesses
 never meet on one register.
+
+The table below gives the longest time from the ``rp_clk`` edge on which the host
+raises ``rp_req`` to the edge on which ``rp_ack`` rises. The bound counts the
+register stages of the handshake in both domains. Each of its two synchronizers can
+take one more cycle of its own clock, which the last column includes at the rated
+clocks (``clk`` 889 ps, ``rp_clk`` 5 ns). A histogram read can also wait for the
+merge (section 5.4).
+
+.. table:: Access times
+
+   ==============================  ========================  ===================
+   Access                          Bound                     At the rated clocks
+   ==============================  ========================  ===================
+   CONTROL write, n commands set   5 rp_clk + (6 + n) clk    40.7 ns (n = 5)
+   Histogram read                  5 rp_clk + 9 clk          38.9 ns
+   Any other read or write         5 rp_clk + 5 clk          35.3 ns
+   ==============================  ========================  ===================
+
+``rp_ack`` falls on the second ``rp_clk`` edge after the edge on which the host
+lowers ``rp_req`` (10 ns at the rated clock), because the release passes no
+synchronizer.
 
 5.2 Register map
 ----------------
@@ -148,9 +168,9 @@ write while scanning takes effect at an unspecified sample.
    ========  ==================  ====  =========  ==============================================
 
 CAPABILITY reads ``LANES`` in bits 7:0, the block length in words ``W`` in bits
-15:8 (36 at three lanes) and 0x4D53 in bits 31:16. Counters at 0x0029 to 0x0034 are
-32 bits, saturate at 0xFFFFFFFF and are cleared by an accepted ``START``. The lane
-sample counters and ``ACCEPTED_SAMPLES`` are cleared only by ``rst_n``, so that a
+15:8 (31 at three lanes, 17 at six) and 0x4D53 in bits 31:16. Counters at 0x0029 to
+0x0034 are 32 bits, saturate at 0xFFFFFFFF and are cleared by an accepted ``START``.
+The lane sample counters and ``ACCEPTED_SAMPLES`` are cleared only by ``rst_n``, so that a
 rate is measured from the difference of two reads.
 
 5.3 Commands and sticky bits
@@ -160,7 +180,9 @@ A write to CONTROL issues every command whose bit is set. ``START``, ``END_SCAN`
 and ``FLUSH`` act as the Specification, section "Scan states", describes.
 ``RELEASE_BANK0`` and ``RELEASE_BANK1`` make a READY bank FREE and are ignored in
 any other bank state. Several bits in one write act in the order START, END_SCAN,
-FLUSH, RELEASE_BANK0, RELEASE_BANK1.
+FLUSH, RELEASE_BANK0, RELEASE_BANK1. A release in the same write as ``END_SCAN``
+acts before the last block of the ended track takes its bank, so
+``BANK_OVERRUN`` is not set.
 
 .. table:: Sticky bits
 
@@ -191,8 +213,12 @@ built, and every address from 0x1400 up, are unmapped.
 Half 0 holds bit errors in bits 15:0 and error events in 31:16. Half 1 holds bursts
 in bits 15:0 and near-failures in 31:16. The read returns the bank's current
 content in any bank state, and 0 for an entry not written since the bank was taken.
-Histogram reads wait for a cycle in which the merge does not read the same macro,
-which only adds latency.
+A histogram read waits while the merge takes count records for the same bank and
+wedge parity (the same macro, Specification section 6.1), one ``clk`` cycle for
+each record. A read of a READY or FREE bank never waits, because the merge holds no
+record of it. A read of an ACTIVE bank waits at most 62 ``clk`` cycles more than
+section 5.1 gives, provided that wedges last at least 64 samples (Specification
+section 4.2).
 
 6 Resets
 ========
@@ -216,8 +242,9 @@ The core raises its acknowledge after it has carried out an access. If that
 acknowledge has reached the register port domain when ``rst_n`` asserts, the access
 completes with the data that the core read, because the read-data hold register has
 no reset. Otherwise the request is still pending, and the access is carried out
-again after the core leaves reset. A write can therefore take effect both before and
-after a core reset, and a read then returns the value read after the reset.
+again after the core leaves reset. At the ports, a read whose ``rp_ack`` is still
+low when ``rst_n`` asserts therefore returns the value from before or from after
+the reset, and a write takes effect before the reset, after it, or both.
 
 6.2 Register port reset
 -----------------------
@@ -226,8 +253,10 @@ after a core reset, and a read then returns the value read after the reset.
 a two-flop reset synchronizer, so the domain stays in reset for two ``rp_clk`` cycles
 after the release. While the register port domain is in reset, ``rp_ack`` is low and requests are
 ignored. An access in flight is abandoned: a write may or may not have taken effect
-in the core, and the host must issue it again. The core domain, the sample path and
-the defect list keep running.
+in the core, and the host must issue it again. A request held high through a
+register port reset is carried out after the reset as a new access, so a write may
+take effect twice. The core domain, the sample path and the defect list keep
+running.
 
 6.3 First access after a reset
 ------------------------------

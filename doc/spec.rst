@@ -323,7 +323,8 @@ most ``PAD_ALONG`` after the last position of the span before it is merged into 
 Lanes merge their own spans and the block stitch merges across block boundaries.
 Each lane has a span queue of 32 entries in the stitch, which takes blocks in
 track order. A span that finds fewer than 10 free entries is dropped, and
-``SPAN_QUEUE_FULL`` and ``DROPPED_SPANS`` record it. Cluster fragments at block
+``SPAN_QUEUE_FULL`` and ``DROPPED_SPANS`` record it. A dropped span is still
+counted in the histograms, and only its region is lost. Cluster fragments at block
 edges are never dropped.
 
 6 Histograms, regions and the defect list
@@ -494,6 +495,9 @@ an access in flight at either reset, are in the Interface specification.
    Scan enable           scan_en     0                   1
    Test mode             test_mode   0                   1
    ====================  ==========  ==================  ==========
+
+``rp_clk`` may have any period of 5 ns or more, and may stop while no access is in
+flight, between ``rp_ack`` falling and the next rise of ``rp_req``.
 
 Every clock has 27 ps of setup and 8 ps of hold uncertainty in both modes, and
 on-chip variation is 5% early and late. The SRAM macros have typical-only timing

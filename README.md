@@ -49,7 +49,7 @@ stages.
 | Setup at SS, hold at FF (flow) | +19.3, -5.6 ps | +20.2, +2.2 ps |
 | Loops at SS: lanes, histogram | +36.7, +27.3, +37.1; +34.0 ps | +42.2, +31.5, +49.9; +38.1 ps |
 | Worst slew at SS | 291.3 ps | 298.6 ps |
-| Placed cells, SLVT | 123,884 (1.004 x plan), 5.3% | 117,452 (0.952 x plan), 5.9% |
+| Placed cells, SLVT | 123,884 (1.004 x plan), 5.3% | 117,452 (0.952 x plan, 2.45 x the estimate of 48,000), 5.9% |
 | Detailed route | 1 h 24 min at 14 threads, 41.53 GB | 2 h 55 min at 12 threads, 44.66 GB |
 | ECO | 49 cells, 1 Vt swap, 202 nets | 40 cells, 2 resized, 5 Vt swaps; 175 nets, then 70 in one check round |
 
@@ -284,7 +284,7 @@ gave the same figures.
 | Lane rate (workload) | at least 0.995 samples per lane per cycle | 1.0000 | run 12 sign-off (bench) |
 | Sustained stream rate | interface 3 samples per cycle; plan 2.8182 less 1% | 2.8232 (plan 2.8182); the interface's 3 is not reached, because every block carries a 64-sample overlap | run 12 sign-off (bench `+test=stream`), `scripts/project_checks.py` |
 | Lanes | 3 to 6 | 3 | run 01 |
-| Placed cells | planned 123,350 within 10% | 123,875 = 1.004 x plan | run 12, `scripts/project_checks.py` |
+| Placed cells | about 48,000 (estimate), and the plan's 123,350 within 10% | 123,875, missed at 2.58 x the estimate, because the three-lane netlist has 20,341 flops (run 01) where the estimate allowed about 7,500 (Specification section 10.1). 1.004 x plan | run 12, `scripts/project_checks.py` |
 | Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,371 | run 12 |
 | SLVT share | at most 35% of cells | 5.3% | run 12, `scripts/project_checks.py` |
 | Utilization at the first netlist | 54% | 54.0% | `make floorplan` on the first netlist |
