@@ -34,12 +34,9 @@ if {$sdc_mode eq "func"} {
     # Functional mode: reset synchronisers are in use, not bypassed.
     set_case_analysis 0 [get_ports test_mode]
 }
-if {$shift_mode} {
-    # Scan shift: every flop takes its scan input.
-    set_case_analysis 1 [get_ports scan_en]
-    # Scan shift: the raw reset ports bypass their synchronisers.
-    set_case_analysis 1 [get_ports test_mode]
-}
+# Scan shift leaves scan_en and test_mode free, so that shift, capture and
+# the reset bypass are all timed at the tester clocks, and the two enables
+# get their own port budget below.
 
 # ------------------------------------------------------------------------------
 # Drive, load and derates
@@ -92,12 +89,21 @@ set passthru_in   [get_ports {pt_in[*]}]
 set passthru_out  [get_ports {pt_out[*]}]
 set regport_in    [get_ports {rp_req rp_we rp_addr[*] rp_wdata[*]}]
 set regport_out   [get_ports {rp_rdata[*] rp_ack}]
+set test_in       [get_ports {scan_en test_mode}]
 
 if {$shift_mode} {
     # Tester timing: half the shift period on every port
-    port_budget $at_clk    [concat $sample_in $defect_in $passthru_in $scan_clk_in] \
+    port_budget $at_clk    [concat $sample_in $defect_in $passthru_in $scan_clk_in $test_in] \
                            [concat $defect_out $passthru_out $scan_clk_out] 5000
     port_budget $at_rp_clk [concat $regport_in $scan_rp_in] [concat $regport_out $scan_rp_out] 5000
+    # The enables also reach the register port's flops, which the crossings'
+    # false hold paths would leave with no hold check against clk alone, so
+    # they get the same budget against rp_clk. The tester drives both clocks
+    # in shift, so every enable path is bounded by the shift period instead
+    # of the handshake's one core period.
+    set_input_delay {*}$at_rp_clk -min 0    -add_delay $test_in
+    set_input_delay {*}$at_rp_clk -max 5000 -add_delay $test_in
+    set_max_delay $clk_period -from $test_in
 } else {
     port_budget $at_clk    $sample_in   {}            400
     port_budget $at_clk    $defect_in   $defect_out   485
@@ -111,12 +117,12 @@ if {!$shift_mode} {
     port_budget $at_rp_clk $scan_rp_in  $scan_rp_out  [expr {$rp_clk_period / 2.0}]
 }
 if {$sdc_mode eq "flow"} {
-    # The free scan and test enables are quasi-static: the tester settles
-    # them cycles ahead, and the shift mode times them at its 10 ns clocks.
-    # Their trees of 20,000 loads get that period here too, also into the
-    # register port, so that repair spends nothing on a path that no mode has.
-    port_budget $at_clk [get_ports {scan_en test_mode}] {} 0 0
-    set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+    # The enables are quasi-static, and the shift mode times them within
+    # half of its 10 ns period. Their trees of 20,000 loads get that bound
+    # here at the core clock, also into the register port, so that repair
+    # spends nothing on a path that only the shift mode has.
+    port_budget $at_clk $test_in {} 0 0
+    set_max_delay 5000 -from $test_in
 }
 
 # ------------------------------------------------------------------------------

@@ -360,10 +360,43 @@ scan shift or capture.
    * - P6
      - Two runs of the differential simulation fail in both revisions: a CONTROL write carried out in the same cycle as the end-of-list transfer leaves the block in FLUSHING, because the command's branch takes priority over the one-cycle ``flush_done``.
      - low
-     - A fault of release 1.1, kept so that the function is unchanged, and listed with its workaround (Verification report sections 6 and 7).
-     - ``flush_release`` and ``regs,seed=26,random_state`` (failing in both revisions)
+     - A fault of release 1.1, kept at first so that the function was unchanged, and mended since (finding Q2).
+     - ``flush_release`` and ``regs,seed=26,random_state``, which now differ from release 1.1 only where it stays in FLUSHING
    * - P7
      - The plan said that the reset reaches about 250 gate enables (it reaches 18), and pointed to a per-unit power split that the integration notes did not hold.
      - low
      - Corrected in Specification section 12; the split by unit is in the run 15 record and Integration notes section 14.
      - Specification section 12
+
+9 Defects of release 1.3
+========================
+
+Release 1.3's RTL and constraints, as built in run 16b, were worked through with
+inputs that the Specification and the Interface specification allow. Each finding
+below was shown failing in simulation or in the constraints as read.
+
+.. list-table:: Release 1.3 defects
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The dispatcher's entry queue wrote a seventeenth entry over the oldest: at six lanes, a two-block track, sixteen one-block tracks and a four-block track back to back left BANK1_TRACK at 17 with bank 1 holding track 18's counts, every later track counting into the other bank; other inputs left the block in ENDING for good, or reported records under the track before. The guard above 12 entries only marked blocks discarded, and each still took an entry while a first block waited for its bank.
+     - high
+     - A block that arrives above the guard folds into the discarded entry at the tail, which counts its tracks and is issued one track at a time, so the queue never holds more than 16 entries; a track still open after a fold is discarded to its end (Specification section 4.4).
+     - ``+queue_records``, ``+queue_word_tracks``, ``+queue_banks`` and ``+queue_drain`` in the last bench run; ``tests/six_lane_bench.sh``; the model's ``test_queue_holds_one_word_tracks``
+   * - Q2
+     - A CONTROL write carried out in the core cycle of the end-of-list transfer left the block in FLUSHING until a core reset, because the command's branch took priority over the one-cycle end of the flush.
+     - high
+     - The end of the flush is held until FLUSHING is left, so the state returns to IDLE after any command of that cycle (Specification section 7.1).
+     - ``+flush_end_word`` in the last bench run and at six lanes; ``make diff-sim`` (``flush_release``, ``regs,seed=26,random_state``)
+   * - Q3
+     - ``scan_en`` and ``test_mode`` were held by case analysis in both sign-off modes, so no path from either was timed in sign-off, and the Liberty views gave them no arc although ``scan_en`` drives about 20,000 scan enables and every clock gate's test enable.
+     - medium
+     - The shift mode leaves both free under its port budget of half the shift period, and the hand-off Liberty views carry their arcs (Integration notes section 9).
+     - sign-off ``slack`` and ``sdc`` in the shift mode and ``make liberty-check`` on the new layout (open until its sign-off run)
+

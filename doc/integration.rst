@@ -273,9 +273,7 @@ timed against the clock listed in section 6.
 ======
 
 Scan is full, in 16 chains, and every flop outside the reset synchronizers is a scan
-flop. In the shift mode ``scan_en`` and ``test_mode`` are held at 1, both clocks run
-at 10 ns and the resets are held inactive. In the functional mode both are held at
-0. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flop has
+flop. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flop has
 only an inverting output, so the data is inverted at every flop, and a chain of odd
 length inverts what it shifts.
 
@@ -297,6 +295,33 @@ and the ECO changes no scan connection; releases 1.1 and 1.2 made that swap in t
 ECO. The final order is always the one in the netlist ``msd.v``. No chain begins or ends on
 an SRAM wrapper's register or ends on a synchronizer's first stage. The clock gates
 take their test enable from ``scan_en``.
+
+In the shift mode both clocks run at 10 ns and the resets are held inactive.
+``scan_en`` and ``test_mode`` are left free in that mode's constraints, so that shift,
+capture and the reset bypass are all timed, and each has the shift budget of every
+input. In the functional mode both are held at 0. The table below gives what each
+enable drives and its budget in the shift mode.
+
+.. table:: Scan and test enables in the shift mode
+
+   =============  ==========================================  ===============================
+   Port           Drives                                      Shift mode budget
+   =============  ==========================================  ===============================
+   ``scan_en``    scan enable of every scan flop, test        input 0 to 5 ns after the mean
+                  enable of every clock gate                  arrival of ``clk`` and of
+                                                              ``rp_clk``
+   ``test_mode``  reset bypass of both synchronizers, and     input 0 to 5 ns after the mean
+                  through it the synchronous reset of every   arrival of ``clk`` and of
+                  flop                                        ``rp_clk``
+   =============  ==========================================  ===============================
+
+Both enables reach registers of both clocks, so each has its budget against both,
+and the registers and clock gates of each clock have setup and hold checks against
+their own clock's budget. A ``set_max_delay`` of the shift period (10 ns) from the
+two ports takes the place of the handshake's bound of one core period where an
+enable path crosses from one clock's budget to the other clock's registers. The
+Liberty models carry setup and hold arcs of both enables against both clocks
+(section 11.1).
 
 10 Views
 ========
@@ -373,6 +398,20 @@ against the early capture tree, a hold arc the reverse. Each clock-to-output tab
 keeps the output driver's load slope, scaled by the cell derate, and passes through
 the derated arrival at the SDC's load of 5 fF. The models hold no uncertainty and no
 port delay.
+
+The functional SDC holds ``scan_en`` and ``test_mode`` at 0, which leaves them no arc.
+``make views`` therefore writes a second model in the same session with both enables
+free, as in the shift mode, and takes only the pins of the two from it, so every
+other arc keeps its functional value. Each enable has setup and hold arcs against
+``clk`` and against ``rp_clk``, with the same derates as the other arcs, and each
+model file says in its header which mode its arcs come from. The paths of
+``test_mode`` end at data pins (the synchronous reset behind the bypass), so it has
+no recovery or removal arc. A top times its scan enable and test mode trees into the
+block by these arcs. The reset ports keep their functional arcs, so the models hold
+no path from ``rst_n`` or ``rp_rst_n`` through the bypass.
+
+The committed views come from run 16b, whose ``make views`` wrote no enable arcs,
+so their figures are not yet measured on a routed layout.
 
 Against release 1.0's models, which held no derate, the worst setup and hold arcs of
 each interface at SS grow by 9 to 28 ps, the most on the ports of ``clk`` with its
@@ -454,11 +493,15 @@ constraints, with zero port delays and no uncertainty, and the resets have no ho
 check, as in the SDC. Every port of the block must be a port of the model with the
 same direction, except the supply pins, which the model declares as inputs. Every
 setup, hold, earliest and latest clock-to-output figure that one side has, the other
-must have too. The check fails when a difference exceeds 5 ps or 2% of the block's
-figure, when a port or a figure is missing and when a line can't be read.
-``tests/liberty_check_bad_lib.sh`` shows it failing on six bad inputs: a setup arc
-40 ps long, an earliest clock-to-output 20 ps late, a latest one 20 ps early, a
-dropped hold arc, a dropped port and an unreadable line.
+must have too. ``scan_en`` and ``test_mode`` are held at 0 for the other ports'
+figures and then set free, as in the models, and timed against each clock in turn.
+Their figures name the port and the clock (``scan_en@rp_clk``), and the check's table
+counts ``scan_en`` with the scan ports and ``test_mode`` under other. The check fails
+when a difference exceeds 5 ps or 2% of the block's figure, when a port or a figure is
+missing and when a line can't be read. ``tests/liberty_check_bad_lib.sh`` shows it
+failing on eight bad inputs: a setup arc 40 ps long, an earliest clock-to-output
+20 ps late, a latest one 20 ps early, a dropped hold arc, a dropped port, a setup arc
+of ``scan_en`` 40 ps long, a dropped hold arc of ``test_mode`` and an unreadable line.
 
 The table below gives the worst port of each interface, and the difference is the
 largest one over the interface's ports. Every figure agrees within 0.3 ps at both
@@ -705,6 +748,10 @@ Every gate's test enable is ``scan_en``. What this means for a top:
 * Function. ``scan_en`` must stay at 0 in the functional mode. With it at 1 every
   gated bank loads on every cycle, because the gated banks lost their hold
   multiplexers.
+* Timing. The shift mode times ``scan_en`` into the test enable of every gate with
+  setup and hold at the gate's clock pin, and the Liberty models carry its arcs
+  against both clocks (section 11.1), so a top times its scan enable tree into the
+  gates by them.
 * Clock. The gated branches lengthen the tree. On run 16b's extracted final
   database the registers' mean arrival at SS is 430.3 ps (389.8 to 478.1 ps), against
   357.5 ps (318.3 to 402.4 ps) for release 1.1's, and 226.0 ps against 190.6 ps at FF. A top balances to the mean arrival of the signed-off views, which

@@ -242,13 +242,21 @@ until the first block of the new track is complete, up to ``L / LANES`` cycles a
 the full bus rate. Over a track of millions of samples this costs well under 0.1%
 of the lane rate.
 
-Blocks wait for their lane in an entry queue of 16 entries, in which every track
-takes at least one entry. A block that arrives while more than 12 entries are held
-is queued as discarded, counted in ``DISCARDED_BLOCKS`` and sets
-``DISPATCH_QUEUE_FULL``. A one-block track discarded this way shares the entry of a
-discarded one-block track ahead of it, up to 16 tracks an entry, so that every track
-end and bank is still issued in order. A long run of one-word tracks at the full
-bus rate can still outrun the bank turnover and is not covered.
+Blocks wait for their lane in an entry queue of 16 entries. A first block waits at
+the head until its bank has finished the older track, and a run of short tracks at
+the full bus rate can arrive faster than the banks turn over. A block that arrives
+while more than 12 entries are held is therefore discarded, counted in
+``DISCARDED_BLOCKS`` and sets ``DISPATCH_QUEUE_FULL``. It folds into the discarded
+entry at the tail of the queue, or opens one where the tail holds a block that is
+processed. An entry so holds any number of discarded blocks and up to 2^20 tracks,
+the queue takes at most one entry more while it stays above 12, and it never holds
+more than 16 entries for any input. A folded entry is issued one track at a time,
+each track taking its bank in turn, so that every track end and bank is still
+issued in order. A track that is still open after one of its blocks has folded is
+discarded to its end, because the folded blocks' positions are no longer counted.
+The track count of an entry wraps modulo 2^20, as the track number does, so a run
+of more than 2^20 tracks folded behind one waiting block, more than a million
+cycles of one-beat tracks, issues 2^20 track ends fewer with the same track numbers.
 
 4.5 Decided bits
 ----------------

@@ -80,7 +80,41 @@ another after one power-up reset.
                                  ``LANES * L / (L + 64)`` as ``stream_rate_plan``; zero
                                  counts, an empty list and bounded overflow counters at
                                  DONE
+   ``+queue_records``            entry queue (Specification section 4.4): 18 tracks of 45
+                                 to 4,665 samples back to back at the full bus rate, each
+                                 even track with a run of 8 + t/2 flipped bits, so that a
+                                 record's error count names its track; every record
+                                 exact, tracks 4 to 12 under their own numbers; then the
+                                 same traffic and two clean tracks, whose bank numbers and
+                                 wedge counts are exact
+   ``+queue_word_tracks``        a 1,293-sample track, then 163 and then 300 one-word
+                                 tracks back to back, then the two clean tracks: bank
+                                 numbers and counts exact, DISCARDED_BLOCKS at most the
+                                 blocks sent
+   ``+queue_banks``              the two-block, sixteen one-block and four-block tracks
+                                 of section 4.4's bank case, then the two clean tracks
+   ``+queue_drain``              22 tracks of 48 to 2,688 samples back to back, then a
+                                 short track and END_SCAN: DONE with both banks READY
+   ``+flush_end_word``           a CONTROL write of START, then of both releases, while
+                                 the end-of-list word is held; ``dl_ready`` rises 0 to 19
+                                 core cycles after ``rp_req`` at two register-clock
+                                 phases; the state must leave FLUSHING and a later START
+                                 must be accepted; the sweep must show the end word
+                                 transferring both before and after the command
    ============================  ============================================================
+
+The last five runs follow ``test=stream`` in the last entry of ``design.json``,
+because the sign-off command takes at most twelve runs. On release 1.3's RTL before
+the entry queue and FLUSHING mends (Specification sections 4.4 and 7.1),
+``+queue_records``, ``+queue_word_tracks`` and ``+flush_end_word`` fail: a record of
+track 4 under track 3, BANK0_TRACK 258 where 164 is expected with 248 discarded
+blocks of 167 sent, and STATUS held at 0x34 (FLUSHING) with every later START
+refused. ``+queue_banks`` and ``+queue_drain`` pass at three lanes on that RTL and
+fail at six. ``tests/six_lane_bench.sh`` builds the testbench with the design at six
+lanes and runs ``queue_banks``, ``queue_drain`` and ``flush_end_word``. On the old RTL
+all three fail (bank 0 holding track 19's counts with BANK1_TRACK 17, STATUS 0x92 in
+ENDING 40,000 cycles after END_SCAN, STATUS 0x34), and on the mended RTL all three
+pass.
 
 The stream rate is the bus rate less the samples of the blocks discarded in the
 window, so it counts exactly the new samples that reach a lane. The lane sample
@@ -89,7 +123,7 @@ per lane), and the samples that they process beyond the new ones must come to
 between 0 and 64 for each completed block (warm-up and tail).
 
 In ``signoff run signoff/msd.toml --only design,bench`` every run passes, in about
-3.5 s of simulation together.
+9.3 s of simulation together, 3.4 s of it in the last run.
 
 The stream rate is judged against the plan by the project checks
 (``scripts/project_checks.py``), which read the figure from the sign-off's bench log,
@@ -188,26 +222,33 @@ with bank releases. On the gated RTL 31 runs pass with no output difference.
    ========================  ==========================================  =================================
    Check                     Result                                      Shown failing on
    ========================  ==========================================  =================================
-   Locked bench (12 runs)    pass, 16 of 16 items                        (locked bench)
-   Coverage                  98.4% lines, 95.6% branches                 (sign-off)
+   Bench (12 runs)           pass, 16 of 16 items                        (bench)
+   Coverage                  98.3% lines (2,140 of 2,176), 95.6%         (sign-off)
+                             branches (909 of 951)
    Mutants                   28 of 30, 19 of 20 in control logic         (sign-off)
-   Differential simulation   31 of 33 runs pass, no output difference    the class counters' gate enable
-                                                                         without ``start``
+   Differential simulation   29 of 33 runs pass, four differ where       the class counters' gate enable
+                             release 1.1 has the mended faults           without ``start``
    ========================  ==========================================  =================================
 
-The two runs that fail do so in both revisions, with equal outputs: the block stays
-in FLUSHING when a CONTROL write is carried out in the same core cycle as the
-defect list's end-of-list transfer. The register file leaves FLUSHING only in a
-cycle with no pending command, and the bucket sort's ``flush_done`` lasts one
-cycle, so a command in that cycle loses it. This is a fault of release 1.1 that
-breaks the Specification's section 7.1, kept in release 1.3 so that the function
-is unchanged, and listed in section 7. ``flush_release`` meets it at 1 of 48
-offsets, and register traffic with seed 26 from a random start meets it too.
+With the entry queue and FLUSHING mends (Specification sections 4.4 and 7.1), 29 of
+the 33 runs pass with no output difference and four differ, each where release
+1.1 has the fault that the mend removes. In ``case=short_tracks``, from zero and from
+random contents, the STATUS bank fields read during the scan differ from cycle 6,103
+and 4,486 on, because release 1.1 writes queue entries beyond the sixteenth over the
+oldest ones, so its banks turn over early. In ``flush_release`` and
+``regs,seed=26,random_state`` release 1.1 stays in FLUSHING (STATUS 0x04 and 0x24)
+after a CONTROL write that is carried out in the cycle of the end-of-list transfer,
+and the current RTL returns to IDLE (0x00 and 0x20). Before the mends those two runs
+failed in both revisions with equal outputs.
 
-The three mutants that survive cannot change an output within a bench run. Two are
-release 1.1's (section 3). The third holds bit 25 of the DISCARDED_BLOCKS counter at
-0, which needs 2^25 discarded blocks to show. The counters' saturation was checked
-by the register file's unit test, which no longer builds (below).
+Two of the three mutants that survive cannot change an output within a bench run,
+and both are release 1.1's (section 3). The third, drawn in the dispatcher since the
+entry queue mend, holds ``merge_second`` at 0 where it decides ``write_second``, so
+that the one-word last block queued in the same cycle as its track's last full block
+above the guard takes an entry of its own and its track end is issued twice. No
+bench run drives that case, and it is a listed miss until one does. The counters'
+saturation was checked by the register file's unit test, which no longer builds
+(below).
 
 The unit testbenches of the register file, the front end and the stitch no longer
 build, because their locked file lists lack ``rtl/msd_clock_gate.sv`` and a model
@@ -223,9 +264,6 @@ difference; those comparisons were run outside the repository and are not kept.
 * Counter saturation at 0xFFFFFFFF and histogram saturation at 65535 are checked in
   the unit tests only, and the register file's unit test no longer builds
   (section 6).
-* A CONTROL write in the same core cycle as the defect list's end-of-list transfer
-  leaves the block in FLUSHING until a core reset (section 6). Release 1.1 has the
-  same fault. Software must not write CONTROL while the scan state is FLUSHING.
 * Track number and position wrap are not simulated.
 * Lane counts other than three are run in the unit tests of the front end only.
 * The reference model estimates when dispatch queue entries leave, so it is not
@@ -244,6 +282,3 @@ difference; those comparisons were run outside the repository and are not kept.
   lane's read data) and one width expansion of ``order_count`` onto a 4-bit port in
   ``msd_stitch.sv``. None of them is read by logic that the bench checks; they stay
   until the next RTL change.
-* A long unbroken run of one-word tracks at the full bus rate can still outrun the
-  bank turnover and overflow the dispatch queue (specification section 4.4). The
-  model test for it is kept as an expected failure, and no bench run drives it.

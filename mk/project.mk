@@ -3,7 +3,7 @@
 # ==============================================================================
 # Included by the Makefile, whose flow variables (FLOW_BUILD, THREADS) it uses.
 
-.PHONY: model-test cases bench function mutants coverage early ci own-checks loops margins leakage grade-plan \
+.PHONY: model-test cases bench function mutants six-lanes coverage early ci own-checks loops margins leakage grade-plan \
         bank-activity power-table power-estimate diff-sim
 
 SIGNOFF_CONFIG ?= signoff/msd$(GRADE_TAG).toml
@@ -30,6 +30,10 @@ function:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
+
+# Entry queue and flush runs of the top-level bench with the design at six lanes
+six-lanes:
+	bash tests/six_lane_bench.sh
 
 # Constraints and taps on the globally placed database
 early: $(FLOW_BUILD)/4_1_gpl.odb
@@ -84,8 +88,9 @@ leakage: $(FLOW_BUILD)/$(FINAL_STAGE).odb
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
-# Release 1.1's RTL beside the current RTL, every output compared; two runs
-# fail in both revisions (Verification report section 6)
+# Release 1.1's RTL beside the current RTL, every output compared; four runs
+# differ where release 1.1 has the faults mended since (Verification report
+# section 6), so the target fails
 diff-sim:
 	bash tb/diff/diff_run.sh; status=$$?; bash tests/diff_sim_bad_rtl.sh && exit $$status
 
@@ -169,12 +174,13 @@ ci:
 	@( $(MAKE) --no-print-directory model-test > $(CI_BUILD)/model-test.log 2>&1; echo $$? > $(CI_BUILD)/model-test.status ) & \
 	( $(MAKE) --no-print-directory function > $(CI_BUILD)/function.log 2>&1; echo $$? > $(CI_BUILD)/function.status ) & \
 	( $(MAKE) --no-print-directory mutants > $(CI_BUILD)/mutants.log 2>&1; echo $$? > $(CI_BUILD)/mutants.status ) & \
+	( $(MAKE) --no-print-directory six-lanes > $(CI_BUILD)/six-lanes.log 2>&1; echo $$? > $(CI_BUILD)/six-lanes.status ) & \
 	( $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS) > $(CI_BUILD)/ci-flow.log 2>&1; echo $$? > $(CI_BUILD)/ci-flow.status; \
 	  $(MAKE) --no-print-directory early > $(CI_BUILD)/early.log 2>&1; echo $$? > $(CI_BUILD)/early.status; \
 	  $(MAKE) --no-print-directory ci-grade > $(CI_BUILD)/ci-grade.log 2>&1; echo $$? > $(CI_BUILD)/ci-grade.status ) & \
 	wait
 	@passed=0; failed=0; \
-	for step in model-test function mutants ci-flow early ci-grade; do \
+	for step in model-test function mutants six-lanes ci-flow early ci-grade; do \
 	    status=$$(cat $(CI_BUILD)/$$step.status 2>/dev/null || echo 1); \
 	    echo "==== $$step (exit $$status)"; \
 	    tail -n 25 $(CI_BUILD)/$$step.log; \

@@ -208,7 +208,7 @@ module msd
   logic [1:0]       bank_active;
   logic [1:0]       bank_ready;
   logic [1:0][19:0] bank_track;
-  logic             discarded_block;
+  logic [1:0]       discarded_block;
   logic             full_discard;
   logic             dispatch_idle;
 

@@ -58,7 +58,7 @@ module msd_dispatch
   output logic [6:0]       hold_slot,
 
   // Status
-  output logic             discarded_block,
+  output logic [1:0]       discarded_block,
   output logic             full_discard,
   output logic             dispatch_idle
 );
@@ -78,7 +78,7 @@ module msd_dispatch
     logic [5:0]  last_count;
     logic        has_tail;
     logic [5:0]  tail_count;
-    logic [3:0]  more_tracks;
+    logic [19:0] more_tracks;
   } block_entry_t;
 
   // ----------------------------------------------------------------------------
@@ -125,7 +125,7 @@ module msd_dispatch
         open_next.last_count  = st_count;
         open_next.has_tail    = 1'b0;
         open_next.tail_count  = 6'd0;
-        open_next.more_tracks = 4'd0;
+        open_next.more_tracks = 20'd0;
       end else begin
         open_next.discard    = open_q.discard || st_lost;
         open_next.new_words  = open_q.new_words + 6'd1;
@@ -249,40 +249,81 @@ module msd_dispatch
   block_entry_t             head;
   logic                     head_valid;
   logic [3:0]               tail_pointer;
-  logic                     tail_whole;
-  logic [3:0]               tail_more;
+  logic                     tail_open_q;
+  logic [19:0]              tail_more_q;
+  logic [19:0]              merged_more;
+  logic                     merged_ends;
   logic                     queue_guard;
-  logic                     merge_tail;
+  logic                     guard_first;
+  logic                     merge_first;
+  logic                     merge_second;
   logic                     write_first;
+  logic                     write_second;
+  logic                     track_discard_q;
   block_entry_t             guarded_first;
   block_entry_t             guarded_second;
 
   assign head         = queue_q[read_pointer_q];
   assign head_valid   = (queue_count_q != 5'd0);
   assign tail_pointer = write_pointer_q - 4'd1;
-  assign tail_whole   = queue_q[tail_pointer].discard && queue_q[tail_pointer].first_block
-                     && queue_q[tail_pointer].ends_track;
-  assign tail_more    = queue_q[tail_pointer].more_tracks;
 
   // Queue guard
-  // Short tracks can arrive faster than their banks turn over, one entry each.
-  // Near full, every block is written as discarded, and a discarded one-block
-  // track joins a discarded one-block track at the tail, so that sixteen such
-  // tracks share one slot and no track end is dropped.
-  assign queue_guard = (queue_count_q > 5'(DEPTH - GUARD));
-  assign merge_tail  = queue_guard && push_first && !push_second
-                    && first_entry.first_block && first_entry.ends_track
-                    && tail_whole && (tail_more != 4'hF);
-  assign write_first = push_first && !merge_tail;
+  // Short tracks can arrive faster than their banks turn over, and a first
+  // block can wait for its bank for as long as the lanes take to finish the
+  // older track. Above the guard every new block is discarded and folded into
+  // a discarded tail entry, or into the one entry written in that cycle, so
+  // that a guard period adds at most one entry besides the final one and the
+  // queue never holds more than 16. A folded entry keeps the number of track
+  // starts after its own block in more_tracks, which wraps with the track
+  // number, and is issued one track at a time.
+  assign queue_guard  = (queue_count_q > 5'(DEPTH - GUARD));
+  assign guard_first  = queue_guard && push_first && !first_entry.final_entry;
+  assign merge_first  = guard_first && tail_open_q;
+  assign merge_second = queue_guard && push_second;
+  assign write_first  = push_first && !merge_first;
+  assign write_second = push_second && !merge_second;
 
   always_comb begin
     guarded_first  = first_entry;
     guarded_second = second_entry;
-    if (queue_guard && !first_entry.final_entry) begin
+    if ((queue_guard || track_discard_q) && !first_entry.final_entry) begin
       guarded_first.discard = 1'b1;
     end
-    if (queue_guard) begin
+    if (queue_guard || track_discard_q) begin
       guarded_second.discard = 1'b1;
+    end
+    if (merge_second) begin
+      guarded_first.ends_track = 1'b1;
+    end
+  end
+
+  assign merged_more = tail_more_q + 20'(first_entry.first_block);
+  assign merged_ends = first_entry.ends_track || merge_second;
+
+  // Tail entry's fold state, kept beside the queue so that no entry is read
+  // back for a fold
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      tail_open_q <= 1'b0;
+      tail_more_q <= 20'd0;
+    end else if (write_second) begin
+      tail_open_q <= guarded_second.discard;
+      tail_more_q <= 20'd0;
+    end else if (write_first) begin
+      tail_open_q <= guarded_first.discard && !first_entry.final_entry;
+      tail_more_q <= 20'd0;
+    end else if (merge_first) begin
+      tail_more_q <= merged_more;
+    end
+  end
+
+  // A folded block leaves the issue's word count behind, so the rest of a
+  // track that stays open after a fold is discarded too.
+  always_ff @(posedge clk) begin
+    if (rst || start || event_end) begin
+      track_discard_q <= 1'b0;
+    end else if (merge_first) begin
+      track_discard_q <= 1'b1;
     end
   end
 
@@ -290,15 +331,15 @@ module msd_dispatch
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         load_first;
     logic         load_second;
-    logic         load_more;
+    logic         load_merge;
     logic         entry_enable;
     logic         entry_clk;
     block_entry_t entry_q;
 
     assign load_first   = write_first && (write_pointer_q == 4'(e));
-    assign load_second  = push_second && (4'(write_pointer_q + 4'd1) == 4'(e));
-    assign load_more    = merge_tail && (tail_pointer == 4'(e));
-    assign entry_enable = load_first || load_second || load_more;
+    assign load_second  = write_second && (4'(write_pointer_q + 4'd1) == 4'(e));
+    assign load_merge   = merge_first && (tail_pointer == 4'(e));
+    assign entry_enable = load_first || load_second || load_merge;
 
     msd_clock_gate u_clock_gate (
       .clk         (clk),
@@ -314,8 +355,9 @@ module msd_dispatch
       if (load_second) begin
         entry_q <= guarded_second;
       end
-      if (load_more) begin
-        entry_q.more_tracks <= tail_more + 4'd1;
+      if (load_merge) begin
+        entry_q.more_tracks <= merged_more;
+        entry_q.ends_track  <= merged_ends;
       end
     end
 
@@ -328,9 +370,9 @@ module msd_dispatch
       read_pointer_q  <= 4'd0;
       queue_count_q   <= 5'd0;
     end else begin
-      write_pointer_q <= write_pointer_q + 4'(write_first) + 4'(push_second);
+      write_pointer_q <= write_pointer_q + 4'(write_first) + 4'(write_second);
       read_pointer_q  <= read_pointer_q + 4'(pop);
-      queue_count_q   <= queue_count_q + 5'(write_first) + 5'(push_second) - 5'(pop);
+      queue_count_q   <= queue_count_q + 5'(write_first) + 5'(write_second) - 5'(pop);
     end
   end
 
@@ -353,7 +395,9 @@ module msd_dispatch
   logic             issue_final;
   logic             issue_end;
   logic             head_more;
-  logic [3:0]       head_track_q;
+  logic             head_first;
+  logic             head_ends;
+  logic [19:0]      head_track_q;
 
   // Lane loads: samples dispatched to a lane and not yet processed. A block
   // goes to the least loaded lane, which runs dry first; round robin only
@@ -444,14 +488,18 @@ module msd_dispatch
     end
   end
 
+  // Tracks of a folded entry after its first each start with a first block.
+  assign head_more     = (head_track_q != head.more_tracks);
+  assign head_first    = head.first_block || (head_track_q != 20'd0);
+  assign head_ends     = head.ends_track || head_more;
+
   // The first block of a track waits while its bank still counts an older track.
   assign head_block    = head_valid && !head.final_entry && !end_pending_q;
-  assign bank_wait     = head.first_block && bank_active[issue_track_q[0]];
+  assign bank_wait     = head_first && bank_active[issue_track_q[0]];
   assign issue_end     = end_pending_q && ord_ready;
   assign issue_final   = head_valid && head.final_entry && !end_pending_q && ord_ready;
   assign issue_discard = head_block && !bank_wait && head.discard && ord_ready;
   assign issue_block   = head_block && !bank_wait && !head.discard && lane_any && ord_ready;
-  assign head_more     = (head_track_q != head.more_tracks);
   assign pop           = issue_final || (issue_discard && !head_more) || issue_block;
 
   always_comb begin
@@ -491,7 +539,7 @@ module msd_dispatch
     end else begin
       if (issue_end) begin
         end_pending_q <= 1'b0;
-      end else if ((issue_block || issue_discard) && head.ends_track) begin
+      end else if ((issue_block || issue_discard) && head_ends) begin
         end_pending_q <= 1'b1;
       end
       if (issue_block) begin
@@ -500,12 +548,12 @@ module msd_dispatch
     end
   end
 
-  // Tracks issued from a merged entry
+  // Tracks issued from a folded entry
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      head_track_q <= 4'd0;
+      head_track_q <= 20'd0;
     end else if (issue_discard) begin
-      head_track_q <= head_more ? head_track_q + 4'd1 : 4'd0;
+      head_track_q <= head_more ? head_track_q + 20'd1 : 20'd0;
     end
   end
 
@@ -517,7 +565,7 @@ module msd_dispatch
 
   // Reset and start clear the track number and start word, so both enables carry them.
   assign word_enable  = rst || start || issue_block || issue_discard;
-  assign track_enable = rst || start || ((issue_block || issue_discard) && head.ends_track);
+  assign track_enable = rst || start || ((issue_block || issue_discard) && head_ends);
 
   msd_clock_gate u_word_gate (
     .clk         (clk),
@@ -537,7 +585,7 @@ module msd_dispatch
   always_ff @(posedge word_clk) begin
     if (rst || start) begin
       issue_word_q <= 21'd0;
-    end else if (head.ends_track) begin
+    end else if (head_ends) begin
       issue_word_q <= 21'd0;
     end else begin
       issue_word_q <= issue_word_q + 21'(head.new_words);
@@ -555,7 +603,7 @@ module msd_dispatch
   // The end track shares the track gate but has no reset, so it keeps its
   // load condition and holds through a reset or start.
   always_ff @(posedge track_clk) begin
-    if ((issue_block || issue_discard) && head.ends_track) begin
+    if ((issue_block || issue_discard) && head_ends) begin
       end_track_q <= issue_track_q;
     end
   end
@@ -563,18 +611,20 @@ module msd_dispatch
   // ----------------------------------------------------------------------------
   // Bookkeeping pulses
   // ----------------------------------------------------------------------------
+  // A folded block is counted when it folds, and an entry's own block when
+  // its first track issues.
   always_ff @(posedge clk) begin
     if (rst || start) begin
       bank_take          <= 1'b0;
       block_dispatched   <= 1'b0;
       track_ended        <= 1'b0;
-      discarded_block    <= 1'b0;
+      discarded_block    <= 2'd0;
       full_discard       <= 1'b0;
     end else begin
-      bank_take          <= (issue_block || issue_discard) && head.first_block;
+      bank_take          <= (issue_block || issue_discard) && head_first;
       block_dispatched   <= issue_block;
       track_ended        <= issue_end;
-      discarded_block    <= issue_discard;
+      discarded_block    <= 2'(issue_discard && (head_track_q == 20'd0)) + 2'(merge_first) + 2'(merge_second);
       full_discard       <= queue_guard && ((push_first && !first_entry.final_entry) || push_second);
     end
   end

@@ -59,7 +59,7 @@ module msd_regs
   input  logic                  accepted_valid,
   input  logic [5:0]            accepted_count,
   input  logic                  lost_word,
-  input  logic                  discarded_block,
+  input  logic [1:0]            discarded_block,
   input  logic                  full_discard,
   input  logic [LANES-1:0]      dropped_span,
   input  logic                  dropped_region,
@@ -230,6 +230,7 @@ module msd_regs
   logic       start_refused;
   logic       flush_refused;
   logic       drained_q;
+  logic       flushed_q;
 
   always_comb begin
     command_next = command_q;
@@ -257,6 +258,16 @@ module msd_regs
       drained_q <= 1'b0;
     end else begin
       drained_q <= dispatch_idle && lanes_idle && stitch_idle && hist_idle && final_done && bucket_idle;
+    end
+  end
+
+  // The end of the flush is a pulse, held here until FLUSHING is left, so
+  // that a command carried out in the same cycle cannot take its place.
+  always_ff @(posedge clk) begin
+    if (rst || (state_q != STATE_FLUSHING)) begin
+      flushed_q <= 1'b0;
+    end else if (flush_done) begin
+      flushed_q <= 1'b1;
     end
   end
 
@@ -301,7 +312,7 @@ module msd_regs
         release_bank[1] <= 1'b1;
       end else if ((state_q == STATE_ENDING) && drained_q && !end_scan) begin
         state_q <= STATE_DONE;
-      end else if ((state_q == STATE_FLUSHING) && flush_done) begin
+      end else if ((state_q == STATE_FLUSHING) && (flush_done || flushed_q)) begin
         state_q <= STATE_IDLE;
       end
     end
@@ -377,7 +388,7 @@ module msd_regs
   logic             accepted_valid_q;
   logic [5:0]       accepted_count_q;
   logic             lost_word_q;
-  logic             discarded_block_q;
+  logic [1:0]       discarded_block_q;
   logic [2:0]       dropped_spans_q;
   logic             dropped_region_q;
   logic             truncated_region_q;
@@ -409,7 +420,7 @@ module msd_regs
       accepted_valid_q   <= 1'b0;
       accepted_count_q   <= 6'd0;
       lost_word_q        <= 1'b0;
-      discarded_block_q  <= 1'b0;
+      discarded_block_q  <= 2'd0;
       dropped_spans_q    <= 3'd0;
       dropped_region_q   <= 1'b0;
       truncated_region_q <= 1'b0;
@@ -518,7 +529,7 @@ module msd_regs
   logic bucket_drops_clk;
 
   assign lost_words_enable        = rst || start || lost_word_q;
-  assign discarded_blocks_enable  = rst || start || discarded_block_q;
+  assign discarded_blocks_enable  = rst || start || (discarded_block_q != 2'd0);
   assign dropped_spans_enable     = rst || start || (dropped_spans_q != 3'd0);
   assign dropped_regions_enable   = rst || start || dropped_region_q;
   assign truncated_regions_enable = rst || start || truncated_region_q;

@@ -133,6 +133,10 @@ decided something.
    16b  ECO, checked, 1 round    +20.2      0           +2.2       -         0      117,452  16
    16b  sign-off, some groups    -          -           -          -         -      117,452  16
    16c  global route, 833 ps     -6.2       -0.147      -1.7       0         -      -        16
+   17   synthesis, queue mend    -          -           -          -         -      98,919   17
+   17   placement                -52.2      -6.1        -20.7      -         -      -        17
+   17   clock tree               -1.2       -0.0014     -13.5      -         -      119,193  17
+   17   global route             -0.1       -0.0001     +7.7       0         -      119,851  17
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the

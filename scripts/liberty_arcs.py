@@ -92,12 +92,56 @@ def rise_fall_of(table):
     return "rise" if table in ("rise_constraint", "cell_rise") else "fall"
 
 
-def list_arcs(lines):
+def list_arcs(lines, pins=None):
     found = []
     for _, _, arc in walk(lines):
-        if arc and arc["table"] in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
+        if arc is None or (pins is not None and arc["port"] not in pins):
+            continue
+        if arc["table"] in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
             found.append(f"{arc['port']} {arc['clock']} {arc['kind']} {rise_fall_of(arc['table'])}")
     return found
+
+
+def pin_spans(lines):
+    """First and last line index of each pin group."""
+    spans = {}
+    for index, line in enumerate(lines):
+        match = PIN.match(line)
+        if not match:
+            continue
+        depth = 0
+        for last in range(index, len(lines)):
+            depth += lines[last].count("{") - lines[last].count("}")
+            if depth == 0:
+                break
+        if depth != 0:
+            raise LibertyError(f"line {index + 1}: pin {match.group(1)} is not closed")
+        spans[match.group(1)] = (index, last)
+    return spans
+
+
+def merge_enables(lines, enable_lines, pins):
+    """The functional model with the named pins taken from the enable model."""
+    spans = pin_spans(lines)
+    enable_spans = pin_spans(enable_lines)
+    for pin in pins:
+        if pin not in spans:
+            raise LibertyError(f"the functional model has no pin {pin}")
+        if pin not in enable_spans:
+            raise LibertyError(f"the enable model has no pin {pin}")
+
+    # From the last pin up, so that earlier spans stay where they are
+    merged = list(lines)
+    for pin in sorted(pins, key=lambda name: spans[name][0], reverse=True):
+        first, last = spans[pin]
+        if any(TIMING.match(line) for line in lines[first:last + 1]):
+            raise LibertyError(f"{pin} already has arcs in the functional model")
+        enable_first, enable_last = enable_spans[pin]
+        group = enable_lines[enable_first:enable_last + 1]
+        if not any(TIMING.match(line) for line in group):
+            raise LibertyError(f"{pin} has no arc in the enable model")
+        merged[first:last + 1] = group
+    return merged
 
 
 def read_figures(path):
@@ -159,14 +203,21 @@ def main():
     parser.add_argument("--figures", help="derated port timing of the block")
     parser.add_argument("--late")
     parser.add_argument("--early")
+    parser.add_argument("--pins", help="comma-separated pins: list only their arcs, or take them from --enable-lib")
+    parser.add_argument("--enable-lib", help="model timed with the scan and test enables free")
     args = parser.parse_args()
     lines = Path(args.lib).read_text().split("\n")
+    pins = args.pins.split(",") if args.pins else None
     try:
         if args.command == "list":
-            print("\n".join(list_arcs(lines)))
+            print("\n".join(list_arcs(lines, pins)))
             return 0
         if not (args.figures and args.late and args.early):
             parser.error("apply needs --figures, --late and --early")
+        if bool(args.enable_lib) != bool(pins):
+            parser.error("--enable-lib and --pins go together")
+        if args.enable_lib:
+            lines = merge_enables(lines, Path(args.enable_lib).read_text().split("\n"), pins)
         figures, slopes = read_figures(args.figures)
         for path, early in ((args.late, False), (args.early, True)):
             text = "\n".join(rewrite(lines, figures, slopes, early))

@@ -73,7 +73,8 @@ foreach {clock period} $periods {
 }
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group rp_clk
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set enables {scan_en test_mode}
+set_case_analysis 0 [get_ports $enables]
 set_load 5 [all_outputs]
 # The resets have no hold relation, as in the SDC.
 set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
@@ -93,14 +94,14 @@ proc port_clock {name} {
     return clk
 }
 
-# Every port is listed; all but the clocks are timed.
+# Every port is listed; all but the clocks are timed, the enables on their own.
 set ports {}
 set directions {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
     lappend directions "$name direction $direction"
-    if {$name in [dict keys $periods] || $direction ni {input output}} continue
+    if {$name in [concat [dict keys $periods] $enables] || $direction ni {input output}} continue
     lappend ports $port
     set clock [port_clock $name]
     if {[get_property $port direction] eq "input"} {
@@ -157,6 +158,28 @@ foreach port $ports {
     foreach {quantity value} $figures {
         if {$value ne "none"} { set value [format %.2f $value] }
         puts $file "$name $quantity $value"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Enable figures
+# ------------------------------------------------------------------------------
+# The models time scan_en and test_mode free, as in the shift mode, against
+# each clock whose registers they reach. Each clock in turn gets the input
+# delay, and each line names the port and the clock (scan_en@rp_clk).
+unset_case_analysis [get_ports $enables]
+foreach {clock period} $periods {
+    foreach name $enables {
+        set port [get_ports $name]
+        set_input_delay 0 -clock $clock $port
+        set setup [worst_slack $port max input]
+        set hold  [worst_slack $port min input]
+        unset_input_delay -clock $clock $port
+        foreach {quantity value} [list setup [expr {$setup eq "" ? "none" : $period - $setup}] \
+                                       hold  [expr {$hold eq "" ? "none" : -$hold}]] {
+            if {$value ne "none"} { set value [format %.2f $value] }
+            puts $file "$name@$clock $quantity $value"
+        }
     }
 }
 close $file

@@ -62,7 +62,7 @@ reason = "asynchronous assertion, release through msd_reset_sync in each domain"
 scheme = "other"
 from   = ["rst_n", "rp_rst_n"]
 modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronisers with the raw reset ports, which the tester holds inactive while shifting"
+reason = "test_mode, free in shift, can bypass the reset synchronisers with the raw reset ports, which the tester holds inactive while shifting"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -75,7 +75,13 @@ module msd_tb;
   assign #(INPUT_DELAY_NS) rp_addr_in   = rp_addr;
   assign #(INPUT_DELAY_NS) rp_wdata_in  = rp_wdata;
 
+  // A build with MSD_TB_LANES set runs the design at that lane count. The
+  // default build leaves the design's own parameter alone.
+`ifdef MSD_TB_LANES
+  msd #(.LANES(`MSD_TB_LANES)) dut (
+`else
   msd dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n_in),
     .smp_valid (smp_valid_in),
@@ -224,7 +230,7 @@ module msd_tb;
   // Defect list receiver
   // ==========================================================================
 
-  typedef enum int {DL_ALWAYS, DL_RANDOM, DL_STRETCH, DL_MIXED, DL_LOW} dl_mode_t;
+  typedef enum int {DL_ALWAYS, DL_RANDOM, DL_STRETCH, DL_MIXED, DL_LOW, DL_WORDS} dl_mode_t;
 
   dl_mode_t    dl_mode           = DL_ALWAYS;
   int          dl_random_percent = 40;
@@ -245,6 +251,7 @@ module msd_tb;
   bit          dl_phase_high     = 1'b1;
   int          dl_mixed_left     = 0;
   bit          dl_mixed_random   = 1'b1;
+  int          dl_ready_words    = 0;
 
   always @(posedge clk) begin
     bit ready_next;
@@ -324,6 +331,7 @@ module msd_tb;
       DL_LOW:     ready_next = 1'b0;
       DL_RANDOM:  ready_next = ($urandom_range(99) < dl_random_percent);
       DL_STRETCH: ready_next = dl_phase_high;
+      DL_WORDS:   ready_next = (dl_count < dl_ready_words);
       default:    ready_next = dl_mixed_random ? ($urandom_range(99) < dl_random_percent) : dl_phase_high;
     endcase
     dl_ready <= ready_next;
@@ -2148,6 +2156,730 @@ module msd_tb;
   endtask
 
   // ==========================================================================
+  // Entry queue runs
+  // ==========================================================================
+
+  localparam int QUEUE_WEDGE_BEATS = 25;
+
+  bit          flip_mask [];
+  logic [63:0] wedge_expect [0:255];
+  bit          wedge_sent   [0:255];
+  logic [63:0] clean_counts [0:1][0:255];
+  bit          clean_wedges [0:1][0:255];
+  int          clean_track  [0:1];
+  longint      class_expect [0:4];
+  logic [63:0] record_expect [$];
+  int          record_track  [$];
+  int          sent_tracks;
+  longint      sent_samples;
+  longint      sent_words;
+  longint      sent_blocks;
+  logic [31:0] queue_gap;
+  logic [31:0] queue_pad_along;
+  logic [31:0] queue_accepted_before;
+
+  function automatic int whole_beats(input int samples);
+    return (samples + lanes - 1) / lanes;
+  endfunction
+
+  function automatic void flips_new(input int beats);
+    flip_mask = new[beats * lanes];
+  endfunction
+
+  function automatic void flips_run(input int first, input int count);
+    for (int p = first; p < first + count && p < flip_mask.size(); p++)
+      flip_mask[p] = 1'b1;
+  endfunction
+
+  // A run at position 150 of every block, or at 2 in a block of fewer than
+  // 300 samples
+  function automatic void flips_block_runs(input int count);
+    int size;
+    for (int start = 0; start < flip_mask.size(); start += block_len) begin
+      size = flip_mask.size() - start;
+      if (size > block_len)
+        size = block_len;
+      flips_run(start + (size < 300 ? 2 : 150), count);
+    end
+  endfunction
+
+  function automatic void flips_every_third(input int first, input int last);
+    for (int p = first; p <= last && p < flip_mask.size(); p += 3)
+      flip_mask[p] = 1'b1;
+  endfunction
+
+  function automatic logic [7:0] wedge_at(input int position, input logic [7:0] wedge_first, input int wedge_beats);
+    if (wedge_beats == 0)
+      return wedge_first;
+    return wedge_first + 8'((position / lanes) / wedge_beats);
+  endfunction
+
+  function automatic logic [63:0] region_record(input int first, input int last, input int track, input int errors);
+    logic [63:0] record;
+    int          length;
+    length = last / 128 - first / 128;
+    record = '0;
+    record[63:45] = 19'(first / 128);
+    record[44:35] = 10'(length > 1023 ? 1023 : length);
+    record[34:15] = 20'(track);
+    record[14:9]  = 6'd1;
+    record[8:1]   = 8'(errors > 255 ? 255 : errors);
+    return record;
+  endfunction
+
+  function automatic string record_text(input logic [63:0] record);
+    string text;
+    text = $sformatf("{start %0d, length %0d, first_track %0d, tracks %0d, errors %0d",
+                     record[63:45], record[44:35], record[34:15], record[14:9], record[8:1]);
+    if (record[0])
+      text = {text, ", truncated"};
+    return {text, "}"};
+  endfunction
+
+  // Counts, classes and span records of the track in flip_mask when none of
+  // its blocks is lost. Decided bits are those with 31 samples after them in
+  // the track. A span shares no region with a neighbouring track here.
+  function automatic void expect_track(input int track, input logic [7:0] wedge_first, input int wedge_beats);
+    int first;
+    int last;
+    int errors;
+    int length;
+    int span_first [$];
+    int span_last [$];
+    int span_errors [$];
+    logic [7:0] wedge;
+    for (int w = 0; w < 256; w++) begin
+      wedge_expect[w] = '0;
+      wedge_sent[w] = 1'b0;
+    end
+    for (int p = 0; p < flip_mask.size(); p += lanes)
+      wedge_sent[wedge_at(p, wedge_first, wedge_beats)] = 1'b1;
+    first = -1;
+    last = -1;
+    errors = 0;
+    for (int p = 0; p <= flip_mask.size(); p++) begin
+      bit flagged;
+      flagged = (p + 31 < flip_mask.size()) && flip_mask[p];
+      if (flagged && first >= 0 && p - last <= int'(queue_gap)) begin
+        last = p;
+        errors++;
+      end else if (flagged || p == flip_mask.size()) begin
+        if (first >= 0) begin
+          // cluster closed
+          length = last - first + 1;
+          wedge = wedge_at(last, wedge_first, wedge_beats);
+          wedge_expect[wedge][31:16] += 16'd1;
+          class_expect[length >= 8 ? 4 : (length >= 4 ? 3 : length - 1)]++;
+          if (length >= 8) begin
+            wedge_expect[wedge][47:32] += 16'd1;
+            if (span_first.size() > 0 && first <= span_last[$] + int'(queue_pad_along)) begin
+              span_last[$] = last;
+              span_errors[$] += errors;
+            end else begin
+              span_first.push_back(first);
+              span_last.push_back(last);
+              span_errors.push_back(errors);
+            end
+          end
+        end
+        first = flagged ? p : -1;
+        last = p;
+        errors = 1;
+      end
+      if (flagged) begin
+        wedge = wedge_at(p, wedge_first, wedge_beats);
+        wedge_expect[wedge][15:0] += 16'd1;
+      end
+    end
+    foreach (span_first[i]) begin
+      record_expect.push_back(region_record(span_first[i], span_last[i], track, span_errors[i]));
+      record_track.push_back(track);
+    end
+  endfunction
+
+  // One track at a beat a cycle: ideal samples of the pattern with the bits
+  // of flip_mask inverted, the wedge stepping every wedge_beats beats.
+  task automatic send_track(input logic [7:0] wedge_first, input int wedge_beats);
+    logic [14:0] state;
+    logic [35:0] data;
+    int          position;
+    int          x0;
+    int          x1;
+    int          x2;
+    int          x3;
+    expect_track(sent_tracks, wedge_first, wedge_beats);
+    state = (SEED_RESET[14:0] == 15'h0) ? 15'h7FFF : SEED_RESET[14:0];
+    x1 = -1;
+    x2 = -1;
+    x3 = -1;
+    position = 0;
+    for (int b = 0; b < flip_mask.size() / lanes; b++) begin
+      data = '0;
+      for (int s = 0; s < lanes; s++) begin
+        x0 = (state[14] ^ flip_mask[position]) ? 1 : -1;
+        state = prbs_next(state);
+        data[6*s +: 6] = 6'(6 * (x0 + x1 - x2 - x3));
+        x3 = x2;
+        x2 = x1;
+        x1 = x0;
+        position++;
+      end
+      @(posedge clk);
+      smp_valid <= 1'b1;
+      smp_data <= data;
+      smp_wedge <= wedge_at(position - lanes, wedge_first, wedge_beats);
+      smp_sync <= (b == 0);
+    end
+    sent_tracks++;
+    sent_samples += flip_mask.size();
+    sent_words += (flip_mask.size() + 31) / 32;
+    sent_blocks += (flip_mask.size() + block_len - 1) / block_len;
+  endtask
+
+  task automatic send_idle(input int cycles);
+    repeat (cycles)
+      bus_idle();
+  endtask
+
+  // Two tracks of 100 beats with every third bit of positions 10 to 240
+  // inverted, on wedges from 200 and from 210, 100 idle cycles after each
+  task automatic send_clean_pair();
+    for (int i = 0; i < 2; i++) begin
+      flips_new(100);
+      flips_every_third(10, 240);
+      clean_track[i] = sent_tracks;
+      send_track(8'(200 + 10 * i), QUEUE_WEDGE_BEATS);
+      for (int w = 0; w < 256; w++) begin
+        clean_counts[i][w] = wedge_expect[w];
+        clean_wedges[i][w] = wedge_sent[w];
+      end
+      send_idle(100);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan steps
+  // --------------------------------------------------------------------------
+
+  task automatic queue_configure(input logic [31:0] detect, input logic [31:0] pad_along, input logic [31:0] pad_cross);
+    reg_write(REG_SEED, SEED_RESET);
+    reg_write(REG_DETECT, detect);
+    reg_write(REG_PAD_ALONG, pad_along);
+    reg_write(REG_PAD_CROSS, pad_cross);
+    reg_write(REG_SEV_ERR, SEV_ERR_RESET);
+    reg_write(REG_SEV_SIZE, SEV_SIZE_RESET);
+    sev_err = SEV_ERR_RESET;
+    sev_size = SEV_SIZE_RESET;
+    queue_gap = (detect[11:8] == 4'd0) ? 32'd1 : 32'(detect[11:8]);
+    queue_pad_along = pad_along;
+  endtask
+
+  task automatic queue_start(input string label);
+    note($sformatf("scan %s: START", label));
+    reg_write(REG_STICKY, STICKY_ALL);
+    reg_read(REG_ACCEPTED_SAMPLES, queue_accepted_before);
+    sent_tracks = 0;
+    sent_samples = 0;
+    sent_words = 0;
+    sent_blocks = 0;
+    record_expect.delete();
+    record_track.delete();
+    foreach (class_expect[i])
+      class_expect[i] = 0;
+    reg_write(REG_CONTROL, CMD_START);
+    reg_expect(REG_STATUS, 32'(ST_SCANNING), {label, " after START"});
+  endtask
+
+  task automatic queue_end(input string label, input longint limit);
+    logic [31:0] status;
+    longint      deadline;
+    send_idle(16);
+    reg_write(REG_CONTROL, CMD_END_SCAN);
+    deadline = core_cycles + limit;
+    reg_read(REG_STATUS, status);
+    while (int'(status[2:0]) != ST_DONE && core_cycles < deadline) begin
+      repeat (4)
+        @(posedge rp_clk);
+      reg_read(REG_STATUS, status);
+    end
+    if (int'(status[2:0]) != ST_DONE)
+      fail($sformatf("%s: STATUS 0x%02h %0d cycles after END_SCAN, expected DONE", label, status, limit));
+  endtask
+
+  // Bounds of the counters at DONE. More discarded blocks than lost words
+  // means that the dispatch queue discarded one.
+  task automatic queue_counters(input string label, input bit discard_expected);
+    logic [31:0] lost;
+    logic [31:0] discarded;
+    logic [31:0] accepted;
+    logic [31:0] sticky;
+    logic [31:0] allowed;
+    logic [31:0] difference;
+    longint      accepted_delta;
+    reg_expect(REG_TRACK, 32'(sent_tracks - 1), {label, " at DONE"});
+    reg_read(REG_LOST_WORDS, lost);
+    reg_read(REG_DISCARDED_BLOCKS, discarded);
+    reg_read(REG_ACCEPTED_SAMPLES, accepted);
+    reg_read(REG_STICKY, sticky);
+    difference = accepted - queue_accepted_before;
+    accepted_delta = longint'(difference);
+    note($sformatf("scan %s: %0d tracks, %0d blocks, %0d words sent; %0d samples accepted of %0d, %0d lost words, %0d discarded blocks, STICKY 0x%03h",
+                   label, sent_tracks, sent_blocks, sent_words, accepted_delta, sent_samples, lost, discarded, sticky));
+    if (lost > sent_words)
+      fail($sformatf("%s: LOST_WORDS %0d exceeds the %0d words sent", label, lost, sent_words));
+    if (accepted_delta + longint'(lost) > sent_samples || accepted_delta + 32 * longint'(lost) < sent_samples)
+      fail($sformatf("%s: %0d accepted samples and %0d lost words do not add up to the %0d samples sent",
+                     label, accepted_delta, lost, sent_samples));
+    if (sticky[STICKY_STORE_OVERFLOW] != (lost != 0))
+      fail($sformatf("%s: STORE_OVERFLOW %0d with LOST_WORDS %0d", label, sticky[STICKY_STORE_OVERFLOW], lost));
+    if (discarded > sent_blocks)
+      fail($sformatf("%s: DISCARDED_BLOCKS %0d exceeds the %0d blocks sent", label, discarded, sent_blocks));
+    if (discard_expected && discarded == 0)
+      fail($sformatf("%s: DISCARDED_BLOCKS 0, expected at least one discarded block", label));
+    if (discarded > lost && !sticky[STICKY_DISPATCH_QUEUE_FULL])
+      fail($sformatf("%s: DISCARDED_BLOCKS %0d above LOST_WORDS %0d but DISPATCH_QUEUE_FULL clear", label, discarded, lost));
+    if (sticky[STICKY_DISPATCH_QUEUE_FULL] && discarded == 0)
+      fail($sformatf("%s: DISPATCH_QUEUE_FULL set with no discarded block", label));
+    allowed = '0;
+    allowed[STICKY_STORE_OVERFLOW] = 1'b1;
+    allowed[STICKY_BANK_OVERRUN] = 1'b1;
+    allowed[STICKY_DISPATCH_QUEUE_FULL] = 1'b1;
+    if ((sticky & ~allowed) != 0)
+      fail($sformatf("%s: STICKY 0x%03h has bits set beyond overflow, overrun and queue full", label, sticky));
+  endtask
+
+  task automatic queue_classes(input string label);
+    for (int i = 0; i < 5; i++)
+      reg_expect(REG_CLASS_1 + 16'(i), 32'(class_expect[i]), {label, " at DONE"});
+  endtask
+
+  // The two tracks of send_clean_pair, each in the bank of its own number,
+  // READY, with its own counts and none of the other track's.
+  task automatic check_clean_banks(input string label);
+    logic [31:0] holder;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] expected;
+    int          bank;
+    reg_expect(REG_STATUS, 32'(ST_DONE) | 32'h30, {label, " at DONE, both banks READY"});
+    for (int i = 0; i < 2; i++) begin
+      bank = clean_track[i] % 2;
+      reg_read(REG_BANK0_TRACK + 16'(bank), holder);
+      if (holder !== 32'(clean_track[i]))
+        fail($sformatf("%s: BANK%0d_TRACK read %0d, expected track %0d", label, bank, holder, clean_track[i]));
+      for (int w = 0; w < 256; w++) begin
+        if (!clean_wedges[0][w] && !clean_wedges[1][w])
+          continue;
+        expected = clean_wedges[i][w] ? clean_counts[i][w] : 64'h0;
+        reg_read(hist_address(bank, w, 0), low);
+        reg_read(hist_address(bank, w, 1), high);
+        if ({high, low} !== expected)
+          fail($sformatf("%s: bank %0d wedge %0d: expected errors %0d events %0d bursts %0d nf %0d of track %0d, got %0d %0d %0d %0d",
+                         label, bank, w, expected[15:0], expected[31:16], expected[47:32], expected[63:48],
+                         clean_track[i], low[15:0], low[31:16], high[15:0], high[31:16]));
+      end
+    end
+  endtask
+
+  task automatic queue_flush_empty(input string label);
+    dl_known = 1'b1;
+    dl_expect[0] = 64'h0;
+    dl_expected_count = 1;
+    flush_and_check(label);
+  endtask
+
+  // Every record of the list is a burst of the scan, with its own track
+  // number, and each track of required has one.
+  task automatic check_records(input string label, input int required [$]);
+    bit    used [$];
+    bit    found;
+    string owners;
+    foreach (record_expect[j])
+      used.push_back(1'b0);
+    for (int i = 0; i + 1 < dl_count && i < LIST_MAX; i++) begin
+      found = 1'b0;
+      foreach (record_expect[j]) begin
+        if (!used[j] && !found && dl_words[i] === record_expect[j]) begin
+          used[j] = 1'b1;
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        owners = "";
+        foreach (record_expect[j])
+          if (record_expect[j][8:1] == dl_words[i][8:1])
+            owners = {owners, $sformatf(" %0d", record_track[j])};
+        fail($sformatf("%s: defect list word %0d %s is no burst of the scan (%0d errors are sent on track%s)",
+                       label, i, record_text(dl_words[i]), dl_words[i][8:1], owners == "" ? " none" : owners));
+      end
+    end
+    owners = "";
+    foreach (record_expect[j])
+      if (used[j])
+        owners = {owners, $sformatf(" %0d", record_track[j])};
+    note($sformatf("%s: %0d of %0d bursts listed, on tracks%s", label, dl_count - 1, record_expect.size(), owners));
+    foreach (required[k]) begin
+      found = 1'b0;
+      foreach (record_expect[j])
+        if (record_track[j] == required[k] && used[j])
+          found = 1'b1;
+      if (!found)
+        foreach (record_expect[j])
+          if (record_track[j] == required[k])
+            fail($sformatf("%s: no defect list record %s of track %0d", label, record_text(record_expect[j]), required[k]));
+    end
+  endtask
+
+  // Watchdog room for a run that follows others
+  function automatic void queue_budget(input longint cycles);
+    if (max_cycles > 0 && max_cycles < core_cycles + cycles)
+      max_cycles = core_cycles + cycles;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Records of short tracks behind long ones
+  // --------------------------------------------------------------------------
+
+  task automatic test_queue_records();
+    int    samples [18] = '{4254, 4002, 90, 66, 87, 45, 75, 87, 99, 90, 81, 90, 69, 90, 45, 81, 48, 4665};
+    int    required [$] = '{4, 6, 8, 10, 12};
+    string label;
+    queue_budget(120000);
+    queue_configure(32'h0000_0100, 32'd0, 32'd0);
+    for (int pass = 0; pass < 2; pass++) begin
+      label = pass == 0 ? "short tracks" : "short tracks and two clean tracks";
+      queue_start(label);
+      foreach (samples[t]) begin
+        flips_new(whole_beats(samples[t]));
+        if (t % 2 == 0)
+          flips_block_runs(8 + t / 2);
+        send_track(8'(t), 0);
+      end
+      send_idle(3000);
+      flips_new(whole_beats(200));
+      flips_block_runs(8 + 18 / 2);
+      send_track(8'd18, 0);
+      if (pass == 1)
+        send_clean_pair();
+      queue_end(label, 40000);
+      queue_counters(label, 1'b1);
+      if (pass == 1)
+        check_clean_banks(label);
+      dl_mode = DL_RANDOM;
+      dl_known = 1'b0;
+      flush_and_check(label);
+      check_records(label, required);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Long runs of one-word tracks, then two clean tracks
+  // --------------------------------------------------------------------------
+
+  task automatic test_queue_word_tracks();
+    int    runs [2] = '{163, 300};
+    string label;
+    queue_budget(80000);
+    queue_configure(32'h0000_0100, PAD_ALONG_RESET, PAD_CROSS_RESET);
+    foreach (runs[r]) begin
+      label = $sformatf("%0d one-word tracks", runs[r]);
+      queue_start(label);
+      flips_new(431);
+      send_track(8'd0, 0);
+      for (int t = 1; t <= runs[r]; t++) begin
+        flips_new(10);
+        send_track(8'(t % 190), 0);
+      end
+      send_idle(4000);
+      send_clean_pair();
+      queue_end(label, 40000);
+      queue_counters(label, 1'b0);
+      check_clean_banks(label);
+      queue_classes(label);
+      dl_mode = DL_ALWAYS;
+      queue_flush_empty(label);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One-block tracks between multi-block tracks, then two clean tracks
+  // --------------------------------------------------------------------------
+
+  task automatic test_queue_banks();
+    string label;
+    label = "one-block tracks";
+    queue_budget(40000);
+    queue_configure(32'h0000_0100, PAD_ALONG_RESET, PAD_CROSS_RESET);
+    queue_start(label);
+    flips_new(141);
+    send_track(8'd0, 0);
+    for (int t = 1; t <= 16; t++) begin
+      flips_new(8);
+      send_track(8'(t), 0);
+    end
+    flips_new(306);
+    send_track(8'd17, 0);
+    send_idle(3000);
+    send_clean_pair();
+    queue_end(label, 40000);
+    queue_counters(label, 1'b0);
+    check_clean_banks(label);
+    queue_classes(label);
+    dl_mode = DL_ALWAYS;
+    queue_flush_empty(label);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Drain after long and short tracks mixed
+  // --------------------------------------------------------------------------
+
+  task automatic test_queue_drain();
+    int    samples [22] = '{2502, 1176, 2592, 48, 60, 48, 2184, 78, 2106, 48, 48, 96, 66, 2688, 72, 96,
+                            48, 72, 978, 48, 1926, 1500};
+    string label;
+    label = "mixed tracks";
+    queue_budget(60000);
+    queue_configure(32'h0000_0100, PAD_ALONG_RESET, PAD_CROSS_RESET);
+    queue_start(label);
+    foreach (samples[t]) begin
+      flips_new(whole_beats(samples[t]));
+      send_track(8'(t), 0);
+    end
+    send_idle(3000);
+    flips_new(whole_beats(200));
+    send_track(8'd22, 0);
+    queue_end(label, 40000);
+    queue_counters(label, 1'b0);
+    reg_expect(REG_STATUS, 32'(ST_DONE) | 32'h30, {label, " at DONE, both banks READY"});
+    reg_expect(REG_BANK0_TRACK, 32'(sent_tracks - 1), {label, " at DONE"});
+    reg_expect(REG_BANK1_TRACK, 32'(sent_tracks - 2), {label, " at DONE"});
+    queue_classes(label);
+    dl_mode = DL_ALWAYS;
+    queue_flush_empty(label);
+  endtask
+
+  // ==========================================================================
+  // CONTROL write across the end-of-list transfer
+  // ==========================================================================
+
+  localparam int FLUSH_K_LAST = 19;
+
+  longint transfer_cycle;
+
+  typedef enum int {END_TAKEN_AFTER, END_REFUSED, END_RELEASED, END_STUCK} end_outcome_t;
+
+  // Waits for a register port clock edge that lies phase periods of clk
+  // ahead of the next core clock edge, so the request crosses into the core
+  // with the same latency in every case of a sweep.
+  task automatic rp_edge_at_phase(input real phase);
+    real ahead;
+    int  edges;
+    edges = 0;
+    forever begin
+      @(posedge rp_clk);
+      edges++;
+      ahead = (clk_rise_time + clk_period_ns - $realtime) / clk_period_ns;
+      if (ahead > 1.0)
+        ahead -= 1.0;
+      if (ahead > phase - 0.1 && ahead < phase + 0.1)
+        break;
+      if (edges > 400) begin
+        fail($sformatf("no rp_clk edge within 0.1 periods of phase %0.2f", phase));
+        break;
+      end
+    end
+  endtask
+
+  // Two tracks with one burst each, two records and the end word. The end
+  // word is held with dl_ready low, the CONTROL write is issued, and dl_ready
+  // rises at the k-th clk edge after rp_req (k = 0 is the first edge).
+  task automatic flush_end_case(input logic [31:0] command, input real phase, input int k,
+                                output end_outcome_t outcome, output longint transfer_offset);
+    logic [31:0] status;
+    logic [31:0] sticky;
+    longint      request_cycle;
+    longint      deadline;
+    string       label;
+    string       wanted;
+    int          waited;
+    label = $sformatf("CONTROL 0x%02h, phase %0.2f, k %0d", command, phase, k);
+    outcome = END_STUCK;
+    transfer_offset = -1;
+
+    // scan
+    reg_write(REG_STICKY, STICKY_ALL);
+    reg_write(REG_CONTROL, CMD_START);
+    reg_expect(REG_STATUS, 32'(ST_SCANNING), {label, ": START before the scan"});
+    sent_tracks = 0;
+    record_expect.delete();
+    record_track.delete();
+    flips_new(200);
+    flips_run(100, 31);
+    send_track(8'd5, 0);
+    flips_new(200);
+    flips_run(400, 31);
+    send_track(8'd6, 0);
+    queue_end(label, 20000);
+
+    // flush up to the end word
+    dl_expect[0] = record_expect[0];
+    dl_expect[1] = record_expect[1];
+    dl_expect[2] = 64'h0;
+    dl_expected_count = 3;
+    dl_ready_words = 2;
+    dl_mode = DL_WORDS;
+    dl_arm(1'b1);
+    reg_write(REG_CONTROL, CMD_FLUSH);
+    deadline = core_cycles + 4000;
+    while (!(dl_count == 2 && dl_valid === 1'b1 && dl_data === 64'h0) && core_cycles < deadline)
+      @(posedge clk);
+    if (core_cycles >= deadline) begin
+      fail($sformatf("%s: end-of-list word not offered after two records (%0d words)", label, dl_count));
+      return;
+    end
+    repeat (4)
+      @(posedge clk);
+
+    // write, and dl_ready k edges after the request
+    port_get();
+    rp_edge_at_phase(phase);
+    rp_we <= 1'b1;
+    rp_addr <= REG_CONTROL;
+    rp_wdata <= command;
+    rp_req <= 1'b1;
+    request_cycle = core_cycles;
+    transfer_cycle = -1;
+    fork
+      begin
+        #0.01;
+        repeat (k) begin
+          @(posedge clk);
+          #0.01;
+        end
+        dl_mode = DL_ALWAYS;
+        while (!dl_done && core_cycles < request_cycle + 4000) begin
+          @(posedge clk);
+          #0.01;
+        end
+        transfer_cycle = core_cycles;
+      end
+    join_none
+    waited = 0;
+    do begin
+      @(posedge rp_clk);
+      waited++;
+    end while (rp_ack !== 1'b1 && waited <= rp_timeout_cycles);
+    if (rp_ack !== 1'b1)
+      fail($sformatf("%s: no rp_ack for the CONTROL write", label));
+    rp_req <= 1'b0;
+    waited = 0;
+    while (rp_ack !== 1'b0 && waited <= rp_timeout_cycles) begin
+      @(posedge rp_clk);
+      waited++;
+    end
+    port_busy = 1'b0;
+    deadline = core_cycles + 2000;
+    while (!dl_done && core_cycles < deadline)
+      @(posedge clk);
+    if (!dl_done) begin
+      fail($sformatf("%s: end-of-list word never transferred", label));
+      return;
+    end
+    repeat (200)
+      @(posedge clk);
+    transfer_offset = transfer_cycle - request_cycle;
+    dl_mode = DL_LOW;
+
+    // state 200 cycles after the end word
+    reg_read(REG_STATUS, status);
+    reg_read(REG_STICKY, sticky);
+    if (command == CMD_START) begin
+      if (status == 32'(ST_SCANNING) && !sticky[STICKY_START_REFUSED])
+        outcome = END_TAKEN_AFTER;
+      else if (status == (32'(ST_IDLE) | 32'h30) && sticky[STICKY_START_REFUSED])
+        outcome = END_REFUSED;
+    end else if (status == 32'(ST_IDLE)) begin
+      outcome = END_RELEASED;
+    end
+    if (outcome == END_STUCK) begin
+      if (command == CMD_START)
+        wanted = "SCANNING (0x01), or IDLE with both banks READY (0x30) and START_REFUSED";
+      else
+        wanted = "IDLE with both banks FREE (0x00)";
+      fail($sformatf("%s: STATUS 0x%02h STICKY 0x%03h 200 cycles after the end word, which transferred %0d core cycles after rp_req rose; expected %s",
+                     label, status, sticky, transfer_offset, wanted));
+      reg_write(REG_STICKY, STICKY_ALL);
+      reg_write(REG_CONTROL, CMD_START);
+      reg_read(REG_STATUS, status);
+      if (int'(status[2:0]) != ST_SCANNING)
+        fail($sformatf("%s: a later START left STATUS 0x%02h, expected SCANNING", label, status));
+      note($sformatf("%s: core reset to leave STATUS 0x%02h", label, status));
+      pulse_core_reset(20.0);
+      repeat (4)
+        @(posedge clk);
+      queue_configure(32'h0000_0400, PAD_ALONG_RESET, 32'd0);
+    end else if (outcome == END_TAKEN_AFTER) begin
+      reg_write(REG_CONTROL, CMD_END_SCAN);
+      wait_state(ST_DONE, 20000, {label, ": empty scan after the accepted START"});
+    end
+  endtask
+
+  task automatic test_flush_end_word();
+    logic [31:0]  commands [2];
+    real          phases [2] = '{0.25, 0.75};
+    end_outcome_t outcome;
+    longint       offset;
+    longint       offsets [0:1][0:FLUSH_K_LAST];
+    int           last_after;
+    int           first_refused;
+    bit           bracketed;
+    string        text;
+    commands = '{CMD_START, CMD_RELEASE0 | CMD_RELEASE1};
+    queue_budget(4 * (FLUSH_K_LAST + 1) * 5000);
+    queue_configure(32'h0000_0400, PAD_ALONG_RESET, 32'd0);
+    bracketed = 1'b0;
+    foreach (commands[c]) begin
+      foreach (phases[f]) begin
+        last_after = -1;
+        first_refused = -1;
+        text = "";
+        for (int k = 0; k <= FLUSH_K_LAST; k++) begin
+          flush_end_case(commands[c], phases[f], k, outcome, offset);
+          text = {text, $sformatf(" %0d:%s", k, outcome == END_TAKEN_AFTER ? "S" : outcome == END_REFUSED ? "R" :
+                                                outcome == END_RELEASED ? "I" : "X")};
+          if (c == 0) begin
+            offsets[f][k] = offset;
+            if (outcome == END_TAKEN_AFTER)
+              last_after = k;
+            if (outcome == END_REFUSED && first_refused < 0)
+              first_refused = k;
+          end
+        end
+        note($sformatf("CONTROL 0x%02h at phase %0.2f, state by k (S SCANNING, R refused, I IDLE, X stuck):%s",
+                       commands[c], phases[f], text));
+        if (c == 0) begin
+          if (last_after >= 0 && first_refused >= 0) begin
+            bracketed = 1'b1;
+            note($sformatf("phase %0.2f: START carried out after the end word up to k %0d (transfer %0d cycles after rp_req), before it from k %0d (%0d cycles)",
+                           phases[f], last_after, offsets[f][last_after], first_refused, offsets[f][first_refused]));
+          end
+        end
+      end
+    end
+    if (!bracketed)
+      fail($sformatf("no phase of the START sweep (k 0 to %0d) has the end word both before and after the command", FLUSH_K_LAST));
+
+    // a last START from wherever the sweep left the state
+    reg_write(REG_STICKY, STICKY_ALL);
+    reg_write(REG_CONTROL, CMD_START);
+    reg_expect(REG_STATUS, 32'(ST_SCANNING), "START after the sweep");
+    reg_write(REG_CONTROL, CMD_END_SCAN);
+    wait_state(ST_DONE, 20000, "empty scan after the sweep");
+    dl_mode = DL_ALWAYS;
+    queue_flush_empty("empty scan after the sweep");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2220,6 +2952,16 @@ module msd_tb;
         test_resets();
       "regport":
         test_regport();
+      "queue_records":
+        test_queue_records();
+      "queue_word_tracks":
+        test_queue_word_tracks();
+      "queue_banks":
+        test_queue_banks();
+      "queue_drain":
+        test_queue_drain();
+      "flush_end_word":
+        test_flush_end_word();
       default:
         fail($sformatf("unknown run +test=%s", name));
     endcase

@@ -79,6 +79,12 @@ run_case "no_hold_arc" slow_early "hold_rising:drop" smp_sync \
 run_case "no_port" slow "drop_pin" dl_ready \
     "slow: port dl_ready is missing from the model"
 
+# The enables' arcs, timed free against each clock in turn
+run_case "enable_setup_40ps_long" slow "setup_rising:40" scan_en \
+    "scan setup slow: .*worst scan_en@[a-z_]* "
+run_case "no_enable_hold_arc" slow_early "hold_rising:drop" test_mode \
+    "other hold slow: .*worst test_mode@[a-z_]* (only one side"
+
 # ------------------------------------------------------------------------------
 # Unparsed figure line
 # ------------------------------------------------------------------------------

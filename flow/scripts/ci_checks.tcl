@@ -27,14 +27,13 @@ set warnings [capture_messages { source $sdc } $report_dir/ci_sdc_$mode.log]
 check "sdc-$mode" [expr {$warnings eq ""}] [expr {$warnings eq "" ? "read without warnings" : $warnings}]
 set_parasitic_estimates
 
-# OpenSTA passes no clock through an ICG whose SE is held at 1, so in shift
-# the gated registers would show as unconstrained; sign-off times them.
-if {$mode ne "shift"} {
-    set file $report_dir/ci_unconstrained_$mode.txt
-    check_setup -unconstrained_endpoints -verbose > $file
-    set text [string trim [exec cat $file]]
-    check "unconstrained-$mode" [expr {$text eq ""}] [expr {$text eq "" ? "every endpoint constrained" : "see $file"}]
-}
+# Unconstrained endpoints, in every mode. OpenSTA passes no clock through an
+# ICG whose SE is held at 1, so a mode that held scan_en at 1 would leave
+# every gated register unclocked here.
+set file $report_dir/ci_unconstrained_$mode.txt
+check_setup -unconstrained_endpoints -verbose > $file
+set text [string trim [exec cat $file]]
+check "unconstrained-$mode" [expr {$text eq ""}] [expr {$text eq "" ? "every endpoint constrained" : "see $file"}]
 
 if {$mode eq "flow"} {
     # --------------------------------------------------------------------------

@@ -152,6 +152,35 @@ foreach arc $arcs {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Enable arcs
+# ------------------------------------------------------------------------------
+# The functional SDC holds scan_en and test_mode at 0, so the model above has
+# no arc on them. They are set free here, as in the shift mode, for a second
+# model whose pins of the two replace theirs in the first. Every other arc
+# keeps its functional figure, and the enables are held again afterwards.
+set enables {scan_en test_mode}
+unset_case_analysis [get_ports $enables]
+set enable_raw_file $arcs_dir/${design_top}_${corner}_enables_raw.lib
+write_timing_model -scene $corner -library_name ${design_top}_$corner \
+    -cell_name $design_top $enable_raw_file
+set enable_arcs [split [exec python3 scripts/liberty_arcs.py list --lib $enable_raw_file \
+                            --pins [join $enables ,]] \n]
+
+# One clock at a time: the crossing bounds of the SDC would time an enable
+# launched by one clock into the registers of the other.
+foreach clock [lsort -unique [lmap arc $enable_arcs { lindex $arc 1 }]] {
+    set_input_delay 0 -clock $clock [get_ports $enables]
+    foreach arc $enable_arcs {
+        lassign $arc name arc_clock kind rise_fall
+        if {$arc_clock ne $clock} continue
+        set min_max [dict get {setup max hold min} $kind]
+        lappend figures "$kind $name $clock $rise_fall [check_margin $name $rise_fall $min_max $clock]"
+    }
+    unset_input_delay -clock $clock [get_ports $enables]
+}
+set_case_analysis 0 [get_ports $enables]
+
 # The clock-to-output tables keep the driver's load slope, derated like its
 # cell, and pass through the derated arrival at the SDC's own output load.
 foreach side {late early} {
@@ -177,13 +206,12 @@ close $file
 set lib_file   $views_dir/${view_name}_$corner.lib
 set early_file $views_dir/${view_name}_${corner}_early.lib
 exec python3 scripts/liberty_arcs.py apply --lib $raw_file --figures $figures_file \
-    --late $lib_file --early $early_file
-prepend_header $lib_file [concat $header {
-    "Latest clock-to-output, with the SDC's derates (scripts/liberty_arcs.py): read with -max."
-}] "/*" "*/"
-prepend_header $early_file [concat $header {
-    "Earliest clock-to-output, with the SDC's derates (scripts/liberty_arcs.py): read with -min."
-}] "/*" "*/"
+    --enable-lib $enable_raw_file --pins [join $enables ,] --late $lib_file --early $early_file
+set mode_note "Arcs of the functional mode, except those of scan_en and test_mode, timed free as in the shift mode."
+prepend_header $lib_file [concat $header [list \
+    "Latest clock-to-output, with the SDC's derates (scripts/liberty_arcs.py): read with -max." $mode_note]] "/*" "*/"
+prepend_header $early_file [concat $header [list \
+    "Earliest clock-to-output, with the SDC's derates (scripts/liberty_arcs.py): read with -min." $mode_note]] "/*" "*/"
 
 # ------------------------------------------------------------------------------
 # Abstract LEF and netlists

@@ -172,17 +172,17 @@ def run_track(samples, pattern_bits, blocks, nf_threshold):
 # ------------------------------------------------------------------------------
 QUEUE_DEPTH = 16
 QUEUE_GUARD = 4
-MERGE_TRACKS = 16
 
 
 class DispatchQueue:
     """Entry queue of the dispatcher with its guard, on an estimated time line.
 
-    Entries follow the specification's rule: a block entry that arrives while
-    more than QUEUE_DEPTH - QUEUE_GUARD entries are held is discarded, and a
-    discarded one-block track joins a discarded one-block track at the tail.
-    When entries leave is only estimated (lanes of one sample a cycle, a fixed
-    bank turnover), so which blocks the guard takes is not cycle exact.
+    Entries follow the specification's rule: a block that arrives while more
+    than QUEUE_DEPTH - QUEUE_GUARD entries are held is discarded and folds
+    into a discarded entry at the tail, and the rest of a track that stays
+    open after such a fold is discarded too. When entries leave is only
+    estimated (lanes of one sample a cycle, a fixed bank turnover), so which
+    blocks the guard takes is not cycle exact.
     """
 
     LANE_OVERHEAD = 24
@@ -195,7 +195,6 @@ class DispatchQueue:
         self.lane_free = [0] * lanes
         self.bank_free = [0, 0]
         self.track_done = 0
-        self.tail_tracks = 0
         self.most = 0
 
     def _occupancy(self, cycle):
@@ -209,10 +208,10 @@ class DispatchQueue:
         """
         guarded = set()
         first_issue = None
+        folded = False
         for block, arrival in zip(blocks, arrivals):
             count = self._occupancy(arrival)
-            whole = len(blocks) == 1
-            if count > QUEUE_DEPTH - QUEUE_GUARD:
+            if folded or count > QUEUE_DEPTH - QUEUE_GUARD:
                 guarded.add(block.index)
             discarded = block.discarded or block.index in guarded
             issue = max(arrival + 1, self.last_issue + 1)
@@ -227,15 +226,13 @@ class DispatchQueue:
                 self.lane_free[lane] = max(issue, self.lane_free[lane]) \
                     + 32 * words + self.LANE_OVERHEAD
                 self.track_done = max(self.track_done, self.lane_free[lane])
-            merged = (whole and discarded and block.index in guarded
-                      and self.held and self.held[-1][2]
-                      and self.tail_tracks < MERGE_TRACKS)
-            if merged:
-                self.tail_tracks += 1
+            fold = (count > QUEUE_DEPTH - QUEUE_GUARD
+                    and self.held and self.held[-1][2])
+            if fold:
                 self.held[-1][1] = max(self.held[-1][1], issue)
+                folded = True
             else:
-                self.tail_tracks = 1
-                self.held.append([arrival, issue, whole and discarded])
+                self.held.append([arrival, issue, discarded])
             self.most = max(self.most, len(self.held))
             self.last_issue = issue + int(block.index == len(blocks) - 1)
         done = max(self.last_issue, self.track_done if first_issue is not None else 0)

@@ -32,8 +32,7 @@ def test_queue_holds_two_word_tracks():
 
 
 # One-word tracks at the full rate of four lanes come every 8 cycles, faster
-# than the estimated bank turnover lets merged entries leave.
-@pytest.mark.xfail(strict=True, reason="one-word tracks outrun the bank turnover")
+# than the estimated bank turnover lets entries leave.
 def test_queue_holds_one_word_tracks():
     queue = DispatchQueue(4)
     for number in range(400):

@@ -95,7 +95,8 @@ run_one workload +test=workload $extra
 python3 tb/power/bank_table.py "$out/workload.log" --out "$out" --source "$sv" $flop_arg
 
 if [ $validate -eq 1 ]; then
-    python3 -c "import json; [print(r) for r in json.load(open('design.json'))['bench']['plusargs']]" |
+    # Release 1.1's own bench list: the later runs test faults that it has.
+    python3 -c "import json; [print(r) for r in json.load(open('$rtl_root/design.json'))['bench']['plusargs']]" |
     while read -r args; do
         name=$(echo "$args" | sed 's/+test=//; s/ +seed=/_seed/; s/[ +=]/_/g')
         [ "$name" = workload ] && continue

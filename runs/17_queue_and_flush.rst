@@ -1,0 +1,76 @@
+.. ============================================================================
+.. 17_queue_and_flush.rst    Release 1.3 with the queue and flush mends
+.. ============================================================================
+
+Run 17: release 1.3 with the entry queue and flush mends
+========================================================
+
+Run 17 builds release 1.3's RTL with the mends of design review findings Q1 and Q2
+and the constraints of Q3 from synthesis at 889 ps, ``make groute THREADS=8`` from an
+empty build folder, then ``make finish THREADS=8 ROUTE_THREADS=12``.
+
+1 Why a new layout
+------------------
+
+The entry queue mend adds about 340 flops (the track count of each of the 16
+entries widened from 4 to 20 bits, the issue's track count, the tail's fold state
+and the track-discard flag) and their multiplexers to the dispatcher, and the flush mend one flop to the register
+file. An ECO of run 16b's routed layout would have to place about 1,700 new cells
+among 117,000 in the dispatcher's region and route them against held wiring, and
+its logic change would leave the equivalence with the synthesized netlist to a
+hand patch. A new run from synthesis costs about five hours on this machine and
+gives a layout whose every stage rebuilds from the committed files. The shift-mode
+constraints of Q3 do not enter the flow, which reads its own mode.
+
+2 Dispatcher size
+-----------------
+
+The first version of the mend read the whole tail entry back through a 16-way
+multiplexer to fold a block into it, and the dispatcher alone grew from 4,036 to
+7,453 generic cells (Yosys ``synth``, ``LANES`` = 3); the whole netlist gave 100,978
+cells, 3,815 more than run 16b's, and was stopped at the clock-tree stage. The fold
+now keeps the tail's open flag and track count in registers beside the queue and
+writes only the two changed fields of the entry, and the dispatcher gives 5,492
+cells. That netlist is run 17's.
+
+3 Stages
+--------
+
+.. table:: Run 17 against run 16b, stage by stage
+
+   ================  =========================================  ============================
+   Stage             Run 17                                     Run 16b
+   ================  =========================================  ============================
+   Synthesis         98,919 cells, 20,418 flops, SLVT 11.3%,    97,163 cells
+                     18,172 um2 (macros included), 2 min 30 s
+   Global placement  -49.1 ps at SS                             -178.5 ps
+   Placement         -52.2 ps, TNS -6.1 ns, hold -20.7 ps       -137.8 ps, TNS -9.2 ns,
+                                                                hold -20.7 ps
+   Tree stage        before repair -132.5 ps, hold -75.5 ps     -206.4 ps, hold -102.1 ps
+   Clock tree        -1.2 ps at SS (TNS -1.4 ps), hold -13.5    -0.4 ps, hold -7.3 ps;
+                     ps at FF (TNS -455 ps); 119,193 cells      116,631 cells
+   Global route      -0.1 ps at SS (TNS -0.1 ps), hold +7.7     -2.5 ps, hold +9.3 ps;
+                     ps at FF; overflow 0; 862,012 um of wire;  overflow 0; 834,722 um;
+                     register mean 503.1 ps at SS; 119,851      register mean 481.4 ps;
+                     cells (0.972 x plan)                       117,403 cells
+   ================  =========================================  ============================
+
+Global route started at -75.3 ps with global-route parasitics, on the bucket's list
+head updates, the histogram's stage-3 sums and the lane and dispatcher gate enables
+(``u_dispatch.u_track_gate``, whose enable now depends on the folded entry's track
+count), and repair ended at +0.055 ps before the final legalization. The clock-tree
+stage moved one chain end (chain 11's tail, 38.3 ps off the mean, replaced by a
+register 9.2 ps off). The port registers of ``clk`` lie within 30.6 ps of the
+registers' mean at global route (limit 44.45 ps).
+
+Between global route and detailed routing, the shift mode's constraints were given
+the enables' budget against ``rp_clk`` as well (design review finding Q3). The flow
+mode's constraints, which every stage reads, are unchanged by it, so the stages
+were not run again; the release run rebuilds every stage from the committed files.
+
+4 Not yet run
+-------------
+
+Detailed routing started at 19:11 and runs at 12 threads. The finish stage, the
+ECO, the views, the sign-off run, the record run and the release run have no result
+on this layout yet.

@@ -30,6 +30,18 @@ Use). The Liberty views in `views/` are run 16b's (the abstract is byte-equal to
 release 1.1's), and `views/msd_release_1_1.lef` keeps release 1.1's abstract as the
 pin reference.
 
+Since run 16b the RTL has two mends and the constraints one (Design review record
+section 9). The dispatcher's entry queue folds every block that arrives above its
+guard into a discarded entry at its tail, so it never holds more than 16 entries
+(Specification section 4.4), and the end of a flush is held so that a CONTROL write in
+the cycle of the end-of-list transfer no longer leaves the block in FLUSHING (section
+7.1). The shift mode leaves `scan_en` and `test_mode` free under the shift budget,
+and `make views` gives them Liberty arcs. Run 16b and the committed views are of
+the RTL and constraints before these changes. Run 17 lays out the current RTL from
+synthesis, because both mends add registers and logic that an ECO of the routed
+layout would have to place among 117,000 cells, and its record is
+`runs/17_queue_and_flush.rst`.
+
 ![Routed layout of release 1.3, run 16b](runs/msd_layout_release_1_3.png)
 
 The table compares run 16b's final database with release 1.1's (run 15, rebuilt at
@@ -308,7 +320,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage`
-and `--only mutants`, the flow through global placement with its checks,
+and `--only mutants`, the entry queue and flush runs of the bench with the design at
+six lanes (`make six-lanes`, `tests/six_lane_bench.sh`), the flow through global
+placement with its checks,
 `signoff run --early` on the placed database, and the 833 ps grade's constraint
 checks and early sign-off on that same database (`make ci-grade`), which holds the
 grade's netlist. CI does not place the 833 ps grade. `.ci/run` with an empty HOME
