@@ -60,7 +60,7 @@
       "+test=regport +seed=10",
       "+test=dlist +seed=11",
       "+test=short_tracks +seed=13",
-      "+test=stream+queue_records+queue_word_tracks+queue_banks+flush_end_word +seed=14"
+      "+test=stream+queue_records+queue_word_tracks+queue_banks+queue_drain+flush_end_word+queue_two_entries +seed=14"
     ]
   },
   "spec": "doc/spec.rst",

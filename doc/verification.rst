@@ -101,20 +101,33 @@ another after one power-up reset.
                                  phases; the state must leave FLUSHING and a later START
                                  must be accepted; the sweep must show the end word
                                  transferring both before and after the command
+   ``+queue_two_entries``        twice a nine-block track, fourteen one-beat tracks and
+                                 tracks of W + 1 or 2W + 1 words (993 and 1,986 samples at
+                                 three lanes), whose last word tails a waiting block and
+                                 ends the track while more than 12 entries are held, so
+                                 that two entries are queued in one cycle; then the two
+                                 clean tracks: bank numbers, counts, classes and TRACK
+                                 exact, DISCARDED_BLOCKS at most the blocks sent
    ============================  ============================================================
 
-The last five runs follow ``test=stream`` in the last entry of ``design.json``,
+The last seven runs follow ``test=stream`` in the last entry of ``design.json``,
 because the sign-off command takes at most twelve runs. On release 1.3's RTL before
 the entry queue and FLUSHING mends (Specification sections 4.4 and 7.1),
 ``+queue_records``, ``+queue_word_tracks`` and ``+flush_end_word`` fail: a record of
 track 4 under track 3, BANK0_TRACK 258 where 164 is expected with 248 discarded
 blocks of 167 sent, and STATUS held at 0x34 (FLUSHING) with every later START
 refused. ``+queue_banks`` and ``+queue_drain`` pass at three lanes on that RTL and
-fail at six. ``tests/six_lane_bench.sh`` builds the testbench with the design at six
-lanes and runs ``queue_banks``, ``queue_drain`` and ``flush_end_word``. On the old RTL
-all three fail (bank 0 holding track 19's counts with BANK1_TRACK 17, STATUS 0x92 in
-ENDING 40,000 cycles after END_SCAN, STATUS 0x34), and on the mended RTL all three
-pass.
+fail at six. ``+queue_two_entries`` drives the one case that the others leave out,
+two entries queued in one cycle above the guard: with the second entry written
+instead of folded, its track end is issued twice and BANK1_TRACK reads 41 where 37 is
+expected. It checks that case only through the bank numbers, because the track
+numbers move by an even amount and DISCARDED_BLOCKS is bounded, and it cannot see
+from the ports that the case still falls above the guard if the lanes' timing
+changes. ``tests/six_lane_bench.sh`` builds the testbench with the design at six
+lanes and runs ``queue_banks``, ``queue_drain``, ``flush_end_word`` and
+``queue_two_entries``. On the old RTL the first three fail (bank 0 holding track
+19's counts with BANK1_TRACK 17, STATUS 0x92 in ENDING 40,000 cycles after
+END_SCAN, STATUS 0x34), and on the mended RTL all four pass.
 
 The stream rate is the bus rate less the samples of the blocks discarded in the
 window, so it counts exactly the new samples that reach a lane. The lane sample

@@ -2658,6 +2658,57 @@ module msd_tb;
     queue_flush_empty(label);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Tracks of one word past a block, above the guard
+  // --------------------------------------------------------------------------
+
+  // Shortest track of the given number of words
+  function automatic int word_count_beats(input int words);
+    return 32 * (words - 1) / lanes + 1;
+  endfunction
+
+  // A track of nine blocks holds bank 0 while fourteen one-beat tracks take
+  // the queue above the guard. Each track after them ends in a word that both
+  // tails a waiting block and closes the track, so the cutter queues two
+  // entries in that cycle. The last word only leaves at the next sync, so a
+  // one-beat track follows the last of them at once. A round must start on an
+  // empty queue, or its long track folds into the previous round's tail.
+  task automatic send_past_block_round(input int blocks [$]);
+    flips_new(whole_beats(9 * block_len));
+    send_track(8'(sent_tracks), 0);
+    for (int t = 0; t < 14; t++) begin
+      flips_new(1);
+      send_track(8'(sent_tracks), 0);
+    end
+    foreach (blocks[i]) begin
+      flips_new(word_count_beats(blocks[i] * block_len_words + 1));
+      send_track(8'(sent_tracks), 0);
+    end
+    flips_new(1);
+    send_track(8'(sent_tracks), 0);
+  endtask
+
+  task automatic test_queue_two_entries();
+    int    first_round [$] = '{1, 1, 1};
+    int    second_round [$] = '{1, 2};
+    string label;
+    label = "tracks of one word past a block";
+    queue_budget(40000);
+    queue_configure(32'h0000_0100, PAD_ALONG_RESET, PAD_CROSS_RESET);
+    queue_start(label);
+    send_past_block_round(first_round);
+    send_idle(2000);
+    send_past_block_round(second_round);
+    send_idle(4000);
+    send_clean_pair();
+    queue_end(label, 40000);
+    queue_counters(label, 1'b1);
+    check_clean_banks(label);
+    queue_classes(label);
+    dl_mode = DL_ALWAYS;
+    queue_flush_empty(label);
+  endtask
+
   // ==========================================================================
   // CONTROL write across the end-of-list transfer
   // ==========================================================================
@@ -2960,6 +3011,8 @@ module msd_tb;
         test_queue_banks();
       "queue_drain":
         test_queue_drain();
+      "queue_two_entries":
+        test_queue_two_entries();
       "flush_end_word":
         test_flush_end_word();
       default:

@@ -39,7 +39,8 @@ verilator --binary --timing --timescale 1ns/1ps -j 3 --threads 1 -Wno-fatal -Wno
 # Runs: each must end on its pass line
 # ------------------------------------------------------------------------------
 status=0
-for args in "+test=queue_banks +seed=31" "+test=queue_drain +seed=32" "+test=flush_end_word +seed=33"; do
+for args in "+test=queue_banks +seed=31" "+test=queue_drain +seed=32" "+test=flush_end_word +seed=33" \
+            "+test=queue_two_entries +seed=34"; do
     name=$(echo "$args" | sed 's/+//g; s/ /,/g')
     log=$out/run.$name.log
     code=0
