@@ -136,7 +136,7 @@ per lane), and the samples that they process beyond the new ones must come to
 between 0 and 64 for each completed block (warm-up and tail).
 
 In ``signoff run signoff/msd.toml --only design,bench`` every run passes, in about
-9.3 s of simulation together, 3.4 s of it in the last run.
+9.6 s of simulation together, most of it in the last run (261,391 cycles).
 
 The stream rate is judged against the plan by the project checks
 (``scripts/project_checks.py``), which read the figure from the sign-off's bench log,
@@ -236,9 +236,9 @@ with bank releases. On the gated RTL 31 runs pass with no output difference.
    Check                     Result                                      Shown failing on
    ========================  ==========================================  =================================
    Bench (12 runs)           pass, 16 of 16 items                        (bench)
-   Coverage                  98.3% lines (2,140 of 2,176), 95.6%         (sign-off)
-                             branches (909 of 951)
-   Mutants                   28 of 30, 19 of 20 in control logic         (sign-off)
+   Coverage                  98.4% lines (2,142 of 2,176), 95.7%         (sign-off)
+                             branches (910 of 951)
+   Mutants                   28 of 30, 20 of 20 in control logic         (sign-off)
    Differential simulation   29 of 33 runs pass, four differ where       the class counters' gate enable
                              release 1.1 has the mended faults           without ``start``
    ========================  ==========================================  =================================
@@ -254,14 +254,13 @@ after a CONTROL write that is carried out in the cycle of the end-of-list transf
 and the current RTL returns to IDLE (0x00 and 0x20). Before the mends those two runs
 failed in both revisions with equal outputs.
 
-Two of the three mutants that survive cannot change an output within a bench run,
-and both are release 1.1's (section 3). The third, drawn in the dispatcher since the
-entry queue mend, holds ``merge_second`` at 0 where it decides ``write_second``, so
-that the one-word last block queued in the same cycle as its track's last full block
-above the guard takes an entry of its own and its track end is issued twice. No
-bench run drives that case, and it is a listed miss until one does. The counters'
-saturation was checked by the register file's unit test, which no longer builds
-(below).
+The two mutants that survive cannot change an output within a bench run, and both
+are release 1.1's (section 3). A third, drawn in the dispatcher with the entry queue
+mend, held ``merge_second`` at 0 where it decides ``write_second``, so that the
+one-word last block queued in the same cycle as its track's last full block above
+the guard took an entry of its own and its track end was issued twice. It survived
+until ``+queue_two_entries`` was added, which catches it. The counters' saturation
+was checked by the register file's unit test, which no longer builds (below).
 
 The unit testbenches of the register file, the front end and the stitch no longer
 build, because their locked file lists lack ``rtl/msd_clock_gate.sv`` and a model

@@ -68,9 +68,42 @@ the enables' budget against ``rp_clk`` as well (design review finding Q3). The f
 mode's constraints, which every stage reads, are unchanged by it, so the stages
 were not run again; the release run rebuilds every stage from the committed files.
 
-4 Not yet run
+4 Detailed route and finish
+---------------------------
+
+``make finish THREADS=8 ROUTE_THREADS=12`` routed the global-route database with no
+violation left after the stubborn-tiles iterations (21,126 after the first
+iteration, 3,692, 2,569, 83, then 4 until the last), in 2 h 12 min 23 s at a peak of
+47.25 GB, which took about 1 GB of swap beside the 48 GB of memory. It left 657,069
+um of wire and 1,148,158 vias, against run 16b's 637,168 um in 2 h 55 min at 44.66
+GB.
+
+.. table:: Finish stage, extracted
+
+   ==================================  ==============  ==============
+   Item                                Run 17          Run 16b
+   ==================================  ==============  ==============
+   Setup at SS                         +5.2 ps         +13.5 ps
+   Hold at FF                          +1.2 ps         +0.9 ps
+   Registers' mean arrival, SS         447.7 ps        430.3 ps (ECO)
+   Port registers of clk from it, SS   37.1 ps         32.5 ps (ECO)
+   Clock gate cells                    166             166
+   ==================================  ==============  ==============
+
+The finish stage misses the specification's setup margin of section 9.1 (+5.2
+against +18.9 ps), which the ECO repairs with its 20 ps margin, as for run 16b.
+
+5 ECO
+-----
+
+``make eco THREADS=8 ROUTE_THREADS=12 -o build/flow/8_finish.odb`` (the ``-o`` keeps
+make from redoing the stages for the shift-mode edit) repaired setup to +21.2 ps at
+SS with 23 inserted cells, 6 resized and 21 Vt swaps, 3 cells kept at their size
+where the larger one did not fit in place, and hold at FF stands at +2.0 ps. The
+placement session took 8 min 5 s at 5.20 GB and left 66 nets to route.
+
+6 Not yet run
 -------------
 
-Detailed routing started at 19:11 and runs at 12 threads. The finish stage, the
-ECO, the views, the sign-off run, the record run and the release run have no result
-on this layout yet.
+The ECO's route and its checks in sessions of their own, the views, the sign-off
+run, the record run and the release run have no result on this layout yet.

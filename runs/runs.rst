@@ -137,6 +137,8 @@ decided something.
    17   placement                -52.2      -6.1        -20.7      -         -      -        17
    17   clock tree               -1.2       -0.0014     -13.5      -         -      119,193  17
    17   global route             -0.1       -0.0001     +7.7       0         -      119,851  17
+   17   detailed route           -          -           -          -         0      -        17
+   17   finish, extracted        +5.2       0           +1.2       -         -      -        17
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the
