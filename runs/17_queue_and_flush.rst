@@ -99,11 +99,52 @@ against +18.9 ps), which the ECO repairs with its 20 ps margin, as for run 16b.
 ``make eco THREADS=8 ROUTE_THREADS=12 -o build/flow/8_finish.odb`` (the ``-o`` keeps
 make from redoing the stages for the shift-mode edit) repaired setup to +21.2 ps at
 SS with 23 inserted cells, 6 resized and 21 Vt swaps, 3 cells kept at their size
-where the larger one did not fit in place, and hold at FF stands at +2.0 ps. The
-placement session took 8 min 5 s at 5.20 GB and left 66 nets to route.
+where the larger one did not fit in place, and hold at FF stood at +2.0 ps. The
+placement session took 8 min 5 s at 5.20 GB.
+
+.. table:: ECO route and its checks
+
+   =====  ======  ===========  ====  =======  ========  =======
+   Round  Step    Database     Nets  Markers  Time      Peak
+   =====  ======  ===========  ====  =======  ========  =======
+   0      route   9_eco        166   0        15:05     24.4 GB
+   0      check   9_eco        166   53       8:49      5.77 GB
+   1      route   9_eco_r1     88    -        12:19     17.27 GB
+   1      check   9_eco_r1     218   5        2:57      5.73 GB
+   2      route   9_eco_r2     10    -        4:33      12.99 GB
+   2      check   9_eco_r2     223   0        2:06      5.72 GB
+   =====  ======  ===========  ====  =======  ========  =======
+
+The route held 118,966 nets and routed 166 (66 changed by the ECO, 39 over its
+cells, 61 without wire), with no router violation. All 53 markers of the first check
+were corner spacing on M2 between a routed and a held wire, as in run 16b (design
+review finding K5), and two check rounds cleared them.
+
+.. table:: Final database against run 16b's
+
+   ==================================  ==============  ==============
+   Item                                Run 17          Run 16b
+   ==================================  ==============  ==============
+   Setup at SS                         +14.7 ps        +20.2 ps
+   Hold at FF                          +1.4 ps         +2.2 ps
+   Placed cells                        119,874         117,452
+                                       (0.972 x plan)  (0.952 x plan)
+   SLVT share                          6.4%            5.9%
+   Registers' mean arrival, SS         447.7 ps        430.3 ps
+   Port registers of clk from it, SS   36.8 ps         32.5 ps
+   ==================================  ==============  ==============
+
+The extracted final database lost 6.5 ps of the placement session's +21.2 ps, on
+the path from ``u_sample_store.return_ram_q[2]`` through four placement buffers to
+lane 1's feed buffer (``buffer_data[124]``), so the final setup slack of +14.7 ps
+misses the specification's block margin of +18.9 ps (section 9.1), though it meets
+sign-off's bar of 0. The ECO sizes its repair on the finish stage's extracted
+parasitics with estimates for the nets that it changes, and in run 16b the two
+agreed. A second repair pass on the routed ECO database, or a larger setup margin
+in the first, is the next step; neither was run.
 
 6 Not yet run
 -------------
 
-The ECO's route and its checks in sessions of their own, the views, the sign-off
-run, the record run and the release run have no result on this layout yet.
+The sign-off run, the record run, the own checks and the release run have no
+result on this layout yet.

@@ -26,9 +26,10 @@ function (Specification section 12). The RTL on this branch is release 1.3's, an
 its first layout (run 16b) is routed, repaired and extracted, but no full sign-off
 run of it exists yet.** Until one passes, release 1.1 (`ec11190`) and release 1.2
 (`a9e08fe`) are the signed-off releases and are built from their commits (section
-Use). The Liberty views in `views/` are run 16b's (the abstract is byte-equal to
-release 1.1's), and `views/msd_release_1_1.lef` keeps release 1.1's abstract as the
-pin reference.
+Use). The Liberty views in `views/` are run 17's, with arcs for `scan_en` and
+`test_mode` (the abstract is byte-equal to release 1.1's), and
+`views/msd_release_1_1.lef` keeps release 1.1's abstract as the pin reference. The
+picture below is run 17's final database.
 
 Since run 16b the RTL has two mends and the constraints one (Design review record
 section 9). The dispatcher's entry queue folds every block that arrives above its
@@ -36,13 +37,15 @@ guard into a discarded entry at its tail, so it never holds more than 16 entries
 (Specification section 4.4), and the end of a flush is held so that a CONTROL write in
 the cycle of the end-of-list transfer no longer leaves the block in FLUSHING (section
 7.1). The shift mode leaves `scan_en` and `test_mode` free under the shift budget,
-and `make views` gives them Liberty arcs. Run 16b and the committed views are of
-the RTL and constraints before these changes. Run 17 lays out the current RTL from
-synthesis, because both mends add registers and logic that an ECO of the routed
-layout would have to place among 117,000 cells, and its record is
-`runs/17_queue_and_flush.rst`.
+and `make views` gives them Liberty arcs. Run 16b is of the RTL and constraints
+before these changes. Run 17 lays out the current RTL from synthesis, because both
+mends add registers and logic that an ECO of the routed layout would have to place
+among 117,000 cells, and its record is `runs/17_queue_and_flush.rst`. Its final
+database meets sign-off's setup bar (+14.7 ps at SS, +1.4 ps of hold at FF) but
+misses the specification's block setup margin of +18.9 ps, which run 16b met
+(+20.2 ps).
 
-![Routed layout of release 1.3, run 16b](runs/msd_layout_release_1_3.png)
+![Routed layout of release 1.3, run 17](runs/msd_layout_release_1_3.png)
 
 The table compares run 16b's final database with release 1.1's (run 15, rebuilt at
 `ec11190`). Power comes from `signoff run --only power` on run 16b, the rest from the
