@@ -143,8 +143,45 @@ parasitics with estimates for the nets that it changes, and in run 16b the two
 agreed. A second repair pass on the routed ECO database, or a larger setup margin
 in the first, is the next step; neither was run.
 
-6 Not yet run
+6 Views and checks on the final database
+----------------------------------------
+
+``make gds picture views`` (with the same ``-o`` flags) wrote the views. The abstract
+is byte-equal to the committed one, and the four Liberty models now carry the arcs of
+``scan_en`` and ``test_mode`` (Integration notes section 11.1). ``make views-commit``
+copied them into ``views/``.
+
+.. table:: Own checks on run 17's final database
+
+   =================  ======  =========================================================
+   Check              Result  Figures
+   =================  ======  =========================================================
+   ``make margins``   fail    setup +14.7 ps at SS in func against the floor of 18.9
+                              ps; shift +50.7 ps; slew 302.7 ps (limit 304.0); SRAM
+                              input hold +12.2 ps at FF; every other corner and mode
+                              passes
+   ``make loops``     pass    histogram +35.4 ps, lanes +33.5, +40.0 and +38.3 ps at
+                              SS; hold at FF at least +7.7 ps
+   liberty-check      pass    largest difference -0.3 ps, enable arcs within 0.0 ps;
+                              eight bad models caught
+   trial-top          pass    24 supply pin shapes; the bad abstract caught
+   pin-compare        pass    489 pins equal to release 1.1's abstract
+   leakage            pass    1.31 mW at TT, 2.38 mW at SS, SLVT 6.44%
+   =================  ======  =========================================================
+
+The full sign-off run (``signoff run signoff/msd.toml -D final=9_eco_final``) failed
+the crossings group in its first attempt: with ``test_mode`` free in the shift mode,
+3,132 paths from it to registers of both clocks had no ``[[crossing]]`` entry. The
+entry now lists it in the shift mode with its reason (``signoff/msd.common.toml``),
+and ``--only crossings`` on the same database passes 9 of 9 (93 s). Every other group
+of that run that finished passed: rebuilt, lock, size, structure, design, equiv,
+frozen 5 of 5 against ``7_droute.odb``, bench, coverage, lvs, placement, grid,
+electrical, parasitics, power, slack 42 of 42, corners, gatesim 24 of 24, drc,
+mutants and macros; antenna does not apply.
+
+7 Not yet run
 -------------
 
-The sign-off run, the record run, the own checks and the release run have no
-result on this layout yet.
+A full sign-off run with the crossing entry, the record run, the own checks that
+read a full sign-off report (scan shift, X check, project checks) and the release
+run have no result on this layout yet.

@@ -64,6 +64,12 @@ from   = ["rst_n", "rp_rst_n"]
 modes  = ["shift"]
 reason = "test_mode, free in shift, can bypass the reset synchronisers with the raw reset ports, which the tester holds inactive while shifting"
 
+[[crossing]]
+scheme = "other"
+from   = ["test_mode"]
+modes  = ["shift"]
+reason = "test_mode is static through a test: the tester sets it before shifting and holds it, and the shift mode times it against the budgets of both clocks"
+
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
