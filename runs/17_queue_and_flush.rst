@@ -169,19 +169,28 @@ copied them into ``views/``.
    leakage            pass    1.31 mW at TT, 2.38 mW at SS, SLVT 6.44%
    =================  ======  =========================================================
 
-The full sign-off run (``signoff run signoff/msd.toml -D final=9_eco_final``) failed
-the crossings group in its first attempt: with ``test_mode`` free in the shift mode,
-3,132 paths from it to registers of both clocks had no ``[[crossing]]`` entry. The
-entry now lists it in the shift mode with its reason (``signoff/msd.common.toml``),
-and ``--only crossings`` on the same database passes 9 of 9 (93 s). Every other group
-of that run that finished passed: rebuilt, lock, size, structure, design, equiv,
-frozen 5 of 5 against ``7_droute.odb``, bench, coverage, lvs, placement, grid,
-electrical, parasitics, power, slack 42 of 42, corners, gatesim 24 of 24, drc,
-mutants and macros; antenna does not apply.
+The full sign-off run (``signoff run signoff/msd.toml -D final=9_eco_final``, 40
+minutes) gave ``SIGNOFF FAIL msd (not signed off): 29 passed; failed: crossings,
+record``. With ``test_mode`` free in the shift mode, 3,132 paths from it to registers
+of both clocks had no ``[[crossing]]`` entry. The entry now lists it in the shift
+mode with its reason (``signoff/msd.common.toml``), and ``--only crossings`` on the
+same database passes 9 of 9 (93 s). The record check compares with release 1.1's
+figures in ``runs/signoff.csv`` and fails where this release differs on purpose:
+power 48.414 mW against 67.267, 98,919 synthesized cells against 111,370, and the
+exceptions of the shift mode (9 instead of 10, 77,728 excepted endpoints instead of
+7,044, the longest ``set_max_delay`` 10.889 ns instead of 0.889) now that the enables
+are timed there. A record run rewrites the file. Every other group passed, among
+them frozen 5 of 5 against ``7_droute.odb``, routing 6 of 6, drc 3 of 3, slack 42 of
+42 (setup +14.7 ps, hold +2.5 ps), clocks 16 of 16 (port skew 34.8 ps), ir, power
+with its goal of 60.5 mW, gatesim 24 of 24, equiv, rtl and lvs.
 
-7 Not yet run
--------------
+7 Second ECO with a larger setup margin
+---------------------------------------
 
-A full sign-off run with the crossing entry, the record run, the own checks that
-read a full sign-off report (scan shift, X check, project checks) and the release
-run have no result on this layout yet.
+The net that lost the margin is ``_002124_``, the output of
+``u_sample_store.return_ram_q[2]``, which the ECO changed and routed again: its
+clock-to-output grew from 127.2 ps with the estimate to 134.6 ps with the routed
+wire. The ECO's setup margin at 889 ps is now 27 ps (20 plus 7 for such nets), and
+the ECO runs again from the same finish database in ``build/flow_eco27``. Its
+placement session reached +27.3 ps at SS (23 cells inserted, 12 resized, 83 Vt swaps,
+5 min 43 s).
