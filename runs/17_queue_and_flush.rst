@@ -190,7 +190,31 @@ with its goal of 60.5 mW, gatesim 24 of 24, equiv, rtl and lvs.
 The net that lost the margin is ``_002124_``, the output of
 ``u_sample_store.return_ram_q[2]``, which the ECO changed and routed again: its
 clock-to-output grew from 127.2 ps with the estimate to 134.6 ps with the routed
-wire. The ECO's setup margin at 889 ps is now 27 ps (20 plus 7 for such nets), and
-the ECO runs again from the same finish database in ``build/flow_eco27``. Its
-placement session reached +27.3 ps at SS (23 cells inserted, 12 resized, 83 Vt swaps,
-5 min 43 s).
+wire. The ECO was run again from the same finish database in a folder of its own
+with a setup margin of 27 ps (20 plus 7 for such nets). Its placement session
+reached +27.3 ps at SS with 23 cells inserted, 12 resized and 83 Vt swaps (5 min 43
+s), but its route stopped at once with ``[ERROR DRT-0218] Guide is not connected to
+design for net _074999_``: it had 335 nets to route, 211 of them without a wire,
+against 166 and 61 in the first ECO. The cause was not found in the time left, so
+the margin stays at 20 ps, run 17's final database is the first ECO's, and the
+setup margin stays a listed miss (``signoff/pending``, key ``margins``). The route's
+handling of nets left without a wire after many Vt swaps is the next thing to look
+at.
+
+8 Not yet run
+-------------
+
+A full sign-off run with the crossing entry, the record run and the release run
+have no result on this layout. The own checks that read a full sign-off report ran
+on the first full run's report: scan shift, X check and project checks, below.
+
+.. table:: Own checks that read the first full run's report
+
+   ==================  ======  ====================================================
+   Check               Result  Figures
+   ==================  ======  ====================================================
+   scan shift          pass    20,414 scan flops on 16 chains (334 s)
+   X check             pass    18 s, synthesized netlist
+   project checks      pass    119,874 placed cells (0.972 x plan), SLVT 6.4%, die
+                               aspect 1.6000, stream rate 2.8232
+   ==================  ======  ====================================================
