@@ -199,7 +199,8 @@ against 166 and 61 in the first ECO. The cause was not found in the time left, s
 the margin stays at 20 ps, run 17's final database is the first ECO's, and the
 setup margin stays a listed miss (``signoff/pending``, key ``margins``). The route's
 handling of nets left without a wire after many Vt swaps is the next thing to look
-at.
+at. The net named in the error joins ``_132690_`` (``NAND2x1_ASAP7_75t_L``) to an input
+of ``_132691_`` and keeps its wire in the ECO's placed database.
 
 8 Not yet run
 -------------
