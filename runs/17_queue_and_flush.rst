@@ -202,12 +202,20 @@ handling of nets left without a wire after many Vt swaps is the next thing to lo
 at. The net named in the error joins ``_132690_`` (``NAND2x1_ASAP7_75t_L``) to an input
 of ``_132691_`` and keeps its wire in the ECO's placed database.
 
-8 Not yet run
--------------
+8 Record run
+------------
 
-A full sign-off run with the crossing entry, the record run and the release run
-have no result on this layout. The own checks that read a full sign-off report ran
-on the first full run's report: scan shift, X check and project checks, below.
+The record run on the same final database, with the crossing entry and no other
+sign-off run beside it (``signoff run signoff/msd.toml --record -D final=9_eco_final
+--out build/signoff_record``, 44 min 14 s), gave ``SIGNOFF PASS msd: 30 passed; not
+applicable: antenna, levels, faults, record`` and wrote 23 figures to
+``runs/signoff.csv``, among them power 48.414 mW, setup +14.7 ps, hold +2.5 ps and
+the shift mode's 9 exceptions over 77,728 endpoints. The layout is still not signed
+off, because ``make margins`` fails on setup (section 5) and no release run from a
+clean checkout exists. A later ECO that mends the margin changes these figures, and
+its own record run rewrites the file.
+
+The own checks that read a full sign-off report ran on the first full run's report:
 
 .. table:: Own checks that read the first full run's report
 

@@ -43,7 +43,10 @@ mends add registers and logic that an ECO of the routed layout would have to pla
 among 117,000 cells, and its record is `runs/17_queue_and_flush.rst`. Its final
 database meets sign-off's setup bar (+14.7 ps at SS, +1.4 ps of hold at FF) but
 misses the specification's block setup margin of +18.9 ps, which run 16b met
-(+20.2 ps).
+(+20.2 ps). Its record run gave `SIGNOFF PASS msd: 30 passed; not applicable:
+antenna, levels, faults, record` (44 min 14 s, workload power 48.414 mW) and wrote
+`runs/signoff.csv`, but with the margin missed (`signoff/pending`, key `margins`)
+and no release run from a clean checkout, release 1.3 is not signed off.
 
 ![Routed layout of release 1.3, run 17](runs/msd_layout_release_1_3.png)
 
