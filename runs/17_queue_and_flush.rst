@@ -191,16 +191,44 @@ The net that lost the margin is ``_002124_``, the output of
 ``u_sample_store.return_ram_q[2]``, which the ECO changed and routed again: its
 clock-to-output grew from 127.2 ps with the estimate to 134.6 ps with the routed
 wire. The ECO was run again from the same finish database in a folder of its own
-with a setup margin of 27 ps (20 plus 7 for such nets). Its placement session
-reached +27.3 ps at SS with 23 cells inserted, 12 resized and 83 Vt swaps (5 min 43
-s), but its route stopped at once with ``[ERROR DRT-0218] Guide is not connected to
-design for net _074999_``: it had 335 nets to route, 211 of them without a wire,
-against 166 and 61 in the first ECO. The cause was not found in the time left, so
-the margin stays at 20 ps, run 17's final database is the first ECO's, and the
-setup margin stays a listed miss (``signoff/pending``, key ``margins``). The route's
-handling of nets left without a wire after many Vt swaps is the next thing to look
-at. The net named in the error joins ``_132690_`` (``NAND2x1_ASAP7_75t_L``) to an input
-of ``_132691_`` and keeps its wire in the ECO's placed database.
+(``build/flow_eco27``) with a setup margin of 27 ps (20 plus 7 for such nets). Its
+placement session reached +27.3 ps at SS with 23 cells inserted, 12 resized and 83
+Vt swaps (5 min 43 s). It has 335 nets to route, 211 of them without a wire, against
+166 and 61 in the first ECO.
+
+.. table:: Route sessions of the second ECO, from the same placed database
+
+   =====  =========================================  ==============================================
+   Try    Route script                               Result
+   =====  =========================================  ==============================================
+   a      as in the first ECO (up to three passes    pass 1 routed 335 nets with no router marker;
+          in one session)                            its own check found 1 marker (``net5904``
+                                                     against ``_074999_``, M3); pass 2 stopped on
+                                                     ``[ERROR DRT-0218] Guide is not connected to
+                                                     design for net _074999_`` after ``DRT-0215``
+                                                     (pin ``_132690_/Y`` not covered by guide)
+   b      guides added over each pin of the nets to  the same stop in pass 2: the guides were not
+          route, one global-route cell around        the cause, since the pin had no access point
+                                                     in any of them
+   c      b, and in pass 2 the held wires over the   pass 2 routed 20 nets and stopped with
+          cells of the nets routed again routed      ``DRT-0218`` on seven of them, each after
+          too                                        ``DRT-0215`` on a pin of an unchanged cell
+   d      one pass a session (``ECO_ROUTE_PASSES``   335 nets routed, no router marker, 1 check
+          = 1), the markers' nets left to the check  marker (19 min 6 s, 35.84 GB)
+          rounds
+   =====  =========================================  ==============================================
+
+Tries a to c show that a second detailed route in one session finds no access
+point on pins that the first reached, while each check round of
+``eco_converge.sh``, a session of its own, routed its nets in run 16b and in this
+run's first ECO. The first ECO's route never needed a second pass. The route now runs one pass a session
+(``flow/scripts/eco_route.tcl``); b and c were not kept. The finish script on try
+d's routed database, before its check rounds, gave +24.2 ps at SS and +1.4 ps of
+hold at FF (``9_eco_pre``, ``build/flow_eco27/reports/9_eco_pre_timing.txt``),
+5.3 ps over the block margin: the routed wires took 3.1 ps of the placement
+session's +27.3 ps. Its check rounds were not run in this folder, because the
+release run (run 18) was routing beside it and repeats the ECO from its own
+finish database with the same scripts; its record gives the final figures.
 
 8 Record run
 ------------

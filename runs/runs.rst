@@ -141,6 +141,8 @@ decided something.
    17   finish, extracted        +5.2       0           +1.2       -         -      -        17
    17   ECO, checked, 2 rounds   +14.7      0           +1.4       -         0      119,874  17
    17   sign-off, record run     +14.7      0           +2.5       -         0      119,874  17
+   17   ECO 27 ps, tries a to c  stopped    -           -          -         -      -        17
+   17   ECO 27 ps, d, extracted  +24.2      0           +1.4       -         -      -        17
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the

@@ -57,11 +57,13 @@ set_clock_uncertainty -hold [expr {8 + $sram_hold_extra_ps}] $sram_clock_pins
 
 # At 889 ps the same section holds setup to release 1.0's +19.3 ps and the
 # loops to its +27.3 ps (lanes) and +34.4 ps (histogram), each less 2%. The
-# repair's margin covers the first; each loop's capture registers carry the
-# rest of their floor as setup uncertainty over the SDC's 27 ps. The 833 ps
-# grade holds them to zero.
+# repair's margin covers the first, with 8 ps more for the nets that the ECO
+# changes, whose estimated parasitics came out 7.4 ps short of the routed ones
+# on a register's output; each loop's capture registers carry the rest of
+# their floor as setup uncertainty over the SDC's 27 ps. The 833 ps grade
+# holds them to zero.
 if {$grade == 889} {
-    set eco_setup_margin_ps 20
+    set eco_setup_margin_ps 27
     set loop_extra_ps {g_lane*.u_lane.u_acs.* 7 u_hist.* 14}
 } else {
     set eco_setup_margin_ps $setup_margin_ps

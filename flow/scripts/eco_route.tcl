@@ -116,8 +116,9 @@ proc hold_net {net records} {
 # nets. After each pass the routed nets' surroundings are therefore checked
 # with the router's own rule checker on the ordinary nets, and the nets of
 # each marker that touches a routed net, both sides, are routed again in the
-# next pass with the rest held. A held net's guides are kept aside, so that
-# it can be routed on them in a later pass.
+# next pass (if more than one is set) or in the next check round, with the
+# rest held. A held net's guides are kept aside, so that it can be routed on
+# them in a later pass.
 proc save_guides {net} {
     global saved_guides
     set name [$net getName]
@@ -162,8 +163,15 @@ proc clear_pin_access {} {
     puts "eco_route: pin access cleared in $slots slots on $pins pins of [dict size $masters] masters"
 }
 
+# One pass a session. A second detailed route in the same session found no
+# access point on pins that the first had reached: in run 17's second ECO
+# trial the second pass stopped with DRT-0218 (guide not connected) on the
+# one net that it routed again, and with 20 nets on seven of them, each after
+# DRT-0215 (pin not covered by guide) on pins of unchanged cells. The check
+# rounds of eco_converge.sh, each a session of its own, route the markers'
+# nets again; ECO_ROUTE_PASSES sets more passes for a trial.
 set saved_guides [dict create]
-set max_passes [env_or ECO_ROUTE_PASSES 3]
+set max_passes [env_or ECO_ROUTE_PASSES 1]
 set route_set $rerouted
 set routed_any [dict create]
 set uncovered {}
@@ -221,7 +229,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
 
     clear_pin_access
     # Markers against held wires outlast any number of iterations, and the
-    # next pass routes their nets, so the pass stops at 24.
+    # next pass or check round routes their nets, so the pass stops at 24.
     detailed_route -output_drc $report_dir/${output}_drc_$pass.rpt -or_seed 1 -drc_report_iter_step 1 -verbose 1 \
         -droute_end_iter 24
 
