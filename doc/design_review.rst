@@ -398,5 +398,10 @@ below was shown failing in simulation or in the constraints as read.
      - ``scan_en`` and ``test_mode`` were held by case analysis in both sign-off modes, so no path from either was timed in sign-off, and the Liberty views gave them no arc although ``scan_en`` drives about 20,000 scan enables and every clock gate's test enable.
      - medium
      - The shift mode leaves both free under its port budget of half the shift period, and the hand-off Liberty views carry their arcs (Integration notes section 9).
-     - sign-off ``slack`` and ``sdc`` in the shift mode and ``make liberty-check`` on the new layout (open until its sign-off run)
+     - sign-off ``slack`` and ``sdc`` in the shift mode and ``make liberty-check`` on run 17's final database (its record run: slack 42 of 42; liberty-check within 0.0 ps on the enable arcs)
+   * - Q4
+     - Run 17's ECO repaired setup to +21.2 ps with estimated wires on the nets it changed and ended at +14.7 ps once they were routed and extracted, under the block margin of +18.9 ps (Specification section 9.1); with a 27 ps margin the ECO's route stopped on DRT-0218 in its second pass.
+     - medium
+     - The ECO repairs with a 27 ps margin at 889 ps, and its route runs one pass a session and leaves the markers' nets to the check rounds, each a session of its own, since a second detailed route in one session found no access points on pins that the first had reached (run 17 record, section 7).
+     - ``make margins`` on the release run's final database (run 18 record)
 

@@ -276,7 +276,12 @@ difference; those comparisons were run outside the repository and are not kept.
 * Counter saturation at 0xFFFFFFFF and histogram saturation at 65535 are checked in
   the unit tests only, and the register file's unit test no longer builds
   (section 6).
-* Track number and position wrap are not simulated.
+* Track number and position wrap are not simulated, nor is the wrap of a folded
+  queue entry's 20-bit track count after 2^20 tracks behind one waiting block.
+* The bound of Interface specification section 5.4 on a histogram read's wait behind
+  the merge (62 ``clk`` cycles beyond section 5.1's bound, with wedges of at least 64
+  samples) is reasoned from the merge's rate of one record a cycle. No bench assertion
+  measures the wait and no proof covers it.
 * Lane counts other than three are run in the unit tests of the front end only.
 * The reference model estimates when dispatch queue entries leave, so it is not
   cycle exact for the queue guard: DISCARDED_BLOCKS and LOST_WORDS of
