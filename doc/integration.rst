@@ -410,20 +410,20 @@ no recovery or removal arc. A top times its scan enable and test mode trees into
 block by these arcs. The reset ports keep their functional arcs, so the models hold
 no path from ``rst_n`` or ``rp_rst_n`` through the bypass.
 
-The table below gives the enable arcs of the committed views (run 17's final
-database), the larger of the rising and falling input in each cell. The hold arcs
+The table below gives the enable arcs of the committed views (run 18's final
+database, release 1.3), the larger of the rising and falling input in each cell. The hold arcs
 against ``clk`` are large because the enables reach the registers through short
 trees while the clock arrives about 450 ps late at SS, so a top must hold each enable
 stable that long after its clock edge at the block's pin.
 
-.. table:: Enable arcs (run 17)
+.. table:: Enable arcs (run 18)
 
    =============  ========  ==============  =============  ==============  =============
    Port           Clock     Setup, SS (ps)  Hold, SS (ps)  Setup, FF (ps)  Hold, FF (ps)
    =============  ========  ==============  =============  ==============  =============
-   ``scan_en``    clk       650.3           297.4          350.1           182.7
+   ``scan_en``    clk       650.4           297.5          350.0           182.8
    ``scan_en``    rp_clk    722.1           -259.1         410.1           -165.4
-   ``test_mode``  clk       494.9           244.5          256.6           156.3
+   ``test_mode``  clk       484.4           244.5          256.4           156.3
    ``test_mode``  rp_clk    221.9           -123.3         118.8           -68.3
    =============  ========  ==============  =============  ==============  =============
 
