@@ -403,5 +403,5 @@ below was shown failing in simulation or in the constraints as read.
      - Run 17's ECO repaired setup to +21.2 ps with estimated wires on the nets it changed and ended at +14.7 ps once they were routed and extracted, under the block margin of +18.9 ps (Specification section 9.1); with a 27 ps margin the ECO's route stopped on DRT-0218 in its second pass.
      - medium
      - The ECO repairs with a 27 ps margin at 889 ps, and its route runs one pass a session and leaves the markers' nets to the check rounds, each a session of its own, since a second detailed route in one session found no access points on pins that the first had reached (run 17 record, section 7).
-     - ``make margins`` on the release run's final database (run 18 record)
+     - ``make margins`` on the release run's final database: setup +27.0 ps against +18.9 ps (run 18 record)
 

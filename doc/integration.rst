@@ -739,12 +739,14 @@ typical-only views give one figure.
 ==============
 
 Release 1.3 gates the clock of each register bank that the workload shows idle
-(Specification section 12). Its layout of the current RTL (run 17) is routed,
-repaired by the ECO and extracted, and misses the block setup margin of +18.9 ps
-at SS (+14.7 ps), so it is not signed off. The committed views in ``views/`` are run
-17's. A top that needs signed-off views takes release 1.1's from its commit.
+(Specification section 12). Its layout is run 18, the release run (record
+``runs/18_release_1_3.rst``), whose stages up to the finish stage equal run 17's,
+and the committed views in ``views/`` are run 18's. Run 18 gave ``SIGNOFF PASS msd:
+30 passed`` with ``--release`` and the own checks passed on it, so these are the
+signed-off views of release 1.3 at 889 ps; a top that needs the 833 ps grade takes
+release 1.2's from its commit.
 Release 1.1's abstract also stays as ``views/msd_release_1_1.lef``, the reference of
-``make pin-compare``.
+``make pin-compare``; release 1.3's abstract is byte-equal to it.
 
 14.1 Clock gates
 ----------------
@@ -767,16 +769,16 @@ Every gate's test enable is ``scan_en``. What this means for a top:
   setup and hold at the gate's clock pin, and the Liberty models carry its arcs
   against both clocks (section 11.1), so a top times its scan enable tree into the
   gates by them.
-* Clock. The gated branches lengthen the tree. On run 17's extracted final
+* Clock. The gated branches lengthen the tree. On run 18's extracted final
   database the registers' mean arrival at SS is 447.7 ps (387.6 to 497.5 ps), against
   357.5 ps (318.3 to 402.4 ps) for release 1.1's, and 236.0 ps against 190.6 ps at
-  FF. A top balances to the mean arrival of the signed-off views, which will move by
-  about 90 ps at SS. The port registers of ``clk`` lie up to 36.8 ps from the
-  registers' mean (release 1.1: 19.1 ps), inside the 44.45 ps limit.
+  FF. A top that moves from release 1.1's views to release 1.3's balances to a mean
+  arrival about 90 ps later at SS. The port registers of ``clk`` lie up to 36.9 ps
+  from the registers' mean (release 1.1: 19.1 ps), inside the 44.45 ps limit.
 
 The netlist and the layout hold 166 gate cells against the 167 gate instances of
 the RTL, so synthesis merged one pair (in run 16a two gates with equal inputs were
-merged). Which pair it is in runs 16b and 17 was not traced.
+merged). Which pair it is in runs 16b, 17 and 18 was not traced.
 
 14.2 Power by unit
 ------------------

@@ -143,6 +143,11 @@ decided something.
    17   sign-off, record run     +14.7      0           +2.5       -         0      119,874  17
    17   ECO 27 ps, tries a to c  stopped    -           -          -         -      -        17
    17   ECO 27 ps, d, extracted  +24.2      0           +1.4       -         -      -        17
+   18   synthesis to global      -0.1       -0.0001     +7.7       0         -      119,851  18
+        route, equal to run 17
+   18   detailed route, finish   +5.2       0           +1.2       -         0      -        18
+   18   ECO, checked, 3 rounds   +24.2      0           +1.4       -         0      119,874  18
+   18   sign-off, release run    +27.0      0           +2.7       -         0      119,874  18
    ===  =======================  =========  ==========  =========  ========  =====  =======  ===========
 
 Run 04 is the flow from the floorplan with the macros on the track grid and the

@@ -16,60 +16,60 @@ The picture shows the routed layout of release 1.1 (run 12) after its ECO (255.3
 RAMs on the west edge, the histogram macros at the north-east, the region tables
 and the bucket store at the south-east, each labelled once.
 
-## Release 1.3 (power recovery, not signed off)
+## Release 1.3 (power recovery)
 
 Release 1.3 is `msd` at 889 ps with a clock gate on each register bank that the
 workload shows idle, to draw at most 60.5 mW at TT on the workload, 10% under
 release 1.1's 67.27 mW, with release 1.1's outline, pins, timing, margins and
-function (Specification section 12). The RTL on this branch is release 1.3's, and
-`signoff/msd.toml` holds the power to 60.5 mW with a goal. **It is not signed off:
-its first layout (run 16b) is routed, repaired and extracted, but no full sign-off
-run of it exists yet.** Until one passes, release 1.1 (`ec11190`) and release 1.2
-(`a9e08fe`) are the signed-off releases and are built from their commits (section
-Use). The Liberty views in `views/` are run 17's, with arcs for `scan_en` and
-`test_mode` (the abstract is byte-equal to release 1.1's), and
-`views/msd_release_1_1.lef` keeps release 1.1's abstract as the pin reference. The
-picture below is run 17's final database.
+function (Specification section 12). It also mends the dispatcher's entry queue,
+which could take a seventeenth entry, and the end of a flush, which a CONTROL write
+in the cycle of the end-of-list transfer could hold in FLUSHING, and it times
+`scan_en` and `test_mode` in the shift mode, with Liberty arcs for both (Design
+review record section 9, findings Q1 to Q3).
 
-Since run 16b the RTL has two mends and the constraints one (Design review record
-section 9). The dispatcher's entry queue folds every block that arrives above its
-guard into a discarded entry at its tail, so it never holds more than 16 entries
-(Specification section 4.4), and the end of a flush is held so that a CONTROL write in
-the cycle of the end-of-list transfer no longer leaves the block in FLUSHING (section
-7.1). The shift mode leaves `scan_en` and `test_mode` free under the shift budget,
-and `make views` gives them Liberty arcs. Run 16b is of the RTL and constraints
-before these changes. Run 17 lays out the current RTL from synthesis, because both
-mends add registers and logic that an ECO of the routed layout would have to place
-among 117,000 cells, and its record is `runs/17_queue_and_flush.rst`. Its final
-database meets sign-off's setup bar (+14.7 ps at SS, +1.4 ps of hold at FF) but
-misses the specification's block setup margin of +18.9 ps, which run 16b met
-(+20.2 ps). Its record run gave `SIGNOFF PASS msd: 30 passed; not applicable:
-antenna, levels, faults, record` (44 min 14 s, workload power 48.414 mW) and wrote
-`runs/signoff.csv`, but with the margin missed (`signoff/pending`, key `margins`)
-and no release run from a clean checkout, release 1.3 is not signed off.
+Release 1.3 is **signed off** by run 18, the release run: `make signoff
+THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--release` gave `SIGNOFF PASS msd: 30
+passed; not applicable: lock, antenna, levels, faults` (lock is not applicable in a
+clone outside the project's own folder, where the locked files are not at hand;
+`signoff lock` in the project passes), with workload power 48.415 mW against the
+goal of 60.5 mW (-28.0% against release 1.1), setup +27.0 ps and hold +2.7 ps at
+sign-off. The project's own checks passed on it: scan shift, X check and project
+checks, `make margins` (setup +27.0 ps against the block margin of +18.9 ps, SRAM
+input hold +12.2 ps at FF, slew 302.7 ps), `make loops`, `make liberty-check`
+(largest difference -0.3 ps, the enable arcs within 0.0 ps), `make trial-top`,
+`make pin-compare` (489 pins equal to release 1.1's abstract) and `make leakage`.
 
-![Routed layout of release 1.3, run 17](runs/msd_layout_release_1_3.png)
+![Routed layout of release 1.3, run 18](runs/msd_layout_release_1_3.png)
 
-The table compares run 16b's final database with release 1.1's (run 15, rebuilt at
-`ec11190`). Power comes from `signoff run --only power` on run 16b, the rest from the
-flow's reports on the extracted final databases; the record of run 16 gives the
-stages.
+The picture shows run 18's final database, written by `make picture`. Run 18 is
+`make signoff SIGNOFF_ARGS=--release` in a clean clone with an empty build folder
+(record `runs/18_release_1_3.rst`, which gives the steps in which it ran). Its
+stages up to the finish stage equal run 17's byte for byte (record
+`runs/17_queue_and_flush.rst`), and its ECO placement and route equal the trial of
+run 17's record, section 7. The Liberty views in `views/` are run 18's, with arcs
+for `scan_en` and `test_mode`; the abstract is byte-equal to release 1.1's, which
+stays as `views/msd_release_1_1.lef`, the reference of `make pin-compare`.
 
-| Item | Release 1.1 (run 15) | Release 1.3 (run 16b) |
+The table compares release 1.3's final database (run 18) with release 1.1's (run
+15, rebuilt at `ec11190`). Power comes from the sign-off runs, the rest from the
+flow's reports and own checks on the extracted final databases.
+
+| Item | Release 1.1 (run 15) | Release 1.3 (run 18) |
 |---|---|---|
-| Power at TT, workload | 67.27 mW | 48.50 mW (-27.9%) |
-| Clock network, registers | 17.95, 19.61 mW | 9.35, 9.46 mW |
-| Combinational, SRAM macros, leakage | 4.30, 25.41, 1.33 mW | 4.29, 25.41, 1.33 mW |
-| Stitch, lanes, tree dummy loads | 12.24, 14.51, 3.00 mW | 1.37, 14.47, 1.41 mW |
+| Power at TT, workload | 67.27 mW | 48.42 mW (-28.0%) |
+| Clock network, registers | 17.95, 19.61 mW | 9.27, 9.51 mW |
+| Combinational, SRAM macros, leakage | 4.30, 25.41, 1.33 mW | 4.23, 25.41, 1.35 mW |
+| Stitch, lanes, tree dummy loads | 12.24, 14.51, 3.00 mW | 1.37, 14.40, 1.33 mW |
 | Clock gate cells | 6 | 166 |
-| Registers' mean clock arrival, SS | 357.5 ps | 430.3 ps |
-| Port registers from that mean, SS | 19.1 ps | 32.5 ps (limit 44.45) |
-| Setup at SS, hold at FF (flow) | +19.3, -5.6 ps | +20.2, +2.2 ps |
-| Loops at SS: lanes, histogram | +36.7, +27.3, +37.1; +34.0 ps | +42.2, +31.5, +49.9; +38.1 ps |
-| Worst slew at SS | 291.3 ps | 298.6 ps |
-| Placed cells, SLVT | 123,884 (1.004 x plan), 5.3% | 117,452 (0.952 x plan, 2.45 x the estimate of 48,000), 5.9% |
-| Detailed route | 1 h 24 min at 14 threads, 41.53 GB | 2 h 55 min at 12 threads, 44.66 GB |
-| ECO | 49 cells, 1 Vt swap, 202 nets | 40 cells, 2 resized, 5 Vt swaps; 175 nets, then 70 in one check round |
+| Registers' mean clock arrival, SS | 357.5 ps | 447.7 ps |
+| Port registers from that mean, SS | 19.1 ps | 36.9 ps (limit 44.45) |
+| Setup at SS, hold at FF (sign-off) | +19.3, +3.6 ps | +27.0, +2.7 ps |
+| Loops at SS: lanes, histogram | +36.7, +27.3, +37.1; +34.0 ps | +34.5, +40.0, +38.3; +42.9 ps |
+| Worst slew at SS | 291.3 ps | 302.7 ps (margin 304.0) |
+| Placed cells, SLVT | 123,884 (1.004 x plan), 5.3% | 119,874 (0.972 x plan, 2.50 x the estimate of 48,000), 6.5% |
+| Leakage at TT, SS | 1.29, 2.28 mW | 1.31, 2.39 mW |
+| Detailed route | 1 h 24 min at 14 threads, 41.53 GB | 2 h 6 min at 12 threads, 46.29 GB |
+| ECO | 49 cells, 1 Vt swap, 202 nets | 23 cells, 12 resized, 83 Vt swaps; 335 nets, then 145, 19 and 5 in three check rounds |
 
 What has landed, with the run that gave each figure:
 
@@ -79,42 +79,54 @@ What has landed, with the run that gave each figure:
   never. Release 1.1, rebuilt at its commit (run 15), gave the sign-off power of
   67.267 mW and, through `make power-table`, its split by unit. The plan gates 161
   banks and estimates 49.9 mW.
-* The RTL. 161 gates through `msd_clock_gate`, none below a unit gate. The locked
-  bench and coverage pass, the mutants check passes (28 of 30, 19 of 20), and the
-  differential simulation against release 1.1 (`make diff-sim`) compares every
-  output on every edge in 33 runs: 31 pass with no difference, and 2 hang in both
-  revisions on a fault of release 1.1 that is now listed (Verification report
-  section 6). It fails when one gate's enable loses its clear.
-* The review. The plan's review (Design review record section 8) found that 77
-  gates below the unit gates made the tree builder delay the register tree by 272
-  ps, so those gates were removed, and that the locked unit testbenches of the
-  register file, front end and stitch no longer build (listed misses).
-* The flow. The clock-tree stage no longer calls `optimize_mirroring` and repeats
-  exactly (two runs from one placement gave byte-equal databases). The scan chain
-  ends are chosen in that stage, so the ECO changes no scan connection, and
-  `signoff run --only frozen` passed 5 of 5 on run 16b against its routed database
-  with no except list. The ECO repairs setup to the block margins of Specification
-  section 9.1 at 889 ps, which run 16b's finish stage missed (+13.5 ps against
-  +18.9 ps, the histogram loop +28.7 against +33.7 ps), and converged from the flow
-  alone: its route's 46 markers against held wires went in one check round. The
-  held wiring now keeps the router's patches, but 40 corner-spacing markers still
-  came, so the patches were not the whole cause (design review finding K5).
-* Run 16b (record `runs/16_release_1_3.rst`): `signoff run --only` on its final
-  database, group by group, passed power at 48.504 mW, frozen, size, macros,
-  rebuilt, placement, grid, ir (0.68%), routing, drc, lvs, slack (+20.2 ps setup,
-  +2.2 ps hold), clocks, electrical, parasitics and corners; `make margins loops
-  pin-compare liberty-check trial-top leakage` passed (setup +20.2 ps, lanes +42.2,
-  +31.5 and +49.9 ps, histogram +38.1 ps at SS, slew 298.6 ps, SRAM input hold
-  +12.0 ps at FF). `make power-table` gives the table of Integration notes section
-  14.2. These partial runs are not a sign-off: lock, the function checks,
-  equivalence, crossings, sdc, goals and record, and the scan shift, X check and
-  project checks of `make own-checks`, have no result for this layout yet.
+* The RTL. 161 gates through `msd_clock_gate`, none below a unit gate; the entry
+  queue folds every block that arrives above its guard into the discarded entry at
+  its tail, so it never holds more than 16 entries (Specification section 4.4); the
+  end of a flush is held until FLUSHING is left (section 7.1). The locked bench
+  passes 16 of 16 with `+queue_records`, `+queue_word_tracks`, `+queue_banks`,
+  `+queue_drain`, `+flush_end_word` and `+queue_two_entries` in its last run, three
+  of which fail on the RTL before the mends; `make six-lanes` runs four of them at
+  six lanes, where three fail before the mends. Coverage 98.4% of lines and 95.7%
+  of branches, mutants 28 of 30 and 20 of 20. The differential simulation against
+  release 1.1 (`make diff-sim`) gives 29 of 33 runs equal, and the four that differ
+  do so where release 1.1 overwrote queue entries or stayed in FLUSHING
+  (Verification report section 6).
+* The constraints and views. The shift mode leaves `scan_en` and `test_mode` free
+  under the shift budget against both clocks, and `make views` writes their setup
+  and hold arcs (Integration notes section 11.1), which `make liberty-check` times.
+* The flow. The clock-tree stage repeats exactly (no `optimize_mirroring`), the
+  scan chain ends are chosen there, and the ECO changes no scan connection (sign-off
+  `frozen` with no except list). The ECO repairs with a 27 ps setup margin, since
+  run 17's first ECO, at 20 ps, lost 6.5 ps on the nets it changed once they were
+  routed and ended under the block margin (+14.7 against +18.9 ps, design review
+  finding Q4). Its route runs one pass a session: a second detailed route in one
+  session found no access points on pins that the first had reached (DRT-0218),
+  and the check rounds, each a session of its own, route the markers' nets again.
+* Run 17 (record `runs/17_queue_and_flush.rst`) laid out the current RTL from
+  synthesis; its first ECO's record run gave `SIGNOFF PASS` (30 passed) but missed
+  the block setup margin. Run 18 rebuilt every stage in a clean clone: synthesis to
+  finish equal to run 17's byte for byte, the ECO's placement and route equal to
+  the trial of run 17's record section 7, then three check rounds, the views, the
+  sign-off line above (39 min) and the own checks. `make power-table` on its
+  sign-off gives the unit split of the table.
 
-Open: the full sign-off run of release 1.3 with its record run and own checks, then
-`make signoff SIGNOFF_ARGS=--release` in a clean checkout with an empty build folder,
-and the 833 ps grade on this RTL, which is at global route (-6.2 ps at SS, hold -1.7
-ps at FF, run 16c). `make signoff GRADE=833` on this branch is not signed off;
-release 1.2 at `a9e08fe` is the 833 ps release.
+Listed misses and weaknesses:
+
+* The ECO's check rounds find corner-spacing and end-of-line markers between
+  routed and held wires that the router's own session does not see (design review
+  finding K5, cause open). Run 18 needed all three rounds that the stage allows
+  (87, 10, 3, then 0 markers); a layout that needs a fourth fails the stage.
+* The locked unit testbenches of the register file, front end and stitch do not
+  build, because their file lists lack the clock gate wrapper.
+* The folded queue entry's 20-bit track count wraps after 2^20 tracks behind one
+  waiting block, and the mended queue holds discarded blocks' store slots until
+  their entry leaves, so a run of one-word tracks loses words (which Specification
+  section 4.6 allows). The 62-cycle bound on a histogram read's wait behind the
+  merge (Interface specification section 5.4) is reasoned, not measured or proven
+  (Verification report section 7).
+* The 833 ps grade has not been built on this RTL. `make signoff GRADE=833` on this
+  branch is not signed off; release 1.2 at `a9e08fe` is the 833 ps release, and
+  release 1.1 at `ec11190` the signed-off 889 ps release before this one.
 
 ## Release 1.2 (833 ps grade)
 
@@ -302,7 +314,7 @@ gave the same figures.
 | Lane rate (workload) | at least 0.995 samples per lane per cycle | 1.0000 | run 12 sign-off (bench) |
 | Sustained stream rate | interface 3 samples per cycle; plan 2.8182 less 1% | 2.8232 (plan 2.8182); the interface's 3 is not reached, because every block carries a 64-sample overlap | run 12 sign-off (bench `+test=stream`), `scripts/project_checks.py` |
 | Lanes | 3 to 6 | 3 | run 01 |
-| Placed cells | about 48,000 (estimate), and the plan's 123,350 within 10% | 123,875, missed at 2.58 x the estimate, because the three-lane netlist has 20,341 flops (run 01) where the estimate allowed about 7,500 (Specification section 10.1). 1.004 x plan | run 12, `scripts/project_checks.py` |
+| Placed cells | about 48,000 (estimate), and the plan's 123,350 within 10% | 123,875, missed at 2.58 x the estimate, because the three-lane netlist has 20,341 flops (run 01) where the estimate allowed about 7,500 (Specification section 10.1). 1.004 x plan. Release 1.3: 119,874, 2.50 x the estimate, 0.972 x plan | run 12 and run 18, `scripts/project_checks.py` |
 | Synthesized cells | at most 1.5 x 96,000 (locked limit) | 111,371 | run 12 |
 | SLVT share | at most 35% of cells | 5.3% | run 12, `scripts/project_checks.py` |
 | Utilization at the first netlist | 54% | 54.0% | `make floorplan` on the first netlist |
@@ -358,9 +370,14 @@ Each grade is built by the same command with one variable: `make signoff
 THREADS=14 SIGNOFF_ARGS=--release` builds the 889 ps grade in `build/flow`, and
 `make signoff GRADE=833 THREADS=12 SIGNOFF_ARGS=--release` builds the 833 ps grade
 in `build/flow_833`, with `signoff/msd_833.toml`, `constraints/msd_833*.sdc` and
-views named `msd_833*`. On this branch both build release 1.3's RTL, which is not
-signed off. The signed-off releases are built from their commits, in a clone of
-their own with an empty build folder: `git checkout ec11190` and `make signoff
+views named `msd_833*`. On this branch both build release 1.3's RTL: the 889 ps
+grade is signed off by run 18 (`make signoff THREADS=8 ROUTE_THREADS=12
+SIGNOFF_ARGS=--release`, 2 h 6 min of detailed routing, about 1 h 12 min of ECO with
+its three check rounds, 39 min of sign-off), and the 833 ps grade has not been built
+on it. Release 1.3 is rebuilt from this branch the same way, at 8 threads, with 12
+for the routes, the thread counts at which runs 17 and 18 repeat byte for byte. The
+earlier signed-off releases are built from their commits, in a clone of their own
+with an empty build folder: `git checkout ec11190` and `make signoff
 THREADS=14 SIGNOFF_ARGS=--release` for release 1.1 (run 15 rebuilt it so through its
 ECO and its sign-off power, with run 12's figures), and `git checkout a9e08fe` and
 `make signoff GRADE=833 THREADS=12 SIGNOFF_ARGS=--release` for release 1.2 (run
