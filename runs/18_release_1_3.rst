@@ -143,3 +143,11 @@ own. ``make signoff`` ended without a failed part.
 ``runs/signoff.csv`` held run 17's figures when run 18 signed off, and the record
 check found run 18's main figures within 2% of them (25 of 25; setup +27.0 against
 +14.7 ps is within 2% of the period, 17.8 ps).
+
+The record run on run 18's build in the same clone, with no other sign-off run
+beside it (``signoff run signoff/msd.toml --record -D final=9_eco_final --out
+build/signoff_record``, 43 min, beside a CI run), gave ``SIGNOFF PASS msd: 29
+passed; not applicable: lock, antenna, levels, faults, record`` and wrote 23
+figures to ``runs/signoff.csv``. Five moved against run 17's: setup +27.0 ps (was
++14.7), hold +2.7 ps (+2.5), power 48.4153 mW (48.4141), cell area 16,575.7 um2
+(16,575.5) and wire length 657,196 um (657,153).

@@ -9,19 +9,19 @@ msd,bench_stream_lane_rate,1
 msd,bench_stream_rate,2.8232
 msd,bench_stream_rate_plan,2.8182
 msd,bench_stream_start_ns,13040.8
-msd,cell_area_um2,16575.5
+msd,cell_area_um2,16575.7
 msd,core_area_um2,39848.7
 msd,die_area_um2,40740.1
 msd,excepted_endpoints,77728
 msd,exceptions,9
-msd,hold_slack_ns,0.002531
+msd,hold_slack_ns,0.002668
 msd,max_delays_ns,10.889
 msd,period_ns,0.889
-msd,power_mw,48.4141
-msd,setup_slack_ns,0.014714
+msd,power_mw,48.4153
+msd,setup_slack_ns,0.026953
 msd,synth_cells,98919
 msd,timed_endpoints,105150
-msd,wire_length_um,657153
+msd,wire_length_um,657196
 msd_833,bench_cycles,8761
 msd_833,bench_input_rate,3
 msd_833,bench_lane_rate,1

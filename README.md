@@ -344,7 +344,8 @@ placement with its checks,
 `signoff run --early` on the placed database, and the 833 ps grade's constraint
 checks and early sign-off on that same database (`make ci-grade`), which holds the
 grade's netlist. CI does not place the 833 ps grade. `.ci/run` with an empty HOME
-passed on a clean clone of `a798998` (run 17's record) in 15 min 5 s (7 passed), and
+passed on a clean clone of `457cdf9` (run 18's record) in 17 min 17 s (7 passed),
+beside run 18's record run, and on a clean clone of `a798998` (run 17's record) in 15 min 5 s (7 passed), and
 of `daefe81` (the entry queue and flush mends) in 17 min 7 s, beside run 17's ECO
 placement and route, and on a clean clone of `cec83f5` (run 16b's views) in 33 min 4 s, beside
 sign-off groups of run 16b, and on a clean clone of `df66950` (release 1.3's gated RTL) in 21 min 45 s (6
