@@ -43,7 +43,10 @@ input hold +12.2 ps at FF, slew 302.7 ps), `make loops`, `make liberty-check`
 
 The picture shows run 18's final database, written by `make picture`. Run 18 is
 `make signoff SIGNOFF_ARGS=--release` in a clean clone with an empty build folder
-(record `runs/18_release_1_3.rst`, which gives the steps in which it ran). Its
+(record `runs/18_release_1_3.rst`). It ran in three steps: to the finish stage at
+`ca06800`, then the ECO and views after a fast-forward to the ECO fix, then the
+sign-off after a fast-forward to the commit of its own views; neither pull changed
+an input of a stage already built. Its
 stages up to the finish stage equal run 17's byte for byte (record
 `runs/17_queue_and_flush.rst`), and its ECO placement and route equal the trial of
 run 17's record, section 7. The Liberty views in `views/` are run 18's, with arcs
